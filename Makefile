@@ -1,0 +1,48 @@
+# Chenille-BVM build: model, unit benches, sign-off checks and the physical flow
+
+SHELL := /bin/bash
+export TMPDIR ?= /tmp
+CONFIG := signoff/chenille.toml
+BUILD := build
+
+.PHONY: all test ci units model signoff signoff-early lint clean
+
+all: test
+
+# Fragments of the model, the unit benches and the flow
+include model/model.mk
+include $(sort $(wildcard tests/unit/*.mk))
+include flow/flow.mk
+
+UNIT_TARGETS := $(patsubst tests/unit/%.mk,unit-%,$(sort $(wildcard tests/unit/*.mk)))
+
+units: $(UNIT_TARGETS)
+
+lint:
+	verilator --lint-only -Wall -Wno-fatal -Wno-UNUSEDPARAM -Wno-DECLFILENAME \
+	  +define+FUNCTIONAL --top-module chenille_chip \
+	  $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+	  tb/models/kit_cells.sv \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x{64,32,16}_c2_bm_bist.v \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
+
+# Sign-off of the sources: lock, design description and the top-level bench
+signoff-function:
+	signoff run $(CONFIG) --only lock,design,bench
+
+# Constraints and taps on the placed database
+signoff-early: $(FLOW_PLACED)
+	signoff run $(CONFIG) --early $(FLOW_PLACED)
+
+# The landing checks, as CI runs them
+test: check-cases units signoff-function flow-place check-floorplan signoff-early
+
+ci: test
+
+# Every level from a clean checkout to GDS, then the whole sign-off and the project's own checks
+signoff: flow-final
+	signoff run $(CONFIG)
+
+clean:
+	rm -rf $(BUILD)/*
