@@ -1,0 +1,165 @@
+Chenille-BVM design review
+==========================
+
+Before design work the plan was checked by working concrete cases through it, step by step, and
+recomputing its budgets. Each row below is a case in which the plan as first written failed, with the fix
+that the specification now carries and what covers it. Bench runs are runs of ``tb/chenille_tb.sv``
+selected with ``+test=``, and sign-off items are checks of ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - An SPI write is lost when ``spi_cs_n`` rises at the SCLK fall after the last bit and clears the
+       shifter before the core has taken the word, so a register such as ``BG_LEVEL`` is silently written
+       as zero.
+     - serious
+     - ``spi_cs_n`` clears only the bit counter. Address and data go to a holding register with a request
+       toggle, reset only by the chip reset, and the core takes them on the synchronized toggle. The
+       shifter is held while the core is in reset, and the host waits 8 core cycles after ``rst_n`` rises.
+     - ``+test=spi``: ``spi_cs_n`` rising at that SCLK fall, in every phase of ``clk``, then read back.
+       ``+test=resets``: a write in the first cycle after each reset ends.
+   * - 2
+     - With an unsigned offset the class rule makes every ball centre a nested void: a ball of radius 20
+       with a 29-pixel void reports 721 void pixels.
+     - serious
+     - Slices have dark solder. A pixel is void if *N* (*p* + ``OFFSET``) > *S*, with ``OFFSET`` signed
+       and normally negative.
+     - ``+test=classes``: the worked ball (solder 800, void 1,400, board 3,000, ``OFFSET`` -100) gives the
+       true void area, against the model.
+   * - 3
+     - ``SOFT_RESET`` during a record stops the port after some beats, so a receiver that counts beats is
+       misaligned for every later record. A divider reset can also leave an 8.3 ns ``res_clk`` pulse.
+     - serious
+     - ``result_out``, the ``res_clk`` divider, ``regs``, ``spi_slave`` and ``mbist`` are outside
+       ``SOFT_RESET``. A started record finishes its 8 beats and unstarted queued records are dropped.
+     - ``+test=resets``: ``SOFT_RESET`` at each beat position, receiver alignment checked after it, and the
+       bench assertion that result outputs change only in the launch cycle.
+   * - 4
+     - ``SOFT_RESET`` does not reach the pixel side of the input FIFO: the read pointer jumps back while
+       the write side keeps writing, and stale words, a frame start among them, are read again.
+     - serious
+     - ``SOFT_RESET`` is combined with ``rst_n`` ahead of the ``clk`` and ``pix_clk`` synchronizers and
+       held 16 core cycles. The pixel side then drops words until the next frame start.
+     - ``+test=resets``: soft reset at its minimum length in each cycle of a FIFO transfer, then a clean
+       frame, and the four-state reset simulation.
+   * - 5
+     - The core never learns where a frame ends, so after a single frame the balls on its last rows never
+       close and ``FRAME_CYCLES`` never stops. A short line between full lines leaves stale line-store
+       columns.
+     - serious
+     - ``FRAME_WIDTH`` and ``FRAME_HEIGHT`` registers (16 to 1,024). The core closes each frame itself,
+       and short, long, early and late lines and frames are geometry errors with invalid records from a
+       defined row on. Missing columns of a short line read as background through a stored line length.
+     - ``+test=geometry``: one frame with nothing after it, a 16 x 16 frame, a short line, a long line, an
+       early and a late frame start.
+   * - 6
+     - An overflow drops a frame-start word, so the core continues one frame with a later frame's pixels
+       and two slices are lost behind one status bit.
+     - serious
+     - One FIFO entry is kept for a frame start. After an overflow the input side discards until the next
+       frame start, where the core ends the damaged frame with invalid records. Every record carries an
+       8-bit frame number, and ``DROPPED_FRAMES`` counts discarded frames (see also 17).
+     - ``+test=errors``: ``res_ready`` held low across two frame starts, then frame numbers, flags and
+       ``DROPPED_FRAMES`` checked.
+   * - 7
+     - BIST started in mid-frame raises ``A_BIST_EN`` while the line store is in use, loses functional
+       writes for 5,120 cycles, and leaves the label pool at zero, so later balls share label 0.
+     - serious
+     - BIST starts only with the core idle and is otherwise refused. During a run the pixel port discards
+       and counts frames. ``A_MEN`` and ``A_BIST_MEN`` are low the cycle before and after each
+       ``A_BIST_EN`` change. The label pools are rebuilt after a run. ``A_CLK`` and ``A_BIST_CLK`` share
+       one net.
+     - ``+test=bist``: a start during a frame (refused), a run then a frame (exact records), a frame start
+       during a run (dropped and counted), and the bench assertion of the enable rule at every memory.
+   * - 8
+     - ``u_lbl_line`` has 16 bits a column, too few for a ball label and a void label, and a twelfth memory
+       is not allowed.
+     - serious
+     - A word holds one column pair, and the non-background pixels of a pair always belong to one ball and
+       its void pixels to one void. One ball label, one void label and two classes fit in 22 bits, so the
+       ball label of every upper pixel is known without a void-table read.
+     - ``+test=labels``: a ball whose only link between two parts runs through void pixels of the previous
+       row.
+   * - 9
+     - On the densest slice (8-pixel balls on a 12-pixel pitch, 7,056 balls) a fitter at 250 cycles a
+       ball needs 1.76 M cycles, and the backlog of closed balls uses up the 512 labels.
+     - serious
+     - The design conditions are stated. The fitter takes at most 128 cycles a ball. Open balls plus
+       unfitted closed balls below 512 is a design condition, met with 168 at most on that slice.
+     - ``+test=workload``: ``FIGURE cycles`` from ``FRAME_CYCLES`` at most 1,100,000, with ``OVERFLOW``
+       and ``LABEL_STALL`` clear.
+   * - 10
+     - The label latency cannot be met where the plan measured it: a 40-pixel run reaches the run queue
+       about 68 cycles after the 4-line point.
+     - serious
+     - The latency runs from the pins to the ``PIXEL`` command entering the accumulator's run-sum stage.
+       The stage count is 5 + 4 + 6 + 4 = 19 core cycles after the 4 lines, against 20.
+     - The stage count in the specification, and ``+test=geometry`` with the record delay of a one-pixel probe
+       ball against its bound of 4 lines plus 200 core cycles.
+   * - 11
+     - The 256-bit ball record cannot be laid out without a field straddling two memories, and adding two
+       records on a merge reports a largest void of 250 pixels from voids of 150 and 100.
+     - minor
+     - Fixed field map per memory with 4 flag and link bits in each. A merge adds sums, areas and void
+       totals, keeps the larger largest void and ORs the flags.
+     - ``+test=labels``: two balls bridged below their closed voids, largest-void ratio against the model.
+   * - 12
+     - Hold binds on the memory inputs at the slow corner (about 1 ns), so a short path into ``A_DIN``
+       fails by 0.5 ns and about 1,000 pins need delay cells that the cell budget did not hold.
+     - minor
+     - Hold is repaired with the slow and fast libraries loaded, and 1,000 delay cells are reserved in
+       the cell and area budget.
+     - Sign-off hold slack at the slow and fast corners in every mode.
+   * - 13
+     - The window mean counts bright board pixels: a 2 x 2 void of 1,100 in an 8 x 8 ball gives
+       *S* = 103,400 against 81 x 1,000, so it is solder, while an offset large enough to find it turns the
+       interior of a larger ball into void.
+     - serious
+     - The mean is taken over the window's pixels below ``BG_LEVEL`` only: void if
+       count x (*p* + ``OFFSET``) > sum.
+     - ``+test=classes``: the 8 x 8 ball with its 2 x 2 void and a large solid ball at one ``OFFSET``,
+       against the model.
+   * - 14
+     - After one aborted frame the core pads the short line at one column a cycle while the next frame
+       arrives faster than it can be stored, so that frame overflows, and so does every later one.
+     - serious
+     - Nothing is ever padded. A frame start restarts the threshold at row 0, column 0 at once, and the
+       labeler ends the old frame before the new frame's first classified row. Missing columns of a short
+       line read as background through the stored line length.
+     - ``+test=geometry``: an early frame start in mid-line followed by back-to-back frames, which are
+       measured exactly. ``+test=errors``: an overflow in mid-line, and the next frame measured exactly.
+   * - 15
+     - A merged-away ball label is reused while a void still names it as parent, so the void's area goes
+       to the new ball. Holding merged labels until their ball closes exhausts the pool and hangs
+       the chip.
+     - serious
+     - The resolved parent is written with every void run. A merged-away label is released with a
+       ``BALL_RELEASE`` or ``VOID_RELEASE`` command sent after every run and close of the following row,
+       so it is free only once they have passed the accumulator. With no label on its way back the
+       labeler leaves a run unlabeled rather than wait forever.
+     - ``+test=labels``: a void in an arm that merges away, then a new ball taking that label, and a mesh
+       with four merges a row over 200 rows. ``+test=errors``: a slice that exhausts the labels, with no
+       hang and the next frame exact.
+   * - 16
+     - BIST is accepted after a frame's last row while closed balls still wait for the fitter in the
+       accumulator memories, and March C- erases them without a trace.
+     - serious
+     - A start is accepted only with no frame open, the input FIFO empty and the accumulator (run queue,
+       closed list) and the fitter idle, and is refused otherwise with ``BIST_REFUSED``.
+     - ``+test=bist``: a start just after a frame's end with ``res_ready`` low and closed balls waiting is
+       refused, and every record of the frame arrives.
+   * - 17
+     - With ``res_ready`` held low over several frames, a frame start finds even the kept FIFO entry full
+       and is lost, so every later record carries the wrong frame number and the dropped count is short.
+     - serious
+     - Frame starts are numbered in the ``pix_clk`` domain, discarded ones included. The number travels
+       with the frame-start word, and the gap to the previous kept frame is added to ``DROPPED_FRAMES``.
+     - ``+test=errors``: ``res_ready`` low for more than two frames, then every frame number and
+       ``DROPPED_FRAMES`` checked.
