@@ -96,9 +96,10 @@ package chenille_pkg;
     logic [FRAME_NUMBER_BITS-1:0] frame_number;
   } class_word_t;
 
-  // Labeler to accumulator commands, in stream order
+  // Labeler to accumulator beats, in stream order. A beat carries a pixel, a command, or both, and the
+  // pixel counts first.
   typedef enum logic [3:0] {
-    ACC_PIXEL = 4'd0,
+    ACC_NONE = 4'd0,
     ACC_BALL_RUN = 4'd1,
     ACC_VOID_RUN = 4'd2,
     ACC_BALL_MERGE = 4'd3,
@@ -111,8 +112,7 @@ package chenille_pkg;
     ACC_FRAME_DONE = 4'd10
   } acc_kind_t;
 
-  // Field use by kind:
-  //   PIXEL          x, y, ball, void_pixel
+  // Pixel fields, when pixel_valid: x, y, ball, void_pixel. Command fields by kind:
   //   BALL_RUN       label, first
   //   VOID_RUN       label (void), other (parent ball, resolved), first
   //   BALL_MERGE     label (from), other (into)
@@ -124,6 +124,7 @@ package chenille_pkg;
   //   VOID_RELEASE   label (a merged-away void label); frees it
   //   FRAME_DONE     frame_number; every BALL_CLOSE of that frame comes before it
   typedef struct packed {
+    logic pixel_valid;
     acc_kind_t kind;
     logic [LABEL_BITS-1:0] label;
     logic [LABEL_BITS-1:0] other;

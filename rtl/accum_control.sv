@@ -1,0 +1,658 @@
+// Issue and pipeline control of the accumulator. Commands leave the run queue in order as one or two
+// accesses each; an access reads the ball macros and the void table at its issue edge and writes them two
+// edges later. A read waits while a write holds the macro, and a read of the label written in the next
+// cycle takes the forwarded record. Free cycles read the head of the closed-ball list for the fitter, and
+// parent lookups take the void table at a fixed time.
+module accum_control
+  import chenille_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic clear,
+
+  // Run queue head
+  input  logic queue_valid,
+  input  acc_kind_t queue_kind,
+  input  logic [8:0] queue_label,
+  input  logic [8:0] queue_other,
+  input  logic queue_first,
+  input  logic queue_invalid,
+  input  logic [7:0] queue_frame_number,
+  output logic queue_pop,
+
+  // Run terms and void run counts
+  input  logic [2:0] terms_count,
+  input  logic [1:0] terms_arriving,
+  output logic terms_pop,
+  input  logic [2:0] void_runs_count,
+  input  logic void_runs_arriving,
+  output logic void_runs_pop,
+
+  // Parent lookup
+  input  logic parent_req_valid,
+  input  logic [8:0] parent_req_label,
+
+  // Ball record macros
+  output logic ball_enable,
+  output logic ball_write,
+  output logic [8:0] ball_address,
+  output logic record_keep,
+  output logic record_add_terms,
+  output logic record_add_merge,
+  output logic record_add_void,
+  output logic record_link_write,
+  output logic [9:0] record_link_data,
+  output logic record_forward,
+  output logic record_forward_body,
+  input  logic [19:0] record_area,
+  input  logic [29:0] record_sum_x,
+  input  logic [29:0] record_sum_y,
+  input  logic [39:0] record_sum_xx,
+  input  logic [39:0] record_sum_yy,
+  input  logic [39:0] record_sum_xy,
+  input  logic [19:0] record_void_total,
+  input  logic [19:0] record_void_largest,
+  input  logic [8:0] record_link,
+  input  logic record_link_invalid,
+
+  // Void table macro
+  output logic void_enable,
+  output logic void_write,
+  output logic [8:0] void_address,
+  output logic entry_write,
+  output logic entry_keep,
+  output logic entry_add_count,
+  output logic entry_add_capture,
+  output logic entry_set_parent,
+  output logic entry_set_open_edge,
+  output logic entry_forward,
+  output logic entry_capture,
+  output logic [8:0] entry_parent,
+  output logic lookup_answer,
+
+  // Fitter side
+  output fit_word_t out_word,
+  output logic out_valid,
+  input  logic out_ready,
+
+  // Label returns
+  output logic ball_free_valid,
+  output logic [8:0] ball_free_label,
+  output logic void_free_valid,
+  output logic [8:0] void_free_label,
+
+  output logic busy
+);
+
+  // Access kinds on the ball macros
+  localparam logic [2:0] BALL_NONE = 3'd0;
+  localparam logic [2:0] BALL_ADD = 3'd1;
+  localparam logic [2:0] BALL_FIRST = 3'd2;
+  localparam logic [2:0] BALL_MERGE_FROM = 3'd3;
+  localparam logic [2:0] BALL_MERGE_INTO = 3'd4;
+  localparam logic [2:0] BALL_VOID_ADD = 3'd5;
+  localparam logic [2:0] BALL_LINK = 3'd6;
+  localparam logic [2:0] BALL_FIT = 3'd7;
+
+  // Access kinds on the void table
+  localparam logic [2:0] VOID_NONE = 3'd0;
+  localparam logic [2:0] VOID_ADD = 3'd1;
+  localparam logic [2:0] VOID_FIRST = 3'd2;
+  localparam logic [2:0] VOID_MERGE_FROM = 3'd3;
+  localparam logic [2:0] VOID_MERGE_INTO = 3'd4;
+  localparam logic [2:0] VOID_OPEN_EDGE = 3'd5;
+  localparam logic [2:0] VOID_CLOSE_READ = 3'd6;
+
+  localparam int FRAME_SLOTS = 4;
+
+  function automatic logic ball_reads(input logic [2:0] kind);
+    ball_reads = (kind == BALL_ADD) | (kind == BALL_MERGE_FROM) | (kind == BALL_MERGE_INTO)
+               | (kind == BALL_VOID_ADD) | (kind == BALL_FIT);
+  endfunction
+
+  function automatic logic ball_writes(input logic [2:0] kind);
+    ball_writes = (kind == BALL_ADD) | (kind == BALL_FIRST) | (kind == BALL_MERGE_INTO)
+                | (kind == BALL_VOID_ADD) | (kind == BALL_LINK);
+  endfunction
+
+  function automatic logic void_reads(input logic [2:0] kind);
+    void_reads = (kind == VOID_ADD) | (kind == VOID_MERGE_FROM) | (kind == VOID_MERGE_INTO)
+               | (kind == VOID_CLOSE_READ);
+  endfunction
+
+  function automatic logic void_writes(input logic [2:0] kind);
+    void_writes = (kind == VOID_ADD) | (kind == VOID_FIRST) | (kind == VOID_MERGE_INTO) | (kind == VOID_OPEN_EDGE);
+  endfunction
+
+  function automatic logic uses_terms(input logic [2:0] kind);
+    uses_terms = (kind == BALL_ADD) | (kind == BALL_FIRST);
+  endfunction
+
+  function automatic logic uses_void_run(input logic [2:0] kind);
+    uses_void_run = (kind == VOID_ADD) | (kind == VOID_FIRST);
+  endfunction
+
+  // Pipeline registers: stage 1 holds the access read at the last edge, stage 2 the one whose
+  // read data is registered and which writes at the next edge.
+  logic [2:0] stage1_ball_kind;
+  logic [8:0] stage1_ball_label;
+  logic [2:0] stage1_void_kind;
+  logic [8:0] stage1_void_label;
+  logic [8:0] stage1_parent;
+  logic [9:0] stage1_link_data;
+  logic stage1_fit_invalid;
+  logic stage1_fit_next_head;
+
+  logic [2:0] stage2_ball_kind;
+  logic [8:0] stage2_ball_label;
+  logic [2:0] stage2_void_kind;
+  logic [8:0] stage2_void_label;
+  logic [8:0] stage2_parent;
+  logic [9:0] stage2_link_data;
+  logic stage2_fit_invalid;
+  logic stage2_fit_next_head;
+  logic stage2_ball_forward;
+  logic stage2_ball_forward_body;
+  logic stage2_void_forward;
+
+  // Parent lookup stages: request registered, read issued, read done, answer
+  logic lookup_stage1;
+  logic lookup_stage2;
+  logic lookup_stage3;
+  logic lookup_stage4;
+  logic [8:0] lookup_label1;
+  logic [8:0] lookup_label2;
+  logic [8:0] lookup_label3;
+  logic lookup_forward;
+
+  // Closed-ball list
+  logic [9:0] list_count;
+  logic [8:0] list_head;
+  logic list_head_invalid;
+  logic list_head_pending;
+  logic [8:0] list_tail;
+
+  // Frames of the closed balls
+  logic [7:0] frame_number [FRAME_SLOTS];
+  logic [15:0] frame_balls [FRAME_SLOTS];
+  logic frame_done [FRAME_SLOTS];
+  logic [1:0] frame_read_pointer;
+  logic [1:0] frame_write_pointer;
+  logic [2:0] frame_count;
+  logic [15:0] frame_balls_read;
+  logic [1:0] frame_tail_pointer;
+  logic frame_tail_open;
+
+  assign frame_tail_pointer = frame_write_pointer - 2'd1;
+  assign frame_tail_open = (frame_count != 3'd0) & ~frame_done[frame_tail_pointer];
+
+  // Two-access commands
+  logic second_step;
+
+  // Ball label returns
+  logic [8:0] free_labels [2];
+  logic [1:0] free_count;
+
+  // Output word
+  logic [8:0] out_label;
+
+  // Access of the run queue head
+  logic [2:0] head_ball_kind;
+  logic [8:0] head_ball_label;
+  logic [2:0] head_void_kind;
+  logic [8:0] head_void_label;
+  logic [9:0] head_link_data;
+  logic head_last_step;
+  logic head_resources;
+  logic head_ball_free;
+  logic head_void_free;
+  logic head_close;
+  logic head_frame_done;
+
+  logic [1:0] terms_in_flight;
+  logic [1:0] void_runs_in_flight;
+  logic [3:0] terms_available;
+  logic [3:0] void_runs_available;
+  logic frame_room;
+
+  // A run access reads its terms in stage 2, so terms that reach the queue by then count already
+  assign terms_available = {1'b0, terms_count} + {2'd0, terms_arriving};
+  assign void_runs_available = {1'b0, void_runs_count} + {3'd0, void_runs_arriving};
+
+  assign terms_in_flight = 2'(uses_terms(stage1_ball_kind)) + 2'(uses_terms(stage2_ball_kind));
+  assign void_runs_in_flight = 2'(uses_void_run(stage1_void_kind)) + 2'(uses_void_run(stage2_void_kind));
+  assign frame_room = frame_tail_open | (frame_count != 3'(FRAME_SLOTS));
+
+  always_comb begin
+    head_ball_kind = BALL_NONE;
+    head_ball_label = queue_label;
+    head_void_kind = VOID_NONE;
+    head_void_label = queue_label;
+    head_link_data = {queue_invalid, queue_label};
+    head_last_step = 1'b1;
+    head_resources = 1'b1;
+    head_ball_free = 1'b0;
+    head_void_free = 1'b0;
+    head_close = 1'b0;
+    head_frame_done = 1'b0;
+    case (queue_kind)
+      ACC_BALL_RUN: begin
+        head_ball_kind = queue_first ? BALL_FIRST : BALL_ADD;
+        head_resources = {2'd0, terms_in_flight} < terms_available;
+      end
+      ACC_VOID_RUN: begin
+        head_void_kind = queue_first ? VOID_FIRST : VOID_ADD;
+        head_resources = {2'd0, void_runs_in_flight} < void_runs_available;
+      end
+      ACC_BALL_MERGE: begin
+        // The source read waits until the read of the target can follow it in the next cycle
+        head_ball_kind = second_step ? BALL_MERGE_INTO : BALL_MERGE_FROM;
+        head_ball_label = second_step ? queue_other : queue_label;
+        head_last_step = second_step;
+        head_resources = second_step | ~ball_writes(stage1_ball_kind);
+      end
+      ACC_VOID_MERGE: begin
+        head_void_kind = second_step ? VOID_MERGE_INTO : VOID_MERGE_FROM;
+        head_void_label = second_step ? queue_other : queue_label;
+        head_last_step = second_step;
+      end
+      ACC_VOID_OPEN_EDGE: begin
+        head_void_kind = VOID_OPEN_EDGE;
+      end
+      ACC_VOID_CLOSE: begin
+        head_void_kind = second_step ? VOID_NONE : VOID_CLOSE_READ;
+        head_ball_kind = second_step ? BALL_VOID_ADD : BALL_NONE;
+        head_ball_label = queue_other;
+        head_last_step = second_step;
+        head_void_free = second_step;
+      end
+      ACC_BALL_CLOSE: begin
+        head_ball_kind = (list_count != 10'd0) ? BALL_LINK : BALL_NONE;
+        head_ball_label = list_tail;
+        head_resources = frame_room;
+        head_close = 1'b1;
+      end
+      ACC_BALL_RELEASE: begin
+        head_resources = free_count != 2'd2;
+        head_ball_free = 1'b1;
+      end
+      ACC_VOID_RELEASE: begin
+        head_void_free = 1'b1;
+      end
+      ACC_FRAME_DONE: begin
+        head_resources = frame_room;
+        head_frame_done = 1'b1;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // Issue decision for the next edge
+  logic ball_write_due;
+  logic void_write_due;
+  logic head_issue;
+  logic fit_candidate;
+  logic fit_issue;
+  logic fit_in_flight;
+  logic frame_word_ready;
+
+  assign ball_write_due = ball_writes(stage2_ball_kind);
+  assign void_write_due = void_writes(stage2_void_kind);
+
+  assign head_issue = queue_valid & head_resources
+                    & ~(ball_reads(head_ball_kind) & ball_write_due)
+                    & ~(void_reads(head_void_kind) & (void_write_due | lookup_stage2))
+                    & ~(void_writes(head_void_kind) & parent_req_valid);
+
+  assign fit_in_flight = (stage1_ball_kind == BALL_FIT) | (stage2_ball_kind == BALL_FIT);
+  assign fit_candidate = (list_count != 10'd0) & ~list_head_pending & ~fit_in_flight & ~out_valid
+                       & (frame_balls_read != frame_balls[frame_read_pointer]);
+  assign fit_issue = ~head_issue & fit_candidate & ~ball_write_due;
+
+  assign frame_word_ready = (frame_count != 3'd0) & frame_done[frame_read_pointer]
+                          & (frame_balls_read == frame_balls[frame_read_pointer]) & ~fit_in_flight & ~out_valid;
+
+  assign queue_pop = head_issue & head_last_step;
+
+  // Macro pins
+  assign ball_enable = ball_write_due | (head_issue & ball_reads(head_ball_kind)) | fit_issue;
+  assign ball_write = ball_write_due;
+  assign ball_address = ball_write_due ? stage2_ball_label : (fit_issue ? list_head : head_ball_label);
+
+  assign void_enable = void_write_due | lookup_stage2 | (head_issue & void_reads(head_void_kind));
+  assign void_write = void_write_due;
+  assign void_address = void_write_due ? stage2_void_label : (lookup_stage2 ? lookup_label2 : head_void_label);
+
+  // Pipeline
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1_ball_kind <= BALL_NONE;
+      stage1_ball_label <= '0;
+      stage1_void_kind <= VOID_NONE;
+      stage1_void_label <= '0;
+      stage1_parent <= '0;
+      stage1_link_data <= '0;
+      stage1_fit_invalid <= 1'b0;
+      stage1_fit_next_head <= 1'b0;
+      stage2_ball_kind <= BALL_NONE;
+      stage2_ball_label <= '0;
+      stage2_void_kind <= VOID_NONE;
+      stage2_void_label <= '0;
+      stage2_parent <= '0;
+      stage2_link_data <= '0;
+      stage2_fit_invalid <= 1'b0;
+      stage2_fit_next_head <= 1'b0;
+      stage2_ball_forward <= 1'b0;
+      stage2_ball_forward_body <= 1'b0;
+      stage2_void_forward <= 1'b0;
+    end else if (clear) begin
+      stage1_ball_kind <= BALL_NONE;
+      stage1_void_kind <= VOID_NONE;
+      stage2_ball_kind <= BALL_NONE;
+      stage2_void_kind <= VOID_NONE;
+      stage2_ball_forward <= 1'b0;
+      stage2_void_forward <= 1'b0;
+    end else begin
+      if (head_issue) begin
+        stage1_ball_kind <= head_ball_kind;
+        stage1_ball_label <= head_ball_label;
+        stage1_void_kind <= head_void_kind;
+        stage1_void_label <= head_void_label;
+        stage1_parent <= queue_other;
+        stage1_link_data <= head_link_data;
+        stage1_fit_next_head <= 1'b0;
+      end else if (fit_issue) begin
+        stage1_ball_kind <= BALL_FIT;
+        stage1_ball_label <= list_head;
+        stage1_void_kind <= VOID_NONE;
+        stage1_fit_invalid <= list_head_invalid;
+        stage1_fit_next_head <= list_count != 10'd1;
+      end else begin
+        stage1_ball_kind <= BALL_NONE;
+        stage1_void_kind <= VOID_NONE;
+      end
+      stage2_ball_kind <= stage1_ball_kind;
+      stage2_ball_label <= stage1_ball_label;
+      stage2_void_kind <= stage1_void_kind;
+      stage2_void_label <= stage1_void_label;
+      stage2_parent <= stage1_parent;
+      stage2_link_data <= stage1_link_data;
+      stage2_fit_invalid <= stage1_fit_invalid;
+      stage2_fit_next_head <= stage1_fit_next_head;
+      stage2_ball_forward <= ball_reads(stage1_ball_kind) & ball_writes(stage2_ball_kind)
+                           & (stage1_ball_label == stage2_ball_label);
+      stage2_ball_forward_body <= stage2_ball_kind != BALL_LINK;
+      stage2_void_forward <= void_reads(stage1_void_kind) & void_writes(stage2_void_kind)
+                           & (stage1_void_label == stage2_void_label);
+    end
+  end
+
+  // Parent lookup: the request blocks a void write two edges ahead, then reads at that edge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_stage1 <= 1'b0;
+      lookup_stage2 <= 1'b0;
+      lookup_stage3 <= 1'b0;
+      lookup_stage4 <= 1'b0;
+      lookup_label1 <= '0;
+      lookup_label2 <= '0;
+      lookup_label3 <= '0;
+      lookup_forward <= 1'b0;
+    end else if (clear) begin
+      lookup_stage1 <= 1'b0;
+      lookup_stage2 <= 1'b0;
+      lookup_stage3 <= 1'b0;
+      lookup_stage4 <= 1'b0;
+    end else begin
+      lookup_stage1 <= parent_req_valid;
+      lookup_stage2 <= lookup_stage1;
+      lookup_stage3 <= lookup_stage2;
+      lookup_stage4 <= lookup_stage3;
+      lookup_label1 <= parent_req_label;
+      lookup_label2 <= lookup_label1;
+      lookup_label3 <= lookup_label2;
+      lookup_forward <= void_writes(stage2_void_kind) & (lookup_label3 == stage2_void_label);
+    end
+  end
+
+  // Datapath controls of the access in stage 2
+  assign record_keep = stage2_ball_kind != BALL_FIRST;
+  assign record_add_terms = uses_terms(stage2_ball_kind);
+  assign record_add_merge = stage2_ball_kind == BALL_MERGE_INTO;
+  assign record_add_void = stage2_ball_kind == BALL_VOID_ADD;
+  assign record_link_write = stage2_ball_kind == BALL_LINK;
+  assign record_link_data = stage2_link_data;
+  assign record_forward = stage2_ball_forward;
+  assign record_forward_body = stage2_ball_forward_body;
+  assign terms_pop = uses_terms(stage2_ball_kind);
+
+  assign entry_write = void_write_due;
+  assign entry_keep = stage2_void_kind != VOID_FIRST;
+  assign entry_add_count = uses_void_run(stage2_void_kind);
+  assign entry_add_capture = stage2_void_kind == VOID_MERGE_INTO;
+  assign entry_set_parent = uses_void_run(stage2_void_kind);
+  assign entry_set_open_edge = stage2_void_kind == VOID_OPEN_EDGE;
+  assign entry_forward = stage2_void_forward | (lookup_stage4 & lookup_forward);
+  assign entry_capture = (stage2_void_kind == VOID_MERGE_FROM) | (stage2_void_kind == VOID_CLOSE_READ);
+  assign entry_parent = stage2_parent;
+  assign lookup_answer = lookup_stage4;
+  assign void_runs_pop = uses_void_run(stage2_void_kind);
+
+  // Command steps
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      second_step <= 1'b0;
+    end else if (clear) begin
+      second_step <= 1'b0;
+    end else if (head_issue) begin
+      second_step <= ~head_last_step;
+    end
+  end
+
+  // Closed-ball list
+  logic fit_done;
+
+  assign fit_done = stage2_ball_kind == BALL_FIT;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      list_count <= '0;
+      list_head <= '0;
+      list_head_invalid <= 1'b0;
+      list_head_pending <= 1'b0;
+      list_tail <= '0;
+    end else if (clear) begin
+      list_count <= '0;
+      list_head_pending <= 1'b0;
+    end else begin
+      if (head_issue & head_close) begin
+        list_count <= list_count + 10'd1;
+        list_tail <= queue_label;
+        if (list_count == 10'd0) begin
+          list_head <= queue_label;
+          list_head_invalid <= queue_invalid;
+        end
+      end else if (fit_issue) begin
+        list_count <= list_count - 10'd1;
+        list_head_pending <= list_count != 10'd1;
+      end
+      if (fit_done & stage2_fit_next_head) begin
+        list_head <= record_link;
+        list_head_invalid <= record_link_invalid;
+        list_head_pending <= 1'b0;
+      end
+    end
+  end
+
+  // Frames: closes and frame ends append to the newest slot, the fitter side drains the oldest
+  logic frame_push;
+  logic frame_pop;
+
+  // A slot is free once its frame-done word has gone to the fitter, so at most four frames wait here
+  assign frame_push = head_issue & (head_close | head_frame_done) & ~frame_tail_open;
+  assign frame_pop = out_valid & out_ready & (out_word.kind == FIT_FRAME_DONE);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int slot = 0; slot < FRAME_SLOTS; slot++) begin
+        frame_number[slot] <= '0;
+        frame_balls[slot] <= '0;
+        frame_done[slot] <= 1'b0;
+      end
+      frame_read_pointer <= '0;
+      frame_write_pointer <= '0;
+      frame_count <= '0;
+      frame_balls_read <= '0;
+    end else if (clear) begin
+      frame_read_pointer <= '0;
+      frame_write_pointer <= '0;
+      frame_count <= '0;
+      frame_balls_read <= '0;
+    end else begin
+      if (frame_push) begin
+        frame_number[frame_write_pointer] <= queue_frame_number;
+        frame_balls[frame_write_pointer] <= {15'd0, head_close};
+        frame_done[frame_write_pointer] <= head_frame_done;
+        frame_write_pointer <= frame_write_pointer + 2'd1;
+      end else if (head_issue & head_close) begin
+        frame_balls[frame_tail_pointer] <= frame_balls[frame_tail_pointer] + 16'd1;
+      end else if (head_issue & head_frame_done) begin
+        frame_number[frame_tail_pointer] <= queue_frame_number;
+        frame_done[frame_tail_pointer] <= 1'b1;
+      end
+      if (frame_pop) begin
+        frame_read_pointer <= frame_read_pointer + 2'd1;
+        frame_balls_read <= '0;
+      end else if (fit_issue) begin
+        frame_balls_read <= frame_balls_read + 16'd1;
+      end
+      if (frame_push & ~frame_pop) begin
+        frame_count <= frame_count + 3'd1;
+      end else if (frame_pop & ~frame_push) begin
+        frame_count <= frame_count - 3'd1;
+      end
+    end
+  end
+
+  // Output word to the fitter
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_word <= '0;
+      out_valid <= 1'b0;
+      out_label <= '0;
+    end else if (clear) begin
+      out_valid <= 1'b0;
+    end else begin
+      if (fit_done) begin
+        out_word.kind <= FIT_BALL;
+        out_word.area <= record_area;
+        out_word.sum_x <= record_sum_x;
+        out_word.sum_y <= record_sum_y;
+        out_word.sum_xx <= record_sum_xx;
+        out_word.sum_yy <= record_sum_yy;
+        out_word.sum_xy <= record_sum_xy;
+        out_word.void_total <= record_void_total;
+        out_word.void_largest <= record_void_largest;
+        out_word.invalid <= stage2_fit_invalid;
+        out_word.frame_number <= frame_number[frame_read_pointer];
+        out_word.ball_count <= '0;
+        out_label <= stage2_ball_label;
+        out_valid <= 1'b1;
+      end else if (frame_word_ready) begin
+        out_word <= '0;
+        out_word.kind <= FIT_FRAME_DONE;
+        out_word.frame_number <= frame_number[frame_read_pointer];
+        out_word.ball_count <= frame_balls[frame_read_pointer];
+        out_valid <= 1'b1;
+      end else if (out_ready) begin
+        out_valid <= 1'b0;
+      end
+    end
+  end
+
+  // Ball label returns: a released label and a handed-over ball can meet in one cycle
+  logic handover;
+  logic release_label;
+
+  assign handover = out_valid & out_ready & (out_word.kind == FIT_BALL);
+  assign release_label = head_issue & head_ball_free;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_labels[0] <= '0;
+      free_labels[1] <= '0;
+      free_count <= '0;
+    end else if (clear) begin
+      free_count <= '0;
+    end else begin
+      case ({free_count != 2'd0, handover, release_label})
+        3'b000: begin
+        end
+        3'b001: begin
+          free_labels[0] <= queue_label;
+          free_count <= 2'd1;
+        end
+        3'b010: begin
+          free_labels[0] <= out_label;
+          free_count <= 2'd1;
+        end
+        3'b011: begin
+          free_labels[0] <= out_label;
+          free_labels[1] <= queue_label;
+          free_count <= 2'd2;
+        end
+        3'b100: begin
+          free_labels[0] <= free_labels[1];
+          free_count <= free_count - 2'd1;
+        end
+        3'b101: begin
+          if (free_count == 2'd1) begin
+            free_labels[0] <= queue_label;
+          end else begin
+            free_labels[0] <= free_labels[1];
+            free_labels[1] <= queue_label;
+          end
+        end
+        3'b110: begin
+          if (free_count == 2'd1) begin
+            free_labels[0] <= out_label;
+          end else begin
+            free_labels[0] <= free_labels[1];
+            free_labels[1] <= out_label;
+          end
+        end
+        default: begin
+          free_labels[0] <= out_label;
+          free_labels[1] <= queue_label;
+          free_count <= 2'd2;
+        end
+      endcase
+    end
+  end
+
+  assign ball_free_valid = free_count != 2'd0;
+  assign ball_free_label = free_labels[0];
+
+  // Void label returns
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      void_free_valid <= 1'b0;
+      void_free_label <= '0;
+    end else if (clear) begin
+      void_free_valid <= 1'b0;
+    end else begin
+      void_free_valid <= head_issue & head_void_free;
+      if (head_issue & head_void_free) begin
+        void_free_label <= queue_label;
+      end
+    end
+  end
+
+  assign busy = (stage1_ball_kind != BALL_NONE) | (stage1_void_kind != VOID_NONE)
+              | (stage2_ball_kind != BALL_NONE) | (stage2_void_kind != VOID_NONE)
+              | lookup_stage1 | lookup_stage2 | lookup_stage3 | lookup_stage4
+              | second_step | (list_count != 10'd0) | (frame_count != 3'd0) | out_valid
+              | (free_count != 2'd0) | void_free_valid;
+
+endmodule
