@@ -24,8 +24,8 @@ lint:
 	  $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
 	  tb/models/kit_cells.sv \
 	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x{64,32,16}_c2_bm_bist.v \
-	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
 
 # Sign-off of the sources: lock, design description and the top-level bench
 signoff-function:

@@ -16,6 +16,10 @@
     "rtl/pix_in_read.sv",
     "rtl/pix_in_write.sv",
     "rtl/pix_in.sv",
+    "rtl/thresh_control.sv",
+    "rtl/thresh_decide.sv",
+    "rtl/thresh_store.sv",
+    "rtl/thresh_window.sv",
     "rtl/thresh.sv",
     "rtl/labeler_alloc.sv",
     "rtl/labeler_equiv.sv",

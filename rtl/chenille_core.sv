@@ -155,10 +155,6 @@ module chenille_core
   logic [31:0] lbl_line_read_data;
   logic [15:0] eq_ball_read_data;
   logic [15:0] eq_void_read_data;
-  logic parent_req_valid;
-  logic [8:0] parent_req_label;
-  logic parent_resp_valid;
-  logic [8:0] parent_resp_parent;
 
   labeler u_labeler (
     .clk(clk),
@@ -175,10 +171,6 @@ module chenille_core
     .ball_free_label(ball_free_label),
     .void_free_valid(void_free_valid),
     .void_free_label(void_free_label),
-    .parent_req_valid(parent_req_valid),
-    .parent_req_label(parent_req_label),
-    .parent_resp_valid(parent_resp_valid),
-    .parent_resp_parent(parent_resp_parent),
     .label_stall_pulse(label_stall_pulse),
     .idle(labeler_idle),
     .bist_lbl_line(bist_lbl_line),
@@ -216,10 +208,10 @@ module chenille_core
     .ball_free_label(ball_free_label),
     .void_free_valid(void_free_valid),
     .void_free_label(void_free_label),
-    .parent_req_valid(parent_req_valid),
-    .parent_req_label(parent_req_label),
-    .parent_resp_valid(parent_resp_valid),
-    .parent_resp_parent(parent_resp_parent),
+    .parent_req_valid(1'b0),
+    .parent_req_label(9'd0),
+    .parent_resp_valid(),
+    .parent_resp_parent(),
     .out_word(fit_word),
     .out_valid(fit_valid),
     .out_ready(fit_ready),
@@ -324,7 +316,7 @@ module chenille_core
   logic [10:0] bist_fail_map;
   logic [15:0] bist_cycles;
 
-  assign units_idle = ~frame_open & labeler_idle & accum_idle & fitter_idle;
+  assign units_idle = ~frame_open & ~fifo_valid & ~soft_reset & labeler_idle & accum_idle & fitter_idle;
 
   mbist u_mbist (
     .clk(clk),

@@ -50,3 +50,66 @@ module sg13g2_and2_2 (
   assign X = A & B;
 
 endmodule
+
+// Pads, with the pad pin in the direction that the chip uses it
+module sg13g2_IOPadIn (
+  inout  wire iovdd,
+  inout  wire iovss,
+  inout  wire vdd,
+  inout  wire vss,
+  input  wire pad,
+  output wire p2c
+);
+
+  assign p2c = pad;
+
+endmodule
+
+module sg13g2_IOPadOut16mA (
+  inout  wire iovdd,
+  inout  wire iovss,
+  inout  wire vdd,
+  inout  wire vss,
+  output wire pad,
+  input  wire c2p
+);
+
+  assign pad = c2p;
+
+endmodule
+
+module sg13g2_IOPadVdd (
+  inout  wire iovdd,
+  inout  wire iovss,
+  inout  wire vdd,
+  inout  wire vss
+);
+
+endmodule
+
+module sg13g2_IOPadVss (
+  inout  wire iovdd,
+  inout  wire iovss,
+  inout  wire vdd,
+  inout  wire vss
+);
+
+endmodule
+
+module sg13g2_IOPadIOVdd (
+  inout  wire iovdd,
+  inout  wire iovss,
+  inout  wire vdd,
+  inout  wire vss
+);
+
+endmodule
+
+module sg13g2_IOPadIOVss (
+  inout  wire iovdd,
+  inout  wire iovss,
+  inout  wire vdd,
+  inout  wire vss
+);
+
+endmodule
