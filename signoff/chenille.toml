@@ -40,3 +40,14 @@ sdc = ["constraints/shift.sdc"]
 [[mode]]
 name = "bist"
 sdc = ["constraints/bist.sdc"]
+
+# Scan, stitched at layout
+[[inserted]]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "scan flops are swapped in after floorplanning and the eight chains are stitched after global placement, from pix_data[7:0] to the scan-out muxes in front of res_data[7:0]"
+
+[[allow]]
+what = "latch"
+names = ["u_scan_lockup_*"]
+reason = "lockup latches join chain segments on different clock branches, each opening on its launching clock"

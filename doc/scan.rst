@@ -1,0 +1,233 @@
+Scan
+====
+
+Every flip-flop in Chenille-BVM is a scan flip-flop, and all of them sit on eight chains that shift at
+25 MHz on ``clk``. Chain *i* enters on ``pix_data[i]`` and leaves on ``res_data[i]``, for *i* from 0 to 7,
+so the tester needs sixteen data pads and the three control pads ``clk``, ``test_mode`` and ``scan_en``.
+The chains are balanced within 5% of one another and are stitched by location from west to east, which
+is the direction from the scan-in pads to the scan-out pads.
+
+Test mode in the RTL
+--------------------
+
+The RTL carries everything that scan needs except the chains themselves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - What it does with ``test_mode`` or ``scan_en`` at 1
+   * - ``clock_mux`` in ``clk_rst`` (two)
+     - ``test_mode`` puts ``clk`` on the pixel and SPI domains, so every scan flop shifts on one clock.
+   * - ``reset_sync`` (three)
+     - ``test_mode`` bypasses the synchronizers, so ``rst_n`` reaches every flop directly.
+   * - ``clock_gate`` (four, ``sg13g2_slgcp_1``)
+     - ``scan_en`` is the test enable, so a gated unit shifts whatever its functional enable holds.
+   * - ``scan_mux`` in front of ``res_data[7:0]``
+     - ``test_mode`` selects the scan-out input, which the stitching connects to the end of a chain.
+   * - ``spi_slave`` bit counter
+     - Its reset is ``rst_n`` combined with ``spi_cs_n``, so the tester holds ``spi_cs_n`` at 0.
+
+The flip-flops become scan flip-flops (``sg13g2_sdfrbpq_1`` and ``_2``) in ``flow/scan.tcl``, before the
+power grid is built, because the swap crashes once the grid exists. Their scan enable pins are joined to
+the core side of the ``scan_en`` pad there, so that placement and repair see its real fanout. The scan
+data inputs stay open until global placement has put every flop in its place.
+
+Stitching
+---------
+
+``flow/scan_stitch.tcl`` works on the global placement, as a hook of ``flow/place.tcl``, or alone on a
+placed database. It stitches the whole chip in one pass.
+
+1. Each flop's clock branch is found by tracing its clock pin back through buffers and inverters to the
+   first other driver. That is the ``clk`` pad, the output of a clock mux, or the output of a clock gate,
+   so the design has seven branches. A falling-edge flop would stop the run.
+2. The first stage of every synchronizer (instances named ``*.stage1_reg``, from ``sync_bit`` and
+   ``reset_sync``, which include the Gray pointer synchronizers of ``pix_in``) is paired with the flop
+   that its output feeds. The pair is ordered as one item, first stage ahead of second stage. No chain
+   can then end on a first stage, and no lockup latch ever follows one, so the crossing check still
+   finds a first stage that feeds only its second stage.
+3. The flops are sorted by height and cut into eight bands of equal count, from south to north. Band *i*
+   becomes chain *i*, because ``pix_data[i]`` and ``res_data[i]`` sit at the same height on the west
+   and east sides, in the same south-to-north order.
+4. Each band is cut into columns and run through from west to east, up one column and down the next.
+   For *n* flops spread over a band *W* wide and *H* high, a serpentine's wire is about
+   *H* *W* / *w* + *n* *w* / 3 for a column width *w*, which is smallest at *w* = sqrt(3 *H* *W* / *n*).
+   For 1,142 flops in a band of 2,100 by 265 um, that is about 38 um.
+5. Inside a column the flops of one clock branch go together. The column starts with the branch on
+   which the previous column ended and finishes with the branch that has the most flops in the next
+   column, so a chain changes branch about once a column where branches mix, and never otherwise.
+6. Scan inputs are connected in order. The first flop of chain *i* takes the net from the ``p2c`` pin
+   of the ``pix_data[i]`` pad, and the last flop's ``Q`` replaces the tie on the ``A1`` input of
+   ``u_core.g_scan_out[i].u_scan_mux.u_cell``. A tie cell left without a load is removed.
+7. A lockup latch goes between two flops on different branches, as described below.
+8. The new cells are legalized with ``detailed_placement``, with the flow's padding.
+
+The script writes ``chains.txt`` (one line per chain with its length, lockup count, estimated wire,
+pads and end flops, then one line per lockup latch) and ``chain_order.txt`` (every flop of every chain
+in shift order, with its clock branch) into the scan build folder.
+
+Lockup latches
+--------------
+
+The pixel and SPI domains reach their flops through the clock muxes, and four units run behind clock
+gates. Their trees are built separately, so two neighbouring flops on a chain can see the same ``clk``
+edge several hundred picoseconds apart. Where a chain goes from one branch to another, we insert an
+``sg13g2_dllrq_1`` latch (``u_scan_lockup_<chain>_<n>``) with its ``RESET_B`` tied high by its own
+``sg13g2_tiehi``.
+
+The latch's ``GATE_N`` takes the clock of the launching flop, the one before it on the chain. The latch
+is then open while that clock is low and closed while it is high. Data launched at a rising edge is held
+back until the falling edge, so the capturing flop, whose own rising edge may come late by anything up
+to half a period, still takes the previous bit. Clocking the latch from the capturing branch would leave
+it open at the launching edge whenever that branch is late, which is exactly the case it has to cover.
+The latch adds no shift cycle, so a chain's length is its number of flops.
+
+The latches are placed beside their launching flop. In the sign-off configuration they are latches in
+the final netlist, so they must be listed under ``[[allow]]`` as ``u_scan_lockup_*`` with this reason.
+
+Chain lengths
+-------------
+
+The placed chip has 9,134 scan flops on seven clock branches, which gives these chains. The figures come
+from ``chains.txt`` of the stitching run and are copied into the hand-off file by a script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 22 12 12 22
+
+   * - Chain
+     - Scan-in pad
+     - Scan-out pad
+     - Flops
+     - Lockups
+     - Wire (mm, estimate)
+   * - 0
+     - ``pix_data[0]`` west 1
+     - ``res_data[0]`` east 1
+     - 1,141
+     - 14
+     - 25.3
+   * - 1
+     - ``pix_data[1]`` west 2
+     - ``res_data[1]`` east 2
+     - 1,142
+     - 31
+     - 26.8
+   * - 2
+     - ``pix_data[2]`` west 3
+     - ``res_data[2]`` east 3
+     - 1,142
+     - 50
+     - 32.5
+   * - 3
+     - ``pix_data[3]`` west 4
+     - ``res_data[3]`` east 4
+     - 1,142
+     - 53
+     - 29.1
+   * - 4
+     - ``pix_data[4]`` west 7
+     - ``res_data[4]`` east 7
+     - 1,141
+     - 37
+     - 26.7
+   * - 5
+     - ``pix_data[5]`` west 8
+     - ``res_data[5]`` east 8
+     - 1,142
+     - 41
+     - 29.9
+   * - 6
+     - ``pix_data[6]`` west 9
+     - ``res_data[6]`` east 9
+     - 1,142
+     - 33
+     - 33.2
+   * - 7
+     - ``pix_data[7]`` west 10
+     - ``res_data[7]`` east 10
+     - 1,142
+     - 7
+     - 28.3
+
+The chains differ by one flop (0.09%), against the 5% that the specification allows. The 266 lockup
+latches and their tie cells add about 9,700 um2. Most of them (172) join flops of the fitter, threshold and
+labeler behind their clock gates to ungated flops placed among them.
+
+Shift sequence
+--------------
+
+The tester runs every cycle with the same timing, taken from the shift constraints (inputs 40% and
+outputs 50% of the period, as for the SPI host at the same rate).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Signal
+     - Timing in each 40 ns cycle
+   * - ``clk``
+     - Rises at 0 ns and falls at 20 ns
+   * - ``pix_data[7:0]``, ``scan_en``
+     - Change at 16 ns and hold until 16 ns of the next cycle
+   * - ``res_data[7:0]``
+     - Strobed at 20 ns
+
+An input driven in a cycle is taken by the rising edge that starts the next cycle, and the strobe in a
+cycle reads the state after the rising edge that started it. Throughout the test, ``test_mode`` is 1,
+``rst_n`` is 1 once the start-up is done, ``spi_cs_n`` is 0, ``pix_clk`` and ``spi_sclk`` are 0, and the
+other inputs are 0. The start-up sets ``test_mode`` while ``rst_n`` is 0, gives two ``clk`` cycles in
+reset, and releases ``rst_n`` with ``clk`` stopped low, because in test mode the release reaches the flops
+without a synchronizer.
+
+A shift takes as many cycles as the longest chain (1,142). The first bit driven ends in the flop next to the
+scan-out pad, and a shorter chain simply passes its first extra bits out through ``res_data``. A pattern
+is a shift of 1,142 cycles with ``scan_en`` at 1, one capture cycle with ``scan_en`` at 0, and the next
+shift, during which the captured values come out while the next pattern goes in. At 25 MHz a pattern
+takes 1,143 cycles, or 45.7 us. The exact sequence for the tester, with the lengths and end flops of the
+current layout, is in ``handoff/scan_sequence.txt``. It is generated by ``scripts/scan_sequence`` from the
+chain report (``make scan-sequence``) and is not edited by hand.
+
+Checks
+------
+
+``scripts/check_scan_balance`` reads the chain report and fails unless it lists exactly chains 0 to 7,
+each from its own ``pix_data`` pad to its own ``res_data`` pad, with the longest at most 5% longer than
+the shortest and as many lockup lines as the chain lines count. It also fails on a missing report or any
+line it cannot parse. It was run on a report with one chain lengthened to 700 flops, one with a chain
+missing and one with an extra unreadable line, and failed on each.
+
+``scripts/scan_flush`` simulates the netlist that OpenROAD writes from a placed or final database, on
+Verilator. The standard cells and pads are built from the kit's Liberty with Yosys ``read_liberty``, the
+SRAMs use the kit's models, and bond pads and pad fillers get empty modules. The clock gate and the clock
+mux cell come from ``tests/scan/scan_flush_cells.sv``, because Liberty gives the clock gate no function.
+There the gated clocks rise 2 ns and the muxed clocks 3 ns after the ``clk`` root. Otherwise the netlist
+has no delays, so a chain that steps onto a later branch without a lockup latch, or through a latch on
+the wrong clock, takes the new bit at that step and comes out short.
+
+The bench ``tests/scan/scan_flush_tb.sv`` holds the pads as above, runs ``clk`` at 25 MHz with the
+tester's timing, and shifts 6,136 bits through all eight chains at once. These are zeros, a walking one,
+ones, a walking zero, 0101, 0011 and 256 pseudo-random bits that differ by chain. A chain passes when the
+walking one comes out after exactly its reported length and every bit comes out as it went in. The run
+prints ``N passed, N failed`` and fails unless all eight pass. It was seen to fail twice. With one scan
+input of chain 3 tied to 0, chain 3 failed and the other seven passed. With every lockup latch of
+chain 0 clocked from the capturing branch, chain 0 came out three flops short (one for each latch in
+front of a branch that rises later in the model) and the others passed. Shift timing with real clock
+trees is left to the ``shift`` mode of sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Make target
+     - Action
+   * - ``scan-stitch``
+     - Stitches ``SCAN_DB`` (a placed database without chains) into ``build/flow/scan``
+   * - ``check-scan-balance``
+     - Runs ``scripts/check_scan_balance`` on ``SCAN_CHAINS``
+   * - ``scan-flush``
+     - Writes the netlist of ``SCAN_FLUSH_DB`` and runs ``scripts/scan_flush`` on it
+   * - ``scan-sequence``
+     - Writes ``handoff/scan_sequence.txt`` from ``SCAN_CHAINS``
