@@ -83,24 +83,27 @@ selected with ``+test=``, and sign-off items are checks of ``make signoff``.
        is not allowed.
      - serious
      - A word holds one column pair, and the non-background pixels of a pair always belong to one ball and
-       its void pixels to one void. One ball label, one void label and two classes fit in 22 bits, so the
-       ball label of every upper pixel is known without a void-table read.
+       its void pixels to one void. One ball label and one void label, each with a provisional bit, and
+       two classes fit in 24 bits, so the word gives the ball label of every upper pixel, void pixels
+       included.
      - ``+test=labels``: a ball whose only link between two parts runs through void pixels of the previous
        row.
    * - 9
      - On the densest slice (8-pixel balls on a 12-pixel pitch, 7,056 balls) a fitter at 250 cycles a
        ball needs 1.76 M cycles, and the backlog of closed balls uses up the 512 labels.
      - serious
-     - The design conditions are stated. The fitter takes at most 128 cycles a ball. Open balls plus
-       unfitted closed balls below 512 is a design condition, met with 168 at most on that slice.
+     - The design conditions are stated. The fitter takes at most 128 cycles a ball (114 in the RTL).
+       Open balls plus unfitted closed balls below 512 is a design condition, met with 168 at most on that
+       slice.
      - ``+test=workload``: ``FIGURE cycles`` from ``FRAME_CYCLES`` at most 1,100,000, with ``OVERFLOW``
        and ``LABEL_STALL`` clear.
    * - 10
      - The label latency cannot be met where the plan measured it: a 40-pixel run reaches the run queue
        about 68 cycles after the 4-line point.
      - serious
-     - The latency runs from the pins to the ``PIXEL`` command entering the accumulator's run-sum stage.
-       The stage count is 5 + 4 + 6 + 4 = 19 core cycles after the 4 lines, against 20.
+     - The latency runs from the pins to the beat carrying the pixel entering the accumulator's run-sum
+       stage. The stage count is 9 (look-ahead and input FIFO) + 6 (threshold) + 3 (labeler) = 18 core
+       cycles after the 4 lines, against 20.
      - The stage count in the specification, and ``+test=geometry`` with the record delay of a one-pixel probe
        ball against its bound of 4 lines plus 200 core cycles.
    * - 11
@@ -130,9 +133,10 @@ selected with ``+test=``, and sign-off items are checks of ``make signoff``.
      - After one aborted frame the core pads the short line at one column a cycle while the next frame
        arrives faster than it can be stored, so that frame overflows, and so does every later one.
      - serious
-     - Nothing is ever padded. A frame start restarts the threshold at row 0, column 0 at once, and the
+     - An early frame start never pads. It restarts the threshold at row 0, column 0 at once, and the
        labeler ends the old frame before the new frame's first classified row. Missing columns of a short
-       line read as background through the stored line length.
+       line read as background through the stored line length, and the short line costs W - L + 4
+       cycles without input once, to classify the row four lines up over the whole width.
      - ``+test=geometry``: an early frame start in mid-line followed by back-to-back frames, which are
        measured exactly. ``+test=errors``: an overflow in mid-line, and the next frame measured exactly.
    * - 15
@@ -142,11 +146,12 @@ selected with ``+test=``, and sign-off items are checks of ``make signoff``.
      - serious
      - The resolved parent is written with every void run. A merged-away label is released with a
        ``BALL_RELEASE`` or ``VOID_RELEASE`` command sent after every run and close of the following row,
-       so it is free only once they have passed the accumulator. With no label on its way back the
-       labeler leaves a run unlabeled rather than wait forever.
+       so it is free only once they have passed the accumulator. Closed balls give their labels back once
+       fitted, so a label wait ends as long as closed balls hold labels (see 18 for the case where they do
+       not).
      - ``+test=labels``: a void in an arm that merges away, then a new ball taking that label, and a mesh
-       with four merges a row over 200 rows. ``+test=errors``: a slice that exhausts the labels, with no
-       hang and the next frame exact.
+       with four merges a row over 200 rows. ``+test=errors``: a slice whose closed balls use up the
+       labels faster than the result port drains them, with no hang and the next frame exact.
    * - 16
      - BIST is accepted after a frame's last row while closed balls still wait for the fitter in the
        accumulator memories, and March C- erases them without a trace.
@@ -163,3 +168,13 @@ selected with ``+test=``, and sign-off items are checks of ``make signoff``.
        with the frame-start word, and the gap to the previous kept frame is added to ``DROPPED_FRAMES``.
      - ``+test=errors``: ``res_ready`` low for more than two frames, then every frame number and
        ``DROPPED_FRAMES`` checked.
+   * - 18
+     - Every one of the 512 labels of one kind is held by objects still open in the current frame (open
+       balls or voids, provisional aliases, merged labels waiting for their row to end), which needs runs
+       or gaps narrower than the design conditions allow. The labeler waits for a label that only further
+       pixels of the frame could free, takes no further pixel, and the chip stops measuring until
+       ``SOFT_RESET`` or ``rst_n``.
+     - serious
+     - Open, not built yet. The specification states the behaviour, and the design condition that open
+       plus unfitted balls stay below 512 keeps it out of normal use.
+     - Not covered. No case reaches it.

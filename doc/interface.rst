@@ -230,8 +230,9 @@ come with as the first pixel of a line or of a frame. A frame start is also a li
 ``pix_line_start`` says. ``pix_valid`` may be low in any cycle, inside a line or between lines and frames,
 for as long as the source likes. The pixel port has no back-pressure, so the source never waits.
 
-``pix_data[15:12]`` must be zero. A word that enters the input FIFO with any of these bits set sets
-``STATUS.HIGH_BITS``, and its low 12 bits are used as usual. Words that are discarded set nothing.
+``pix_data[15:12]`` must be zero. A word with any of these bits set that arrives while the port accepts
+frames (``CONTROL.ENABLE`` at 1 and no BIST run) sets ``STATUS.HIGH_BITS``, whether the word is kept or
+discarded, and the low 12 bits of a kept word are used as usual.
 
 Frame geometry
 ~~~~~~~~~~~~~~
@@ -249,7 +250,8 @@ touching them is cut at the border. Each record's coordinates are frame coordina
 
 The core accepts frames only while ``CONTROL.ENABLE`` is 1 and no BIST run is busy. A word that arrives
 before the first frame start after a reset, after an overflow, after ``ENABLE`` was 0, or during a BIST
-run, is discarded until the next frame start is kept. Such discarded pixels set no status bit.
+run, is discarded until the next frame start is kept. Such discarded pixels set no status bit other than
+``HIGH_BITS``.
 
 Errors in the stream
 ~~~~~~~~~~~~~~~~~~~~
@@ -257,16 +259,32 @@ Errors in the stream
 Departures from the geometry are handled as in the table below. None of them stops the chip, and the
 frame that follows an error is measured normally. An invalid record has bit 119 set.
 
-Each error inside a frame has an error row *r*. For a short line it is that line, for a long line the line
-after it, and for an early frame start or an overflow the first line of the old frame that did not arrive
-complete. A ball whose last row is *r* - 6 or earlier is closed by row *r* - 5, whose 9 x 9 windows end at
-row *r* - 1, so the error cannot touch it and its record is valid. Every other ball of that frame gets an
-invalid record. After a short or long line the frame goes on, and the invalid records still hold exact
-measurements of the pixels as classified. After an early end the core has processed part of row *r* - 4, so
-the number and the contents of the invalid records depend on how far that row got, and only their frame
-number and flag are specified. With several errors in one frame, the first one sets *r*. A frame in which
-the labeler found no free label and none on its way back is treated in the same way, with its records
-invalid from the row that could not be labeled (the specification gives the rule) and ``LABEL_STALL`` set.
+Each error inside a frame has an error row *r*. For a short or a long line at line *k* it is the next line,
+*k* + 1, and for an early frame start or an overflow it is the first line of the old frame that did not
+arrive complete. A ball whose last row is *r* - 6 or earlier is valid and exact, and every ball of that
+frame whose last row is *r* - 5 or later gets an invalid record, with the one exception below. A short line
+at line *k* changes only the void classes of rows *k* - 4 to *k* + 4, because a pixel's ball mask depends on
+its own value alone, so a ball that ends on row *k* - 5 is not touched. With several errors in one frame,
+the lowest error row counts.
+
+After a short or long line the frame goes on, and the invalid records still hold exact measurements of the
+pixels as classified. After an early frame start or an overflow at a line boundary, no pixel of row
+*r* - 4 has been classified, and the invalid records are exact measurements of the rows up to *r* - 5.
+When the frame start or the overflow cuts a line, the core may have classified part of row *r* - 4. A ball
+whose last row is exactly *r* - 5 is then valid and exact if its close was decided before the cut, and
+invalid otherwise, and the number and the contents of the invalid records depend on how far that row got.
+Only their frame number and flag are specified.
+
+The labeler keeps the labels merged in the current and the previous row in a table of 16 entries for each
+mask. A frame with more than 16 merges of balls, or of voids, within two rows (outside the design
+conditions of the specification) overflows that table. The labeler then drops the merge, sets
+``LABEL_STALL``, and every ball of the frame that closes after that point gets an invalid record. When the
+labeler needs a label and none is free, it waits and sets ``LABEL_STALL``. The wait ends when a label comes
+back, normally when a closed ball has been handed to the fitter, and if it lasts, the input FIFO overflows
+under the rules below. If every
+label is held by objects still open in the current frame, no label can come back, and the chip takes no
+further pixel until ``SOFT_RESET`` or ``rst_n``. The design conditions of the specification keep this out
+of normal use.
 
 .. list-table:: Stream errors
    :header-rows: 1
@@ -276,18 +294,22 @@ invalid from the row that could not be labeled (the specification gives the rule
      - What the core does
      - Records
      - Status
-   * - Short line (a line or frame start after fewer than ``FRAME_WIDTH`` pixels)
-     - The missing columns of row *r* read as background. The new line starts at once.
+   * - Short line (a line start after *L* < ``FRAME_WIDTH`` pixels)
+     - The missing columns of the line read as background. The row four lines up is still classified over
+       the whole width, which takes ``FRAME_WIDTH`` - *L* + 4 core cycles without reading input, against
+       4 for a full line, so the input FIFO can overflow after a much shortened line. The new line then
+       starts.
      - Balls whose last row is *r* - 5 or later are invalid.
      - ``GEOMETRY_ERROR``
    * - Long line (a pixel after ``FRAME_WIDTH`` pixels without a line start)
      - The extra pixels are discarded until the next line or frame start.
      - As for a short line. None when the extra pixels follow the frame's last line.
      - ``GEOMETRY_ERROR``
-   * - Early frame start (before the frame's last pixel)
-     - The new frame starts at row 0, column 0 at once. The old frame's rows that were not yet classified
-       are dropped, and the old frame ends.
-     - Balls whose last row is *r* - 5 or later are closed and invalid. Earlier balls are valid.
+   * - Early frame start (before the frame's last pixel, also in the middle of a line)
+     - The new frame starts at row 0, column 0 at once, without any fill cycles. The old frame's rows that
+       were not yet classified are dropped, and the old frame ends.
+     - Balls whose last row is *r* - 5 or later are closed and invalid, except a ball that ends on row
+       *r* - 5 and closed before a cut in mid-line (above). Earlier balls are valid.
      - ``GEOMETRY_ERROR``, unless the old frame had overflowed
    * - Late frame start (a line start after the frame is complete)
      - The extra lines are discarded until the next frame start.
@@ -311,8 +333,10 @@ The input FIFO holds 16 words and is written in the ``pix_clk`` domain. The last
 frame-start word. An ordinary word that finds 15 entries in use overflows, while a frame-start word is
 written as long as any entry is free. An overflow sets ``STATUS.OVERFLOW`` within 4 core cycles of the lost
 word, not when the core reaches it. The core reads the FIFO at one word per core cycle when it is not
-stalled, so the FIFO overflows only when the labeler waits for a free label (``LABEL_STALL``) or the
-measurement pipeline is otherwise held up, for instance by a receiver that keeps ``res_ready`` low.
+stalled, except for 4 cycles at the end of every line from line 8 on, and ``FRAME_WIDTH`` - *L* + 4 cycles
+after a short line of *L* pixels. The FIFO therefore overflows only after a much shortened line, when the
+labeler waits for a free label (``LABEL_STALL``), or when the measurement pipeline is otherwise held up,
+for instance by a receiver that keeps ``res_ready`` low.
 
 Every frame start seen at the pins while the pixel side is out of reset is numbered, whether the frame is
 kept or discarded (``ENABLE`` at 0, a BIST run, an overflow, or no free FIFO entry). The number has 8 bits,
@@ -576,11 +600,11 @@ RW (read and write), W1C (write 1 to clear) or WC (any write clears).
    * - 2
      - ``HIGH_BITS``
      - sticky
-     - A word entered the input FIFO with ``pix_data[15:12]`` not zero
+     - A word with ``pix_data[15:12]`` not zero arrived while the port accepted frames
    * - 3
      - ``LABEL_STALL``
      - sticky
-     - The labeler waited for a free ball or void label
+     - The labeler waited for a free ball or void label, or dropped a merge
    * - 4
      - ``BIST_REFUSED``
      - sticky
@@ -617,7 +641,9 @@ and one above 1,024 as 1,024, and a read returns the stored value. Widths and he
 reads the frame's first pixel from the input FIFO to the cycle in which the frame's last record enters the
 record queue (or the frame ends, if it has no ball), less the cycles in which the core waited on an empty
 FIFO before it had read the frame's last word. Waiting for a slow source is therefore not counted, while
-waiting for the result receiver is. The count saturates at 2\ :sup:`32` - 1. ``FRAME_CYCLES``,
+waiting for the result receiver is. The count saturates at 2\ :sup:`32` - 1. The core counts up to six
+frames in flight at once, and a seventh, which only a receiver that holds ``res_ready`` low for long can
+cause, reads 0xFFFFFFFF. ``FRAME_CYCLES``,
 ``FRAME_NUMBER``, ``BALL_COUNT`` and ``STATUS.FRAME_DONE`` change together, in the cycle in which the frame
 completes. Frames complete in the order in which they started, and a frame still in the core at a
 ``SOFT_RESET`` never completes.
@@ -729,7 +755,8 @@ stopped the pixel side leaves reset at its second rising edge after it resumes.
      - Ignored
      - Ignored. Frame starts are neither numbered nor counted.
      - Words are discarded until a frame start is kept (``ENABLE`` is 0 after ``rst_n``). Frame numbers
-       restart at 0.
+       restart at 0. A frame start in the first ``pix_clk`` cycle after the pixel side leaves reset is
+       dropped and counted in ``DROPPED_FRAMES``.
    * - result output
      - ``res_clk``, ``res_valid`` and ``res_data`` are 0
      - ``res_clk`` runs. A started record finishes its 8 beats and other queued records are dropped.

@@ -68,13 +68,14 @@ Units
 
 Units pass words with a valid and ready pair in ``clk``, and a word moves when both are high at a rising
 edge. The stream from ``pix_in`` to ``thresh`` carries pixel words with their line and frame starts. A
-frame-start word also carries the frame's 8-bit number, the number of frame starts discarded just before
-it (the gap) and a flag that the previous kept frame lost words to an overflow. ``thresh`` sends
-``labeler`` one classified pixel a word, with its coordinates and an end-of-row mark, for the rows 4 to
-*H* - 5 only, and a ``FRAME_END`` word that closes the frame. ``labeler`` sends ``accum`` an in-order
-command stream (below). ``accum`` hands each closed ball's sums to ``fitter``, followed after a frame's last
-ball by a frame-done word with the frame's ball count, and ``fitter`` passes records to ``result_out``.
-Because every stream is in order, the records of a frame always leave after those of the frame before.
+frame-start word also carries the frame's 8-bit number, the number of frame starts discarded just before it
+(the gap) and a flag that the previous kept frame lost words to an overflow. ``thresh`` sends ``labeler``
+one classified pixel a word, with its coordinates, an end-of-row mark and an invalid flag, for the rows 4 to
+*H* - 5 only, and a ``FRAME_END`` word that closes the frame. ``labeler`` sends ``accum`` an in-order stream
+of beats, each carrying a pixel, a command or both (below). ``accum`` hands each closed ball's sums to
+``fitter``, followed after a frame's last ball by a frame-done word with the frame's ball count, and
+``fitter`` passes records to ``result_out``. Because every stream is in order, the records of a frame always
+leave after those of the frame before.
 
 Classification
 --------------
@@ -128,7 +129,7 @@ Rows 0 to 3 and *H* - 4 to *H* - 1, and columns 0 to 3 and *W* - 4 to *W* - 1, a
 background, so every window of a classed pixel lies inside the frame. *W* and *H* are the frame's
 ``FRAME_WIDTH`` and ``FRAME_HEIGHT``, and the threshold takes them, with ``BG_LEVEL`` and ``OFFSET``, when
 it reads the frame-start word. A column that a short line did not deliver reads as background in the
-window sums and in the class. The line store keeps each line's length for that, and writes no padding.
+window sums and in the class. The line store keeps each line's length for that and writes no padding.
 
 Labeling
 --------
@@ -159,30 +160,52 @@ Previous line
 
 ``u_lbl_line`` keeps the previous row's labels, one word for each pair of columns (2*k*, 2*k* + 1). Two
 ball pixels of one pair are 8-adjacent and so belong to one ball, and two void pixels of one pair belong
-to one void. A word therefore holds one 9-bit ball label, one 9-bit void label and the two pixels' 2-bit
-classes, 22 of its 32 bits. This gives the labeler the ball label of every upper pixel, void pixels
-included, without a read of the void table. A ball whose only link between two parts runs through void
-pixels of the previous row is therefore joined like any other. Stored labels are resolved through the
-equivalence tables when they are read, because merges made after the word was written are not in it.
+to one void. A word therefore holds one 9-bit ball label and one 9-bit void label, each with a bit that
+marks it provisional, and the two pixels' 2-bit classes, 24 of its 32 bits. The ball label is written for
+every ball pixel of the pair, void pixels included, so a ball whose only link between two parts runs
+through void pixels of the previous row is joined like any other.
+
+A run that starts with no upper neighbour takes a provisional label. If it reaches an upper run later in
+the row, it takes that run's label, and the provisional label becomes an alias of it in the equivalence
+table. This keeps merges rare, because the upper half of a ball widens to the left on many rows. The line
+reader resolves a provisional label through its alias once, a word ahead of need, and then returns it to
+the pool. A label that was merged away after the word was written is replaced through the merge table as
+the word enters the window.
 
 Merges and closes
 ~~~~~~~~~~~~~~~~~
 
-When a run touches two labels, the two are merged. The equivalence table's entry of the label that is
-merged away points to the label kept, and the accumulator adds the two records. A merge of balls adds the
-moment sums, the areas and the void totals, keeps the larger of the two largest voids, and ORs the flags.
-A merge of voids adds the areas and ORs the flags. A ball closes at the row after its last row, when that
-row has ended and none of its pixels was in it, or at the end of its frame. A void closes in the same way.
-A nested void closes at an earlier row than its ball, and when both close at a frame end the labeler sends
-the void's close first. When a nested void closes, its area is added to its parent's void total, and the
-parent's largest void becomes the larger of the two.
+When a run touches two labels, the two are merged. The label of the upper run is merged into the run's own
+label, which never changes once taken, and the accumulator adds the two records. A merge of balls adds the
+moment sums, the areas and the void totals and keeps the larger of the two largest voids. A merge of voids
+adds the areas and ORs the open-edge flags. A ball closes in the row after its last row, at the column after
+its rightmost run of the row above, when no pixel of the current row up to that column has touched it. A
+ball whose last row is the frame's last classified row, or that is still open when the frame ends early,
+closes at the end of its frame. A void closes in the same way. A nested void closes at an earlier row than
+its ball, and when both close at a frame end the labeler sends the void's close first. When a nested void
+closes, its area is added to its parent's void total, and the parent's largest void becomes the larger of
+the two.
+
+The labeler keeps the labels merged away in the current and the previous row in a merge table of 16
+entries a mask, in flops, so that a label read back from ``u_lbl_line`` is resolved with one lookup. With
+at most 8 merges a row the table never fills. If it does (more than 16 merges of one mask within two
+rows), the labeler drops the merge instead of waiting for a row end that only further pixels can bring.
+It pulses ``LABEL_STALL``, and every ball that closes after that in the frame gets an invalid record. The
+two parts stay separate balls unless a later run joins them, so no pixel is lost.
 
 Command stream
 ~~~~~~~~~~~~~~
 
-``labeler`` drives ``accum`` with one in-order stream of commands (``acc_cmd_t`` in the package). The run
-terms are summed in the accumulator's run-sum stage from the ``PIXEL`` commands, and a run command then
-assigns the oldest completed run to a label.
+``labeler`` drives ``accum`` with one in-order stream of beats (``acc_cmd_t`` in the package). A beat can
+carry a pixel and a command together. The pixel part (``pixel_valid``, *x*, *y*, ``ball``,
+``void_pixel``) extends the open runs in the accumulator's run-sum stage. The command part is ``ACC_NONE``
+when the beat has no command. When a beat carries both, the pixel counts first.
+
+A ball run ends at the first pixel that does not continue it (ball bit clear, another row, or a column
+that is not the next one), or at its own ``BALL_RUN`` when that comes right after its last pixel. The run
+command then assigns the oldest ended run to a label. The labeler sends a run's label on the beat of the
+first pixel after the run, which is outside the mask, or on a beat of its own. Void runs work in the same
+way with the void bit.
 
 .. list-table::
    :header-rows: 1
@@ -191,29 +214,31 @@ assigns the oldest completed run to a label.
    * - Command
      - Fields
      - Effect in ``accum``
-   * - ``PIXEL``
-     - *x*, *y*, ball, void
+   * - (pixel part)
+     - ``pixel_valid``, *x*, *y*, ``ball``, ``void_pixel``
      - Extends the open ball run (count, sum of *x*, sum of *x*\ :sup:`2`) and the open void run (count)
+   * - ``ACC_NONE``
+     -
+     - Nothing beyond the pixel
    * - ``BALL_RUN``
      - label, first
-     - The oldest completed ball run belongs to the label. Its row terms (*n* *y*, *n* *y*\ :sup:`2`,
+     - The oldest ended ball run belongs to the label. Its row terms (*n* *y*, *n* *y*\ :sup:`2`,
        *y* times the sum of *x*) are multiplied in. With first set the record is written, else added to.
    * - ``VOID_RUN``
-     - void, parent, first
-     - The oldest completed void run belongs to the void. Its area is added and its parent is replaced by
-       the resolved parent sent with every run, so a void never holds a label that was merged away and
-       used again.
+     - label (void), other (parent), first
+     - The oldest ended void run belongs to the void. Its area is added and the void's parent is replaced
+       by the one sent with the run.
    * - ``BALL_MERGE``
-     - from, into
+     - label (from), other (into)
      - Record *into* += record *from*, as described above
    * - ``VOID_MERGE``
-     - from, into
-     - Void area added, flags ORed
+     - label (from), other (into)
+     - Void area added, open-edge flags ORed
    * - ``VOID_OPEN_EDGE``
-     - void
+     - label (void)
      - Marks the void as not nested
    * - ``VOID_CLOSE``
-     - void, parent
+     - label (void), other (parent)
      - If nested, the parent's void total and largest void are updated. The void label is free again.
    * - ``BALL_CLOSE``
      - label, invalid, frame number
@@ -225,49 +250,87 @@ assigns the oldest completed run to a label.
      - frame number
      - Every ``BALL_CLOSE`` of that frame is ahead of it
 
+A void run's parent is the resolved label of the ball run that holds it. It can still be provisional when
+the ball run has not yet reached the row above, and it is then sent again with the void's next run.
+``VOID_CLOSE`` always names the resolved root, and the accumulator uses the parent of the close, so a void
+is never added to a label that was merged away and used again.
+
 Labels
 ~~~~~~
 
-Each pool has 512 labels. A label is taken first from a fresh-label counter, which hands out 0 to 511 once,
-and after that from a list of recycled labels. A reset or the end of a BIST run sets the counter back to 0
-and empties the list, which rebuilds the pool in one cycle.
+Each pool has 512 labels. A spare register holds the next free label, so that a run start never waits for
+a table read. It is refilled first from an 8-entry buffer of returned labels, then from a fresh-label
+counter, which hands out 0 to 511 once, and then from a stack of recycled labels linked through the
+equivalence entries of the free labels. A reset or the end of a BIST run clears the counter, the buffer,
+the stack and the merge tables, which rebuilds the pool in one cycle.
 
-A label comes back to its pool in three ways, and the accumulator returns each one when the command that
-frees it executes, at most one ball and one void label a cycle:
+A label comes back to its pool in four ways, at most one ball and one void label a cycle from the
+accumulator and one from the line reader:
 
 * A closed ball's label returns once its record has been handed to the fitter.
 * A void label returns when its ``VOID_CLOSE`` executes.
 * A label that was merged away returns with ``BALL_RELEASE`` or ``VOID_RELEASE``. The labeler sends that
   command only after every run and close of the row after the merge. By then no stored label of the
   previous line and no command still in the stream can name it, so a new ball can take it safely.
+* A provisional label returns when the line reader has resolved it through its alias.
 
-When the labeler needs a label and the pool is empty, it waits and sets ``STATUS.LABEL_STALL``, as long as a
-label is on its way back. That is a closed ball not yet handed to the fitter, or a release or void close
-still in the command stream. No pixel is lost inside the core, and if the wait is long the input FIFO
-overflows under the usual rules. If no label is on its way back, every label is held by an open ball or by a
-merged label that waits for the next row, and only further pixels could free one. Waiting would then hang
-the chip, so the labeler does not wait. It leaves that run without a label, so its pixels join no ball, sets
-``LABEL_STALL``, and every ball of the frame whose last row is that row or later gets an invalid record.
-Balls that closed before it are not touched, because a run that needs a new label touches no open ball. The
-number of invalid records depends on timing.
+When a run needs a label and the spare register is empty, the column waits, and if the whole pool is empty
+the labeler pulses ``LABEL_STALL`` once at the start of the wait. No pixel is lost inside the core, and if
+the wait is long the input FIFO overflows under the usual rules. The wait ends when a label comes back,
+which needs a closed ball to reach the fitter, or a release or void close to pass the accumulator.
+
+If every label of a kind is held by objects of the current frame (open balls or voids, provisional
+aliases, and merged labels waiting for their row to end), no label can come back, because only further
+pixels of that frame could free one and the labeler takes no further pixel. The chip then waits until
+``SOFT_RESET`` or ``rst_n``. The input FIFO overflows, ``OVERFLOW`` and ``LABEL_STALL`` are set, and no
+record of that frame or of any later frame appears. The design condition that open balls plus closed balls
+not yet fitted stay below 512 makes this impossible in normal use. At most 84 balls are open on the
+densest slice of the design conditions, and only a frame with several hundred objects of one kind open at
+the same time can reach the limit.
 
 Frames
 ~~~~~~
 
-The threshold never pads. At a frame's normal end it sends ``FRAME_END`` as soon as row *H* - 5 has been
-classified, which happens when row *H* - 1 is complete. At an early frame start or after an overflow it
-stops the old frame at once, sends ``FRAME_END`` with the invalid flag, and starts the new frame at row 0,
-column 0. The labeler closes every open ball and void of the old frame before the new frame's first
-classified row (row 4) arrives, which normally leaves it four rows of time. If it needs more, the
-threshold waits.
+Each row of 8 or more ends with 4 positions that take no input and complete the windows of the row's last
+four columns, so a full row takes *W* + 4 cycles. A short line of *L* pixels still has the row four lines
+up classified over the whole width, and takes *W* - *L* + 4 cycles without input. A short line can
+therefore cost up to *W* cycles, and the FIFO may overflow meanwhile, in which case the overflow rules
+apply to the rest of the frame. Nothing is written into the line store for the missing pixels, and the
+stored line length hides whatever the fill positions wrote there.
 
-A frame with an error has an error row *r*, as given in the interface specification, and every ball of the
-frame whose last row is *r* - 5 or later carries the invalid flag. The threshold learns of a short line when
-the next line or frame start arrives, and it cannot finish row *r* - 4 before then, because that row's last
-windows reach into row *r*. It marks the end of row *r* - 4 and every later row of the frame as invalid,
-and the labeler puts the flag on every close from there on. A long line is found only after row *r* - 4 has
-ended, which is why its error row is the line after it. At an early end the labeler closes what is still
-open with the flag.
+At a frame's normal end the threshold sends ``FRAME_END`` as soon as row *H* - 5 has been classified,
+which happens when row *H* - 1 is complete. An early frame start never pads. At an early frame start or
+after an overflow the threshold stops the old frame at once, sends ``FRAME_END`` with the invalid flag,
+and starts the new frame at row 0, column 0. The labeler closes every open ball and void of the old frame
+before the new frame's first classified row (row 4) arrives, which normally leaves it four rows of time.
+If it needs more, the threshold waits.
+
+A frame with an error has an error row *r*, as given in the interface specification. For a short or a
+long line at input line *k* it is *k* + 1, and for an early frame start or an overflow it is the first
+line that did not arrive complete. Every ball of the frame whose last row is *r* - 5 or later carries the
+invalid flag, and a ball whose last row is *r* - 6 or earlier is valid and exact.
+
+A short line has error row *k* + 1 because the ball mask of a row depends only on the row's own pixels.
+The missing pixels change only void classes within 4 rows of line *k*, so a ball whose last row is
+*k* - 5 = *r* - 6 is exact. It closes in row *r* - 5. The threshold learns of a short line when the next
+line start arrives, and of a long line when a pixel arrives where the next line start is due.
+Both happen before the first word of output row *r* - 4 (input row *r*) is formed. From that word on, the
+threshold sets the invalid flag on every word of the frame, ``PIXEL`` and ``FRAME_END``. When the labeler
+decides a close, it copies the invalid flag of the word that it is processing into ``BALL_CLOSE``, and it
+keeps the flag set for every later close of the frame. A ball whose last row is *r* - 5 closes in row
+*r* - 4, at a marked word, and a ball whose last row is *r* - 6 or earlier closes in row *r* - 5 or
+earlier, before any marked word.
+
+An early frame start or an overflow is found only when the frame start is read, after part of row *r* - 4
+may have been classified and sent. Those words are not marked, and only ``FRAME_END`` carries the flag.
+Every ball still open at that point closes at the frame end with the flag. A ball whose last row is
+exactly *r* - 5 closes at the column after its rightmost run in row *r* - 5. If the cut came after that
+column of row *r* - 4 had been classified, the ball has already closed, and its record is valid and exact.
+Otherwise it closes at the frame end and is invalid. The outcome for such a ball therefore depends on how
+far row *r* - 4 got. When the frame start comes at a line boundary, no word of row *r* - 4 has been
+classified, every ball whose last row is *r* - 5 or later is invalid, and the invalid records hold exact
+measurements of the rows up to *r* - 5, so the reference model predicts this case fully. A frame start
+after a short part of a line is an early frame start, not a short line.
 
 The accumulator keeps the frame numbers of its closed balls in four small registers rather than in the
 memories, so it holds closed balls of at most four frames. A ``BALL_CLOSE`` of a fifth frame waits in the
@@ -278,17 +341,22 @@ Frame accounting
 ~~~~~~~~~~~~~~~~
 
 ``regs`` counts ``FRAME_CYCLES`` for each frame from the threshold's frame-start pulse to the fitter's
-frame-done pulse for that frame, less the cycles in which the threshold reported that it waited on an
-empty FIFO before it read the frame's last word. Since up to six frames overlap, the start of each, less
-its waits, is kept in a 6-entry queue of 32-bit stamps. At a soft reset the queue is emptied, so a frame
-in the core at that time reports nothing.
+frame-done pulse for that frame, both included, less the cycles in which the threshold reported that it
+waited on an empty FIFO before it read the frame's last word. The RTL has six 32-bit counters, one for
+each frame that can be between these two pulses. A frame start takes a free counter, and only the counter
+of the newest frame holds while the threshold waits on the FIFO. Frames complete in the order in which
+they started, so the frame-done pulse reads and frees the counter of the oldest frame. A seventh frame in
+flight finds no free counter and its completion reads 0xFFFFFFFF. At a soft reset every counter is freed,
+so a frame in the core at that time reports nothing.
 
 Ball records and the void table
 -------------------------------
 
 A ball record is 256 bits across the four accumulator memories, addressed by the ball label. No arithmetic
-field straddles two memories, so no carry crosses between them. Each memory keeps 4 bits for flags and for
-the link of the closed-ball list, and the link is written with one masked write across all four.
+field straddles two memories, so no carry crosses between them. Each memory keeps 4 spare bits. Together
+they hold the link of the closed-ball list (9 bits) and the invalid flag of the next ball in the list, and
+they are written with one masked write across all four when a ball is linked behind the tail. A ball's
+first run sets them to zero, so a live record has no flags to combine in a merge.
 
 .. list-table::
    :header-rows: 1
@@ -296,7 +364,7 @@ the link of the closed-ball list, and the link is written with one masked write 
 
    * - Memory
      - Fields
-     - Flags and link bits
+     - Spare bits
    * - ``u_acc0``
      - sum of *x*\ :sup:`2` (40 bits), area (20)
      - 4
@@ -315,8 +383,9 @@ issued at *t* + 1, and if it names the same label, the sum being written replace
 the memory. This forwarding loop is one of the two single-cycle loops of the design, and the other is the
 labeler's left-neighbour decision.
 
-``u_void_tab`` holds one 32-bit word a void label: area (20 bits), parent ball label (9) and three flags
-(nested status, in use, spare).
+``u_void_tab`` holds one 32-bit word a void label: area (20 bits), parent ball label (9), the open-edge
+flag and two bits written as zero. A void with the open-edge flag clear is nested. The parent field is
+written with every void run but is not read, because ``VOID_CLOSE`` carries the parent itself.
 
 Closed balls wait in a list linked through the records, so a burst of closes costs no flops. The fitter
 takes them in order of closing.
@@ -347,16 +416,18 @@ is the floor of the square root, and bitlen the number of bits of a non-negative
 The record takes *cx*, *cy*, major, minor and the two ratios in the fields given in the interface
 specification, with the frame number and the invalid flag from the ``BALL_CLOSE`` and the area *n*.
 
-The fitter issues a new ball at most every 128 core cycles. Done one after another, with one bit a cycle,
-the four divisions by *n* and the three square roots take about 190 cycles, so the design must overlap
-them or retire two bits a cycle. The fitter also raises ``frame_done`` for ``regs`` in the cycle in which a
-frame's last record enters the record queue, or in which a frame without balls passes it.
+The fitter must take a new ball at most every 128 core cycles. Done one after another, with one bit a
+cycle, the four divisions by *n* and the three square roots would take about 190 cycles, so the RTL
+overlaps them: three multiply-accumulate lanes, two square-root units and two dividers run in a fixed
+schedule of 114 core cycles a ball, which is the designed figure of the RTL. The fitter raises
+``frame_done`` for ``regs`` in the cycle after a frame's last record has entered the record queue, or
+after the frame-done word of a frame without balls has been taken.
 
 Pipeline latency
 ----------------
 
 A pixel's label must reach the accumulator at most 4 lines plus 20 core cycles after the pixel arrives. We
-measure from the ``pix_clk`` edge that captures pixel (*x*, *y*) at the pins to the ``PIXEL`` command of
+measure from the ``pix_clk`` edge that captures pixel (*x*, *y*) at the pins to the beat that carries
 that pixel entering the accumulator's run-sum stage, by which time the labeler has decided the pixel's
 label. "4 lines" is the time between the captures of (*x*, *y*) and (*x*, *y* + 4). The count holds when
 the input FIFO is empty and nothing stalls, which the design conditions below ensure.
@@ -372,24 +443,26 @@ the input FIFO is empty and nothing stalls, which the design conditions below en
        (*x*, *y* + 4)
      - 5
      - 5
-   * - ``pix_in``: FIFO entry written at the capture edge, two-flop Gray pointer synchronizer in ``clk``,
-       read register
+   * - ``pix_in``: capture register, FIFO entry and Gray write pointer written at the next ``pix_clk`` edge
+       (10 ns), two-flop pointer synchronizer in ``clk`` and the edge at which the threshold takes the word
+       (at most 25 ns), 35 ns, which with the 40 ns above is 75 ns
      - 4
      - 9
    * - ``thresh``: line-store read and its register at the memory pins, column sums, window sum, class
-       compare, output register
+       compare, output queue
      - 6
      - 15
-   * - ``labeler``: neighbour labels (read ahead of the pixel), left-neighbour decision, label register,
-       command register
-     - 4
-     - 19
+   * - ``labeler``: input buffer, decision of both masks, command register
+     - 3
+     - 18
 
-The total is 19 core cycles after the 4 lines, against 20. A ball run's ``BALL_RUN`` command follows the
-``PIXEL`` command of its last pixel by at most 20 core cycles. With nothing else queued, the first beat of a
-ball's record appears at most 4 lines plus 200 core cycles after the last pixel of its closing row arrives:
-19 to the labeler, at most 24 to detect the close and emit ``BALL_CLOSE`` after the row's end, 24 through
-the accumulator to the fitter, 128 in the fitter, and 5 to the first beat (res_clk phase and launch cycle).
+The threshold and labeler figures are the designed figures of the RTL, measured by their unit benches
+without stalls. The total is 18 core cycles after the 4 lines, against 20. A ball run's ``BALL_RUN``
+command rides on the beat of the first pixel after the run or follows it, well within 20 core cycles of
+the run's last pixel. With nothing else queued, the first beat of a ball's record appears at most 4 lines
+plus 200 core cycles after the last pixel of its closing row arrives: 18 to the labeler, at most 24 to
+detect the close and emit ``BALL_CLOSE``, 24 through the accumulator to the fitter, 114 in the fitter,
+and 5 to the first beat (``res_clk`` phase and launch cycle), 185 in all.
 The ``geometry`` bench run checks this bound with a one-pixel probe ball.
 
 Memories and their schedules
@@ -414,21 +487,23 @@ run start every 4 pixels.
      - One read and one write every 2 cycles, at the pair's address
      - 1.0
    * - ``u_lbl_line``
-     - One column pair: ball label, void label, two classes (22 of 32 bits)
+     - One column pair: ball label, void label, their provisional bits, two classes (24 of 32 bits)
      - One read (previous row, one pair ahead) and one write (current row) every 2 cycles
      - 1.0
    * - ``u_eq_ball``
-     - One ball label: its equivalence pointer, or the link of the recycled list while the label is free
-     - Resolve each upper ball run (0.25), take each new label from the list and set it up (2 x 0.125),
-       put back each returned label (0.125), and two writes a merge (at most 8 a row)
-     - at most 0.64
+     - One ball label: the row parity and last column of an open label, the root of a provisional alias,
+       or the link of the recycled stack while the label is free
+     - Root write at the end of each run (0.25), alias write of a provisional run that found an upper run,
+       resolve read of an upper run with a provisional label, close-check read of an upper run that nothing
+       touched; stack pops and spills only when the return buffer is empty or half full
+     - at most 0.75
    * - ``u_eq_void``
      - One void label, as for balls
      - As for ``u_eq_ball``, with void runs
-     - at most 0.64
+     - at most 0.75
    * - ``u_acc0`` to ``u_acc3``
      - One ball label: 64 bits of its record
-     - Read and write each ball run (0.5), three a merge (0.02), two a nested void close (0.25), and two a
+     - Read and write each ball run (0.5), three a merge (0.02), two a void close (0.25), and two a
        ball close for the closed-list link and the hand-off to the fitter (0.16 in a row where 84 balls
        close)
      - at most 0.93
@@ -438,17 +513,18 @@ run start every 4 pixels.
        (0.125)
      - at most 0.77
 
-A void run's parent is the label of the ball run that holds it, which the labeler already has in resolved
-form, so it costs no access. The recycled lists are linked through the equivalence entries of the free
-labels, which nothing else uses while a label is free. A label from the fresh counter needs no list read.
+A void run's parent is the label of the ball run that holds it, which the labeler already has, so it costs
+no access. Merges cost no table access either, because the merge tables are in flops. The recycled stacks
+are linked through the equivalence entries of the free labels, which nothing else uses while a label is
+free. A label from the return buffer or the fresh counter needs no stack read.
 
-The line store and the label line are full at one pixel a cycle, which is why the threshold cannot pad
-missing pixels and instead records each line's length. The accumulator memories are the busiest shared
-resource. A ball run costs 2 slots and comes at most every 4 pixels, and the rest of the budget serves
-merges, void closes, and the up to 84 closes of one ball row (balls at least 8 pixels across on a 12-pixel
-pitch in 1,016 classed columns) with their hand-off to the fitter. Void closes are bounded by the new void
-labels, at most one every 8 pixels. The run queue absorbs the burst of closes at a row's end.
-The accumulator sustains one ball update every 2 cycles.
+The line store and the label line are full at one pixel a cycle, which is why the threshold writes no
+padding for missing pixels and instead records each line's length. The accumulator memories are the busiest
+shared resource. A ball run costs 2 slots and comes at most every 4 pixels, and the rest of the budget
+serves merges, void closes, and the up to 84 closes of one ball row (balls at least 8 pixels across on a
+12-pixel pitch in 1,016 classed columns) with their hand-off to the fitter. Void closes are bounded by the
+new void labels, at most one every 8 pixels. The run queue absorbs the burst of closes at a row's end. The
+accumulator sustains one ball update every 2 cycles.
 
 Clocks and modes
 ----------------
@@ -492,9 +568,12 @@ hold and 25 ns less the pad delays of setup. The constraints state this with a m
 
 Two clock multiplexers (the ``clock_mux`` wrapper, one kit mux cell each) put ``clk`` on the pixel and SPI
 domains when ``test_mode`` is 1. Their select changes only while ``rst_n`` is low, so they cannot glitch in
-operation. One clock gate (the ``clock_gate`` wrapper around ``sg13g2_slgcp_1``, test enable from
-``scan_en``) stops each of three groups when idle: the fitter, the BIST sequencer with its collars, and the
-threshold with the labeler between frames. Each gate's enable comes from a register.
+operation. Four clock gates (the ``clock_gate`` wrapper around ``sg13g2_slgcp_1``, test enable from
+``scan_en``) stop four units when idle, each with its own gate: the threshold and the labeler between
+frames, the fitter between balls, and the BIST sequencer with its collars between runs. Each gate's enable
+comes from a register on the free-running clock, and a unit whose gate is closed takes no input word until
+the gate has opened. The memories stay on the free-running clock, so that BIST works while the units are
+stopped, and their functional enables are forced low while a unit's gate is closed.
 
 .. list-table::
    :header-rows: 1
@@ -528,7 +607,8 @@ Sources
 wrappers. ``SOFT_RESET`` is a register output of ``regs``, held for 16 core cycles, and is combined with
 ``rst_n`` ahead of the synchronizers of ``rst_unit_n`` and ``pix_rst_n``. The pixel side, both sides of the
 FIFO with their pointer synchronizers, and the measurement pipeline therefore assert together. In test
-mode the synchronizers are bypassed and ``rst_n`` acts directly.
+mode the synchronizers are bypassed, ``rst_n`` acts directly, and ``SOFT_RESET`` is blocked, because it
+comes from a scan flop and would otherwise reset the chains while they shift.
 
 .. list-table::
    :header-rows: 1
@@ -589,14 +669,16 @@ has left it, as described below.
   side held across at least 3 ``pix_clk`` edges (30 ns at 100 MHz) so that no word written before the
   assertion can appear after the release;
 * the ``clk`` side's synchronizer, 2 edges, plus one for phase, 3 core cycles (25 ns);
-* the record queue flush and the frame-accounting queue in ``regs``, each one core cycle at the start.
+* the record queue flush and the frame counters in ``regs``, each one core cycle at the start.
 
 The longest need is 3 ``pix_clk`` periods plus the ``clk`` synchronizer, about 55 ns. 16 core cycles cover
 it with more than a factor of two, and still cover 3 ``pix_clk`` periods for a pixel clock down to about 28
 MHz. If ``pix_clk`` is stopped, the write side stays in reset until 2 edges after it resumes, and then
 discards words until a frame start is kept. The two sides may leave reset in either order. If the core side
 is first it sees an empty FIFO. If the pixel side is first, a kept frame start waits in the FIFO until the
-core side reads it.
+core side reads it. The pixel side's copy of ``ENABLE`` passes a two-flop synchronizer that restarts at 0
+with the reset, so a frame start captured in the first ``pix_clk`` cycle after the pixel side leaves reset
+is dropped and counted in ``DROPPED_FRAMES``, as with ``ENABLE`` at 0.
 
 Throughput
 ----------
@@ -632,32 +714,38 @@ Frame budget
      - Core cycles
    * - Reading 1,048,576 pixels at one a cycle (border rows are read and stored too)
      - 1,048,576
+   * - Four positions without input at the end of each of rows 8 to 1,023, which complete the windows
+       of the last four columns
+     - 4,064
    * - Waiting for the 100 MHz source
      - 0 (not counted)
-   * - Pipeline from the last pixel to the labeler
-     - 19
-   * - Fitting the last ball row: 84 balls x 128 cycles, less the 8 rows (8,192 cycles) between its
-       closing row and the frame end
-     - 2,560
-   * - Last record into the record queue
+   * - Fitting the last ball row: 84 balls x 114 cycles, less the 8 rows (8 x 1,028 = 8,224 cycles)
+       between its closing row and the frame end
+     - 1,352
+   * - Last record into the record queue, frame-done pulse
      - about 10
    * - Total
-     - about 1,051,200
+     - about 1,054,000
 
-The margin of about 49,000 cycles (4.4%) is for accumulator slot conflicts and short waits in the run
-queue. The fitter needs 7,056 x 128 = 903,168 cycles for the slice, which overlaps the frame, and a ball
-row of 84 closes in one row and takes 10,752 cycles, less than the 12,288 cycles of its 12-row pitch. At
-most 84 balls are open and at most about 84 closed balls wait for the fitter, well below 512 labels. The
-record port takes a record in 32 core cycles, four times faster than the fitter produces them. Frames may
-arrive back to back, and the closing work of one frame overlaps the first rows of the next.
+The fitter figure of 114 cycles a ball is the designed figure of the RTL. The margin of about 46,000
+cycles (4.2%) is for accumulator slot conflicts, short waits in the run queue, and the labeler's extra
+cycles (one at each row end and one for each further command of a column), which mostly fall within the
+4 cycles a row in which the threshold sends nothing. The fitter needs 7,056 x 114 = 804,384 cycles for the
+slice, which overlaps the frame, and a ball row of 84 closes in one row and takes 9,576 cycles, less than
+the 12,336 cycles of its 12-row pitch. At most 84 balls are open and at most about 84 closed balls wait
+for the fitter, well below 512 labels. The record port takes a record in 32 core cycles, more than three
+times faster than the fitter produces them. Frames may arrive back to back, and the closing work of one
+frame overlaps the first rows of the next.
 
 BIST
 ----
 
 March C- runs on all 11 memories at once, because every memory has 512 words. The elements are {up w0},
 {up r0 w1}, {up r1 w0}, {down r0 w1}, {down r1 w0} and {down r0}, with all-zero and all-one words, which
-is 10 operations a word, one a cycle, and leaves every word at zero. A read is compared two cycles after it
-is issued, when the registered read data arrives, and a mismatch sets the memory's fail bit.
+is 10 operations a word, one a cycle, and leaves every word at zero. Each element starts in the cycle after
+the previous one ends, with no turn cycle between them. A read is compared two cycles after it is issued,
+when the registered read data arrives, and a mismatch sets the memory's fail bit. The table gives the
+designed figures of the RTL, counted from the cycle of the accepted start (cycle 0).
 
 .. list-table::
    :header-rows: 1
@@ -665,20 +753,21 @@ is issued, when the registered read data arrives, and a mismatch sets the memory
 
    * - Part
      - Core cycles
-   * - 10 operations x 512 words
-     - 5,120
-   * - Start accepted, memories' enables low before and after ``A_BIST_EN`` rises
-     - 4
-   * - Turn between the six elements
-     - 6
-   * - Last read compared
+   * - Clock gate opened, fail flags cleared, first command registered at the collars (cycles 1 and 2)
      - 2
-   * - Enables low before and after ``A_BIST_EN`` falls, done, rebuild pulse
-     - 4
+   * - Memories' enables low in the cycle before and the cycle after ``A_BIST_EN`` rises (3 and 4)
+     - 2
+   * - 10 operations x 512 words (5 to 5,124)
+     - 5,120
+   * - Enables low in the cycle before and the cycle after ``A_BIST_EN`` falls, last read compared
+       (5,125 and 5,126)
+     - 2
+   * - Functional access free again, then done, rebuild and fail pulses (5,127 and 5,128)
+     - 2
    * - Total
-     - 5,136
+     - 5,128
 
-The limit is 6,000 cycles from the accepted start to ``BIST_DONE``, which leaves 864 cycles of margin. The
+The limit is 6,000 cycles from the accepted start to ``BIST_DONE``, which leaves 872 cycles of margin. The
 ``bist`` bench run measures it from the SPI start to the interrupt and prints it. At the end the labeler and
 the accumulator rebuild their label pools, and no other state needs rebuilding because the fresh-label
 counter never reads the memories for a free label.

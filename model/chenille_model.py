@@ -443,18 +443,26 @@ class Frame:
     height: int
     lines: list = field(default_factory=list)
     error_row: int | None = None
+    line_error_row: int | None = None
     cut: bool = False
 
-    def error(self, row):
-        """A geometry error at a row; the first error of the frame sets the error row."""
+    def error(self, row, line=False):
+        """A geometry error with its error row; the first error of the frame sets the error row.
+
+        A short or long line (line set) also makes the threshold mark its words invalid from output row
+        row - 4 on, while an early end marks only the frame's end.
+        """
         if self.error_row is None or row < self.error_row:
             self.error_row = row
+        if line and (self.line_error_row is None or row < self.line_error_row):
+            self.line_error_row = row
 
 
 @dataclass
 class FrameResult:
     number: int
     error_row: int | None
+    line_error_row: int | None
     classes: numpy.ndarray
     last_row: int
     balls: list
@@ -467,6 +475,8 @@ def close_frame(frame, settings):
     """Classify and measure a frame closed normally, by a line start after its last line or by a frame start.
 
     A ball's record is invalid when the frame has an error row r and the ball's last row is r - 5 or later.
+    For a frame cut inside a line the outcome depends on how far row r - 4 got in the core, so the model
+    predicts exactly only a frame start at a line boundary, where no pixel of row r - 4 is classified.
     """
     height, width = frame.height, frame.width
     values = numpy.zeros((height, width), dtype=numpy.int64)
@@ -502,7 +512,8 @@ def close_frame(frame, settings):
             frame.number,
         )
     records = sorted(ball.record for ball in balls)
-    return FrameResult(frame.number, frame.error_row, classes, last_row, balls, records, ball_runs, void_runs)
+    return FrameResult(frame.number, frame.error_row, frame.line_error_row, classes, last_row, balls, records,
+                       ball_runs, void_runs)
 
 
 @dataclass
@@ -525,8 +536,8 @@ def run_stream(words, settings):
         return Outcome(results, status, None)
 
     markers = numpy.nonzero(words & (WORD_FRAME_START | WORD_LINE_START))[0]
-    frame_starts = numpy.nonzero(words & WORD_FRAME_START)[0]
-    if len(frame_starts) and numpy.any(words[frame_starts[0]:] & HIGH_BITS_MASK):
+    # Every word with high bits set counts while the port is enabled, kept or discarded
+    if numpy.any(words & HIGH_BITS_MASK):
         status |= STATUS_HIGH_BITS
 
     frame = None
@@ -560,9 +571,11 @@ def run_stream(words, settings):
                 if started:
                     status |= STATUS_GEOMETRY_ERROR
                 continue
+            # Short line; the missing pixels change only void classes within 4 rows of it, so its error
+            # row is the next line
             if len(frame.lines[-1]) < width:
                 status |= STATUS_GEOMETRY_ERROR
-                frame.error(len(frame.lines) - 1)
+                frame.error(len(frame.lines), line=True)
             if len(frame.lines) == height:
                 finish(frame)
                 frame = None
@@ -578,7 +591,7 @@ def run_stream(words, settings):
                 status |= STATUS_GEOMETRY_ERROR
         elif len(pixels) > width:
             status |= STATUS_GEOMETRY_ERROR
-            frame.error(len(frame.lines))
+            frame.error(len(frame.lines), line=True)
 
     if results:
         status |= STATUS_FRAME_DONE

@@ -453,6 +453,20 @@ def geometry_slice(width, height):
     return image
 
 
+def short_slice(width, height):
+    """Balls ending on rows 19 and 20, on either side of the boundary of a short line at row 24, one
+    through it and one below it."""
+    image = Slice(width, height)
+    image.rectangle(8, 12, 8, 8)
+    image.void(image.rectangle, 11, 16, 2, 2)
+    image.rectangle(24, 13, 8, 8)
+    image.void(image.rectangle, 27, 17, 2, 2)
+    image.disc(48, 24, 12)
+    image.void(image.rectangle, 47, 23, 2, 2)
+    image.disc(20, 36, 10)
+    return image
+
+
 def case_shortline():
     image = geometry_slice(64, 48)
     lines = image.lines()
@@ -462,18 +476,25 @@ def case_shortline():
     damaged[20] = numpy.concatenate([damaged[20], numpy.full(6, SOLDER)])
     damaged[30] = damaged[30][:14]
 
+    # A short line alone at row 24, through a ball, sets error row 25
+    short = short_slice(64, 48)
+    short_lines = short.lines()
+    short_lines[24] = short_lines[24][:46]
+
     stream = Stream()
     stream.frame(damaged)
     stream.frame(lines)
+    stream.frame(short_lines)
     return CaseDefinition(
         "shortline",
         "a long line at row 20 (error row 21) and a short line through a ball at row 30, then the same slice "
-        "without errors. Balls ending on row 15 are valid and later ones invalid",
+        "without errors. Balls ending on row 15 are valid and later ones invalid. Frame 2 has a short line alone "
+        "at row 24 (error row 25), with balls ending on rows 19 (valid) and 20 (invalid)",
         register_writes(64, 48),
         stream.words,
         checks=[
             intended_classes_match(image, 1),
-            record_counts(6, 6),
+            record_counts(6, 6, 4),
             ball_at(0, 10, 10, invalid=0),
             ball_at(0, 44, 8, invalid=0),
             ball_at(0, 54, 9, invalid=1),
@@ -482,6 +503,10 @@ def case_shortline():
             ball_at(0, 45, 40, invalid=1),
             ball_at(1, 45, 40, invalid=0),
             differs_between_frames(0, 1, 14, 28),
+            ball_at(2, 10, 19, invalid=0, void_total=4),
+            ball_at(2, 26, 20, invalid=1, void_total=4),
+            ball_at(2, 44, 24, invalid=1),
+            ball_at(2, 20, 36, invalid=1),
         ],
     )
 
@@ -865,10 +890,13 @@ nor ``LABEL_STALL`` set.
 
 {case_table}
 
-Frame 0 of ``early`` ends early, when the next frame start arrives after 44 of its 64 lines. Its valid
-records must match exactly. The interface specifies only the flag and the frame number of its invalid
-records, and their number may differ, so the expected ones are those of a core that drops every row it
-could not classify (row 40 and below). The invalid records of ``shortline`` frame 0 are exact.
+Frame 0 of ``early`` ends early, when the next frame start arrives after 44 of its 64 lines. The start
+comes at a line boundary, so the error row is 44, no pixel of row 40 has been classified, and every record
+of the frame, valid or invalid, must match exactly. The records of a frame cut inside a line, by a frame
+start or an overflow, depend on how far the core got with row *r* - 4, so no case compares them exactly.
+The invalid records of ``shortline`` are exact as well. In its frame 2 the threshold marks its words invalid from row 21 on, so the ball that
+ends on row 19 closes in row 20 with a valid record and the one that ends on row 20 closes in row 21 with
+an invalid one.
 
 ``exhaust`` and ``overflow`` are for the label-stall and back-pressure runs. In ``exhaust`` the first
 frame closes 254 balls every four lines, more than the result port can send at 32 core cycles a record, so

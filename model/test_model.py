@@ -290,7 +290,7 @@ def test_frame_numbers_and_early_start():
     outcome = model.run_stream(early, settings)
     assert outcome.status == model.STATUS_FRAME_DONE | model.STATUS_GEOMETRY_ERROR
     first = outcome.frames[0]
-    assert first.error_row == 12 and first.last_row == 7
+    assert first.error_row == 12 and first.line_error_row is None and first.last_row == 7
     assert first.balls[0].area == 6 and first.balls[0].invalid
     assert not outcome.frames[1].balls[0].invalid and outcome.frames[1].balls[0].area == 9
 
@@ -318,15 +318,21 @@ def test_error_rows():
     # A long line at row 12 sets error row 13: the ball ending on row 7 stays valid
     long_line = lines[:13 * 32] + [3000, 3000] + lines[13 * 32:]
     outcome = model.run_stream(long_line, settings)
-    assert outcome.frames[0].error_row == 13
+    assert outcome.frames[0].error_row == 13 and outcome.frames[0].line_error_row == 13
     assert [ball.invalid for ball in outcome.frames[0].balls] == [False, True]
 
-    # A short line at row 12 sets error row 12: both balls are invalid
+    # A short line at row 12 sets error row 13, as a long line does: the ball ending on row 7 is valid
     short_line = lines[:12 * 32 + 20] + lines[13 * 32:]
+    outcome = model.run_stream(short_line, settings)
+    assert outcome.frames[0].error_row == 13 and outcome.frames[0].line_error_row == 13
+    assert [ball.invalid for ball in outcome.frames[0].balls] == [False, True]
+    assert outcome.status == model.STATUS_FRAME_DONE | model.STATUS_GEOMETRY_ERROR
+
+    # One line earlier the same ball ends on row r - 5 and is invalid
+    short_line = lines[:11 * 32 + 20] + lines[12 * 32:]
     outcome = model.run_stream(short_line, settings)
     assert outcome.frames[0].error_row == 12
     assert [ball.invalid for ball in outcome.frames[0].balls] == [True, True]
-    assert outcome.status == model.STATUS_FRAME_DONE | model.STATUS_GEOMETRY_ERROR
 
 
 def test_committed_cases():

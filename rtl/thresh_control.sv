@@ -75,6 +75,9 @@ module thresh_control (
   logic [7:0][10:0] lengths;
   logic [7:0] frame_number;
   logic frame_invalid;
+  // Set from the row after a short or long line, so that every later word carries the invalid
+  // flag and the labeler marks each close from there on
+  logic rows_invalid;
   logic end_invalid;
 
   logic [10:0] column_next;
@@ -82,6 +85,7 @@ module thresh_control (
   logic [10:0] row_length_next;
   logic [10:0] fill_limit_next;
   logic frame_invalid_next;
+  logic rows_invalid_next;
   logic end_invalid_next;
   logic commit_length;
 
@@ -118,6 +122,7 @@ module thresh_control (
     row_length_next = row_length;
     fill_limit_next = fill_limit;
     frame_invalid_next = frame_invalid;
+    rows_invalid_next = rows_invalid;
     end_invalid_next = end_invalid;
     commit_length = 1'b0;
     candidate_valid = 1'b0;
@@ -143,6 +148,7 @@ module thresh_control (
               column_next = 11'd1;
               row_next = 11'd0;
               frame_invalid_next = 1'b0;
+              rows_invalid_next = 1'b0;
             end
           end else begin
             // Lines after the end of a frame
@@ -170,10 +176,11 @@ module thresh_control (
               column_next = 11'd1;
             end
           end else begin
-            // Long line
+            // Long line; the row register already holds the next line, which is the error row
             consume = 1'b1;
             geometry_error = 1'b1;
             frame_invalid_next = 1'b1;
+            rows_invalid_next = 1'b1;
           end
         end
       end
@@ -200,6 +207,7 @@ module thresh_control (
               state_next = STATE_WAIT_LINE;
               commit_length = 1'b1;
               row_next = row_plus_one;
+              rows_invalid_next = 1'b1;
             end
           end else begin
             candidate_valid = 1'b1;
@@ -219,6 +227,7 @@ module thresh_control (
                   state_next = STATE_WAIT_LINE;
                   commit_length = 1'b1;
                   row_next = row_plus_one;
+                  rows_invalid_next = frame_invalid;
                 end
               end
             end
@@ -238,6 +247,7 @@ module thresh_control (
             end else begin
               state_next = STATE_WAIT_LINE;
               row_next = row_plus_one;
+              rows_invalid_next = frame_invalid;
             end
           end
         end
@@ -306,7 +316,7 @@ module thresh_control (
       a_x <= 10'(candidate_x - 11'd4);
       a_y <= 10'(candidate_row - 11'd4);
       a_frame_number <= candidate_frame_start ? in_frame_number : frame_number;
-      a_invalid <= end_invalid;
+      a_invalid <= candidate_frame_end ? end_invalid : rows_invalid;
     end
   end
 
@@ -319,6 +329,7 @@ module thresh_control (
       row_length <= 11'd0;
       fill_limit <= 11'd0;
       frame_invalid <= 1'b0;
+      rows_invalid <= 1'b0;
       end_invalid <= 1'b0;
       frame_number <= 8'd0;
       lengths <= '0;
@@ -329,6 +340,7 @@ module thresh_control (
       row_length <= row_length_next;
       fill_limit <= fill_limit_next;
       frame_invalid <= frame_invalid_next;
+      rows_invalid <= rows_invalid_next;
       end_invalid <= end_invalid_next;
       if (frame_restart) begin
         frame_number <= in_frame_number;

@@ -79,9 +79,9 @@ module thresh_decide
   always_comb begin
     word = '0;
     word.frame_number = e_frame_number;
+    word.invalid = e_invalid;
     if (e_frame_end) begin
       word.kind = CLASS_WORD_FRAME_END;
-      word.invalid = e_invalid;
     end else begin
       word.kind = CLASS_WORD_PIXEL;
       word.x = e_x;

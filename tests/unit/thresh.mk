@@ -1,6 +1,7 @@
 # Unit bench of thresh with the kit's SRAM models. The classes it received are also compared with
-# the reference model, a corrupted copy of them must fail that comparison, and a run with a
-# corrupted expectation must fail. THRESH_PLUSARGS=+long adds a whole 1024 x 1024 frame.
+# the reference model, a corrupted copy of them must fail that comparison, and runs with a
+# corrupted class or an invalid marking one row early must fail. THRESH_PLUSARGS=+long adds a
+# whole 1024 x 1024 frame.
 THRESH_BUILD := $(BUILD)/unit/thresh
 THRESH_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 THRESH_SOURCES := rtl/chenille_pkg.sv rtl/lib/sram_512x64.sv rtl/lib/clock_gate.sv tb/models/kit_cells.sv \
@@ -27,6 +28,13 @@ unit-thresh: $(THRESH_BUILD)/obj/Vthresh_tb
 	  > $(THRESH_BUILD)/classes_corrupt.txt
 	! $(THRESH_PYTHON) tests/unit/thresh_check.py $(THRESH_BUILD)/classes_corrupt.txt > $(THRESH_BUILD)/model_corrupt.log
 	@echo "thresh: corrupted classes rejected by the model comparison, as they must be"
+	awk '/^pixel/ && !done && $$6 == 1 {$$6 = 0; done = 1} {print}' $(THRESH_BUILD)/classes.txt \
+	  > $(THRESH_BUILD)/marks_corrupt.txt
+	! $(THRESH_PYTHON) tests/unit/thresh_check.py $(THRESH_BUILD)/marks_corrupt.txt > $(THRESH_BUILD)/marks_corrupt.log
+	@echo "thresh: a missing invalid mark rejected by the model comparison, as it must be"
 	$(THRESH_BUILD)/obj/Vthresh_tb +verilator+seed+1 +corrupt > $(THRESH_BUILD)/corrupt.log
 	grep -q '^0 passed, [1-9][0-9]* failed$$' $(THRESH_BUILD)/corrupt.log
 	@echo "thresh: corrupted expectation detected, as it must be"
+	$(THRESH_BUILD)/obj/Vthresh_tb +verilator+seed+1 +shift_marking > $(THRESH_BUILD)/shift_marking.log
+	grep -q '^[0-9]* passed, [1-9][0-9]* failed$$' $(THRESH_BUILD)/shift_marking.log
+	@echo "thresh: invalid marking one row early detected, as it must be"

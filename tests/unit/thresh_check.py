@@ -24,11 +24,13 @@ def read_dump(path):
         elif fields[0] == "word":
             frames[-1]["words"].append(int(fields[1]))
         elif fields[0] == "pixel":
-            number, x, y, pixel_class = (int(value) for value in fields[1:])
-            outputs.setdefault(number, {"pixels": {}, "end": None})["pixels"][(x, y)] = pixel_class
+            number, x, y, pixel_class, invalid = (int(value) for value in fields[1:])
+            output = outputs.setdefault(number, {"pixels": {}, "marks": {}, "end": None})
+            output["pixels"][(x, y)] = pixel_class
+            output["marks"][(x, y)] = invalid
         elif fields[0] == "end":
             number, invalid = (int(value) for value in fields[1:])
-            outputs.setdefault(number, {"pixels": {}, "end": None})["end"] = invalid
+            outputs.setdefault(number, {"pixels": {}, "marks": {}, "end": None})["end"] = invalid
         elif fields[0] == "cancel":
             cancelled.add(int(fields[1]))
         else:
@@ -60,6 +62,12 @@ def check_frame(frame, output):
     expected_invalid = int(result.error_row is not None)
     if output["end"] != expected_invalid:
         faults.append(f"FRAME_END invalid {output['end']}, model {expected_invalid}")
+
+    # After a short or long line every word from output row r - 4 on is marked invalid
+    for (x, y), invalid in output["marks"].items():
+        marked = int(result.line_error_row is not None and y >= result.line_error_row - 4)
+        if invalid != marked:
+            faults.append(f"({x}, {y}): invalid {invalid}, model {marked}")
     return faults
 
 

@@ -125,6 +125,9 @@ module thresh_tb
   int latency_max;
   bit measure_latency;
   bit corrupt_expectation;
+  bit corrupt_marking;
+  int marked_words;
+  int unmarked_words;
   int next_number;
   int gated_edges;
   bit previous_in_valid;
@@ -188,6 +191,7 @@ module thresh_tb
     int rows;
     int cut_row;
     int cut_length;
+    int error_row;
     bit invalid;
     bit closed;
     logic [7:0] number;
@@ -231,6 +235,7 @@ module thresh_tb
     invalid = 1'b0;
     cut_row = -1;
     cut_length = 0;
+    error_row = -1;
     for (int row = 0; row < rows_sent; row++) begin
       if (row >= height) begin
         expected_errors += row_length[row];
@@ -239,12 +244,18 @@ module thresh_tb
           expected_errors += row_length[row] - width;
           if (row < height - 1) begin
             invalid = 1'b1;
+            if (error_row < 0) begin
+              error_row = row + 1;
+            end
           end
         end
         if (row_length[row] < width) begin
           if (row < rows_sent - 1) begin
             invalid = 1'b1;
             expected_errors++;
+            if (error_row < 0) begin
+              error_row = row + 1;
+            end
           end else begin
             cut_row = row;
             cut_length = row_length[row];
@@ -259,6 +270,13 @@ module thresh_tb
         scenario_errors++;
       end
       invalid = 1'b1;
+    end
+
+    // A short or long line at row k has error row k + 1, and every word from output row k - 3 on
+    // carries the invalid flag. An early start marks FRAME_END only. +shift_marking moves the
+    // expected error row up by one, which the bench must reject.
+    if (corrupt_marking && (error_row >= 0)) begin
+      error_row--;
     end
 
     for (int y = 4; y <= height - 5; y++) begin
@@ -276,7 +294,7 @@ module thresh_tb
         expected.x = x;
         expected.y = y;
         expected.row_end = (x == width - 1);
-        expected.invalid = 1'b0;
+        expected.invalid = (error_row >= 0) && (y + 4 >= error_row);
         expected.frame_number = number;
         expected_queue.push_back(expected);
       end
@@ -426,8 +444,8 @@ module thresh_tb
       if (out_word.kind == CLASS_WORD_FRAME_END) begin
         $fwrite(dump_file, "end %0d %0d\n", out_word.frame_number, out_word.invalid);
       end else begin
-        $fwrite(dump_file, "pixel %0d %0d %0d %0d\n", out_word.frame_number, out_word.x, out_word.y,
-                out_word.pixel_class);
+        $fwrite(dump_file, "pixel %0d %0d %0d %0d %0d\n", out_word.frame_number, out_word.x, out_word.y,
+                out_word.pixel_class, out_word.invalid);
       end
     end
     if (corrupt_expectation && !expected.frame_end && (expected.x == 6)) begin
@@ -444,11 +462,16 @@ module thresh_tb
       if ((out_word.kind != CLASS_WORD_PIXEL) || (out_word.pixel_class != expected.pixel_class) ||
           (int'(out_word.x) != expected.x) || (int'(out_word.y) != expected.y) ||
           (out_word.row_end != expected.row_end) || (out_word.frame_number != expected.frame_number) ||
-          (out_word.invalid != 1'b0)) begin
-        error($sformatf("got kind %0d class %0d x %0d y %0d end %0d frame %0d, expected class %0d x %0d y %0d end %0d frame %0d",
+          (out_word.invalid != expected.invalid)) begin
+        error($sformatf("got kind %0d class %0d x %0d y %0d end %0d invalid %0d frame %0d, expected class %0d x %0d y %0d end %0d invalid %0d frame %0d",
                         out_word.kind, out_word.pixel_class, out_word.x, out_word.y, out_word.row_end,
-                        out_word.frame_number, expected.pixel_class, expected.x, expected.y, expected.row_end,
-                        expected.frame_number));
+                        out_word.invalid, out_word.frame_number, expected.pixel_class, expected.x, expected.y,
+                        expected.row_end, expected.invalid, expected.frame_number));
+      end
+      if (expected.invalid) begin
+        marked_words++;
+      end else begin
+        unmarked_words++;
       end
       if (measure_latency) begin
         int latency;
@@ -476,6 +499,8 @@ module thresh_tb
     geometry_pulses = 0;
     start_pulses = 0;
     words_checked = 0;
+    marked_words = 0;
+    unmarked_words = 0;
     latest_class.delete();
   endtask
 
@@ -705,6 +730,15 @@ module thresh_tb
     fill_frame(1, height, width);
     queue_frame((variant % 9) == 7, 8'd0, 1'b0);
     run_until_done(100000);
+
+    // Short and long lines mark the words from their error row on, and nothing else does
+    $display("  %0d words marked invalid, %0d not", marked_words, unmarked_words);
+    if (((variant % 9) <= 2) && (marked_words == 0)) begin
+      error("no word marked invalid after a short or long line");
+    end
+    if (((variant % 9) > 2) && (marked_words != 0)) begin
+      error("words marked invalid without a short or long line");
+    end
     end_scenario(name);
   endtask
 
@@ -884,6 +918,7 @@ module thresh_tb
     next_number = 0;
     measure_latency = 1'b0;
     corrupt_expectation = $test$plusargs("corrupt");
+    corrupt_marking = $test$plusargs("shift_marking");
     begin
       string dump_path;
       dump_file = 0;
