@@ -124,7 +124,7 @@ Stages
      - Both masks' run decisions for one column, the line store write, the table operations, and one bundle
        of commands
    * - Output
-     - A queue of four bundles, sent one command a cycle through the command register
+     - A queue of four bundles, sent one beat a cycle through the command register
 
 Memory access schedule
 ----------------------
@@ -276,9 +276,11 @@ A pixel word taken at edge *t* is decided at *t* + 1, its ``PIXEL`` command is i
 handshake when nothing stalls, against a budget of 4. A run's ``BALL_RUN`` follows the ``PIXEL`` of the
 first pixel after the run, in the same bundle.
 
-Each bundle is sent one command a cycle, and every pixel has its own ``PIXEL`` command, so the command port
-limits the rate to one pixel a cycle less one cycle for every other command. The labeler's own stages
-take one column a cycle, plus one cycle at each row's end.
+A beat carries the bundle's pixel together with its first event that is ready, and the remaining events
+of the bundle follow one a beat. A run label rides only on a pixel outside its own mask, which has already
+closed the run in ``accum``, and a close check whose table read is still pending lets the pixel go alone.
+The command port therefore costs one cycle only for each event beyond the first of a column. The labeler's
+own stages take one column a cycle, plus one cycle at each row's end.
 
 .. list-table:: Bench measurements (``make unit-labeler``, command port always ready)
    :header-rows: 1
@@ -291,14 +293,14 @@ take one column a cycle, plus one cycle at each row's end.
      - Cycles a pixel
    * - 8-pixel balls on a 12-pixel pitch with voids, 256 x 64
      - 16,384
-     - 17,827
-     - 18,099
-     - 1.10
+     - 16,604
+     - 16,960
+     - 1.035
    * - Same pattern 1,024 wide, 14 rows, and one random 1,024 x 6 frame
      - 20,480
-     - 23,069
-     - 24,863
-     - 1.21
+     - 21,370
+     - 23,195
+     - 1.13
 
 Limits
 ------
@@ -306,11 +308,12 @@ Limits
 * More than 16 merges of one mask in two consecutive rows split balls, with invalid records (see above).
 * A label that was merged away stays in its slot for up to two rows. With every label held by open
   objects, by provisional runs and by merged labels, the labeler waits for a returned label. It cannot tell
-  whether a label is still on its way back from ``accum``, so it does not yet give up on the run as the
-  specification asks when none is.
+  whether a label is still on its way back from ``accum``, so when every label is held by objects that
+  are still open, it waits until a reset (an open item of the design review).
 * A ball is closed at the column after the end of its last upper run, not at the end of that row. A close
-  is flagged invalid from the first ``PIXEL`` word with the invalid bit on, so a ball whose last row is
-  *r* - 5 and that closes in row *r* - 4 ahead of the marked end of that row is still sent as valid.
+  is flagged invalid from the first ``PIXEL`` word with the invalid bit on. The threshold marks every word
+  from the first word of row *r* - 4 after a short or long line, so such closes are flagged as the
+  specification asks.
 * A void run that ends inside a ball run that has not yet touched the previous row sends the ball run's
   provisional label as its parent. The parent is sent again with the void's next run, and ``VOID_CLOSE``
   always names the resolved root.

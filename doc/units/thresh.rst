@@ -59,8 +59,9 @@ Output words
 
 A PIXEL word carries the class, the frame coordinates *x* and *y* of the classified pixel, the
 frame number, and ``row_end`` on column W-1. Each row from 4 to H-5 is sent whole, columns 0 to
-W-1 in order, and columns 0 to 3 and W-4 to W-1 are sent as background. ``invalid`` is 0 in a
-PIXEL word. A FRAME_END word carries ``invalid`` and the frame number of the frame it closes.
+W-1 in order, and columns 0 to 3 and W-4 to W-1 are sent as background. After a short or long line at input line
+*k*, every word from the first word of output row *k* - 3 (the error row less 4) to the end of the frame
+carries ``invalid``. A FRAME_END word carries ``invalid`` and the frame number of the frame it closes.
 Its *x*, *y* and class are 0. Every frame that was opened by a frame-start word is closed by
 exactly one FRAME_END.
 
