@@ -14,10 +14,6 @@ module accum
   output logic [8:0] ball_free_label,
   output logic void_free_valid,
   output logic [8:0] void_free_label,
-  input  logic parent_req_valid,
-  input  logic [8:0] parent_req_label,
-  output logic parent_resp_valid,
-  output logic [8:0] parent_resp_parent,
   output fit_word_t out_word,
   output logic out_valid,
   input  logic out_ready,
@@ -228,7 +224,6 @@ module accum
   logic entry_forward;
   logic entry_capture;
   logic [8:0] entry_parent;
-  logic lookup_answer;
   logic control_busy;
 
   accum_control u_control (
@@ -249,8 +244,6 @@ module accum
     .void_runs_count(void_runs_count),
     .void_runs_arriving(void_close_valid),
     .void_runs_pop(void_runs_pop),
-    .parent_req_valid(parent_req_valid),
-    .parent_req_label(parent_req_label),
     .ball_enable(ball_enable),
     .ball_write(ball_write),
     .ball_address(ball_address),
@@ -284,7 +277,6 @@ module accum
     .entry_forward(entry_forward),
     .entry_capture(entry_capture),
     .entry_parent(entry_parent),
-    .lookup_answer(lookup_answer),
     .out_word(out_word),
     .out_valid(out_valid),
     .out_ready(out_ready),
@@ -362,13 +354,10 @@ module accum
     .capture(entry_capture),
     .count(void_runs_head),
     .parent(entry_parent),
-    .lookup_answer(lookup_answer),
     .write_data(entry_write_data),
     .bit_mask(entry_bit_mask),
     .capture_area(capture_area),
-    .capture_nested(capture_nested),
-    .lookup_valid(parent_resp_valid),
-    .lookup_parent(parent_resp_parent)
+    .capture_nested(capture_nested)
   );
 
   // Ball record macros

@@ -1,8 +1,7 @@
 // Issue and pipeline control of the accumulator. Commands leave the run queue in order as one or two
 // accesses each; an access reads the ball macros and the void table at its issue edge and writes them two
 // edges later. A read waits while a write holds the macro, and a read of the label written in the next
-// cycle takes the forwarded record. Free cycles read the head of the closed-ball list for the fitter, and
-// parent lookups take the void table at a fixed time.
+// cycle takes the forwarded record. Free cycles read the head of the closed-ball list for the fitter.
 module accum_control
   import chenille_pkg::*;
 (
@@ -27,10 +26,6 @@ module accum_control
   input  logic [2:0] void_runs_count,
   input  logic void_runs_arriving,
   output logic void_runs_pop,
-
-  // Parent lookup
-  input  logic parent_req_valid,
-  input  logic [8:0] parent_req_label,
 
   // Ball record macros
   output logic ball_enable,
@@ -68,7 +63,6 @@ module accum_control
   output logic entry_forward,
   output logic entry_capture,
   output logic [8:0] entry_parent,
-  output logic lookup_answer,
 
   // Fitter side
   output fit_word_t out_word,
@@ -154,16 +148,6 @@ module accum_control
   logic stage2_ball_forward;
   logic stage2_ball_forward_body;
   logic stage2_void_forward;
-
-  // Parent lookup stages: request registered, read issued, read done, answer
-  logic lookup_stage1;
-  logic lookup_stage2;
-  logic lookup_stage3;
-  logic lookup_stage4;
-  logic [8:0] lookup_label1;
-  logic [8:0] lookup_label2;
-  logic [8:0] lookup_label3;
-  logic lookup_forward;
 
   // Closed-ball list
   logic [9:0] list_count;
@@ -302,8 +286,7 @@ module accum_control
 
   assign head_issue = queue_valid & head_resources
                     & ~(ball_reads(head_ball_kind) & ball_write_due)
-                    & ~(void_reads(head_void_kind) & (void_write_due | lookup_stage2))
-                    & ~(void_writes(head_void_kind) & parent_req_valid);
+                    & ~(void_reads(head_void_kind) & void_write_due);
 
   assign fit_in_flight = (stage1_ball_kind == BALL_FIT) | (stage2_ball_kind == BALL_FIT);
   assign fit_candidate = (list_count != 10'd0) & ~list_head_pending & ~fit_in_flight & ~out_valid
@@ -320,9 +303,9 @@ module accum_control
   assign ball_write = ball_write_due;
   assign ball_address = ball_write_due ? stage2_ball_label : (fit_issue ? list_head : head_ball_label);
 
-  assign void_enable = void_write_due | lookup_stage2 | (head_issue & void_reads(head_void_kind));
+  assign void_enable = void_write_due | (head_issue & void_reads(head_void_kind));
   assign void_write = void_write_due;
-  assign void_address = void_write_due ? stage2_void_label : (lookup_stage2 ? lookup_label2 : head_void_label);
+  assign void_address = void_write_due ? stage2_void_label : head_void_label;
 
   // Pipeline
   always_ff @(posedge clk or negedge rst_n) begin
@@ -388,34 +371,6 @@ module accum_control
     end
   end
 
-  // Parent lookup: the request blocks a void write two edges ahead, then reads at that edge
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      lookup_stage1 <= 1'b0;
-      lookup_stage2 <= 1'b0;
-      lookup_stage3 <= 1'b0;
-      lookup_stage4 <= 1'b0;
-      lookup_label1 <= '0;
-      lookup_label2 <= '0;
-      lookup_label3 <= '0;
-      lookup_forward <= 1'b0;
-    end else if (clear) begin
-      lookup_stage1 <= 1'b0;
-      lookup_stage2 <= 1'b0;
-      lookup_stage3 <= 1'b0;
-      lookup_stage4 <= 1'b0;
-    end else begin
-      lookup_stage1 <= parent_req_valid;
-      lookup_stage2 <= lookup_stage1;
-      lookup_stage3 <= lookup_stage2;
-      lookup_stage4 <= lookup_stage3;
-      lookup_label1 <= parent_req_label;
-      lookup_label2 <= lookup_label1;
-      lookup_label3 <= lookup_label2;
-      lookup_forward <= void_writes(stage2_void_kind) & (lookup_label3 == stage2_void_label);
-    end
-  end
-
   // Datapath controls of the access in stage 2
   assign record_keep = stage2_ball_kind != BALL_FIRST;
   assign record_add_terms = uses_terms(stage2_ball_kind);
@@ -433,10 +388,9 @@ module accum_control
   assign entry_add_capture = stage2_void_kind == VOID_MERGE_INTO;
   assign entry_set_parent = uses_void_run(stage2_void_kind);
   assign entry_set_open_edge = stage2_void_kind == VOID_OPEN_EDGE;
-  assign entry_forward = stage2_void_forward | (lookup_stage4 & lookup_forward);
+  assign entry_forward = stage2_void_forward;
   assign entry_capture = (stage2_void_kind == VOID_MERGE_FROM) | (stage2_void_kind == VOID_CLOSE_READ);
   assign entry_parent = stage2_parent;
-  assign lookup_answer = lookup_stage4;
   assign void_runs_pop = uses_void_run(stage2_void_kind);
 
   // Command steps
@@ -578,6 +532,9 @@ module accum_control
   assign handover = out_valid & out_ready & (out_word.kind == FIT_BALL);
   assign release_label = head_issue & head_ball_free;
 
+  // The head leaves every cycle. Ball handovers are at least four cycles apart and a release waits while
+  // both entries are taken, so both are in use only in the cycle after a handover met a release, and a
+  // single new label always goes into entry 0.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       free_labels[0] <= '0;
@@ -585,49 +542,19 @@ module accum_control
       free_count <= '0;
     end else if (clear) begin
       free_count <= '0;
-    end else begin
-      case ({free_count != 2'd0, handover, release_label})
-        3'b000: begin
-        end
-        3'b001: begin
-          free_labels[0] <= queue_label;
-          free_count <= 2'd1;
-        end
-        3'b010: begin
-          free_labels[0] <= out_label;
-          free_count <= 2'd1;
-        end
-        3'b011: begin
-          free_labels[0] <= out_label;
-          free_labels[1] <= queue_label;
-          free_count <= 2'd2;
-        end
-        3'b100: begin
-          free_labels[0] <= free_labels[1];
-          free_count <= free_count - 2'd1;
-        end
-        3'b101: begin
-          if (free_count == 2'd1) begin
-            free_labels[0] <= queue_label;
-          end else begin
-            free_labels[0] <= free_labels[1];
-            free_labels[1] <= queue_label;
-          end
-        end
-        3'b110: begin
-          if (free_count == 2'd1) begin
-            free_labels[0] <= out_label;
-          end else begin
-            free_labels[0] <= free_labels[1];
-            free_labels[1] <= out_label;
-          end
-        end
-        default: begin
-          free_labels[0] <= out_label;
-          free_labels[1] <= queue_label;
-          free_count <= 2'd2;
-        end
-      endcase
+    end else if (handover & release_label) begin
+      free_labels[0] <= out_label;
+      free_labels[1] <= queue_label;
+      free_count <= 2'd2;
+    end else if (handover) begin
+      free_labels[0] <= out_label;
+      free_count <= 2'd1;
+    end else if (release_label) begin
+      free_labels[0] <= queue_label;
+      free_count <= 2'd1;
+    end else if (free_count != 2'd0) begin
+      free_labels[0] <= free_labels[1];
+      free_count <= free_count - 2'd1;
     end
   end
 
@@ -651,7 +578,6 @@ module accum_control
 
   assign busy = (stage1_ball_kind != BALL_NONE) | (stage1_void_kind != VOID_NONE)
               | (stage2_ball_kind != BALL_NONE) | (stage2_void_kind != VOID_NONE)
-              | lookup_stage1 | lookup_stage2 | lookup_stage3 | lookup_stage4
               | second_step | (list_count != 10'd0) | (frame_count != 3'd0) | out_valid
               | (free_count != 2'd0) | void_free_valid;
 

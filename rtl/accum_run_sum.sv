@@ -47,16 +47,18 @@ module accum_run_sum (
   logic void_start;
   logic void_label_taken;
 
+  // A label with no closed run waiting belongs to the open run. The stream never puts it in a beat with a
+  // pixel of that run, so the label alone decides the close, and a pixel that ends the run agrees.
   assign ball_continue = pixel_valid & pixel_ball & ball_open & (pixel_y == ball_y) & (pixel_x == ball_last_x + 10'd1);
   assign ball_end_by_pixel = pixel_valid & ball_open & ~ball_continue;
-  assign ball_end_by_label = ball_label_valid & ~pixel_valid & ball_open & (ball_unlabeled == 3'd0);
+  assign ball_end_by_label = ball_label_valid & (ball_unlabeled == 3'd0);
   assign ball_start = pixel_valid & pixel_ball & ~ball_continue;
   assign ball_label_taken = ball_label_valid & ((ball_unlabeled != 3'd0) | ball_end_by_pixel);
   assign ball_closing = ball_end_by_pixel | ball_end_by_label;
 
   assign void_continue = pixel_valid & pixel_void & void_open & (pixel_y == void_y) & (pixel_x == void_last_x + 10'd1);
   assign void_end_by_pixel = pixel_valid & void_open & ~void_continue;
-  assign void_end_by_label = void_label_valid & ~pixel_valid & void_open & (void_unlabeled == 3'd0);
+  assign void_end_by_label = void_label_valid & (void_unlabeled == 3'd0);
   assign void_start = pixel_valid & pixel_void & ~void_continue;
   assign void_label_taken = void_label_valid & ((void_unlabeled != 3'd0) | void_end_by_pixel);
   assign void_closing = void_end_by_pixel | void_end_by_label;

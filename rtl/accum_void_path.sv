@@ -1,5 +1,5 @@
 // Void table datapath: the read-modify-write of a void entry {flags, parent, area}, with forwarding of the
-// entry just written, the capture register of void merges and closes, and the parent lookup answer.
+// entry just written and the capture register of void merges and closes.
 module accum_void_path (
   input  logic clk,
   input  logic rst_n,
@@ -14,13 +14,10 @@ module accum_void_path (
   input  logic capture,
   input  logic [10:0] count,
   input  logic [8:0] parent,
-  input  logic lookup_answer,
   output logic [31:0] write_data,
   output logic [31:0] bit_mask,
   output logic [19:0] capture_area,
-  output logic capture_nested,
-  output logic lookup_valid,
-  output logic [8:0] lookup_parent
+  output logic capture_nested
 );
 
   // Entry map: [19:0] area, [28:20] parent, [29] open edge, [31:30] spare
@@ -78,19 +75,6 @@ module accum_void_path (
     end else if (write) begin
       forward_data <= write_data;
       forward_mask <= bit_mask;
-    end
-  end
-
-  // Parent lookup answer
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      lookup_valid <= 1'b0;
-      lookup_parent <= '0;
-    end else begin
-      lookup_valid <= lookup_answer;
-      if (lookup_answer) begin
-        lookup_parent <= old_parent;
-      end
     end
   end
 

@@ -7,10 +7,10 @@ last step, from the registered read data through the adders into the memory data
 Closed balls wait in a list linked through spare bits of their records until the fitter side reads them
 out, and the accumulator returns every label to the labeler once nothing can use it any more.
 
-The unit takes one command a cycle. ``PIXEL`` commands go to the run-sum stage and never enter the run
-queue. Every other command enters the 8-entry run queue and leaves it in order as one or two memory
-accesses. An access reads the four record memories (one address for all four) and the void table at its
-issue edge and writes them two edges later.
+The unit takes one beat a cycle. A beat carries a pixel, a command, or both, and its pixel counts before
+its command. Pixels go to the run-sum stage and never enter the run queue. Commands enter the 8-entry run
+queue and leave it in order as one or two memory accesses. An access reads the four record memories (one
+address for all four) and the void table at its issue edge and writes them two edges later.
 
 Ports
 -----
@@ -38,12 +38,6 @@ Ports
    * - ``void_free_valid``, ``void_free_label``
      - out
      - A void label returned, at most one a cycle, no handshake
-   * - ``parent_req_valid``, ``parent_req_label``
-     - in
-     - Parent lookup of a void (see below)
-   * - ``parent_resp_valid``, ``parent_resp_parent``
-     - out
-     - Lookup answer, exactly 5 cycles after the request
    * - ``out_word``, ``out_valid``, ``out_ready``
      - out, out, in
      - ``fit_word_t`` to the fitter, held unchanged while ``out_valid`` is high
@@ -61,14 +55,16 @@ Ports
 What the accumulator expects of the stream
 ------------------------------------------
 
-* A ball run ends at the first ``PIXEL`` that does not continue it (ball bit clear, a different row, or a
-  column that is not the next one). Its ``BALL_RUN`` may come after that pixel, or right after the run's
-  last pixel when every earlier ball run already has its label. In the second case the label command
-  itself ends the run. Void runs follow the same rule with the void bit.
+* A ball run ends at the first pixel that does not continue it (ball bit clear, a different row, or a
+  column that is not the next one). Its ``BALL_RUN`` may come with that pixel or after it, or right after
+  the run's last pixel when every earlier ball run already has its label. In the last case the label
+  command itself ends the run. Void runs follow the same rule with the void bit.
+* A ``BALL_RUN`` or ``VOID_RUN`` never shares a beat with a pixel of its own run. The accumulator does not
+  check this: when no ended run waits for a label, the label command ends the open run whatever the pixel
+  in its beat.
 * At most three ended runs of each kind may wait for their label command at any time. The run queues hold
   four, so one of them always belongs to a run that can leave.
 * A label that a command frees must not appear in a later command until the accumulator has returned it.
-* Parent lookup requests keep at least one cycle free between them.
 
 Stages
 ------
@@ -80,16 +76,16 @@ Stages
    * - Stage
      - Work
    * - Intake
-     - The command is taken. Run boundaries are decided on the incoming command, so a run that ends is
-       counted against the run queues in the same cycle. Label commands are written to the run queue.
+     - The beat is taken. Run boundaries are decided on the incoming beat, so a run that ends is counted
+       against the run queues in the same cycle. Commands are written to the run queue.
    * - Run sums
      - One register stage squares *x*, the next adds *x*, *x*\ :sup:`2` and 1 into the open ball run and
        hands the sums of a closed run on. The void run's count is kept at intake.
    * - Row terms
      - One stage forms *n* *y*, *y* Sx and *y*\ :sup:`2`, and *n* *y*\ :sup:`2` is formed on the way into
-       the run-terms queue. A closed ball run is in the queue 4 cycles after its closing command was taken.
+       the run-terms queue. A closed ball run is in the queue 4 cycles after its closing beat was taken.
    * - Run queues
-     - Label commands (8 entries of 32 bits), run terms (4 entries of 140 bits), void run counts
+     - Commands (8 entries of 32 bits), run terms (4 entries of 140 bits), void run counts
        (4 entries of 11 bits)
    * - Issue
      - Picks the access of the head command, or else a read of the closed list's head, and drives the
@@ -195,14 +191,14 @@ Accesses per command
      -
      -
 
-A ball run comes at most every 4 pixels, so runs use at most half of the record slots and, with a void
-run every 4 pixels, half of the void slots. Merges, closes and the fitter-side reads (one a ball) take the
+A ball run comes at most every 4 pixels, so runs use at most half of the record slots and, with a void run
+every 4 pixels, half of the void slots. Merges, closes and the fitter-side reads (one a ball) take the
 rest. A command waits at the head of the queue until its memories are free, and a ``BALL_RUN`` also waits
 until its terms reach the run-terms queue by the time it is in stage 2. In the bench's full-rate phase
-(rows of 1,024 pixels, runs and gaps of at least 2, up to 8 merges a row, lookups in 10% of the cycles)
-no pixel or run command is held back, except in the 32 cycles after a burst of other commands. A burst of
-commands that each need two accesses, such as hundreds of void closes sent back to back, fills the queue
-and holds ``cmd_ready`` low until it drains.
+(rows of 1,024 pixels, runs and gaps of at least 2, up to 8 merges a row, about a quarter of the commands
+in the beat of a pixel) no beat of pixels or run labels is held back, except in the 32 cycles after a burst
+of other commands. A burst of commands that each need two accesses, such as hundreds of void closes sent
+back to back, fills the queue and holds ``cmd_ready`` low until it drains.
 
 Merge sequence
 --------------
@@ -274,8 +270,10 @@ only hazard is a link write in the cycle before the head read, and the forward r
 bits for it.
 
 The ball's label returns to the labeler when the fitter takes the word. A released label and a handed-over
-ball can meet in one cycle, so the returns pass through a 2-entry queue. A ``BALL_RELEASE`` waits while that
-queue is full, and the returns never need more room than that.
+ball can meet in one cycle, so the returns pass through a 2-entry queue whose head leaves every cycle. A
+``BALL_RELEASE`` waits while both entries are taken, and handovers are at least four cycles apart (the
+next head read issues only after the output register is empty), so both entries are in use only in the
+cycle after such a meeting. A single new label therefore always goes into the first entry.
 
 Frame numbers
 -------------
@@ -288,17 +286,6 @@ Once the oldest slot is done and all its balls are read out, its ``FIT_FRAME_DON
 fitter with the slot's number and count, and the slot is free when the fitter takes it. A close or
 ``FRAME_DONE`` that needs a fifth slot waits at the head of the queue.
 
-Parent lookup
--------------
-
-The lookup port reads the parent ball label of a void from ``u_void_tab``. A request in cycle *k* holds
-back any void-table write that would issue in cycle *k*, reads the table at the end of cycle *k* + 2, and
-the answer is valid in cycle *k* + 5 only. The answer reflects every command that left the run queue in
-cycle *k* + 1 or before, through the same forwarding as the updates. A write issued in the request's own
-cycle waits one cycle, so requests in every cycle would hold void writes back for good. Requests must keep
-a free cycle between them, which one request for each upper void run does. The labeler resolves parents
-without the port, so it is wired but not used at present.
-
 Reset and rebuild
 -----------------
 
@@ -309,33 +296,41 @@ entry by its first run, and a link before it is read.
 Verification
 ------------
 
-The bench ``tests/unit/accum_tb.sv`` (``make unit-accum``) drives the unit with a generated stream and keeps
-a behavioural model of every record, void and label pool. It generates rows of ball and void runs over
-real pixel coordinates and sends each label command a random 0 to 4 pixels after its run, or right after
-the run's last pixel. After each row it sends merges (among them a merge right after the last update of
-the row, a void close right after the merge of its parent, a close right after a merge into the ball),
-void merges, open edges, void closes, closes and bursts of closes. New labels come only from the labels
-the unit has returned. It checks:
+The bench ``tests/unit/accum_tb.sv`` (``make unit-accum``) drives the unit with a generated stream and
+keeps a behavioural model of every record, void and label pool. It generates rows of ball and void runs
+over real pixel coordinates and sends each label command a random 0 to 4 pixels after its run, or right
+after the run's last pixel. After each row it sends merges (among them a merge right after the last update
+of the row, a void close right after the merge of its parent, a close right after a merge into the ball),
+void merges, open edges, void closes, closes and bursts of closes. About a third of the commands ride in
+the beat of a pixel, as the labeler sends them: a run label with the pixel that ends its run or with a
+later one, and row-end commands (merges, closes, releases) with the last three background pixels of the
+row, which the bench holds back for them. New labels come only from the labels the unit has returned. It
+checks:
 
 * every word to the fitter, in order: all sums, void total, largest void, invalid flag and frame number of
   each ball, and frame number and ball count of each frame-done word;
 * that every label comes back exactly once, a closed ball's label only after its word was taken, and that
   all 512 of each kind are back after each phase, with ``idle`` high;
-* every lookup answer against the parent of the last void run that had left the run queue, and its timing;
-* that a merge's second read always follows its first, that no pixel or run command stalls in the
+* that no label enters the return queue while both of its entries are taken;
+* that a merge's second read always follows its first, that no beat of pixels or run labels stalls in the
   full-rate phase, and that the record updates reach but never exceed four in eight cycles.
 
 Phases: mixed traffic with a randomly ready fitter, dense updates of few labels (back-to-back updates to
 one label), long fitter stalls with small frames (all four frame slots full), closes linking behind a head
-that is read at once, frames without balls, and full-rate 1,024-pixel rows. The bench prints how often
-each hazard occurred and fails if one never did: record forwarding, link forwarding, void forwarding,
-lookup forwarding, runs ended by their label command, full frame slots and label returns meeting in one
-cycle. One run of about 59,000 cycles makes about 65,000 checks. With ``+break_expectation`` one expected
-area is off by one and the run fails with one failure. Mutants of the forward select, the link forwarding,
-the lookup forwarding, the write-slot and lookup blocking, the merge order, the terms look-ahead and the
-largest-void compare each make it fail. One mutant survives at seed 1: a wrong label in the return queue
-when a handover alone meets a queue that still holds a label. That combination is rare, and the bench
-does not force it.
+that is read at once, directed rows in which the fitter side takes a ball in the cycle after a release
+(so the handover meets a label still in the return queue), frames without balls, and full-rate
+1,024-pixel rows. The bench prints how often each case occurred and fails if one never did: record
+forwarding, link forwarding, void forwarding, runs ended by their label command, full frame slots, label
+returns meeting in one cycle, a handover behind a returned label, a run label in the beat of the pixel
+that ends its run and in the beat of a later pixel, and a pixel in the beat of a merge and of a close.
+One run of about 60,000 cycles makes about 67,000 checks. With ``+break_expectation`` one expected area
+is off by one and the run fails with one failure.
+
+Each of these hand-made mutants makes the run fail: the forward select, the link forwarding, the void
+forwarding, the write-slot blocking of either memory, the merge order, the terms look-ahead, the
+largest-void compare, a wrong label into the return queue on a handover alone or on a handover that
+meets a release, and a run that never ends by its label command (ball or void). The last shows only as
+a unit that is not idle after draining, since the record sums still come out right.
 
 Not covered by the bench: the BIST ports (tied off), a soft reset in mid-traffic, and streams that break
 the rules above.

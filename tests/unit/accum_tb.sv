@@ -1,12 +1,12 @@
 // Unit testbench of accum: a stream generator stands in for the labeler and keeps a behavioural model of
-// the records, the void table and the label pools; every word handed to the fitter, every returned label and
-// every parent lookup answer is checked against it.
+// the records, the void table and the label pools; every word handed to the fitter and every returned label
+// is checked against it.
 
 module accum_tb;
   import chenille_pkg::*;
 
-  localparam int LOOKUP_LATENCY = 5;
   localparam int MAX_UNLABELED = 3;
+  localparam int ROW_END_HOLD = 3;
 
   // Ball and void label states in the model
   localparam int STATE_FREE = 0;
@@ -25,10 +25,6 @@ module accum_tb;
   logic [8:0] ball_free_label;
   logic void_free_valid;
   logic [8:0] void_free_label;
-  logic parent_req_valid = 1'b0;
-  logic [8:0] parent_req_label = '0;
-  logic parent_resp_valid;
-  logic [8:0] parent_resp_parent;
   fit_word_t out_word;
   logic out_valid;
   logic out_ready = 1'b0;
@@ -55,10 +51,6 @@ module accum_tb;
     .ball_free_label(ball_free_label),
     .void_free_valid(void_free_valid),
     .void_free_label(void_free_label),
-    .parent_req_valid(parent_req_valid),
-    .parent_req_label(parent_req_label),
-    .parent_resp_valid(parent_resp_valid),
-    .parent_resp_parent(parent_resp_parent),
     .out_word(out_word),
     .out_valid(out_valid),
     .out_ready(out_ready),
@@ -117,7 +109,7 @@ module accum_tb;
   int knob_early_percent;
   int knob_special_percent;
   int knob_valid_percent;
-  int knob_lookup_percent;
+  int knob_combine_percent;
   int knob_ready_mode;
 
   // Model of the ball records and label pools
@@ -163,7 +155,6 @@ module accum_tb;
   int frame_balls = 0;
   int last_ball_label = -1;
   int words_checked = 0;
-  int lookups_checked = 0;
 
   function automatic int random_below(input int limit);
     if (limit <= 1) begin
@@ -233,8 +224,50 @@ module accum_tb;
     return candidates[random_below(candidates.size())];
   endfunction
 
+  // Background pixels of the row end, held back to ride with the row's last commands
+  int held_x [$];
+  int held_y = 0;
+
+  function automatic void flush_held_pixels();
+    acc_cmd_t command;
+    while (held_x.size() > 0) begin
+      command = blank_command(ACC_NONE);
+      command.pixel_valid = 1'b1;
+      command.x = 10'(held_x.pop_front());
+      command.y = 10'(held_y);
+      stream.push_back(command);
+    end
+  endfunction
+
+  // A command goes alone, after a held pixel in one beat, or into the beat of the pixel just queued when
+  // that pixel is not part of the command's run. The head of the stream may be on the port already, so it
+  // is never changed.
+  function automatic void push_command(input acc_cmd_t command, input bit may_attach);
+    acc_cmd_t beat;
+    if (held_x.size() > 0 && chance(knob_combine_percent)) begin
+      beat = command;
+      beat.pixel_valid = 1'b1;
+      beat.x = 10'(held_x.pop_front());
+      beat.y = 10'(held_y);
+      beat.ball = 1'b0;
+      beat.void_pixel = 1'b0;
+      stream.push_back(beat);
+    end else if (may_attach && stream.size() >= 2 && stream[$].pixel_valid && stream[$].kind == ACC_NONE
+                 && chance(knob_combine_percent)) begin
+      beat = command;
+      beat.pixel_valid = 1'b1;
+      beat.x = stream[$].x;
+      beat.y = stream[$].y;
+      beat.ball = stream[$].ball;
+      beat.void_pixel = stream[$].void_pixel;
+      stream[$] = beat;
+    end else begin
+      stream.push_back(command);
+    end
+  endfunction
+
   // Label commands and their effect on the model
-  function automatic void emit_ball_run(input int label, input int x0, input int x1, input int y);
+  function automatic void emit_ball_run(input int label, input int x0, input int x1, input int y, input bit may_attach);
     acc_cmd_t command;
     longint unsigned count;
     longint unsigned sum_x;
@@ -260,10 +293,11 @@ module accum_tb;
     command.first = ball_fresh[label];
     ball_fresh[label] = 1'b0;
     last_ball_label = label;
-    stream.push_back(command);
+    push_command(command, may_attach);
   endfunction
 
-  function automatic void emit_void_run(input int label, input int first, input int parent, input int count);
+  function automatic void emit_void_run(input int label, input int first, input int parent, input int count,
+                                       input bit may_attach);
     acc_cmd_t command;
     if (first != 0) begin
       void_area[label] = 0;
@@ -275,7 +309,7 @@ module accum_tb;
     command.label = 9'(label);
     command.other = 9'(parent);
     command.first = first != 0;
-    stream.push_back(command);
+    push_command(command, may_attach);
   endfunction
 
   function automatic void emit_ball_merge(input int from, input int into);
@@ -301,7 +335,7 @@ module accum_tb;
     command = blank_command(ACC_BALL_MERGE);
     command.label = 9'(from);
     command.other = 9'(into);
-    stream.push_back(command);
+    push_command(command, 1'b1);
   endfunction
 
   function automatic void emit_void_merge(input int from, input int into);
@@ -314,7 +348,7 @@ module accum_tb;
     command = blank_command(ACC_VOID_MERGE);
     command.label = 9'(from);
     command.other = 9'(into);
-    stream.push_back(command);
+    push_command(command, 1'b1);
   endfunction
 
   function automatic void emit_open_edge(input int label);
@@ -322,7 +356,7 @@ module accum_tb;
     void_open_edge[label] = 1'b1;
     command = blank_command(ACC_VOID_OPEN_EDGE);
     command.label = 9'(label);
-    stream.push_back(command);
+    push_command(command, 1'b1);
   endfunction
 
   function automatic void emit_void_close(input int label);
@@ -339,7 +373,7 @@ module accum_tb;
     command = blank_command(ACC_VOID_CLOSE);
     command.label = 9'(label);
     command.other = 9'(parent);
-    stream.push_back(command);
+    push_command(command, 1'b1);
   endfunction
 
   function automatic void emit_ball_close(input int label);
@@ -361,7 +395,7 @@ module accum_tb;
     command.label = 9'(label);
     command.invalid = invalid;
     command.frame_number = 8'(frame_number_next);
-    stream.push_back(command);
+    push_command(command, 1'b1);
   endfunction
 
   function automatic void emit_ball_release(input int label);
@@ -369,7 +403,7 @@ module accum_tb;
     ball_state[label] = STATE_RELEASED;
     command = blank_command(ACC_BALL_RELEASE);
     command.label = 9'(label);
-    stream.push_back(command);
+    push_command(command, 1'b1);
   endfunction
 
   function automatic void emit_void_release(input int label);
@@ -377,7 +411,7 @@ module accum_tb;
     void_state[label] = STATE_RELEASED;
     command = blank_command(ACC_VOID_RELEASE);
     command.label = 9'(label);
-    stream.push_back(command);
+    push_command(command, 1'b1);
   endfunction
 
   function automatic void emit_frame_done();
@@ -392,7 +426,7 @@ module accum_tb;
     expected.push_back(word);
     command = blank_command(ACC_FRAME_DONE);
     command.frame_number = 8'(frame_number_next);
-    stream.push_back(command);
+    push_command(command, 1'b1);
     frame_balls = 0;
     frame_number_next = (frame_number_next + 1 + (chance(10) ? 1 : 0)) % 256;
   endfunction
@@ -512,7 +546,8 @@ module accum_tb;
     void_next = 0;
     ball_ended = 0;
     void_ended = 0;
-    for (int pixel = 0; pixel < width; pixel++) begin
+    // The last columns are background and wait in held_x for the commands of the row end
+    for (int pixel = 0; pixel < width - ROW_END_HOLD; pixel++) begin
       // At most three closed runs of each kind may wait for their label command, counting the run
       // that this pixel closes
       while (ball_ended < ball_runs.size() && ball_runs[ball_ended].x1 + 1 <= pixel) begin
@@ -522,12 +557,13 @@ module accum_tb;
         void_ended++;
       end
       while (ball_ended - ball_next > MAX_UNLABELED) begin
-        emit_ball_run(ball_runs[ball_next].label, ball_runs[ball_next].x0, ball_runs[ball_next].x1, y);
+        emit_ball_run(ball_runs[ball_next].label, ball_runs[ball_next].x0, ball_runs[ball_next].x1, y,
+                      ball_runs[ball_next].x1 < pixel - 1);
         ball_next++;
       end
       while (void_ended - void_next > MAX_UNLABELED) begin
         emit_void_run(void_runs[void_next].label, void_runs[void_next].first, void_runs[void_next].parent,
-                      void_runs[void_next].x1 - void_runs[void_next].x0 + 1);
+                      void_runs[void_next].x1 - void_runs[void_next].x0 + 1, void_runs[void_next].x1 < pixel - 1);
         void_next++;
       end
       command = blank_command(ACC_NONE);
@@ -538,22 +574,27 @@ module accum_tb;
       command.void_pixel = void_pixel[pixel];
       stream.push_back(command);
       while (ball_next < ball_runs.size() && ball_runs[ball_next].emit_at <= pixel) begin
-        emit_ball_run(ball_runs[ball_next].label, ball_runs[ball_next].x0, ball_runs[ball_next].x1, y);
+        emit_ball_run(ball_runs[ball_next].label, ball_runs[ball_next].x0, ball_runs[ball_next].x1, y,
+                      ball_runs[ball_next].x1 < pixel);
         ball_next++;
       end
       while (void_next < void_runs.size() && void_runs[void_next].emit_at <= pixel) begin
         emit_void_run(void_runs[void_next].label, void_runs[void_next].first, void_runs[void_next].parent,
-                      void_runs[void_next].x1 - void_runs[void_next].x0 + 1);
+                      void_runs[void_next].x1 - void_runs[void_next].x0 + 1, void_runs[void_next].x1 < pixel);
         void_next++;
       end
     end
+    held_y = y;
+    for (int pixel = width - ROW_END_HOLD; pixel < width; pixel++) begin
+      held_x.push_back(pixel);
+    end
     while (ball_next < ball_runs.size()) begin
-      emit_ball_run(ball_runs[ball_next].label, ball_runs[ball_next].x0, ball_runs[ball_next].x1, y);
+      emit_ball_run(ball_runs[ball_next].label, ball_runs[ball_next].x0, ball_runs[ball_next].x1, y, 1'b1);
       ball_next++;
     end
     while (void_next < void_runs.size()) begin
       emit_void_run(void_runs[void_next].label, void_runs[void_next].first, void_runs[void_next].parent,
-                    void_runs[void_next].x1 - void_runs[void_next].x0 + 1);
+                    void_runs[void_next].x1 - void_runs[void_next].x0 + 1, 1'b1);
       void_next++;
     end
   endfunction
@@ -703,6 +744,7 @@ module accum_tb;
     end
     ball_release_wait.delete();
     ball_release_rows.delete();
+    flush_held_pixels();
     emit_frame_done();
   endfunction
 
@@ -737,6 +779,13 @@ module accum_tb;
         // Ready only while a close is next in the queue, so that the head of the closed list is read
         // right after the close links a ball behind it
         out_ready <= dut.queue_count != 0 && dut.queue_kind == ACC_BALL_CLOSE;
+      end
+      4: begin
+        // Ready in the cycle after a release left the queue, so that a handover finds the released label
+        // still in the return queue, and once after 60 cycles without a release, so that closed balls
+        // pile up but still drain
+        out_ready <= dut.u_control.release_label || ready_hold == 0;
+        ready_hold <= (dut.u_control.release_label || ready_hold == 0) ? 60 : ready_hold - 1;
       end
       default: begin
         if (ready_hold > 0) begin
@@ -810,90 +859,8 @@ module accum_tb;
     end
   end
 
-  // Parent lookups: the answer reflects every void run that left the run queue up to the cycle after
-  // the request, and comes a fixed number of cycles after it
-  int issued_parent [512];
-  bit issued_valid [512];
-  int last_issued_void = -1;
-  bit targeted = 1'b0;
-  int lookup_label [$];
-  longint lookup_cycle [$];
-  int lookup_expected [$];
-  longint lookup_due [$];
-
-  always @(posedge clk) begin
-    if (rst_n && dut.u_control.queue_pop && dut.queue_kind == ACC_VOID_RUN) begin
-      issued_parent[int'(dut.queue_head[27:19])] = int'(dut.queue_head[18:10]);
-      issued_valid[int'(dut.queue_head[27:19])] = 1'b1;
-      last_issued_void = int'(dut.queue_head[27:19]);
-    end
-
-    // Snapshot one cycle after the request
-    for (int index = 0; index < lookup_label.size(); index++) begin
-      if (lookup_cycle[index] == cycle - 1 && lookup_expected[index] < 0) begin
-        lookup_expected[index] = issued_parent[lookup_label[index]];
-      end
-    end
-
-    if (rst_n) begin
-      if (lookup_due.size() > 0 && lookup_due[0] == cycle) begin
-        check(parent_resp_valid == 1'b1 && int'(parent_resp_parent) == lookup_expected[0],
-              $sformatf("lookup of void %0d: valid %0d parent %0d, expected %0d", lookup_label[0],
-                        parent_resp_valid, parent_resp_parent, lookup_expected[0]));
-        lookups_checked++;
-        void'(lookup_label.pop_front());
-        void'(lookup_cycle.pop_front());
-        void'(lookup_expected.pop_front());
-        void'(lookup_due.pop_front());
-      end else begin
-        check(parent_resp_valid == 1'b0, "lookup answer with no request");
-      end
-    end
-
-    if (parent_req_valid) begin
-      lookup_label.push_back(int'(parent_req_label));
-      lookup_cycle.push_back(cycle);
-      lookup_expected.push_back(-1);
-      lookup_due.push_back(cycle + LOOKUP_LATENCY);
-    end
-
-    if (dut.u_control.queue_pop) begin
-      targeted = 1'b0;
-    end
-    parent_req_valid <= 1'b0;
-    if (parent_req_valid) begin
-      // Requests keep a free cycle between them, as the labeler's budget does
-    end else if (rst_n && !rebuild && !targeted && knob_lookup_percent > 0 && dut.queue_count != 0
-        && dut.queue_kind == ACC_VOID_RUN
-        && issued_valid[int'(dut.queue_head[27:19])]
-        && issued_parent[int'(dut.queue_head[27:19])] != int'(dut.queue_head[18:10])) begin
-      // A void run about to change the parent: the request holds it back one cycle, so its write lands
-      // right after the lookup's read and the answer must come from forwarding
-      parent_req_valid <= 1'b1;
-      parent_req_label <= dut.queue_head[27:19];
-      targeted = 1'b1;
-    end else if (rst_n && !rebuild && chance(knob_lookup_percent)) begin
-      int label;
-      label = -1;
-      if (chance(50) && last_issued_void >= 0) begin
-        label = last_issued_void;
-      end else begin
-        for (int attempt = 0; attempt < 8 && label < 0; attempt++) begin
-          int candidate;
-          candidate = random_below(512);
-          if (issued_valid[candidate]) begin
-            label = candidate;
-          end
-        end
-      end
-      if (label >= 0) begin
-        parent_req_valid <= 1'b1;
-        parent_req_label <= 9'(label);
-      end
-    end
-  end
-
-  // Throughput figures: a stall on row traffic counts unless a burst of other commands came just before
+  // Throughput figures: a stall on row traffic (pixels and run labels) counts unless a burst of other
+  // commands came just before
   longint stall_cycles = 0;
   longint row_stall_cycles = 0;
   longint valid_cycles = 0;
@@ -905,16 +872,17 @@ module accum_tb;
   longint last_event_cycle = 0;
 
   always @(posedge clk) begin
+    bit row_traffic;
+    row_traffic = cmd.kind == ACC_NONE || cmd.kind == ACC_BALL_RUN || cmd.kind == ACC_VOID_RUN;
     if (rst_n && cmd_valid) begin
       valid_cycles++;
       if (!cmd_ready) begin
         stall_cycles++;
-        if ((cmd.pixel_valid || cmd.kind == ACC_BALL_RUN || cmd.kind == ACC_VOID_RUN)
-            && cycle - last_event_cycle > 32) begin
+        if (row_traffic && cycle - last_event_cycle > 32) begin
           row_stall_cycles++;
         end
       end
-      if (cmd_ready && !(cmd.pixel_valid || cmd.kind == ACC_BALL_RUN || cmd.kind == ACC_VOID_RUN)) begin
+      if (cmd_ready && !row_traffic) begin
         last_event_cycle = cycle;
       end
     end
@@ -934,10 +902,14 @@ module accum_tb;
   longint seen_record_forward = 0;
   longint seen_link_forward = 0;
   longint seen_void_forward = 0;
-  longint seen_lookup_forward = 0;
   longint seen_label_close = 0;
   longint seen_frame_slots_full = 0;
   longint seen_free_meeting = 0;
+  longint seen_handover_behind_label = 0;
+  longint seen_label_with_closing_pixel = 0;
+  longint seen_label_with_later_pixel = 0;
+  longint seen_pixel_with_merge = 0;
+  longint seen_pixel_with_close = 0;
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -950,10 +922,7 @@ module accum_tb;
       if (dut.u_control.stage2_void_forward) begin
         seen_void_forward++;
       end
-      if (dut.u_control.lookup_stage4 && dut.u_control.lookup_forward) begin
-        seen_lookup_forward++;
-      end
-      if (dut.u_run_sum.ball_end_by_label || dut.u_run_sum.void_end_by_label) begin
+      if (!dut.u_run_sum.pixel_valid && (dut.u_run_sum.ball_end_by_label || dut.u_run_sum.void_end_by_label)) begin
         seen_label_close++;
       end
       if (dut.u_control.stage2_ball_kind == 3'd3) begin
@@ -965,20 +934,51 @@ module accum_tb;
       if (dut.u_control.handover && dut.u_control.release_label) begin
         seen_free_meeting++;
       end
+
+      // Label returns: a handover alone while the queue holds a released label
+      if (dut.u_control.handover && !dut.u_control.release_label && dut.u_control.free_count == 2'd1) begin
+        seen_handover_behind_label++;
+      end
+      check(!(dut.u_control.free_count == 2'd2 && (dut.u_control.handover || dut.u_control.release_label)),
+            "label return while both return entries are taken");
+
+      // Beats with a pixel and a command
+      if (cmd_valid && cmd_ready && cmd.pixel_valid) begin
+        if ((cmd.kind == ACC_BALL_RUN && dut.u_run_sum.ball_end_by_pixel && dut.u_run_sum.ball_unlabeled == 3'd0)
+            || (cmd.kind == ACC_VOID_RUN && dut.u_run_sum.void_end_by_pixel && dut.u_run_sum.void_unlabeled == 3'd0)) begin
+          seen_label_with_closing_pixel++;
+        end
+        if ((cmd.kind == ACC_BALL_RUN && dut.u_run_sum.ball_unlabeled != 3'd0)
+            || (cmd.kind == ACC_VOID_RUN && dut.u_run_sum.void_unlabeled != 3'd0)) begin
+          seen_label_with_later_pixel++;
+        end
+        if (cmd.kind == ACC_BALL_MERGE || cmd.kind == ACC_VOID_MERGE) begin
+          seen_pixel_with_merge++;
+        end
+        if (cmd.kind == ACC_BALL_CLOSE || cmd.kind == ACC_VOID_CLOSE) begin
+          seen_pixel_with_close++;
+        end
+      end
     end
   end
 
   task automatic check_coverage();
-    $display("seen: record forward %0d, link forward %0d, void forward %0d, lookup forward %0d, runs closed by label %0d, frame slots full %0d, label returns meeting %0d",
-             seen_record_forward, seen_link_forward, seen_void_forward, seen_lookup_forward, seen_label_close,
-             seen_frame_slots_full, seen_free_meeting);
+    $display("seen: record forward %0d, link forward %0d, void forward %0d, runs closed by label %0d, frame slots full %0d, label returns meeting %0d, handover behind a returned label %0d",
+             seen_record_forward, seen_link_forward, seen_void_forward, seen_label_close, seen_frame_slots_full,
+             seen_free_meeting, seen_handover_behind_label);
+    $display("seen: run label with the pixel that ends the run %0d, run label with a later pixel %0d, pixel with a merge %0d, pixel with a close %0d",
+             seen_label_with_closing_pixel, seen_label_with_later_pixel, seen_pixel_with_merge, seen_pixel_with_close);
     check(seen_record_forward > 0, "record forwarding never exercised");
     check(seen_link_forward > 0, "link forwarding never exercised");
     check(seen_void_forward > 0, "void entry forwarding never exercised");
-    check(seen_lookup_forward > 0, "lookup forwarding never exercised");
     check(seen_label_close > 0, "no run closed by its label command");
     check(seen_frame_slots_full > 0, "frame slots never full");
     check(seen_free_meeting > 0, "label returns never met in one cycle");
+    check(seen_handover_behind_label > 0, "no handover while a returned label waited");
+    check(seen_label_with_closing_pixel > 0, "no run label in the beat of the pixel that ends the run");
+    check(seen_label_with_later_pixel > 0, "no run label in the beat of a later pixel");
+    check(seen_pixel_with_merge > 0, "no pixel in the beat of a merge");
+    check(seen_pixel_with_close > 0, "no pixel in the beat of a close");
   endtask
 
   // Phases
@@ -1005,7 +1005,7 @@ module accum_tb;
     knob_early_percent = 20;
     knob_special_percent = 30;
     knob_valid_percent = 90;
-    knob_lookup_percent = 5;
+    knob_combine_percent = 50;
     knob_ready_mode = 1;
   endtask
 
@@ -1021,22 +1021,80 @@ module accum_tb;
         end
         generate_row(4 + row, width);
         generate_events();
+        if (row == rows - 1) begin
+          generate_frame_end();
+        end
+        flush_held_pixels();
       end
-      generate_frame_end();
     end
+  endtask
+
+  // Directed rows
+  function automatic int open_fresh_ball();
+    int label;
+    label = take_label(ball_pool);
+    ball_state[label] = STATE_OPEN;
+    ball_fresh[label] = 1'b1;
+    clear_record(label);
+    return label;
+  endfunction
+
+  function automatic void push_pixels(input int y, input int x0, input int x1, input bit ball);
+    acc_cmd_t command;
+    for (int x = x0; x <= x1; x++) begin
+      command = blank_command(ACC_NONE);
+      command.pixel_valid = 1'b1;
+      command.x = 10'(x);
+      command.y = 10'(y);
+      command.ball = ball;
+      stream.push_back(command);
+    end
+  endfunction
+
+  // Return queue: balls A and C close while B, merged into A, waits for its release. A background gap
+  // lets the fitter side read A out before the release, and a second gap after it keeps the next cycle
+  // free of releases.
+  task automatic run_handovers_after_releases(input int rows);
+    int first;
+    int second;
+    int third;
+    for (int row = 0; row < rows; row++) begin
+      while (stream.size() > 400) begin
+        @(posedge clk);
+      end
+      first = open_fresh_ball();
+      second = open_fresh_ball();
+      third = open_fresh_ball();
+      push_pixels(4 + row, 0, 9, 1'b0);
+      push_pixels(4 + row, 10, 13, 1'b1);
+      push_pixels(4 + row, 14, 14, 1'b0);
+      emit_ball_run(first, 10, 13, 4 + row, 1'b1);
+      push_pixels(4 + row, 15, 19, 1'b0);
+      push_pixels(4 + row, 20, 22, 1'b1);
+      push_pixels(4 + row, 23, 23, 1'b0);
+      emit_ball_run(second, 20, 22, 4 + row, 1'b1);
+      push_pixels(4 + row, 24, 29, 1'b0);
+      push_pixels(4 + row, 30, 31, 1'b1);
+      push_pixels(4 + row, 32, 32, 1'b0);
+      emit_ball_run(third, 30, 31, 4 + row, 1'b1);
+      emit_ball_merge(second, first);
+
+      // B is released by this row, not by the events of later rows
+      void'(ball_release_wait.pop_back());
+      void'(ball_release_rows.pop_back());
+      emit_ball_close(first);
+      emit_ball_close(third);
+      push_pixels(4 + row, 33, 44, 1'b0);
+      emit_ball_release(second);
+      push_pixels(4 + row, 45, 48, 1'b0);
+    end
+    emit_frame_done();
   endtask
 
   task automatic drain(input string phase);
     longint start;
-    int lookup_percent;
     start = cycle;
-    lookup_percent = knob_lookup_percent;
-    while (stream.size() > 0 && cycle - start < 200000) begin
-      @(posedge clk);
-    end
-    knob_lookup_percent = 0;
-    while ((stream.size() > 0 || expected.size() > 0 || !idle || cmd_valid || lookup_due.size() > 0)
-           && cycle - start < 200000) begin
+    while ((stream.size() > 0 || expected.size() > 0 || !idle || cmd_valid) && cycle - start < 200000) begin
       @(posedge clk);
     end
     repeat (4) @(posedge clk);
@@ -1048,22 +1106,16 @@ module accum_tb;
                                   dut.u_run_sum.ball_open, dut.u_run_sum.void_unlabeled, dut.u_run_sum.void_open));
     check(ball_pool.size() == 512, $sformatf("%s: %0d ball labels returned of 512", phase, ball_pool.size()));
     check(void_pool.size() == 512, $sformatf("%s: %0d void labels returned of 512", phase, void_pool.size()));
-    $display("%s: %0d words, %0d lookups checked by cycle %0d; stalls %0d of %0d valid cycles (%0d on row traffic), queue peak %0d",
-             phase, words_checked, lookups_checked, cycle, stall_cycles, valid_cycles, row_stall_cycles, queue_peak);
-    knob_lookup_percent = lookup_percent;
+    $display("%s: %0d words checked by cycle %0d; stalls %0d of %0d valid cycles (%0d on row traffic), queue peak %0d",
+             phase, words_checked, cycle, stall_cycles, valid_cycles, row_stall_cycles, queue_peak);
   endtask
 
-  // Lookups stop first, since a rebuild drops the ones in flight
   task automatic pulse_rebuild();
-    int lookup_percent;
-    lookup_percent = knob_lookup_percent;
-    knob_lookup_percent = 0;
     repeat (8) @(posedge clk);
     rebuild <= 1'b1;
     @(posedge clk);
     rebuild <= 1'b0;
     @(posedge clk);
-    knob_lookup_percent = lookup_percent;
   endtask
 
   initial begin
@@ -1096,7 +1148,6 @@ module accum_tb;
     knob_merge_max = 3;
     knob_valid_percent = 100;
     knob_ready_mode = 0;
-    knob_lookup_percent = 15;
     run_frames(10);
     drain("dense updates");
 
@@ -1122,6 +1173,13 @@ module accum_tb;
     knob_ready_mode = 1;
     drain("closes behind the list head");
 
+    // Handovers in the cycle after a release, while the released label waits in the return queue
+    set_default_knobs();
+    knob_ready_mode = 4;
+    run_handovers_after_releases(16);
+    knob_ready_mode = 1;
+    drain("handovers after releases");
+
     // Frames without balls
     set_default_knobs();
     knob_ready_mode = 1;
@@ -1142,7 +1200,6 @@ module accum_tb;
     knob_void_min = 2;
     knob_valid_percent = 100;
     knob_ready_mode = 0;
-    knob_lookup_percent = 10;
     knob_merge_max = 8;
     stall_cycles = 0;
     row_stall_cycles = 0;
