@@ -13,6 +13,8 @@ all: test
 include model/model.mk
 include $(sort $(wildcard tests/unit/*.mk))
 include flow/flow.mk
+include tb/bench.mk
+include flow/scan.mk
 
 UNIT_TARGETS := $(patsubst tests/unit/%.mk,unit-%,$(sort $(wildcard tests/unit/*.mk)))
 

@@ -88,7 +88,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=bist",
+      "+test=spi",
+      "+test=backpressure +seed=3",
+      "+test=geometry",
+      "+test=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=errors",
+      "+test=classes",
+      "+test=labels"
+    ],
+    "defines": [
+      "FUNCTIONAL"
     ]
   },
   "spec": "doc/spec.rst",

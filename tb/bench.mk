@@ -1,0 +1,57 @@
+# Top-level testbench: every run of design.json on Verilator as sign-off runs them, and the four-state reset check
+
+BENCH_BUILD := $(or $(BUILD),build)/bench
+BENCH_DESIGN ?= design.json
+BENCH_JSON = python3 -c 'import json; d = json.load(open("$(BENCH_DESIGN)")); print($(1))'
+BENCH_RTL = $(shell $(call BENCH_JSON," ".join(d["files"])))
+BENCH_TB = $(shell $(call BENCH_JSON," ".join(d["bench"]["files"])))
+BENCH_INC = $(shell $(call BENCH_JSON," ".join("-I" + p for p in d["inc"] + d["bench"]["inc"])))
+BENCH_PERIOD = $(shell $(call BENCH_JSON,d["clocks"][0]["period_ns"]))
+# The kit's pad model, unless tb/models/kit_cells.sv carries its own pad models
+BENCH_PADS := $(if $(shell grep -l 'module sg13g2_IOPadIn' tb/models/kit_cells.sv),,\
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v)
+BENCH_KIT := tb/models/kit_cells.sv $(BENCH_PADS) \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x16_c2_bm_bist.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+.PHONY: bench xcheck
+
+$(BENCH_BUILD)/obj/Vchenille_tb: $(BENCH_DESIGN) $(wildcard rtl/*.sv rtl/lib/*.sv tb/*.sv tb/*.svh)
+	mkdir -p $(BENCH_BUILD)
+	verilator --binary --timing -Wno-fatal +define+FUNCTIONAL -j 3 --timescale 1ns/1ps $(BENCH_INC) \
+	  $(BENCH_RTL) $(BENCH_KIT) $(BENCH_TB) --top-module chenille_tb -Mdir $(BENCH_BUILD)/obj \
+	  > $(BENCH_BUILD)/build.log 2>&1 || (grep -E '%Error' $(BENCH_BUILD)/build.log | head -20; exit 1)
+
+# A run passes when its last line is BENCH PASS and it printed no BENCH FAIL or error
+bench: $(BENCH_BUILD)/obj/Vchenille_tb
+	@$(call BENCH_JSON,"\n".join(d["bench"]["plusargs"])) | { \
+	  passed=0; failed=0; start=$$(date +%s.%N); \
+	  while IFS= read -r arguments; do \
+	    name=$$(echo "$$arguments" | tr -d '+' | tr ' ' ','); \
+	    log=$(BENCH_BUILD)/run_$$(echo "$$name" | tr ',=' '__').log; \
+	    run_start=$$(date +%s.%N); \
+	    $(BENCH_BUILD)/obj/Vchenille_tb $$arguments +period_ns=$(BENCH_PERIOD) > $$log 2>&1 < /dev/null; \
+	    seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$run_start }"); \
+	    if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error|Assertion failed' $$log; then \
+	      passed=$$((passed + 1)); echo "pass  $$name  $$seconds s  $$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
+	    else \
+	      failed=$$((failed + 1)); echo "FAIL  $$name  $$seconds s  $$log"; grep -E '^FAIL' $$log | head -5; \
+	    fi; \
+	  done; \
+	  echo "all runs: $$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }") s"; \
+	  echo "$$passed passed, $$failed failed"; \
+	  [ $$failed -eq 0 ]; \
+	}
+
+$(BENCH_BUILD)/xcheck/reset_xcheck: $(BENCH_DESIGN) $(wildcard rtl/*.sv rtl/lib/*.sv) tb/reset_xcheck_tb.sv
+	mkdir -p $(BENCH_BUILD)/xcheck
+	iverilog -g2012 -DFUNCTIONAL $(BENCH_INC) -o $@ -s reset_xcheck_tb $(BENCH_RTL) $(BENCH_KIT) tb/reset_xcheck_tb.sv \
+	  > $(BENCH_BUILD)/xcheck/build.log 2>&1 || (head -30 $(BENCH_BUILD)/xcheck/build.log; exit 1)
+
+xcheck: $(BENCH_BUILD)/xcheck/reset_xcheck
+	vvp -n $< > $(BENCH_BUILD)/xcheck/run.log 2>&1 || true
+	@grep -E '^FAIL|reset_xcheck_tb:' $(BENCH_BUILD)/xcheck/run.log | head -20
+	@if grep -q '^XCHECK PASS' $(BENCH_BUILD)/xcheck/run.log; then echo "1 passed, 0 failed"; \
+	  else echo "0 passed, 1 failed"; exit 1; fi
