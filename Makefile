@@ -15,6 +15,7 @@ include $(sort $(wildcard tests/unit/*.mk))
 include flow/flow.mk
 include tb/bench.mk
 include flow/scan.mk
+include scripts/checks.mk
 
 UNIT_TARGETS := $(patsubst tests/unit/%.mk,unit-%,$(sort $(wildcard tests/unit/*.mk)))
 

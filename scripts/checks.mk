@@ -1,0 +1,130 @@
+# The project's own checks of targets that the sign-off command does not measure, and their failure cases.
+# Each check prints its figures and ends on a PASS or FAIL line; a missing input fails.
+
+CHECKS_BUILD ?= build/checks
+CHECKS_THREADS := 4
+CHECKS_OPENROAD := openroad -no_init -no_splash -exit
+CHECKS_OPENROAD_PYTHON := openroad -no_init -no_splash -python
+CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+CHECKS_ENV := FLOW_HOME=$(or $(FLOW_HOME),/opt/orfs/flow) TMPDIR=/tmp
+CHECKS_CASES := tests/cases/checks
+CHECKS_TECH_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+
+# Final layout and the sign-off run's output
+CHECKS_FINAL_DB := build/flow/final/chenille_chip.odb
+CHECKS_FINAL_GDS := $(firstword $(wildcard build/flow/final/chenille_chip.gdz build/flow/final/chenille_chip.gds) build/flow/final/chenille_chip.gds)
+CHECKS_SIGNOFF_OUT := build/signoff/chenille
+
+# Inputs of the single checks; make's command line overrides them
+CHECK_DB ?= $(CHECKS_FINAL_DB)
+CHECK_SPEF ?=
+CHECK_GDS ?= $(CHECKS_FINAL_GDS)
+CHECK_IR ?= $(CHECKS_SIGNOFF_OUT)/ir
+
+.PHONY: check-clock-tree check-tm2 check-current-density check-outline own-checks
+.PHONY: check-clock-tree-cases check-tm2-cases check-current-density-cases check-outline-cases own-checks-cases
+
+# Insertion delay from the clk pad, skew and clock-path slew, every mode and corner
+check-clock-tree:
+	env $(CHECKS_ENV) CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_THREADS=$(CHECKS_THREADS) \
+	  CHECK_OUT=$(CHECKS_BUILD)/clock_tree $(CHECKS_OPENROAD) scripts/check_clock_tree.tcl
+
+# TM2.bR: wide TopMetal2 lines 5 um from their neighbours
+check-tm2:
+	$(PYTHON_EXE) scripts/check_tm2_spacing.py $(CHECK_GDS)
+
+# Supply current against the technology LEF's DC limits, from the sign-off IR run
+check-current-density:
+	$(CHECKS_OPENROAD_PYTHON) scripts/check_current_density.py --ir $(CHECK_IR) --db $(CHECK_DB) --lef $(CHECKS_TECH_LEF)
+
+# Square core, starting utilization and the recorded outline, with the floorplan check
+check-outline:
+	env $(CHECKS_ENV) CHECK_DB=$(CHECK_DB) $(CHECKS_OPENROAD) scripts/check_outline.tcl
+
+# All of them on the final layout, with the sign-off run's parasitics; each one runs even when another fails
+own-checks:
+	@missing=""; \
+	for file in $(CHECKS_FINAL_DB) $(CHECKS_FINAL_GDS) $(CHECKS_SIGNOFF_OUT)/parasitics $(CHECKS_SIGNOFF_OUT)/ir; do \
+	  [ -e $$file ] || missing="$$missing $$file"; \
+	done; \
+	failed=""; \
+	$(CHECKS_MAKE) check-clock-tree CHECK_DB=$(CHECKS_FINAL_DB) CHECK_SPEF=$(CHECKS_SIGNOFF_OUT)/parasitics || failed="$$failed clock-tree"; \
+	$(CHECKS_MAKE) check-tm2 CHECK_GDS=$(CHECKS_FINAL_GDS) || failed="$$failed tm2"; \
+	$(CHECKS_MAKE) check-current-density CHECK_DB=$(CHECKS_FINAL_DB) CHECK_IR=$(CHECKS_SIGNOFF_OUT)/ir || failed="$$failed current-density"; \
+	$(CHECKS_MAKE) check-outline CHECK_DB=$(CHECKS_FINAL_DB) || failed="$$failed outline"; \
+	if [ -n "$$missing" ]; then echo "own-checks: missing$$missing"; fi; \
+	if [ -n "$$missing$$failed" ]; then echo "own-checks: FAIL$$failed"; exit 1; fi; \
+	echo "own-checks: PASS"
+
+# Failure cases: each check runs on a bad input and must fail for the stated reason.
+# $(call expect_failure,name,command,pattern of the FAIL line)
+define expect_failure
+	@mkdir -p $(CHECKS_BUILD)/cases
+	@echo "case $(1)"
+	@if $(2) > $(CHECKS_BUILD)/cases/$(1).log 2>&1; then \
+	  echo "case $(1): the check passed a bad input, see $(CHECKS_BUILD)/cases/$(1).log"; exit 1; \
+	elif ! grep -Eq '$(3)' $(CHECKS_BUILD)/cases/$(1).log; then \
+	  echo "case $(1): the check failed, but not with '$(3)', see $(CHECKS_BUILD)/cases/$(1).log"; exit 1; \
+	else \
+	  grep -E '$(3)' $(CHECKS_BUILD)/cases/$(1).log | head -2; echo "case $(1): failed as it must"; \
+	fi
+endef
+
+# $(call expect_pass,name,command): the same check on a clean input passes
+define expect_pass
+	@mkdir -p $(CHECKS_BUILD)/cases
+	@echo "case $(1)"
+	@if ! $(2) > $(CHECKS_BUILD)/cases/$(1).log 2>&1; then \
+	  echo "case $(1): the check failed a clean input, see $(CHECKS_BUILD)/cases/$(1).log"; exit 1; \
+	fi
+	@echo "case $(1): passed as it must"
+endef
+
+# Clock tree: the placed database, which has no tree yet, and edits of a database with a tree (CHECK_DB), in the
+# functional mode at the slow corner only
+CLOCK_CASE_ENV = env $(CHECKS_ENV) CHECK_SPEF= CHECK_THREADS=$(CHECKS_THREADS) CHECK_MODES=func CHECK_CORNERS=slow_1p08V_125C
+
+check-clock-tree-cases:
+	$(call expect_failure,clock_no_database,env $(CHECKS_ENV) CHECK_DB=$(CHECKS_BUILD)/cases/none.odb \
+	  $(CHECKS_OPENROAD) scripts/check_clock_tree.tcl,^FAIL  no database)
+	$(call expect_failure,clock_no_tree,$(CLOCK_CASE_ENV) CHECK_DB=build/flow/place.odb \
+	  CHECK_OUT=$(CHECKS_BUILD)/cases/clock_no_tree $(CHECKS_OPENROAD) scripts/check_clock_tree.tcl,^FAIL .*has no clock tree)
+	$(call expect_failure,clock_slew,$(CLOCK_CASE_ENV) CHECK_DB=$(CHECK_DB) CHECK_SDC_DIR=$(CHECKS_CASES)/clock_slew \
+	  CHECK_OUT=$(CHECKS_BUILD)/cases/clock_slew $(CHECKS_OPENROAD) scripts/check_clock_tree.tcl,^FAIL .*clock-path slew)
+	@mkdir -p $(CHECKS_BUILD)/cases
+	env CHECK_DB=$(CHECK_DB) CASE_DB=$(CHECKS_BUILD)/cases/late_register.odb \
+	  $(CHECKS_OPENROAD) $(CHECKS_CASES)/clock_late_register.tcl > $(CHECKS_BUILD)/cases/late_register_edit.log 2>&1
+	$(call expect_failure,clock_late_register,$(CLOCK_CASE_ENV) CHECK_DB=$(CHECKS_BUILD)/cases/late_register.odb \
+	  CHECK_OUT=$(CHECKS_BUILD)/cases/clock_late_register $(CHECKS_OPENROAD) scripts/check_clock_tree.tcl,^FAIL .*clk: insertion [4-9])
+
+# TopMetal2: two pairs that break the rule fail, and the three near misses alone pass
+check-tm2-cases:
+	@mkdir -p $(CHECKS_BUILD)/cases
+	$(PYTHON_EXE) $(CHECKS_CASES)/tm2_case.py $(CHECKS_BUILD)/cases/tm2_bad.gds
+	$(PYTHON_EXE) $(CHECKS_CASES)/tm2_case.py --clean $(CHECKS_BUILD)/cases/tm2_clean.gds
+	$(call expect_failure,tm2_bad,$(PYTHON_EXE) scripts/check_tm2_spacing.py $(CHECKS_BUILD)/cases/tm2_bad.gds,^check_tm2_spacing: FAIL .2 places)
+	$(call expect_pass,tm2_clean,$(PYTHON_EXE) scripts/check_tm2_spacing.py $(CHECKS_BUILD)/cases/tm2_clean.gds)
+	$(call expect_failure,tm2_no_file,$(PYTHON_EXE) scripts/check_tm2_spacing.py $(CHECKS_BUILD)/cases/none.gds,^FAIL  cannot read)
+
+# Current density: a strap and a via over their limits fail, the same net under them passes
+CURRENT_CHECK = $(CHECKS_OPENROAD_PYTHON) scripts/check_current_density.py --lef $(CHECKS_TECH_LEF)
+
+check-current-density-cases:
+	@mkdir -p $(CHECKS_BUILD)/cases
+	$(CHECKS_OPENROAD_PYTHON) $(CHECKS_CASES)/current_case.py $(CHECKS_BUILD)/cases/current_bad > /dev/null
+	$(CHECKS_OPENROAD_PYTHON) $(CHECKS_CASES)/current_case.py $(CHECKS_BUILD)/cases/current_clean --clean > /dev/null
+	$(call expect_failure,current_bad,$(CURRENT_CHECK) --ir $(CHECKS_BUILD)/cases/current_bad/ir \
+	  --db $(CHECKS_BUILD)/cases/current_bad/case.odb,^FAIL  vdd: 2 segments over the DC limit)
+	$(call expect_pass,current_clean,$(CURRENT_CHECK) --ir $(CHECKS_BUILD)/cases/current_clean/ir \
+	  --db $(CHECKS_BUILD)/cases/current_clean/case.odb)
+	$(call expect_failure,current_no_run,$(CURRENT_CHECK) --ir $(CHECKS_BUILD)/cases/none \
+	  --db $(CHECKS_BUILD)/cases/current_bad/case.odb,^FAIL  no \*.current.csv)
+
+# Outline: a recorded outline that the layout does not match fails
+check-outline-cases:
+	$(call expect_failure,outline_moved,env $(CHECKS_ENV) CHECK_DB=$(CHECK_DB) CHECK_OUTLINE_FILE=$(CHECKS_CASES)/outline_moved.txt \
+	  $(CHECKS_OPENROAD) scripts/check_outline.tcl,^FAIL  core outline .* recorded)
+	$(call expect_failure,outline_no_database,env $(CHECKS_ENV) CHECK_DB=$(CHECKS_BUILD)/cases/none.odb \
+	  $(CHECKS_OPENROAD) scripts/check_outline.tcl,^FAIL  no database)
+
+own-checks-cases: check-clock-tree-cases check-tm2-cases check-current-density-cases check-outline-cases
