@@ -336,7 +336,9 @@ word, not when the core reaches it. The core reads the FIFO at one word per core
 stalled, except for 4 cycles at the end of every line from line 8 on, and ``FRAME_WIDTH`` - *L* + 4 cycles
 after a short line of *L* pixels. The FIFO therefore overflows only after a much shortened line, when the
 labeler waits for a free label (``LABEL_STALL``), or when the measurement pipeline is otherwise held up,
-for instance by a receiver that keeps ``res_ready`` low.
+for instance by a receiver that keeps ``res_ready`` low. An image outside the design conditions of the
+specification can also hold it up. With a new ball every 4 pixels of a row, for example, the labeler takes
+fewer pixels than one a core cycle in that row, and a 100 MHz source overflows the FIFO within the row.
 
 Every frame start seen at the pins while the pixel side is out of reset is numbered, whether the frame is
 kept or discarded (``ENABLE`` at 0, a BIST run, an overflow, or no free FIFO entry). The number has 8 bits,
@@ -634,8 +636,10 @@ RW (read and write), W1C (write 1 to clear) or WC (any write clears).
 Sticky bits are cleared by writing 1 to them. Writing 0 has no effect, and writes to bits 8 and 9 are
 ignored.
 
-``FRAME_WIDTH`` and ``FRAME_HEIGHT`` hold values from 16 to 1,024. A written value below 16 is stored as 16
-and one above 1,024 as 1,024, and a read returns the stored value. Widths and heights need not be even.
+``FRAME_WIDTH`` and ``FRAME_HEIGHT`` hold values from 16 to 1,024. Only bits [10:0] of a write are used,
+like any field. A field value below 16 is stored as 16 and one above 1,024 as 1,024, and a read returns
+the stored value. For example, 0xF810 is stored as 16 and 0x07FF as 1,024. Widths and heights need not
+be even.
 
 ``FRAME_CYCLES`` is the frame's processing time in core cycles. It counts from the cycle in which the core
 reads the frame's first pixel from the input FIFO to the cycle in which the frame's last record enters the
@@ -743,6 +747,14 @@ the host waits 8 core cycles before its first transfer. In test mode the synchro
 ``SOFT_RESET`` during a soft reset starts the 16 cycles again. ``pix_clk`` need not run, and if it is
 stopped the pixel side leaves reset at its second rising edge after it resumes.
 
+After either reset the pixel side takes its first word at the third rising edge of ``pix_clk`` after the
+reset ends, counted from the rise of ``rst_n``, from the end of ``SOFT_RESET``, or from the moment
+``pix_clk`` resumes if it was stopped, whichever is last. A frame start at that third edge is numbered 0
+and always dropped, whatever ``ENABLE`` holds, and it is counted in ``DROPPED_FRAMES`` when the next kept
+frame start is read. From the fourth edge on, frame starts are kept or discarded by the usual rules, so
+with ``ENABLE`` at 1 a frame start at the fourth edge is kept. When the reset ends within a setup time of
+a ``pix_clk`` edge, that edge may or may not count as the first.
+
 .. list-table:: Ports during and after a reset
    :header-rows: 1
    :widths: 16 28 28 28
@@ -755,8 +767,8 @@ stopped the pixel side leaves reset at its second rising edge after it resumes.
      - Ignored
      - Ignored. Frame starts are neither numbered nor counted.
      - Words are discarded until a frame start is kept (``ENABLE`` is 0 after ``rst_n``). Frame numbers
-       restart at 0. A frame start in the first ``pix_clk`` cycle after the pixel side leaves reset is
-       dropped and counted in ``DROPPED_FRAMES``.
+       restart at 0. A frame start at the third ``pix_clk`` edge after the reset ends is dropped and
+       counted in ``DROPPED_FRAMES``, and one at the fourth edge or later is handled normally.
    * - result output
      - ``res_clk``, ``res_valid`` and ``res_data`` are 0
      - ``res_clk`` runs. A started record finishes its 8 beats and other queued records are dropped.

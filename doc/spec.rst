@@ -676,9 +676,12 @@ it with more than a factor of two, and still cover 3 ``pix_clk`` periods for a p
 MHz. If ``pix_clk`` is stopped, the write side stays in reset until 2 edges after it resumes, and then
 discards words until a frame start is kept. The two sides may leave reset in either order. If the core side
 is first it sees an empty FIFO. If the pixel side is first, a kept frame start waits in the FIFO until the
-core side reads it. The pixel side's copy of ``ENABLE`` passes a two-flop synchronizer that restarts at 0
-with the reset, so a frame start captured in the first ``pix_clk`` cycle after the pixel side leaves reset
-is dropped and counted in ``DROPPED_FRAMES``, as with ``ENABLE`` at 0.
+core side reads it. The pixel side's flops leave reset at the second ``pix_clk`` edge, and the first word is
+captured at the third. The pixel side's copy of ``ENABLE`` passes a two-flop synchronizer that restarts at 0
+with either reset, so a frame start captured at that third edge is dropped and counted in
+``DROPPED_FRAMES``, as with ``ENABLE`` at 0, and frame starts are kept from the fourth edge on. We keep
+this after ``SOFT_RESET`` too, so that both resets follow one rule, and a source that starts a frame at
+that very edge loses only that frame, which is counted.
 
 Throughput
 ----------
@@ -698,7 +701,11 @@ The budgets below hold for images that meet these conditions:
 * a source at most 100 MHz.
 
 Within them nothing ahead of the run queue stalls, the input FIFO stays nearly empty, and no label wait or
-overflow occurs. The ``workload`` bench run uses the densest slice within these conditions (8-pixel balls
+overflow occurs. Outside them the labeler can fall below one pixel a cycle. In the ``errors`` bench run,
+rows of 2 x 2 balls on a 4-pixel pitch (a new label every 4 pixels) let the labeler advance 888 columns in
+1,080 core cycles, because it waited 70 cycles for its previous-row words and its input then restarted,
+so a 100 MHz source overflowed the FIFO in the tenth input line, long before the labels ran out.
+The ``workload`` bench run uses the densest slice within these conditions (8-pixel balls
 with voids on a 12-pixel pitch, 1,024 x 1,024) and checks that ``OVERFLOW`` and ``LABEL_STALL`` stay clear.
 
 Frame budget

@@ -147,21 +147,21 @@ module regs
         REG_IRQ_MASK: irq_mask <= write_data[7:0];
         REG_BG_LEVEL: bg_level <= write_data[PIXEL_BITS-1:0];
         REG_OFFSET: offset <= write_data[12:0];
-        REG_FRAME_WIDTH: frame_width <= clamp_size(write_data);
-        REG_FRAME_HEIGHT: frame_height <= clamp_size(write_data);
+        REG_FRAME_WIDTH: frame_width <= clamp_size(write_data[SIZE_BITS-1:0]);
+        REG_FRAME_HEIGHT: frame_height <= clamp_size(write_data[SIZE_BITS-1:0]);
         default: ;
       endcase
     end
   end
 
-  // The whole written value is clamped, so 2048 gives 1024 rather than its low bits
-  function automatic logic [SIZE_BITS-1:0] clamp_size(input logic [15:0] value);
-    if (value < 16'(MIN_FRAME_SIZE)) begin
+  // Only the field [10:0] is clamped, and the bits above it are ignored like any unlisted bit
+  function automatic logic [SIZE_BITS-1:0] clamp_size(input logic [SIZE_BITS-1:0] field);
+    if (field < SIZE_BITS'(MIN_FRAME_SIZE)) begin
       return SIZE_BITS'(MIN_FRAME_SIZE);
-    end else if (value > 16'(MAX_FRAME_SIZE)) begin
+    end else if (field > SIZE_BITS'(MAX_FRAME_SIZE)) begin
       return SIZE_BITS'(MAX_FRAME_SIZE);
     end else begin
-      return value[SIZE_BITS-1:0];
+      return field;
     end
   endfunction
 

@@ -21,6 +21,8 @@ module spi_slave
 
   logic counter_rst_n;
   logic [5:0] bit_count;
+  logic count_valid;
+  logic [5:0] count;
   logic address_done;
   logic data_launch;
   logic data_phase;
@@ -38,15 +40,29 @@ module spi_slave
   always_ff @(posedge spi_clk or negedge counter_rst_n) begin
     if (!counter_rst_n) begin
       bit_count <= '0;
-    end else if (!bit_count[5]) begin
-      bit_count <= bit_count + 6'd1;
+    end else if (!count[5]) begin
+      bit_count <= count + 6'd1;
     end
   end
 
-  assign address_done = bit_count == 6'd7;
-  assign data_launch = bit_count == 6'd15;
-  assign data_phase = bit_count[5:4] == 2'b01;
-  assign last_bit = bit_count == 6'd31;
+  // The counter's clear is rst_n and spi_cs_n combined, and with spi_cs_n already high it shows no edge
+  // when rst_n falls, so a simulation that starts from random flops keeps a random count. A flop that
+  // only rst_n clears therefore marks the count valid from the first edge after the reset, and until
+  // then the count reads as 0.
+  always_ff @(posedge spi_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_valid <= 1'b0;
+    end else begin
+      count_valid <= 1'b1;
+    end
+  end
+
+  assign count = count_valid ? bit_count : 6'd0;
+
+  assign address_done = count == 6'd7;
+  assign data_launch = count == 6'd15;
+  assign data_phase = count[5:4] == 2'b01;
+  assign last_bit = count == 6'd31;
 
   // Input shifter
   always_ff @(posedge spi_clk or negedge rst_n) begin

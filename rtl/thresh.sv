@@ -47,6 +47,10 @@ module thresh
 
   logic gated_clk;
   logic clock_enable;
+  logic [11:0] frame_bg_level;
+  logic [12:0] frame_offset;
+  logic [10:0] frame_width_kept;
+  logic [10:0] frame_height_kept;
   logic busy;
   logic advance;
   logic control_idle;
@@ -111,11 +115,30 @@ module thresh
     .gated_clk(gated_clk)
   );
 
+  // Settings of the open frame
+  // They are taken with the frame-start word and held to the frame's end, so a register write in
+  // mid-frame applies from the next frame. Stage A is the last place that reads them: the window
+  // compares and offsets the centre pixel there, so words of the old frame further down the
+  // pipeline never see the new frame's values.
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_bg_level <= BG_LEVEL_RESET;
+      frame_offset <= OFFSET_RESET;
+      frame_width_kept <= FRAME_SIZE_RESET;
+      frame_height_kept <= FRAME_SIZE_RESET;
+    end else if (frame_restart) begin
+      frame_bg_level <= bg_level;
+      frame_offset <= offset;
+      frame_width_kept <= frame_width;
+      frame_height_kept <= frame_height;
+    end
+  end
+
   thresh_control u_control (
     .clk(gated_clk),
     .rst_n(rst_n),
-    .frame_width(frame_width),
-    .frame_height(frame_height),
+    .frame_width(frame_width_kept),
+    .frame_height(frame_height_kept),
     .clock_enable(clock_enable),
     .advance(advance),
     .in_valid(in_valid),
@@ -190,8 +213,8 @@ module thresh
     .clk(gated_clk),
     .rst_n(rst_n),
     .advance(advance),
-    .bg_level(bg_level),
-    .offset(offset),
+    .bg_level(frame_bg_level),
+    .offset(frame_offset),
     .a_valid(a_valid),
     .a_frame_end(a_frame_end),
     .a_pixel(a_pixel),

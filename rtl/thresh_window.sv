@@ -1,7 +1,8 @@
 // Window sums of the threshold. Stage B keeps each of the nine pixels of the token's column
 // that is present and below BG_LEVEL, stage C adds them into a column sum and count, and
 // stage D keeps the running sum and count over the last nine columns of the row together
-// with the centre pixel four columns back.
+// with the centre pixel four columns back. The centre pixel is compared with BG_LEVEL and
+// offset on its way into stage B, so the frame's settings are read at stage A only.
 module thresh_window (
   input  logic clk,
   input  logic rst_n,
@@ -50,8 +51,8 @@ module thresh_window (
   logic b_frame_end;
   logic [8:0][11:0] b_kept;
   logic [8:0] b_keep;
-  logic [11:0] b_centre;
-  logic b_centre_present;
+  logic [13:0] b_centre_offset;
+  logic b_centre_background;
   logic b_first_column;
   logic b_subtract;
   logic b_emit;
@@ -64,6 +65,7 @@ module thresh_window (
 
   logic [8:0][11:0] a_values;
   logic [8:0] a_keep;
+  logic [11:0] a_centre;
 
   always_comb begin
     for (int line = 0; line < 8; line++) begin
@@ -74,6 +76,8 @@ module thresh_window (
       a_keep[line] = a_present[line] & (a_values[line] < bg_level);
     end
   end
+
+  assign a_centre = a_column[a_centre_slot];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -89,8 +93,8 @@ module thresh_window (
         b_kept[line] <= a_keep[line] ? a_values[line] : 12'd0;
       end
       b_keep <= a_keep;
-      b_centre <= a_column[a_centre_slot];
-      b_centre_present <= a_present[{1'b0, a_centre_slot}];
+      b_centre_offset <= 14'(a_centre) + {offset[12], offset};
+      b_centre_background <= ~a_present[{1'b0, a_centre_slot}] | (a_centre >= bg_level);
       b_frame_end <= a_frame_end;
       b_first_column <= a_first_column;
       b_subtract <= a_subtract;
@@ -109,8 +113,8 @@ module thresh_window (
   logic c_frame_end;
   logic [15:0] c_column_sum;
   logic [3:0] c_column_count;
-  logic [11:0] c_centre;
-  logic c_centre_present;
+  logic [13:0] c_centre_offset;
+  logic c_centre_background;
   logic c_first_column;
   logic c_subtract;
   logic c_emit;
@@ -145,8 +149,8 @@ module thresh_window (
     if (advance) begin
       c_column_sum <= b_column_sum;
       c_column_count <= b_column_count;
-      c_centre <= b_centre;
-      c_centre_present <= b_centre_present;
+      c_centre_offset <= b_centre_offset;
+      c_centre_background <= b_centre_background;
       c_frame_end <= b_frame_end;
       c_first_column <= b_first_column;
       c_subtract <= b_subtract;
@@ -163,8 +167,8 @@ module thresh_window (
   // Stage D: running window over the row
   logic [HISTORY-1:0][15:0] history_sum;
   logic [HISTORY-1:0][3:0] history_count;
-  logic [CENTRE_DELAY-1:0][11:0] centre_pixel;
-  logic [CENTRE_DELAY-1:0] centre_present;
+  logic [CENTRE_DELAY-1:0][13:0] centre_offset;
+  logic [CENTRE_DELAY-1:0] centre_background;
   logic c_pixel;
   logic [18:0] sum_base;
   logic [6:0] count_base;
@@ -197,10 +201,10 @@ module thresh_window (
     if (c_pixel) begin
       history_sum <= {history_sum[HISTORY-2:0], c_column_sum};
       history_count <= {history_count[HISTORY-2:0], c_column_count};
-      centre_pixel <= {centre_pixel[CENTRE_DELAY-2:0], c_centre};
-      centre_present <= {centre_present[CENTRE_DELAY-2:0], c_centre_present};
-      d_centre_offset <= 14'(centre_pixel[CENTRE_DELAY-1]) + {offset[12], offset};
-      d_background <= c_border | ~centre_present[CENTRE_DELAY-1] | (centre_pixel[CENTRE_DELAY-1] >= bg_level);
+      centre_offset <= {centre_offset[CENTRE_DELAY-2:0], c_centre_offset};
+      centre_background <= {centre_background[CENTRE_DELAY-2:0], c_centre_background};
+      d_centre_offset <= centre_offset[CENTRE_DELAY-1];
+      d_background <= c_border | centre_background[CENTRE_DELAY-1];
     end
     if (advance) begin
       d_frame_end <= c_frame_end;

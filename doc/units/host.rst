@@ -17,6 +17,13 @@ after the fall of ``spi_cs_n`` (edge 1 of the interface specification is count 0
 counter is the only flop that ``spi_cs_n`` clears, and it does so asynchronously, because ``spi_sclk`` does
 not run while ``spi_cs_n`` is high. Every other flop is cleared only by ``rst_core_n``.
 
+The counter's clear is ``rst_core_n`` and ``spi_cs_n`` high combined into one asynchronous reset. When
+``spi_cs_n`` is already high as ``rst_n`` falls, that combined signal is low before and after, so an
+event-driven simulation that starts from random flop values never clears the counter, and the first
+transfer after power-up used a random count. A second flop, ``count_valid``, which only ``rst_core_n``
+clears, is set by the first rising edge after the reset, and until then the count reads as 0. The
+decodes of edges 8, 16 and 32 use that count.
+
 .. list-table:: Actions at each rising edge
    :header-rows: 1
    :widths: 16 84
@@ -119,7 +126,8 @@ does.
      - Reset to 2,000 and -100
    * - ``FRAME_WIDTH``, ``FRAME_HEIGHT``
      - 11 each
-     - The whole 16-bit written value is clamped to 16 to 1,024, so 2,048 is stored as 1,024.
+     - Bits [10:0] of the written value are clamped to 16 to 1,024 and the bits above them are
+       ignored, so 0xF810 is stored as 16 and 0x07FF as 1,024.
    * - ``FRAME_CYCLES_LO`` and ``_HI``
      - 32 and 16
      - A read of LO copies bits [31:16] into the HI snapshot, which a read of HI returns.
@@ -368,8 +376,10 @@ Verification
 ``spi_cs_n`` changing 16 ns after the falling edge unless stated, and checks ``spi_miso`` at each rising
 edge and at the falling edge 20 ns before it. It covers:
 
-* reset values of every register, and writes and reads of every register, including clamping, fields that
-  ignore high bits, writes to read-only and unused addresses, and 32 further edges after a transfer;
+* reset values of every register after a power-up in which the clocks run for 20 cycles before ``rst_n``
+  falls, and writes and reads of every register, including clamping (0xF810, 0x8400 and 0x07FF among
+  the sizes), fields that ignore high bits, writes to read-only and unused addresses, and 32 further
+  edges after a transfer;
 * a write with ``spi_cs_n`` rising at the falling edge after edge 32, at 34 phases of ``clk`` in 0.25 ns
   steps, each followed by a read-back;
 * every sticky bit with its event one cycle before, in and after the cycle of its write-1-to-clear, and the
@@ -386,7 +396,10 @@ edge and at the falling edge 20 ns before it. It covers:
 * ``rst_n`` asserted during a write at 11 bit positions and released during one at 7, with no write
   resulting, and a write whose ``spi_cs_n`` falls within 7 ns of the release of ``rst_core_n``.
 
-The last run gave 12,569 passed and 0 failed. ``make unit-host-bad`` reruns the bench with nine bad
+The last run gave 12,671 passed and 0 failed. ``make unit-host`` then runs the same bench eight more
+times from random flop values (``+verilator+rand+reset+2`` with seeds 1 to 8), and each run must pass.
+With the shifter as it was before ``count_valid``, seeds 2, 4, 5, 6 and 8 fail at the first read after
+power-up. ``make unit-host-bad`` reruns the bench with nine bad
 inputs (``spi_miso`` taken at the wrong edge, a 31-bit transfer, an event placed before the clear, a wrong
 mask, a chip reset inside the soft reset, an unmodelled wait, an unmodelled gap, a write with no reset, and
 a write started inside the reset), and each one fails. ``make unit-clk_rst`` runs
@@ -398,8 +411,9 @@ phases of ``clk``, the soft reset alone and overlapping ``rst_n``, and test mode
 Size
 ----
 
-Synthesis with Yosys (``read_slang``, mapped to the slow-corner library) gives 151 cells for
+Synthesis with Yosys (``read_slang``, mapped to the slow-corner library) gave 151 cells for
 ``spi_slave`` (70 flops), 2,506 for ``regs`` (451 flops, of which 252 are in the six frame counters with
-their numbers and flags) and 17 for ``clk_rst`` (6 flops). A timing check of the mapped netlists without
+their numbers and flags) and 17 for ``clk_rst`` (6 flops). ``count_valid`` adds one flop to
+``spi_slave``, which a generic Yosys synthesis (not mapped) now gives as 149 cells with 71 flops. A timing check of the mapped netlists without
 wires gives at least 2.2 ns of setup slack at 8.333 ns for ``regs`` and 36 ns at 40 ns for
 ``spi_slave``.

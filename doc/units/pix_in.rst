@@ -102,9 +102,10 @@ previous kept frame lost words, and it also travels with the next kept start. Th
 
     {damaged, gap[7:0], number[7:0], frame_start, line_start, data[11:0]}
 
-The enable synchronizer restarts at 0 with ``pix_rst_n``. A frame start that is captured in the
-first ``pix_clk`` cycle after the reset ends is therefore dropped and counted in the gap, as if
-``enable`` were low. From the second cycle on, words are taken normally.
+The enable synchronizer restarts at 0 with ``pix_rst_n``. ``pix_rst_n`` rises after the second
+``pix_clk`` edge of the release, so the first word is captured at the third edge, and a frame start
+captured there is dropped and counted in the gap, as if ``enable`` were low. This holds for the
+chip reset and the soft reset alike. From the fourth edge on, words are taken normally.
 
 ``high_bits_pulse`` is raised for any valid word with ``pix_data[15:12]`` nonzero while
 *enabled* is high, whether or not the word is kept. The low 12 bits are used as the pixel.

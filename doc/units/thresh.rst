@@ -29,7 +29,7 @@ Ports
      - core clock, unit reset, test enable of the clock gate
    * - ``bg_level[11:0]``, ``offset[12:0]``, ``frame_width[10:0]``, ``frame_height[10:0]``
      - in
-     - configuration; static while a frame is open; sizes 16 to 1,024
+     - register values, taken at each frame start (see Frame settings); sizes 16 to 1,024
    * - ``in_valid``, ``in_ready``, ``in_data``, ``in_line_start``, ``in_frame_start``,
        ``in_frame_number``, ``in_frame_gap``, ``in_damaged``
      - in, out
@@ -89,11 +89,12 @@ Each stage is named after the registers at its end (``a_*`` to ``e_*`` in the RT
      - the position, presence of the nine lines at column *x*, and its line-store actions
    * - B
      - the nine pixels that are present and below BG_LEVEL, their flags, the centre-line pixel
+       plus OFFSET (signed 14 bits) and its background flag (missing or at least BG_LEVEL)
    * - C
      - column sum (16 bits) and count (0 to 9)
    * - D
-     - running window sum *S* (19 bits) and count *N* (0 to 81); centre *p* four columns back;
-       *p* + OFFSET (signed 14 bits); background flag
+     - running window sum *S* (19 bits) and count *N* (0 to 81); *p* + OFFSET and the
+       background flag of the centre four columns back, with the border columns added to the flag
    * - E
      - partial products (*p* + OFFSET) *N*\ [3:0] and (*p* + OFFSET) *N*\ [6:4]
    * - output queue
@@ -103,6 +104,20 @@ The running sum adds the new column sum and subtracts the one nine positions bac
 nine-entry history holds. At column 0 the sum restarts. The output queue's room flag is a
 register, so ``out_ready`` does not reach the roughly one thousand flop enables of the pipeline
 in the same cycle.
+
+Frame settings
+--------------
+
+``thresh.sv`` copies ``frame_width``, ``frame_height``, ``bg_level`` and ``offset`` into four
+registers at the edge that takes a frame-start word, and the control and the window use only
+these copies until the next frame start. A register write in mid-frame therefore applies from
+the next frame. The frame-start position itself (row 0, column 0) does not depend on any of the
+four values, so the copies are ready one cycle later, when they are first needed.
+
+Stage A is the only stage whose logic reads the copies. The window compares the centre pixel with
+BG_LEVEL and adds OFFSET on the way into stage B and carries the results along, instead of doing
+so at stage D. Words of an old frame that are still further down the pipeline when the next
+frame starts were therefore all classed with their own frame's values.
 
 Latency: a position taken from the FIFO at edge *t* has its class in the output queue, and
 ``out_valid`` high, after edge *t* + 5. The labeler can take it at edge *t* + 6 at the earliest,
@@ -217,7 +232,10 @@ registers in the wrappers) and 835 are enable multiplexers. After fan-out buffer
 in the threshold logic has 4.7 ns of slack at 8.333 ns on the slow corner, with 0.25 ns
 uncertainty and 5% derates. The macro read register (``A_DOUT`` at 6.74 ns, then one
 multiplexer) has 0.97 ns. ``in_frame_start`` to ``in_ready`` takes 3.06 ns. These figures have
-not been checked on a placed design.
+not been checked on a placed design, and they predate the frame-setting copies. The copies and the
+centre compare at stage A add about 60 flops, and a generic Yosys synthesis (not mapped to the
+library) goes from 4,863 to 4,939 cells. The stage A to B path now also holds the 8-to-1 centre
+multiplexer, a 12-bit compare and a 14-bit add, which has not been timed yet.
 
 Verification
 ------------
@@ -227,14 +245,14 @@ runs it, and runs it again with a corrupted expectation (``+corrupt``), which mu
 first run also writes every frame it sent and every word it received. ``tests/unit/thresh_check.py``
 then replays each frame through the reference model (``model/chenille_model.py``, ``run_stream``)
 and checks that every class sent matches the model, that every pixel the model classes as solder
-or void was sent, and that FRAME_END carries the model's invalid flag. All 63 frames agree, and
+or void was sent, and that FRAME_END carries the model's invalid flag. All 69 frames agree, and
 the same check fails on a copy with one class changed. The
 bench drives words as the FIFO would, with random gaps and random ``out_ready`` stalls. It
 compares every output word with a direct reference in the bench, which sums each 9x9 window
 from the frame image and the rules above, including presence for short and cut lines. It also
 checks the frame-start and gap pulses, that geometry pulses occur exactly when an event was sent,
 ``input_wait`` against the input, and that ``frame_open`` is low at the end. The run prints
-``30 passed, 0 failed``. The scenarios are:
+``32 passed, 0 failed``. The scenarios are:
 
 - the clock gate stays stopped while idle and starts on a word;
 - the worked example (solder 800, void 1,400, board 3,000, BG_LEVEL 2,000, OFFSET -100), where
@@ -250,6 +268,12 @@ checks the frame-start and gap pulses, that geometry pulses occur exactly when a
   two extra lines, an early start with the damaged flag, and a short last line, each followed by
   a normal frame that must be classed normally;
 - back-to-back frames of 16 rows and width 17;
+- three frames back to back with their own width, height, BG_LEVEL and OFFSET, where the inputs
+  change to the next frame's values in the cycle after each frame start is taken, with and
+  without 30% stalls. The first frame is cut in mid-row by the next frame start, so its last words
+  are still in the pipeline when the next frame begins, and they lie in a flat band of solder
+  that the next frame's positive OFFSET would make void. The RTL from before the settings were
+  copied fails this scenario (455 wrong words);
 - stale line-store data behind a short line, a stale fetch after an early start, and the
   equality case *N* (*p* + OFFSET) = *S*, which is solder;
 - a reset in mid-frame, after which only the next frame comes out;

@@ -14,11 +14,23 @@ $(HOST_BUILD)/obj/Vhost_tb: $(HOST_SOURCES)
 .PHONY: unit-host unit-spi_slave unit-host-bad
 unit-spi_slave: unit-host
 
+HOST_RANDOM_SEEDS := 1 2 3 4 5 6 7 8
+
 unit-host: $(HOST_BUILD)/obj/Vhost_tb
 	@$(HOST_BUILD)/obj/Vhost_tb > $(HOST_BUILD)/run.log 2>&1 || true
 	@grep -E "^FAIL" $(HOST_BUILD)/run.log | head -20 || true
 	@grep -E "passed, [0-9]+ failed" $(HOST_BUILD)/run.log
 	@grep -q "^UNIT PASS host" $(HOST_BUILD)/run.log
+	@for seed in $(HOST_RANDOM_SEEDS); do \
+	  $(HOST_BUILD)/obj/Vhost_tb +verilator+rand+reset+2 +verilator+seed+$$seed \
+	    > $(HOST_BUILD)/random_$$seed.log 2>&1 || true; \
+	  if grep -q "^UNIT PASS host" $(HOST_BUILD)/random_$$seed.log; then \
+	    echo "random start state $$seed: `grep -E 'passed, [0-9]+ failed' $(HOST_BUILD)/random_$$seed.log`"; \
+	  else \
+	    grep -E "^FAIL" $(HOST_BUILD)/random_$$seed.log | head -5; \
+	    echo "random start state $$seed: FAIL"; exit 1; \
+	  fi; \
+	done
 
 # Each bad input must make the bench fail
 unit-host-bad: $(HOST_BUILD)/obj/Vhost_tb

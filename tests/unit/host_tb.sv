@@ -13,7 +13,7 @@ module host_tb;
   logic cs_n = 1'b1;
   logic mosi = 1'b0;
   logic miso;
-  logic rst_n_pad = 1'b0;
+  logic rst_n_pad = 1'b1;
   logic test_mode = 1'b0;
 
   always #(CLK_PERIOD / 2.0) clk = ~clk;
@@ -249,7 +249,7 @@ module host_tb;
 
   logic [15:0] value_list [] = '{16'h0000, 16'hFFFF, 16'hA5A5, 16'h5A5A, 16'h0400, 16'h0010};
   logic [15:0] size_list [] = '{16'd0, 16'd15, 16'd16, 16'd17, 16'd640, 16'd1023, 16'd1024, 16'd1025, 16'd2048,
-                                16'd2063, 16'hFFFF};
+                                16'd2063, 16'h07FF, 16'hF810, 16'h8400, 16'hFFFF};
 
   task automatic test_register_access();
     logic [15:0] value;
@@ -313,13 +313,16 @@ module host_tb;
     expect_read(REG_BG_LEVEL, 16'h0123, "BG_LEVEL not written by edges after the 32nd");
   endtask
 
+  // The field is [10:0], and the clamp applies to it alone
   function automatic logic [15:0] clamped(input logic [15:0] value);
-    if (value < 16) begin
+    logic [15:0] field;
+    field = value & 16'h07FF;
+    if (field < 16) begin
       return 16'd16;
-    end else if (value > 1024) begin
+    end else if (field > 1024) begin
       return 16'd1024;
     end
-    return value;
+    return field;
   endfunction
 
   // cs_n rising at the SCLK fall after the last bit, over one full period of clk in 0.25 ns steps
@@ -900,6 +903,8 @@ module host_tb;
     if (!$value$plusargs("bad=%s", bad)) begin
       bad = "none";
     end
+    // Power-up: the flops start from whatever the simulator gave them and the clocks run before rst_n falls
+    cycles(20);
     chip_reset();
     test_reset_values("after power-up");
     test_register_access();

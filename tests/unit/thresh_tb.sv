@@ -822,6 +822,52 @@ module thresh_tb
     end_scenario("equality");
   endtask
 
+  // Settings written while a frame is open must not reach it. Three frames with settings of their
+  // own follow each other, and the inputs change to the next frame's settings (after the last frame
+  // to unrelated ones) in the cycle after each frame start has been taken. The first frame is cut
+  // in row 13 by the next frame start, so its last words, up to (6, 9), are still in the pipeline
+  // when the next frame begins. They lie in a flat band of solder, which the next frame's positive
+  // OFFSET would make void.
+  task automatic scenario_settings_in_frame(input int stall_percent);
+    int widths [4] = '{24, 17, 31, 16};
+    int heights [4] = '{20, 16, 18, 16};
+    int levels [4] = '{2000, 1500, 2800, 900};
+    int offsets [4] = '{-100, 60, -300, 400};
+    int starts_seen;
+    begin_scenario($sformatf("settings changed in every frame, back to back, stalls %0d%%", stall_percent));
+    input_percent = 100 - stall_percent;
+    output_percent = 100 - stall_percent;
+    configure(widths[0], heights[0], levels[0], offsets[0]);
+    fill_frame(2, 14, widths[0]);
+    for (int row = 5; row < 14; row++) begin
+      for (int column = 0; column < widths[0]; column++) begin
+        image[row][column] = 12'd800;
+      end
+    end
+    row_length[13] = 11;
+    queue_frame(1'b0, 8'd0, 1'b1);
+    note_early_start(1'b0);
+    for (int frame = 1; frame < 3; frame++) begin
+      configure(widths[frame], heights[frame], levels[frame], offsets[frame]);
+      fill_frame(1, heights[frame], widths[frame]);
+      queue_frame(1'b0, 8'd0, 1'b0);
+    end
+    configure(widths[0], heights[0], levels[0], offsets[0]);
+    starts_seen = 0;
+    while (starts_seen < 3) begin
+      @(negedge clk);
+      if (frame_start_pulse) begin
+        starts_seen++;
+        configure(widths[starts_seen], heights[starts_seen], levels[starts_seen], offsets[starts_seen]);
+      end
+    end
+    run_until_done(100000);
+    if (class_at(6, 9) != CLASS_SOLDER) begin
+      error("the last word of the cut frame is not solder");
+    end
+    end_scenario("settings changed in every frame");
+  endtask
+
   // Back-to-back frames with no idle cycle between them
   task automatic scenario_back_to_back();
     begin_scenario("back-to-back frames, 16 x 16 and odd width 17");
@@ -939,6 +985,8 @@ module thresh_tb
       scenario_geometry(variant, (variant < 9) ? 0 : 25);
     end
     scenario_back_to_back();
+    scenario_settings_in_frame(0);
+    scenario_settings_in_frame(30);
     scenario_stale_columns();
     scenario_stale_fetch();
     scenario_equality();
