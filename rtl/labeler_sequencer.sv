@@ -246,6 +246,22 @@ module labeler_sequencer
   assign void_merge_from = void_held_from;
   assign void_merge_into = void_held_into;
 
+  // Icarus reads a package constant inside a port expression as an undriven net, so the previous
+  // row's masks are compared here and connected by name
+  logic upper_ball_left;
+  logic upper_ball_center;
+  logic upper_ball_right;
+  logic upper_void_left;
+  logic upper_void_center;
+  logic upper_void_right;
+
+  assign upper_ball_left = (class_left != CLASS_BACKGROUND);
+  assign upper_ball_center = (class_center != CLASS_BACKGROUND);
+  assign upper_ball_right = (class_right != CLASS_BACKGROUND);
+  assign upper_void_left = (class_left == CLASS_VOID);
+  assign upper_void_center = (class_center == CLASS_VOID);
+  assign upper_void_right = (class_right == CLASS_VOID);
+
   // Decisions of both masks
   logic ball_left;
   logic [8:0] ball_label_next;
@@ -300,9 +316,9 @@ module labeler_sequencer
     .row_clear(row_clear),
     .column(x),
     .mask(mask_ball),
-    .upper_left(class_left != CLASS_BACKGROUND),
-    .upper_center(class_center != CLASS_BACKGROUND),
-    .upper_right(class_right != CLASS_BACKGROUND),
+    .upper_left(upper_ball_left),
+    .upper_center(upper_ball_center),
+    .upper_right(upper_ball_right),
     .root_left(ball_root_left),
     .root_center(ball_root_center),
     .root_right(ball_root_right),
@@ -369,17 +385,17 @@ module labeler_sequencer
     .row_clear(row_clear),
     .column(x),
     .mask(mask_void),
-    .upper_left(class_left == CLASS_VOID),
-    .upper_center(class_center == CLASS_VOID),
-    .upper_right(class_right == CLASS_VOID),
+    .upper_left(upper_void_left),
+    .upper_center(upper_void_center),
+    .upper_right(upper_void_right),
     .root_left(void_root_left),
     .root_center(void_root_center),
     .root_right(void_root_right),
     .background_left(~ball_left),
     .background(~mask_ball),
-    .upper_background_left(class_left == CLASS_BACKGROUND),
-    .upper_background_center(class_center == CLASS_BACKGROUND),
-    .upper_background_right(class_right == CLASS_BACKGROUND),
+    .upper_background_left(~upper_ball_left),
+    .upper_background_center(~upper_ball_center),
+    .upper_background_right(~upper_ball_right),
     .parent_label(ball_label_next),
     .upper_ball_root_left(ball_root_left),
     .alloc_label(void_alloc_label),

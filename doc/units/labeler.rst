@@ -328,7 +328,11 @@ frames that end with an error in the middle of an object or of a row, an empty f
 dense pattern of small balls, and a comb whose bar makes 22 merges in one row. For that comb only the
 valid records are compared, every pixel must be in one record, and the frame after it must be exact. The bench drives the stream with random gaps, takes commands with random
 back-pressure, and returns labels as ``accum`` would, closed balls after a fitter delay of 20 to 2,000
-cycles a ball. The script replays each command log on a behavioural accumulator (run sums from the ``PIXEL``
+cycles a ball. Five runs start with random flop and memory contents (Verilator ``+verilator+rand+reset+2``
+with four seeds) or with every bit at one, as the gate-level runs do, so that a flop without reset that
+reaches control can make them fail. Note that Verilator gives every word of one memory the same random
+value, so these runs cover a read of an unwritten memory word only loosely.
+The script replays each command log on a behavioural accumulator (run sums from the ``PIXEL``
 commands, records, merges, void nesting, releases) and compares the closed balls of each frame with a flood
 fill of the same frame. It also checks that no label is reused while in use and that nothing is left open
 at the end. One run repeats the stream after a ``rebuild`` pulse. A log with one merge altered must fail,

@@ -9,10 +9,14 @@ LABELER_SOURCES := rtl/chenille_pkg.sv rtl/lib/clock_gate.sv rtl/lib/sram_512x32
   rtl/labeler_window.sv rtl/labeler_run.sv rtl/labeler_sequencer.sv rtl/labeler_output.sv rtl/labeler.sv \
   tests/unit/labeler_tb.sv
 LABELER_CHECK := python3 tests/unit/labeler_check.py
-# run name, stimulus, valid %, ready %, fitter cycles a ball, seed, passes (a rebuild pulse between passes)
+# run name, stimulus, valid %, ready %, fitter cycles a ball, seed, passes (a rebuild pulse between passes),
+# and optionally the start state of flops and memories before reset (a Verilator seed for random values, or
+# ones)
 LABELER_RUNS := shapes:shapes:70:60:40:1:1 shapes_full:shapes:100:100:40:2:1 random:random:80:70:30:3:1 \
   random_slow:random:100:40:200:4:1 random_rebuild:random:90:90:2000:9:2 random_sparse:random:4:100:30:10:1 many:many:100:90:20:5:1 overload:overload:100:50:40:11:1 \
-  many_scarce:many:100:100:900:6:1 wide:wide:100:100:40:7:1 dense:dense:100:100:40:8:1
+  many_scarce:many:100:100:900:6:1 wide:wide:100:100:40:7:1 dense:dense:100:100:40:8:1 \
+  start_shapes:shapes:70:60:40:1:1:5 start_random:random:80:70:30:3:2:12 start_many:many:100:90:20:5:1:23 \
+  start_dense:dense:100:100:40:8:1:34 start_ones:random:90:90:2000:9:2:ones
 
 .PHONY: unit-labeler
 
@@ -28,7 +32,12 @@ unit-labeler: $(LABELER_BUILD)/obj/Vlabeler_tb
 	@passed=0; failed=0; \
 	for run in $(LABELER_RUNS); do \
 	  set -- $$(echo $$run | tr ':' ' '); \
-	  $(LABELER_BUILD)/obj/Vlabeler_tb +stimulus=$(LABELER_BUILD)/cases/$$2.hex +log=$(LABELER_BUILD)/$$1.cmd \
+	  case "$$8" in \
+	    "") start="";; \
+	    ones) start="+verilator+rand+reset+1";; \
+	    *) start="+verilator+rand+reset+2 +verilator+seed+$$8";; \
+	  esac; \
+	  $(LABELER_BUILD)/obj/Vlabeler_tb $$start +stimulus=$(LABELER_BUILD)/cases/$$2.hex +log=$(LABELER_BUILD)/$$1.cmd \
 	    +valid=$$3 +ready=$$4 +fitter=$$5 +seed=$$6 +repeat=$$7 > $(LABELER_BUILD)/$$1.log 2>&1; \
 	  $(LABELER_CHECK) check $(LABELER_BUILD)/cases/$$2.json $(LABELER_BUILD)/$$1.cmd --repeat $$7 >> $(LABELER_BUILD)/$$1.log; \
 	  if grep -q '^1 passed, 0 failed$$' $(LABELER_BUILD)/$$1.log && \
