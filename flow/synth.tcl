@@ -8,32 +8,10 @@ file mkdir $out_dir
 set rtl_files $::env(FLOW_RTL)
 set keep_hierarchy [expr {[info exists ::env(FLOW_SYNTH_HIERARCHY)] && $::env(FLOW_SYNTH_HIERARCHY)}]
 
-# Kit cells and SRAMs as black boxes from Liberty
+# Kit cells, pads and SRAMs as black boxes from Liberty
 foreach lib $lib_files(slow) {
-  if {![string match *sg13g2_io_* $lib]} {
-    yosys read_liberty -lib $lib
-  }
+  yosys read_liberty -lib $lib
 }
-
-# The pad ring names the pads' supply pins, which Liberty leaves out, so the pads get stubs with them
-set stub_file [file join $out_dir pad_stubs.v]
-set stub [open $stub_file w]
-foreach {cell signals} {
-  sg13g2_IOPadIn {input pad, output p2c}
-  sg13g2_IOPadOut16mA {output pad, input c2p}
-  sg13g2_IOPadVdd {}
-  sg13g2_IOPadVss {}
-  sg13g2_IOPadIOVdd {}
-  sg13g2_IOPadIOVss {}
-} {
-  set ports "inout iovdd, inout iovss, inout vdd, inout vss"
-  if {$signals ne ""} {
-    append ports ", $signals"
-  }
-  puts $stub "(* blackbox *) module $cell ($ports);\nendmodule"
-}
-close $stub
-yosys read_verilog -lib $stub_file
 
 set slang_args {}
 if {$keep_hierarchy} {
@@ -89,9 +67,7 @@ yosys insbuf -buf sg13g2_buf_1 A X
 # Reports and netlist
 set stat_args {}
 foreach lib $lib_files(slow) {
-  if {![string match *sg13g2_io_* $lib]} {
-    lappend stat_args -liberty $lib
-  }
+  lappend stat_args -liberty $lib
 }
 yosys tee -o [file join $out_dir check.txt] check -assert
 yosys tee -o [file join $out_dir stat.txt] stat {*}$stat_args

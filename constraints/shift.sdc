@@ -1,0 +1,28 @@
+# Scan shift: test_mode and scan_en high, clk at 25 MHz on every scan flop through the clock muxes
+
+source [file join [file dirname [info script]] common.tcl]
+
+set shift_period 40.0
+create_clock -name clk -period $shift_period [get_ports clk]
+set_clock_margins
+
+# Test controls held on: clk through the clock muxes to every domain, flops shifting through SCD
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# Tester budgets as for the host at the same rate: inputs 40% and outputs 50% of the period, counted from
+# the mean clock arrival at the registers, since clk is not forwarded with the data
+set clock_reference [at_mean_arrival clk]
+set tester_inputs [lmap port [all_inputs] { if {[get_name $port] in {clk rst_n}} continue; set port }]
+set tester_outputs [lmap port [all_outputs] { if {[get_name $port] eq "irq"} continue; set port }]
+set_input_delay {*}$clock_reference -max [expr {0.4 * $shift_period}] $tester_inputs
+set_input_delay {*}$clock_reference -min 0.0 $tester_inputs
+set_output_delay {*}$clock_reference -max [expr {0.5 * $shift_period}] $tester_outputs
+set_output_delay {*}$clock_reference -min 0.0 $tester_outputs
+
+# Asynchronous pins as in the functional modes, bounded by one shift period. In test mode the reset
+# bypasses its synchronizers and reaches every flop directly.
+set_max_delay -ignore_clock_latency $shift_period -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $shift_period -to [get_ports irq]
+set_false_path -hold -to [get_ports irq]

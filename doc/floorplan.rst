@@ -1,0 +1,240 @@
+Floorplan, pad ring, power grid and clocks
+==========================================
+
+Chenille-BVM is one flat level in a square die with the kit's 64-pad ring. The core is sized for 53%
+utilization with the macros counted, and data flows across it from the southwest, where the clock and the
+pixels enter, to the east side, where the results leave. The flow in ``flow/`` builds this floorplan from the
+synthesized netlist on every run, so the sizes below follow the netlist until the outline is frozen. The
+figures here come from the first synthesis of the full RTL (``WINDOW_LINES`` = 9), recorded in
+``runs/first-placement.rst``.
+
+Outline
+-------
+
+The core side follows from the cell area. Synthesis gives 0.922 mm² of cells once the mapper's buffers are
+removed, and turning every flop into a scan flop adds 0.133 mm², since ``sg13g2_sdfrbpq_1`` is 14.5 um² larger
+than ``sg13g2_dfrbpq_1``. With 1.301 mm² of macros the total is 2.356 mm², and at 53% the core needs
+4.445 mm², or 2,108 um a side. The core side and its origin are whole multiples of 30.24 um, which is 63 sites
+of 0.48 um and 8 rows of 3.78 um, so that rows, sites and routing tracks line up. That rounds the side up to
+2,116.80 um, and the starting utilization comes out at 52.6%.
+
+Outward from the core, each side needs these margins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Item
+     - Width (um)
+     - Note
+   * - Seal ring and bond pad
+     - 140
+     - 70 um bond pad (``bondpad_70x70``) outside each pad, and 70 um for the seal ring
+   * - Pad row
+     - 180
+     - Height of every I/O cell and of the corner cells
+   * - Core ring and its joins to the pads
+     - 73.12
+     - At least 60 um, rounded up so that the core origin lands on the 30.24 um step (13 steps, 393.12 um)
+
+The die side is the core plus twice the origin, rounded up to a whole micron: 2,116.80 + 786.24 = 2,903.04,
+so 2,904 um. The whole micron matters because the pad rows sit on a 1 um site, and a fractional die would
+put the north and east pads 0.36 um further from the edge than the south and west ones.
+
+The plan estimated 0.58 mm² of cells, a 1,890 um core and a 2,650 um die. The first synthesis has 61,747
+cells without buffers against the 31,000 planned, and the cell area is 1.6 times the estimate. The split by
+unit is in ``runs/first-placement.rst``.
+
+Pad ring
+--------
+
+Each side holds sixteen pads between two ``sg13g2_Corner`` cells, in the order of the interface
+specification. The row between the corners is 2,904 - 2 x 320 = 2,264 um long, so the pads stand on a
+141.5 um pitch, with centres at 320 + (*i* - 0.5) x 141.5 um for position *i*, rounded to the 1 um site. Every
+gap of about 61.5 um between two pads is closed with I/O filler cells (``sg13g2_Filler10000`` down to
+``sg13g2_Filler200``), so that no supply pad abuts another pad, which the kit's rules do not allow for some
+supply pads. A bond pad is placed over the outer pin of every pad, and each chip port has its pin on its
+bond pad.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Side
+     - Pads by position (supplies at 5, 6, 11 and 12 on every side)
+   * - South
+     - 1 ``clk``, 2 ``pix_clk``, 3 ``pix_frame_start``, 4 ``pix_line_start``, 5 ``VDD``, 6 ``VSS``,
+       7 ``pix_valid``, 8 to 10 ``pix_data[12..14]``, 11 ``IOVDD``, 12 ``IOVSS``, 13 ``pix_data[15]``,
+       14 ``rst_n``, 15 ``test_mode``, 16 ``scan_en``
+   * - West
+     - 1 to 4 ``pix_data[0..3]``, 7 to 10 ``pix_data[4..7]``, 13 to 16 ``pix_data[8..11]``
+   * - East
+     - 1 to 4 ``res_data[0..3]``, 7 to 10 ``res_data[4..7]``, 13 to 16 ``res_data[8..11]``
+   * - North
+     - 1 ``spi_sclk``, 2 ``spi_cs_n``, 3 ``spi_mosi``, 4 ``spi_miso``, 7 ``irq``, 8 ``res_ready``,
+       9 ``res_valid``, 10 ``res_clk``, 13 to 16 ``res_data[12..15]``
+
+Positions count from the west end on the south and north sides and from the south end on the west and
+east sides. The floorplan script finds each pad by its instance name (``u_pad_<side>_<position>_<signal>``)
+and fails if a position does not match exactly one pad.
+
+Macros
+------
+
+All eleven SRAMs keep the orientation R0 or MX. Their pins are all on one long edge, the bottom in R0 and
+the top in MX, and each macro turns that edge toward the logic that uses it. Every macro has a 40 um halo in
+which no standard cell is placed, made by cutting the rows under it. Two macros whose pin edges face each
+other stand 180 um apart, which leaves a 100 um band of cells between the two halos. Macros side by side
+share one halo, since no pins lie on their short edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 10 22 34
+
+   * - Wrapper instance
+     - Macro
+     - Orientation
+     - Lower left in the core (um)
+     - Region and what the pins face
+   * - ``u_ls1``
+     - 512x64
+     - MX
+     - 0, 149.76
+     - West band, bottom; faces the line-store channel above
+   * - ``u_ls0``
+     - 512x64
+     - R0
+     - 0, 521.28
+     - West band; faces the same channel from above
+   * - ``u_ls2``
+     - 512x64
+     - MX
+     - 0, 792.48
+     - West band, top; faces the threshold datapath above it
+   * - ``u_acc0``
+     - 512x64
+     - R0
+     - 1332.00, 1925.28
+     - Northeast, top pair; faces its read-modify-write channel
+   * - ``u_acc1``
+     - 512x64
+     - MX
+     - 1332.00, 1553.76
+     - Northeast, top pair; faces the same channel
+   * - ``u_acc2``
+     - 512x64
+     - R0
+     - 1332.00, 1282.56
+     - Northeast, lower pair; faces its channel
+   * - ``u_acc3``
+     - 512x64
+     - MX
+     - 1332.00, 911.04
+     - Northeast, lower pair; faces the same channel
+   * - ``u_void_tab``
+     - 512x32
+     - R0
+     - 835.20, 1925.28
+     - Beside the top pair; faces the run sums and run queue below
+   * - ``u_lbl_line``
+     - 512x32
+     - MX
+     - 1145.76, 540.00
+     - Centre row under the accumulators; faces the labeler logic above
+   * - ``u_eq_ball``
+     - 512x16
+     - MX
+     - 1602.72, 540.00
+     - Centre row; faces the labeler logic
+   * - ``u_eq_void``
+     - 512x16
+     - MX
+     - 1879.68, 540.00
+     - Centre row, flush east; faces the labeler logic
+
+The west band starts 150 um above the core's south edge, which leaves the southwest corner for the clock
+pad's buffer, the pixel capture, the input FIFO and the reset synchronizers. The accumulator stack hangs
+from the core's northeast corner and takes 4 x 191.34 + 2 x 180 + 80 = 1,205 um of height. The label
+tables cannot stand in one row between the west band and the accumulator stack, because two 784.48 um
+macros already take 1,569 um of the 2,117 um core width. They form a row under the accumulator stack
+instead, flush with the east edge, 180 um below it, with their pins up toward the labeler logic and the
+run-sum stage in the band between them and ``u_acc3``. The fitter and the record queue fill the southeast
+under the row, near the east result pads, and the SPI, register file and BIST sequencer the northwest, near
+the SPI pads.
+
+Macros are found by query: the script looks for the one block instance whose name ends in
+``<wrapper>.u_macro``. Positions are snapped down to the 0.48 um site grid, which also lies on the 5 nm
+manufacturing grid, and macros placed in sequence take the snapped position of the one before, so that a
+gap never shrinks below its halo. The script stops if a macro leaves the core or comes nearer than a halo to
+another.
+
+Power grid
+----------
+
+The core ring runs on TopMetal1 and TopMetal2, two 10 um lines per layer (``vdd`` and ``vss``) 5 um apart and
+10 um outside the core, and it is joined to the four ``VDD`` and four ``VSS`` pads. TopMetal1 straps run
+north to south, 6 um wide on a 75.6 um pitch for each net, and TopMetal2 straps run east to west, 5 um wide on
+the same pitch. Metal1 rails follow every row and are joined to TopMetal1 where the straps cross them. The
+kit's rule TM2.bR asks for 5 um between TopMetal2 lines wider than 5 um that run side by side for over 50 um,
+so the ring lines keep 5 um and the straps stay at 5 um wide, 37.8 um from the neighbouring strap of the
+other net.
+
+Each SRAM has its supply pins ``VDD!``, ``VDDARRAY!`` and ``VSS!`` as upright Metal4 stripes. ``VDD!`` covers
+only the 38.8 um next to the pin edge, apart from four full-height stripes, and ``VDDARRAY!`` the rest. A
+macro grid crosses them with Metal5 stripes 3 um wide, alternating ``vdd`` and ``vss`` every 10 um, so that at
+least two ``vdd`` stripes cross the short ``VDD!`` pins in both R0 and MX. The Metal5 stripes are joined
+down to the Metal4 pins and up to the TopMetal1 straps that pass over the macro.
+
+The placement stage runs ``check_power_grid`` on both nets and fails if any shape, pin or pad is left
+unconnected. Static IR drop and current density are judged at sign-off.
+
+Clocks
+------
+
+``clk`` enters at the southwest corner (south position 1). The two forwarded clocks, ``pix_clk`` and
+``spi_sclk``, drive only their capture logic next to their pads, and in test mode the clock muxes in
+``clk_rst`` replace them by ``clk``. The result clock ``res_clk_div`` is defined on the output of the AND
+cell in ``result_out`` that follows the divide-by-4 register, and ``res_clk`` is generated from it on the
+port. The clock tree is built after placement, with a trunk from the clock pad toward the centre and clusters
+of at most 8 sinks, and its insertion budget is 2.9 ns against the 3.5 ns limit. Placement figures are taken
+with ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 14 14 32
+
+   * - Clock
+     - Source
+     - func, bist (ns)
+     - shift (ns)
+     - Reaches
+   * - ``clk``
+     - port ``clk``
+     - 8.333
+     - 40
+     - the core; in shift, every scan flop
+   * - ``pix_clk``
+     - port ``pix_clk``
+     - 10
+     - not defined
+     - pixel capture and the FIFO write side
+   * - ``spi_sclk``
+     - port ``spi_sclk``
+     - 40
+     - not defined
+     - the SPI shifter
+   * - ``res_clk_div``
+     - AND cell output in ``result_out``
+     - 33.333
+     - not defined
+     - the ``res_clk`` pad
+   * - ``res_clk``
+     - port ``res_clk``
+     - 33.333
+     - not defined
+     - the board, with ``res_data`` and ``res_valid``
+
+The constraints are in ``constraints/``: ``func.sdc`` and ``bist.sdc`` both read ``functional.tcl``, and
+``shift.sdc`` holds scan shift. ``common.tcl`` has what every mode shares: 10 pF on every output, a 1 ns
+input transition, 5% derates early and late on cells and nets, and 0.25 ns setup and 0.05 ns hold
+uncertainty.

@@ -1,0 +1,110 @@
+# Physical flow through placement: one Tcl script a stage, each reading the database of the stage before.
+# A stage runs again only when the content of its inputs changes: each stage has a stamp file that holds
+# the hash of its scripts, its inputs and its settings, rewritten only when that hash changes.
+
+FLOW_BUILD ?= build/flow
+FLOW_THREADS := 8
+FLOW_RTL ?= rtl/chenille_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(filter-out rtl/chenille_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FLOW_PLACE_HOOKS ?=
+export FLOW_HOME ?= /opt/orfs/flow
+
+FLOW_NETLIST := $(FLOW_BUILD)/synth/chenille_chip.v
+FLOW_FLOORPLAN := $(FLOW_BUILD)/floorplan.odb
+FLOW_SCAN := $(FLOW_BUILD)/scan.odb
+FLOW_PDN := $(FLOW_BUILD)/pdn.odb
+FLOW_PLACED := $(FLOW_BUILD)/place.odb
+FLOW_REPORT := $(FLOW_BUILD)/report/summary.txt
+
+FLOW_ENV := FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) FLOW_HOME=$(FLOW_HOME) TMPDIR=/tmp
+FLOW_OPENROAD := openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
+FLOW_STAMPS := $(FLOW_BUILD)/stamps
+FLOW_LOGS := $(FLOW_BUILD)/logs
+FLOW_SETTINGS := flow/settings.tcl flow/flow.mk
+
+# $(call flow_stamp,files,words): hash the files and the words into $@, touching it only on a change
+define flow_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $@) changed"; fi
+endef
+
+# $(call flow_run,stage,command): run a stage with its log and its wall time in seconds
+define flow_run
+	@mkdir -p $(FLOW_LOGS)
+	@echo "flow: $(1)"
+	@start=$$(date +%s); \
+	if ! $(2) > $(FLOW_LOGS)/$(1).log 2>&1; then tail -30 $(FLOW_LOGS)/$(1).log; echo "flow: $(1) failed, see $(FLOW_LOGS)/$(1).log"; exit 1; fi; \
+	echo "$(1) $$(( $$(date +%s) - start ))" > $(FLOW_LOGS)/$(1).seconds
+endef
+
+.PHONY: flow-synth flow-units flow-floorplan flow-scan flow-pdn flow-place flow-report check-floorplan FORCE
+
+flow-synth: $(FLOW_NETLIST)
+flow-floorplan: $(FLOW_FLOORPLAN)
+flow-scan: $(FLOW_SCAN)
+flow-pdn: $(FLOW_PDN)
+flow-place: $(FLOW_PLACED)
+flow-report: $(FLOW_REPORT)
+
+# Synthesis
+$(FLOW_STAMPS)/synth: FORCE
+	$(call flow_stamp,$(FLOW_SETTINGS) flow/synth.tcl $(FLOW_RTL),$(FLOW_RTL))
+
+$(FLOW_NETLIST): $(FLOW_STAMPS)/synth
+	$(call flow_run,synth,env $(FLOW_ENV) FLOW_RTL="$(FLOW_RTL)" yosys -c flow/synth.tcl)
+
+# Cell count by unit, from one run that keeps the units' hierarchy
+flow-units: $(FLOW_BUILD)/units/synth/stat.txt
+
+$(FLOW_STAMPS)/units: FORCE
+	$(call flow_stamp,$(FLOW_SETTINGS) flow/synth.tcl $(FLOW_RTL),$(FLOW_RTL))
+
+$(FLOW_BUILD)/units/synth/stat.txt: $(FLOW_STAMPS)/units
+	$(call flow_run,units,env $(FLOW_ENV) FLOW_BUILD=$(FLOW_BUILD)/units FLOW_RTL="$(FLOW_RTL)" FLOW_SYNTH_HIERARCHY=1 yosys -c flow/synth.tcl)
+
+# Floorplan and pad ring
+$(FLOW_STAMPS)/floorplan: $(FLOW_NETLIST) FORCE
+	$(call flow_stamp,$(FLOW_SETTINGS) flow/floorplan.tcl $(FLOW_NETLIST))
+
+$(FLOW_FLOORPLAN): $(FLOW_STAMPS)/floorplan
+	$(call flow_run,floorplan,env $(FLOW_ENV) $(FLOW_OPENROAD) flow/floorplan.tcl)
+
+# Scan flops
+$(FLOW_STAMPS)/scan: $(FLOW_FLOORPLAN) FORCE
+	$(call flow_stamp,$(FLOW_SETTINGS) flow/scan.tcl $(FLOW_FLOORPLAN))
+
+$(FLOW_SCAN): $(FLOW_STAMPS)/scan
+	$(call flow_run,scan,env $(FLOW_ENV) $(FLOW_OPENROAD) flow/scan.tcl)
+
+# Power grid
+$(FLOW_STAMPS)/pdn: $(FLOW_SCAN) FORCE
+	$(call flow_stamp,$(FLOW_SETTINGS) flow/pdn.tcl $(FLOW_SCAN))
+
+$(FLOW_PDN): $(FLOW_STAMPS)/pdn
+	$(call flow_run,pdn,env $(FLOW_ENV) $(FLOW_OPENROAD) flow/pdn.tcl)
+
+# Placement, against the functional constraints
+FLOW_CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
+
+$(FLOW_STAMPS)/place: $(FLOW_PDN) FORCE
+	$(call flow_stamp,$(FLOW_SETTINGS) flow/place.tcl $(FLOW_CONSTRAINTS) $(FLOW_PLACE_HOOKS) $(FLOW_PDN),$(FLOW_PLACE_HOOKS))
+
+$(FLOW_PLACED): $(FLOW_STAMPS)/place
+	$(call flow_run,place,env $(FLOW_ENV) FLOW_PLACE_HOOKS="$(FLOW_PLACE_HOOKS)" $(FLOW_OPENROAD) flow/place.tcl)
+
+# Report: slow-corner setup in the functional and BIST modes, size, utilization and a picture (place.png)
+$(FLOW_STAMPS)/report: $(FLOW_PLACED) FORCE
+	$(call flow_stamp,$(FLOW_SETTINGS) flow/report.tcl flow/layout_image.py $(FLOW_CONSTRAINTS) $(FLOW_PLACED))
+
+$(FLOW_REPORT): $(FLOW_STAMPS)/report
+	$(call flow_run,report_func,env $(FLOW_ENV) FLOW_MODE=func $(FLOW_OPENROAD) flow/report.tcl)
+	$(call flow_run,report_bist,env $(FLOW_ENV) FLOW_MODE=bist $(FLOW_OPENROAD) flow/report.tcl)
+	@cat $(FLOW_BUILD)/report/func.txt $(FLOW_BUILD)/report/bist.txt $(FLOW_BUILD)/report/size.txt \
+	  $(wildcard $(FLOW_LOGS)/*.seconds) > $@
+	@cat $@
+
+# Floorplan and scan targets held to the placed database
+check-floorplan: $(FLOW_PLACED)
+	env $(FLOW_ENV) FLOW_CHECK_DB=$(FLOW_PLACED) $(FLOW_OPENROAD) scripts/check_floorplan.tcl
+
+FORCE:
