@@ -5,7 +5,7 @@
 FLOW_BUILD ?= build/flow
 FLOW_THREADS := 8
 FLOW_RTL ?= rtl/chenille_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(filter-out rtl/chenille_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-FLOW_PLACE_HOOKS ?=
+FLOW_PLACE_HOOKS ?= flow/scan_stitch.tcl
 export FLOW_HOME ?= /opt/orfs/flow
 
 FLOW_NETLIST := $(FLOW_BUILD)/synth/chenille_chip.v

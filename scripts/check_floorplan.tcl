@@ -261,6 +261,29 @@ if {!$pad_faults} {
     $pad_pitch $pad_row_offset_um $port_count]
 }
 
+# Next flop on a chain: the scan input that a net reaches directly or through buffers and lockup latches
+proc scan_successor {net seen} {
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      set master [[$inst getMaster] getName]
+      if {$pin eq "SCD" && ![dict exists $seen $inst]} {
+        return $inst
+      }
+      if {$pin eq "D" && $master eq "sg13g2_dllrq_1"} {
+        lappend nets [[$inst findITerm Q] getNet]
+      } elseif {$pin eq "A" && [regexp {^sg13g2_buf_\d+$} $master]} {
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return ""
+}
+
 # Scan: every flop a scan flop; eight chains once stitched
 set scan_flops 0
 set plain_flops {}
@@ -295,13 +318,7 @@ if {!$stitched} {
     set net $start
     set seen {}
     while {1} {
-      set next ""
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SCD" && ![dict exists $seen [$iterm getInst]]} {
-          set next [$iterm getInst]
-          break
-        }
-      }
+      set next [scan_successor $net $seen]
       if {$next eq ""} break
       dict set seen $next 1
       incr length

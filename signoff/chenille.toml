@@ -51,3 +51,8 @@ reason = "scan flops are swapped in after floorplanning and the eight chains are
 what = "latch"
 names = ["u_scan_lockup_*"]
 reason = "lockup latches join chain segments on different clock branches, each opening on its launching clock"
+
+# Board load on the output pads
+[[timing.macro_pin]]
+name = ["u_pad_*_res_data_*/pad", "u_pad_north_04_spi_miso/pad", "u_pad_north_07_irq/pad", "u_pad_north_09_res_valid/pad", "u_pad_north_10_res_clk/pad"]
+reason = "each output pad drives the specification's 10 pF board load, above the 2.1 pF and 1.2 ns limits in the pad's Liberty, whose tables reach 30 pF"
