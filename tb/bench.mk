@@ -7,10 +7,7 @@ BENCH_RTL = $(shell $(call BENCH_JSON," ".join(d["files"])))
 BENCH_TB = $(shell $(call BENCH_JSON," ".join(d["bench"]["files"])))
 BENCH_INC = $(shell $(call BENCH_JSON," ".join("-I" + p for p in d["inc"] + d["bench"]["inc"])))
 BENCH_PERIOD = $(shell $(call BENCH_JSON,d["clocks"][0]["period_ns"]))
-# The kit's pad model, unless tb/models/kit_cells.sv carries its own pad models
-BENCH_PADS := $(if $(shell grep -l 'module sg13g2_IOPadIn' tb/models/kit_cells.sv),,\
-  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v)
-BENCH_KIT := tb/models/kit_cells.sv $(BENCH_PADS) \
+BENCH_KIT := tb/models/kit_cells.sv \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x16_c2_bm_bist.v \

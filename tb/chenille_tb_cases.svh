@@ -4,9 +4,11 @@ localparam int CASE_MAX_WORDS = 1048576;
 localparam int CASE_MAX_RECORDS = 8192;
 localparam int CASE_MAX_FRAMES = 256;
 
+// Exact: every record. Subset: valid records among the expected ones, invalid ones by frame number only.
+// None: the frame must send no record at all.
 localparam int COMPARE_EXACT = 0;
-localparam int COMPARE_EARLY_END = 1;
-localparam int COMPARE_SUBSET = 2;
+localparam int COMPARE_SUBSET = 1;
+localparam int COMPARE_NONE = 2;
 
 string case_directory = "tests/cases";
 string case_name = "";
@@ -189,7 +191,7 @@ function automatic void check_case_records(string name, int modes[$]);
     int mode = (frame < modes.size()) ? modes[frame] : COMPARE_EXACT;
     string what = $sformatf("%s frame %0d", case_name, frame);
 
-    for (int index = 0; index < case_frame_size[frame]; index++) begin
+    for (int index = 0; index < case_frame_size[frame] && mode != COMPARE_NONE; index++) begin
       bit [127:0] record = expected_record(case_frame_first[frame] + index);
       if (mode == COMPARE_EXACT || !record[119]) begin
         expected.push_back(record);
@@ -197,7 +199,7 @@ function automatic void check_case_records(string name, int modes[$]);
     end
     foreach (received_records[index]) begin
       if (received_records[index][127:120] == number) begin
-        if (mode == COMPARE_EXACT || !received_records[index][119]) begin
+        if (mode != COMPARE_SUBSET || !received_records[index][119]) begin
           actual.push_back(received_records[index]);
         end
       end

@@ -17,6 +17,8 @@ int image_height;
 bit [1:0] image_class [0:IMAGE_MAX*IMAGE_MAX-1];
 int image_ball [0:IMAGE_MAX*IMAGE_MAX-1];
 int image_void [0:IMAGE_MAX*IMAGE_MAX-1];
+bit [127:0] image_ball_records[$];
+int image_ball_last_rows[$];
 
 function automatic void image_clear(int width, int height);
   image_width = width;
@@ -270,6 +272,7 @@ function automatic void expected_from_image_body(bit [11:0] bg_level, bit signed
   longint void_area[$];
   int void_parent[$];
   bit void_nested[$];
+  int last_row[$];
 
   classify_image(bg_level, offset);
   balls = label_components(1'b0);
@@ -283,6 +286,7 @@ function automatic void expected_from_image_body(bit [11:0] bg_level, bit signed
     sum_xy.push_back(0);
     void_total.push_back(0);
     void_largest.push_back(0);
+    last_row.push_back(0);
   end
   for (int void_label = 0; void_label < voids; void_label++) begin
     void_area.push_back(0);
@@ -301,6 +305,7 @@ function automatic void expected_from_image_body(bit [11:0] bg_level, bit signed
         sum_xx[ball] += column * column;
         sum_yy[ball] += row * row;
         sum_xy[ball] += column * row;
+        last_row[ball] = row;
       end
       if (void_label >= 0) begin
         void_area[void_label] += 1;
@@ -325,10 +330,25 @@ function automatic void expected_from_image_body(bit [11:0] bg_level, bit signed
     end
   end
   records.delete();
+  image_ball_records.delete();
+  image_ball_last_rows.delete();
   for (int ball = 0; ball < balls; ball++) begin
     records.push_back(fit_record(128'(area[ball]), 128'(sum_x[ball]), 128'(sum_y[ball]), 128'(sum_xx[ball]),
                                  128'(sum_yy[ball]), 128'(sum_xy[ball]), 128'(void_total[ball]),
                                  128'(void_largest[ball]), 1'b0, frame_number));
+    image_ball_records.push_back(records[ball]);
+    image_ball_last_rows.push_back(last_row[ball]);
+  end
+  records.sort();
+endfunction
+
+// Records of the last expected frame, split by the last row of their ball
+function automatic void records_by_last_row(int first_row, int last, output bit [127:0] records[$]);
+  records.delete();
+  foreach (image_ball_records[ball]) begin
+    if (image_ball_last_rows[ball] >= first_row && image_ball_last_rows[ball] <= last) begin
+      records.push_back(image_ball_records[ball]);
+    end
   end
   records.sort();
 endfunction
@@ -377,6 +397,17 @@ function automatic void image_mesh();
       endcase
     end
   end
+endfunction
+
+// The U-shaped ball below, with balls ending on rows 9, 24, 25 and 26 beside it, to cut at row 30
+function automatic void image_arms_marked();
+  image_arms();
+  for (int column = 50; column < 80; column += 10) begin
+    image_box(column, 8, 2, 2, SOLDER);
+  end
+  image_box(80, 17, 6, 8, SOLDER);
+  image_box(92, 20, 4, 6, SOLDER);
+  image_box(110, 21, 4, 6, SOLDER);
 endfunction
 
 // A U-shaped ball with a tall void in each arm. The arms merge at row 40 while both voids are open, so one

@@ -37,6 +37,7 @@ localparam bit [15:0] ID_VALUE = 16'hB5A1;
 // State shared by the tasks below
 bit control_enable = 1'b0;
 longint frame_starts_numbered = 0;
+int pixel_frame_width = 1024;
 
 // Core clock, period from +period_ns
 function automatic real read_clock_period();
@@ -78,6 +79,7 @@ end
 // Pixel clock at 100 MHz with a random phase to clk; it stops and resumes at a random phase
 real pixel_period_ns = 10.0;
 bit pixel_clock_running = 1'b1;
+realtime pixel_rise_time = 0.0;
 
 initial begin
   pix_clk = 1'b0;
@@ -87,6 +89,7 @@ initial begin
       wait (pixel_clock_running);
       #($urandom_range(950) / 100.0 + 0.13);
     end
+    pixel_rise_time = $realtime;
     pix_clk = 1'b1;
     #(pixel_period_ns / 2.0);
     pix_clk = 1'b0;
@@ -124,11 +127,23 @@ task automatic chip_reset(input real low_ns = 0.0, input bit wait_for_host = 1'b
   #(0.9 + $urandom_range(200) / 100.0);
   rst_n = 1'b0;
   #(length);
+  // Release at least 1.5 ns from any rising edge of clk and pix_clk, so that the edge at which each side
+  // leaves reset is known
+  for (int step = 0; step < 80; step++) begin
+    real since_clock = $realtime - clock_rise_time;
+    real since_pixel = $realtime - pixel_rise_time;
+    if (since_clock >= 1.5 && since_clock <= clock_period_ns - 1.5 &&
+        (!pixel_clock_running || (since_pixel >= 1.5 && since_pixel <= pixel_period_ns - 1.5))) begin
+      break;
+    end
+    #(0.25);
+  end
   rst_n = 1'b1;
   reset_release_time = $realtime;
   chip_was_reset = 1'b1;
   frame_starts_numbered = 0;
   control_enable = 1'b0;
+  pixel_frame_width = 1024;
   if (wait_for_host) begin
     #(HOST_WAIT_CYCLES * clock_period_ns);
   end
@@ -233,6 +248,13 @@ endtask
 task automatic write_register(input bit [6:0] address, input bit [15:0] value);
   bit [15:0] unused;
   spi_transfer(1'b1, address, value, unused);
+  // The source knows its own line length and whether frames are kept
+  if (address == REGISTER_CONTROL) begin
+    control_enable = value[0];
+  end
+  if (address == REGISTER_FRAME_WIDTH) begin
+    pixel_frame_width = (value[10:0] < 16) ? 16 : (value[10:0] > 1024) ? 1024 : int'(value[10:0]);
+  end
 endtask
 
 task automatic read_register(input bit [6:0] address, output bit [15:0] value);
@@ -290,6 +312,17 @@ realtime last_capture_time = 0.0;
 longint pixel_watch_index = -1;
 realtime pixel_watch_time = 0.0;
 
+// After a short line in a kept frame the core fills the rest of the row four lines up without reading input,
+// so the source pauses after the next line start for those FRAME_WIDTH - L + 4 core cycles and a little more
+int pixel_line_length = 0;
+int pixel_fill_gap_left = 0;
+longint pixel_fill_gaps_taken = 0;
+
+function automatic int fill_gap_cycles(int line_length);
+  real fill_ns = real'(pixel_frame_width - line_length + 4) * clock_period_ns;
+  return $rtoi(fill_ns / pixel_period_ns) + 5;
+endfunction
+
 always @(posedge pix_clk) begin
   bit [17:0] word;
   bit send;
@@ -297,7 +330,9 @@ always @(posedge pix_clk) begin
   #(PIXEL_DRIVE_DELAY_NS);
   send = 1'b0;
   word = '0;
-  if (pixel_queue.size() != 0 && $realtime >= pixel_release_time) begin
+  if (pixel_fill_gap_left > 0) begin
+    pixel_fill_gap_left--;
+  end else if (pixel_queue.size() != 0 && $realtime >= pixel_release_time) begin
     word = pixel_queue[0];
     case (pixel_pace)
       PACE_GAPS: send = ($urandom_range(99) >= pixel_gap_percent);
@@ -331,6 +366,11 @@ always @(posedge pix_clk) begin
     if (word[16] || word[17]) begin
       pixel_line_gap_left = pixel_line_gap_cycles;
     end
+    if (word[16] && !word[17] && pixel_line_length < pixel_frame_width && control_enable) begin
+      pixel_fill_gap_left = fill_gap_cycles(pixel_line_length);
+      pixel_fill_gaps_taken++;
+    end
+    pixel_line_length = (word[16] || word[17]) ? 1 : pixel_line_length + 1;
   end else begin
     pix_valid = 1'b0;
     if (pixel_idle_noise) begin

@@ -108,8 +108,8 @@ task automatic run_workload();
   elapsed = (last_first_beat - first_capture_time) / clock_period_ns;
   tail = (last_first_beat - last_capture_time) / clock_period_ns;
   $display("FIGURE cycles %0d", frame_cycles);
-  note($sformatf("workload: %0d pixels, FRAME_CYCLES %0d, %0.0f core cycles from the first pixel to the last record, %0.0f after the last pixel",
-                 pixels_sent, frame_cycles, elapsed, tail));
+  note($sformatf({"workload: %0d pixels, FRAME_CYCLES %0d, %0.0f core cycles from the first pixel to the last ",
+                  "record, %0.0f after the last pixel"}, pixels_sent, frame_cycles, elapsed, tail));
   check("workload.frame_cycles_limit", frame_cycles <= 1100000 && frame_cycles > 0,
         $sformatf("FRAME_CYCLES %0d against the limit of 1,100,000", frame_cycles));
   // FRAME_CYCLES leaves out waits for the source, so it lies between the pixel count plus the tail that the
@@ -470,7 +470,8 @@ task automatic run_geometry();
   real delay;
 
   require_checks('{"geometry.small.records", "geometry.small.status", "geometry.shortline.records",
-                   "geometry.shortline.status", "geometry.early.records", "geometry.early.status",
+                   "geometry.shortline.status", "geometry.shortline.fill_gaps", "geometry.early.records",
+                   "geometry.early.status",
                    "geometry.late.records", "geometry.late.status", "geometry.registers_at_frame_start.records",
                    "geometry.probe.records", "geometry.probe_latency", "geometry.abort_mid_line"});
   start_run(2500.0);
@@ -478,13 +479,21 @@ task automatic run_geometry();
   // One 16 x 16 frame with nothing after it
   run_case("small", "geometry.small", ALL_STATUS, '{}, 100.0);
 
-  // Each part starts from rst_n, so that a failure does not run on into the next part
-  chip_reset();
-  pixel_pace = PACE_GAPS;
-  run_case("shortline", "geometry.shortline", ALL_STATUS, '{}, 300.0);
+  // Each part starts from rst_n, so that a failure does not run on into the next part. The short lines come
+  // at the full rate with the source's gap for the fill after each, so OVERFLOW must stay clear and every
+  // record, invalid ones included, is exact.
   chip_reset();
   pixel_pace = PACE_CONTINUOUS;
-  run_case("early", "geometry.early", ALL_STATUS, '{COMPARE_EARLY_END, COMPARE_EXACT}, 300.0);
+  begin
+    longint gaps_before = pixel_fill_gaps_taken;
+    run_case("shortline", "geometry.shortline", ALL_STATUS, '{}, 300.0);
+    check("geometry.shortline.fill_gaps", pixel_fill_gaps_taken - gaps_before == 2,
+          $sformatf("%0d fill gaps in the shortline stream, expected 2", pixel_fill_gaps_taken - gaps_before));
+  end
+
+  // The frame start after 44 lines comes at a line boundary, so the early frame's invalid records are exact
+  chip_reset();
+  run_case("early", "geometry.early", ALL_STATUS, '{}, 300.0);
   chip_reset();
   pixel_pace = PACE_LINE_GAPS;
   run_case("late", "geometry.late", ALL_STATUS, '{}, 300.0);
@@ -503,20 +512,27 @@ task automatic run_geometry();
   case_end("geometry.registers_at_frame_start", case_status, ALL_STATUS, '{}, 200.0);
 
   // A frame aborted in mid-line by the next frame start, then two frames back to back at the full rate. The
-  // frames after the damaged one are measured exactly and nothing overflows.
+  // cut comes in row 30, so r is 30. Balls ending on row 24 or earlier must arrive valid and exact, one ending
+  // on row 25 may be valid (then exact) or invalid, later ones are invalid and only their frame number and
+  // flag are specified. The frames after the damaged one are measured exactly and nothing overflows.
   begin
-    bit [127:0] expected_cut[$];
+    bit [127:0] expected_must[$];
+    bit [127:0] expected_may[$];
     bit [127:0] expected_next[$];
     bit [127:0] expected_last[$];
     bit [127:0] actual[$];
     bit [7:0] first;
+    int invalid_records;
+    int missing;
     chip_reset();
-    image_arms();
+    image_arms_marked();
     image_registers();
     clear_received();
     clear_status();
     first = 8'(frame_starts_numbered);
-    expected_from_image(DEFAULT_BG_LEVEL, DEFAULT_OFFSET, first, expected_cut);
+    expected_from_image(DEFAULT_BG_LEVEL, DEFAULT_OFFSET, first, expected_next);
+    records_by_last_row(0, 24, expected_must);
+    records_by_last_row(0, 25, expected_may);
     expected_from_image(DEFAULT_BG_LEVEL, DEFAULT_OFFSET, first + 8'd1, expected_next);
     expected_from_image(DEFAULT_BG_LEVEL, DEFAULT_OFFSET, first + 8'd2, expected_last);
     queue_image_cut(30, 100);
@@ -525,12 +541,31 @@ task automatic run_geometry();
     wait_pixels_sent();
     wait_frame_complete("geometry.abort_mid_line", first + 8'd2, 300.0);
     wait_results_drained("geometry.abort_mid_line", 300.0);
+    invalid_records = 0;
     foreach (received_records[index]) begin
-      if (received_records[index][127:120] == first && !received_records[index][119]) begin
-        actual.push_back(received_records[index]);
+      if (received_records[index][127:120] == first) begin
+        if (received_records[index][119]) begin
+          invalid_records++;
+        end else begin
+          actual.push_back(received_records[index]);
+        end
       end
     end
-    compare_subset("geometry.abort_mid_line", "aborted frame", expected_cut, actual);
+    compare_subset("geometry.abort_mid_line", "aborted frame", expected_may, actual);
+    missing = 0;
+    foreach (expected_must[index]) begin
+      bit found = 1'b0;
+      foreach (actual[candidate]) begin
+        found |= (actual[candidate] == expected_must[index]);
+      end
+      if (!found) begin
+        missing++;
+        $display("  aborted frame missing %s", record_text(expected_must[index]));
+      end
+    end
+    check("geometry.abort_mid_line", missing == 0 && expected_must.size() == 4,
+          $sformatf("%0d of the %0d balls that end by row 24 have no valid record", missing, expected_must.size()));
+    check("geometry.abort_mid_line", invalid_records > 0, "no invalid record from the balls open at the cut");
     actual.delete();
     foreach (received_records[index]) begin
       if (received_records[index][127:120] == first + 8'd1) begin
@@ -571,37 +606,27 @@ task automatic run_geometry();
   end
 endtask
 
-// Stream errors, overflow and label exhaustion
-task automatic run_errors();
-  bit [15:0] status;
-  bit [15:0] value;
-  int invalid_records;
-  longint starts_before;
-
-  require_checks('{"errors.discarded_set_nothing", "errors.high_bits.records", "errors.high_bits.status",
-                   "errors.overflow.records", "errors.overflow.status", "errors.overflow.frame_registers",
-                   "errors.dropped_frames", "errors.invalid_flags", "errors.exhaust.records",
-                   "errors.exhaust.status", "errors.label_stall"});
-  start_run(4000.0);
-
-  // Words outside a frame are discarded and set nothing, high bits included
-  enable_frames(1'b1);
-  clear_status();
-  for (int index = 0; index < 64; index++) begin
-    pixel_queue.push_back({2'b00, 4'hF, 12'(index * 50)});
+// Records received with the given frame number
+function automatic int frame_record_count(bit [7:0] number);
+  int count = 0;
+  foreach (received_records[index]) begin
+    if (received_records[index][127:120] == number) begin
+      count++;
+    end
   end
-  wait_pixels_sent();
-  wait_cycles(50);
-  expect_register("errors.discarded_set_nothing", REGISTER_STATUS, 16'h0000);
+  return count;
+endfunction
 
-  // pix_data[15:12] not zero in a kept word. Each part starts from rst_n, so that a failure does not run on.
-  chip_reset();
-  run_case("small", "errors.high_bits", ALL_STATUS, '{}, 100.0);
+// The overflow case with res_ready low until 200 ns after its third frame start, the source at the given
+// percentage of random gaps. With the labels certain to run out (decided), frames 1 and 2 send nothing and
+// LABEL_STALL is set. Otherwise only what the specification decides at any pace is checked.
+task automatic overflow_held_ready(input string name, input int gap_percent);
+  longint starts_before;
+  bit decided = (gap_percent != 0);
 
-  // res_ready low from the start until after the third frame start: labels run out, the FIFO overflows,
-  // and the frame starts that find no room are counted
-  chip_reset();
   ready_mode = READY_LOW;
+  pixel_pace = (gap_percent != 0) ? PACE_GAPS : PACE_CONTINUOUS;
+  pixel_gap_percent = gap_percent;
   starts_before = frame_starts_sent;
   case_begin("overflow");
   while (frame_starts_sent < starts_before + 3) begin
@@ -609,23 +634,111 @@ task automatic run_errors();
   end
   #(200.0);
   ready_mode = READY_HIGH;
-  case_end("errors.overflow", 8'h89, ALL_STATUS, '{COMPARE_SUBSET, COMPARE_SUBSET, COMPARE_SUBSET, COMPARE_EXACT},
-           1500.0);
-  expect_register("errors.dropped_frames", REGISTER_DROPPED_FRAMES, 16'h0001);
-  invalid_records = 0;
+  wait_pixels_sent();
+  pixel_pace = PACE_CONTINUOUS;
+  if (decided) begin
+    case_end(name, 8'h89, ALL_STATUS, '{COMPARE_SUBSET, COMPARE_NONE, COMPARE_NONE, COMPARE_EXACT}, 2000.0);
+  end else begin
+    case_end(name, 8'h81, 8'hF7, '{COMPARE_SUBSET, COMPARE_SUBSET, COMPARE_SUBSET, COMPARE_EXACT}, 2000.0);
+  end
+  for (int frame = 0; frame < 4; frame++) begin
+    int invalid = 0;
+    foreach (received_records[index]) begin
+      if (received_records[index][127:120] == 8'(case_base_number + frame) && received_records[index][119]) begin
+        invalid++;
+      end
+    end
+    note($sformatf("%s frame %0d: %0d valid and %0d invalid records", name, frame,
+                   frame_record_count(8'(case_base_number + frame)) - invalid, invalid));
+  end
+endtask
+
+// Invalid records come only from frames that lost words: frame 0 alone when the labels ran out, any of
+// frames 0 to 2 otherwise. When the labels ran out, frame 0 was cut with balls open, which close invalid.
+task automatic check_overflow_records(input string name, input bit labels_ran_out);
+  int invalid_records = 0;
   foreach (received_records[index]) begin
     if (received_records[index][119]) begin
+      bit [7:0] frame = received_records[index][127:120] - case_base_number;
       invalid_records++;
-      check("errors.invalid_flags", received_records[index][127:120] != 8'(case_base_number + 3),
-            "the frame after the overflow has an invalid record");
+      check({name, ".invalid_flags"}, labels_ran_out ? (frame == 8'd0) : (frame < 8'd3),
+            $sformatf("invalid record in frame %0d", frame));
     end
   end
-  check("errors.invalid_flags", invalid_records > 0, "no invalid record from the overflowed frame");
+  if (labels_ran_out) begin
+    check({name, ".invalid_flags"}, invalid_records > 0, "no invalid record from the overflowed frame");
+  end
+endtask
 
-  // Labels exhausted by closes faster than the result port; no hang, and the next frame exact
+// Stream errors, overflow and label exhaustion
+task automatic run_errors();
+  bit [15:0] status;
+  bit [15:0] value;
+
+  require_checks('{"errors.discarded_set_nothing", "errors.discarded_high_bits", "errors.high_bits.records",
+                   "errors.high_bits.status",
+                   "errors.overflow.records", "errors.overflow.status", "errors.overflow.frame_registers",
+                   "errors.dropped_frames", "errors.overflow.invalid_flags", "errors.overflow_full_rate.records",
+                   "errors.overflow_full_rate.status", "errors.overflow_full_rate.frame_registers",
+                   "errors.overflow_full_rate.dropped_frames", "errors.overflow_full_rate.invalid_flags",
+                   "errors.exhaust.records",
+                   "errors.exhaust.status", "errors.label_stall"});
+  start_run(8000.0);
+
+  // Words outside a frame are discarded. With ENABLE at 0 they set nothing, high bits included. With ENABLE
+  // at 1 the port accepts frames, so high bits set HIGH_BITS even in discarded words, and nothing else is set.
+  clear_status();
+  for (int index = 0; index < 64; index++) begin
+    pixel_queue.push_back({2'b00, 4'hF, 12'(index * 50)});
+  end
+  wait_pixels_sent();
+  wait_cycles(50);
+  expect_register("errors.discarded_set_nothing", REGISTER_STATUS, 16'h0000);
+  enable_frames(1'b1);
+  wait_cycles(20);
+  for (int index = 0; index < 64; index++) begin
+    pixel_queue.push_back({2'b00, (index == 40) ? 4'h8 : 4'h0, 12'(index * 50)});
+  end
+  wait_pixels_sent();
+  wait_cycles(50);
+  expect_register("errors.discarded_high_bits", REGISTER_STATUS, 16'h1 << STATUS_HIGH_BITS);
+
+  // pix_data[15:12] not zero in a kept word. Each part starts from rst_n, so that a failure does not run on.
   chip_reset();
+  run_case("small", "errors.high_bits", ALL_STATUS, '{}, 100.0);
+
+  // res_ready low from the start until after the third frame start, with the source at half rate so that
+  // the labeler keeps up with it on these dense rows. The labels run out in frame 0 with every closed ball
+  // waiting behind the record queue, so the core reads nothing more and the FIFO stays full with 15 words.
+  // Frame 1's start takes the entry kept for a frame start and its other words are lost, and frame 2's start
+  // finds no entry and is dropped. Frame 3 comes long after res_ready has risen and the core has read the
+  // FIFO empty, so its start is kept and carries the one dropped frame.
+  chip_reset();
+  overflow_held_ready("errors.overflow", 50);
+  expect_register("errors.dropped_frames", REGISTER_DROPPED_FRAMES, 16'h0001);
+  check_overflow_records("errors.overflow", 1'b1);
+
+  // The same at the full rate. The labeler may then fall behind the source on the dense rows and overflow the
+  // FIFO before the labels run out, and how far each frame gets is up to the design. Frame 1's start always
+  // finds an entry and is kept, so at most frame 2 is dropped, and not if frame 2 sent records.
+  chip_reset();
+  overflow_held_ready("errors.overflow_full_rate", 0);
+  read_register(REGISTER_DROPPED_FRAMES, value);
+  check("errors.overflow_full_rate.dropped_frames",
+        value == 16'h0000 || (value == 16'h0001 && frame_record_count(8'(case_base_number + 2)) == 0),
+        $sformatf("DROPPED_FRAMES %0d with %0d records of frame 2", value,
+                  frame_record_count(8'(case_base_number + 2))));
+  check_overflow_records("errors.overflow_full_rate", 1'b0);
+
+  // Labels exhausted by closes faster than the fitter, with res_ready high. At half rate a ball row of 254
+  // new balls arrives in about 9,800 core cycles, against one label back every 114 cycles, so the labels run
+  // out by the fourth ball row. The next frame must be exact.
+  chip_reset();
+  pixel_pace = PACE_GAPS;
+  pixel_gap_percent = 50;
   case_begin("exhaust");
   wait_pixels_sent();
+  pixel_pace = PACE_CONTINUOUS;
   wait_frame_complete("errors.exhaust.complete", 8'(case_base_number + 1), 1500.0);
   read_register(REGISTER_STATUS, status);
   check("errors.label_stall", status[STATUS_LABEL_STALL], $sformatf("STATUS 0x%04h after exhaust", status));
@@ -718,8 +831,12 @@ task automatic run_resets();
                    "reset.soft_spi_access", "reset.soft_keeps_registers", "reset.soft_mid_traffic_after.records",
                    "reset.soft_during_frame_start", "reset.soft_beat_position",
                    "reset.soft_beat_position_after.records", "reset.together.values", "reset.together.records",
-                   "reset.soft_fifo_sweep.records", "reset.soft_fifo_sweep.status", "reset.rst_n_fifo_sweep.records",
-                   "reset.rst_n_spi_sweep", "reset.soft_pix_clk_stopped.records", "result.res_clk_shape",
+                   "reset.soft_fifo_sweep.records", "reset.soft_fifo_sweep.status",
+                   "reset.rst_n_fifo_sweep.records",
+                   "reset.rst_n_spi_sweep", "reset.soft_edge3.records", "reset.soft_edge3.dropped",
+                   "reset.soft_edge4.records", "reset.soft_edge4.dropped", "reset.rst_n_edge3.records",
+                   "reset.rst_n_edge3.dropped", "reset.rst_n_edge4.records", "reset.rst_n_edge4.dropped",
+                   "result.res_clk_shape",
                    "result.launch_cycle"});
   set_watchdog(3500.0);
   ready_mode = READY_HIGH;
@@ -765,7 +882,10 @@ task automatic run_resets();
   soft_reset_fifo_sweep();
   rst_n_fifo_sweep();
   rst_n_spi_sweep();
-  soft_reset_pix_clk_stopped();
+  first_frame_edge("reset.soft_edge3", 1'b0, 3, 1'b0);
+  first_frame_edge("reset.soft_edge4", 1'b0, 4, 1'b1);
+  first_frame_edge("reset.rst_n_edge3", 1'b1, 3, 1'b0);
+  first_frame_edge("reset.rst_n_edge4", 1'b1, 4, 1'b1);
 endtask
 
 // rst_n at its minimum length, then a frame start at the first pix_clk edge after the pixel side leaves reset
@@ -994,20 +1114,33 @@ task automatic rst_n_spi_sweep();
   end
 endtask
 
-// SOFT_RESET while pix_clk is stopped: the pixel side leaves reset at the second edge after pix_clk resumes,
-// and a frame start at the third is kept
-task automatic soft_reset_pix_clk_stopped();
+// A frame start at a chosen pix_clk edge after the pixel side leaves reset, for either reset. pix_clk stops
+// before the reset and resumes after ENABLE is 1, so the edges are counted from the resume. The pixel side
+// leaves reset at the second edge. A frame start captured in the first cycle after that (edge 3) is dropped,
+// numbered 0 and counted, and one at a later edge is kept.
+task automatic first_frame_edge(input string name, input bit use_rst_n, input int capture_edge, input bit kept);
   image_dots();
-  image_registers();
   clear_received();
-  clear_status();
   pixel_clock_running = 1'b0;
   #(30.0);
-  soft_reset();
-  wait_cycles(60);
+  if (use_rst_n) begin
+    chip_reset();
+    image_registers();
+  end else begin
+    image_registers();
+    write_register(REGISTER_DROPPED_FRAMES, 16'h0000);
+    soft_reset();
+    wait_cycles(60);
+  end
+  clear_status();
   pixel_clock_running = 1'b1;
-  @(posedge pix_clk);
-  @(posedge pix_clk);
+
+  // A word queued at edge N - 1 is driven 2 ns after it and captured at edge N
+  repeat (capture_edge - 1) @(posedge pix_clk);
+  if (!kept) begin
+    queue_image();
+  end
   image_begin(1'b0);
-  image_end("reset.soft_pix_clk_stopped", 8'h80, ALL_STATUS, 100.0);
+  image_end(name, 8'h80, ALL_STATUS, 100.0);
+  expect_register({name, ".dropped"}, REGISTER_DROPPED_FRAMES, kept ? 16'h0000 : 16'h0001);
 endtask

@@ -170,13 +170,15 @@ module reset_xcheck_tb;
     rst_n = 1'b1;
     #(8.0 * CLOCK_PERIOD);
 
-    // Function is the Verilator bench's job; the reads and records here are reported only
+    // Each frame must send its one record, so that the result outputs are watched while they move. The
+    // records themselves are the Verilator bench's job.
     spi_read(7'h00, value);
     $display("reset_xcheck_tb: ID reads %h", value);
     spi_write(7'h06, 16'h0010);
     spi_write(7'h07, 16'h0010);
     spi_write(7'h03, 16'h0080);
     spi_write(7'h01, 16'h0001);
+    #(200.0);
     send_frame();
     #(3000.0);
 
@@ -190,7 +192,7 @@ module reset_xcheck_tb;
     checking = 1'b0;
     $display("reset_xcheck_tb: %0d samples, %0d with an unknown control output, %0d records, STATUS %h", samples,
              unknown, records_seen, value);
-    if (unknown == 0 && samples > 1000) begin
+    if (unknown == 0 && samples > 1000 && records_seen == 2) begin
       $display("XCHECK PASS");
     end else begin
       $display("XCHECK FAIL");
