@@ -36,6 +36,7 @@
     "rtl/accum_record_path.sv",
     "rtl/accum_run_sum.sv",
     "rtl/accum_run_terms.sv",
+    "rtl/accum_shift_fifo.sv",
     "rtl/accum_void_path.sv",
     "rtl/accum.sv",
     "rtl/fitter_divider.sv",

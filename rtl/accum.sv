@@ -70,6 +70,12 @@ module accum
   assign queue_kind = acc_kind_t'(queue_head[31:28]);
 
   // Run sums
+  logic ball_label_valid;
+  logic void_label_valid;
+
+  assign ball_label_valid = accept & (cmd.kind == ACC_BALL_RUN);
+  assign void_label_valid = accept & (cmd.kind == ACC_VOID_RUN);
+
   logic ball_close_valid;
   logic [10:0] ball_close_count;
   logic [19:0] ball_close_sum_x;
@@ -88,8 +94,8 @@ module accum
     .pixel_y(cmd.y),
     .pixel_ball(cmd.ball),
     .pixel_void(cmd.void_pixel),
-    .ball_label_valid(accept & (cmd.kind == ACC_BALL_RUN)),
-    .void_label_valid(accept & (cmd.kind == ACC_VOID_RUN)),
+    .ball_label_valid(ball_label_valid),
+    .void_label_valid(void_label_valid),
     .ball_closing(ball_closing),
     .void_closing(void_closing),
     .ball_close_valid(ball_close_valid),
@@ -133,7 +139,8 @@ module accum
     .busy(run_terms_busy)
   );
 
-  // Closed ball runs and void runs waiting for their label commands
+  // Closed ball runs and void runs waiting for their label commands. Their heads feed the adders of the
+  // read-modify-write, so these queues shift instead of muxing the head out by a read pointer.
   logic [139:0] terms_head;
   logic [2:0] terms_count;
   logic terms_pop;
@@ -141,7 +148,7 @@ module accum
   logic [2:0] void_runs_count;
   logic void_runs_pop;
 
-  accum_fifo #(
+  accum_shift_fifo #(
     .WIDTH(140),
     .DEPTH(RUN_DEPTH)
   ) u_terms (
@@ -155,7 +162,7 @@ module accum
     .count(terms_count)
   );
 
-  accum_fifo #(
+  accum_shift_fifo #(
     .WIDTH(11),
     .DEPTH(RUN_DEPTH)
   ) u_void_runs (
@@ -194,14 +201,14 @@ module accum
   logic ball_enable;
   logic ball_write;
   logic [8:0] ball_address;
-  logic record_keep;
-  logic record_add_terms;
-  logic record_add_merge;
-  logic record_add_void;
-  logic record_link_write;
+  logic [3:0] record_keep;
+  logic [3:0] record_add_terms;
+  logic [3:0] record_add_merge;
+  logic [3:0] record_add_void;
+  logic [3:0] record_link_write;
   logic [9:0] record_link_data;
-  logic record_forward;
-  logic record_forward_body;
+  logic [3:0] record_forward;
+  logic [3:0] record_forward_body;
   logic [19:0] record_area;
   logic [29:0] record_sum_x;
   logic [29:0] record_sum_y;
@@ -292,7 +299,10 @@ module accum
   logic [63:0] record_write_data1;
   logic [63:0] record_write_data2;
   logic [63:0] record_write_data3;
-  logic [63:0] record_bit_mask;
+  logic [63:0] record_bit_mask0;
+  logic [63:0] record_bit_mask1;
+  logic [63:0] record_bit_mask2;
+  logic [63:0] record_bit_mask3;
   logic [19:0] capture_area;
   logic capture_nested;
 
@@ -323,7 +333,10 @@ module accum
     .write_data1(record_write_data1),
     .write_data2(record_write_data2),
     .write_data3(record_write_data3),
-    .bit_mask(record_bit_mask),
+    .bit_mask0(record_bit_mask0),
+    .bit_mask1(record_bit_mask1),
+    .bit_mask2(record_bit_mask2),
+    .bit_mask3(record_bit_mask3),
     .record_area(record_area),
     .record_sum_x(record_sum_x),
     .record_sum_y(record_sum_y),
@@ -368,7 +381,7 @@ module accum
     .write(ball_write),
     .address(ball_address),
     .write_data(record_write_data0),
-    .bit_mask(record_bit_mask),
+    .bit_mask(record_bit_mask0),
     .read_data(acc0_read_data),
     .bist(bist_acc0)
   );
@@ -380,7 +393,7 @@ module accum
     .write(ball_write),
     .address(ball_address),
     .write_data(record_write_data1),
-    .bit_mask(record_bit_mask),
+    .bit_mask(record_bit_mask1),
     .read_data(acc1_read_data),
     .bist(bist_acc1)
   );
@@ -392,7 +405,7 @@ module accum
     .write(ball_write),
     .address(ball_address),
     .write_data(record_write_data2),
-    .bit_mask(record_bit_mask),
+    .bit_mask(record_bit_mask2),
     .read_data(acc2_read_data),
     .bist(bist_acc2)
   );
@@ -404,7 +417,7 @@ module accum
     .write(ball_write),
     .address(ball_address),
     .write_data(record_write_data3),
-    .bit_mask(record_bit_mask),
+    .bit_mask(record_bit_mask3),
     .read_data(acc3_read_data),
     .bist(bist_acc3)
   );

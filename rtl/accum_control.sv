@@ -31,14 +31,14 @@ module accum_control
   output logic ball_enable,
   output logic ball_write,
   output logic [8:0] ball_address,
-  output logic record_keep,
-  output logic record_add_terms,
-  output logic record_add_merge,
-  output logic record_add_void,
-  output logic record_link_write,
+  output logic [3:0] record_keep,
+  output logic [3:0] record_add_terms,
+  output logic [3:0] record_add_merge,
+  output logic [3:0] record_add_void,
+  output logic [3:0] record_link_write,
   output logic [9:0] record_link_data,
-  output logic record_forward,
-  output logic record_forward_body,
+  output logic [3:0] record_forward,
+  output logic [3:0] record_forward_body,
   input  logic [19:0] record_area,
   input  logic [29:0] record_sum_x,
   input  logic [29:0] record_sum_y,
@@ -145,9 +145,18 @@ module accum_control
   logic [9:0] stage2_link_data;
   logic stage2_fit_invalid;
   logic stage2_fit_next_head;
-  logic stage2_ball_forward;
-  logic stage2_ball_forward_body;
   logic stage2_void_forward;
+
+  // Stage 2 decoded one cycle ahead, so that no select of the loop or of the issue decision passes a
+  // decoder. Copies that drive different places are separate registers.
+  logic stage1_ball_write;
+  logic stage2_ball_write_issue;
+  logic stage2_ball_write_pins;
+  logic stage2_ball_terms;
+  logic stage2_ball_fit;
+  logic stage2_void_write_issue;
+  logic stage2_void_write_pins;
+  logic stage2_void_run;
 
   // Closed-ball list
   logic [9:0] list_count;
@@ -203,8 +212,8 @@ module accum_control
   assign terms_available = {1'b0, terms_count} + {2'd0, terms_arriving};
   assign void_runs_available = {1'b0, void_runs_count} + {3'd0, void_runs_arriving};
 
-  assign terms_in_flight = 2'(uses_terms(stage1_ball_kind)) + 2'(uses_terms(stage2_ball_kind));
-  assign void_runs_in_flight = 2'(uses_void_run(stage1_void_kind)) + 2'(uses_void_run(stage2_void_kind));
+  assign terms_in_flight = 2'(uses_terms(stage1_ball_kind)) + 2'(stage2_ball_terms);
+  assign void_runs_in_flight = 2'(uses_void_run(stage1_void_kind)) + 2'(stage2_void_run);
   assign frame_room = frame_tail_open | (frame_count != 3'(FRAME_SLOTS));
 
   always_comb begin
@@ -233,7 +242,7 @@ module accum_control
         head_ball_kind = second_step ? BALL_MERGE_INTO : BALL_MERGE_FROM;
         head_ball_label = second_step ? queue_other : queue_label;
         head_last_step = second_step;
-        head_resources = second_step | ~ball_writes(stage1_ball_kind);
+        head_resources = second_step | ~stage1_ball_write;
       end
       ACC_VOID_MERGE: begin
         head_void_kind = second_step ? VOID_MERGE_INTO : VOID_MERGE_FROM;
@@ -281,14 +290,14 @@ module accum_control
   logic fit_in_flight;
   logic frame_word_ready;
 
-  assign ball_write_due = ball_writes(stage2_ball_kind);
-  assign void_write_due = void_writes(stage2_void_kind);
+  assign ball_write_due = stage2_ball_write_issue;
+  assign void_write_due = stage2_void_write_issue;
 
   assign head_issue = queue_valid & head_resources
                     & ~(ball_reads(head_ball_kind) & ball_write_due)
                     & ~(void_reads(head_void_kind) & void_write_due);
 
-  assign fit_in_flight = (stage1_ball_kind == BALL_FIT) | (stage2_ball_kind == BALL_FIT);
+  assign fit_in_flight = (stage1_ball_kind == BALL_FIT) | stage2_ball_fit;
   assign fit_candidate = (list_count != 10'd0) & ~list_head_pending & ~fit_in_flight & ~out_valid
                        & (frame_balls_read != frame_balls[frame_read_pointer]);
   assign fit_issue = ~head_issue & fit_candidate & ~ball_write_due;
@@ -299,13 +308,13 @@ module accum_control
   assign queue_pop = head_issue & head_last_step;
 
   // Macro pins
-  assign ball_enable = ball_write_due | (head_issue & ball_reads(head_ball_kind)) | fit_issue;
-  assign ball_write = ball_write_due;
-  assign ball_address = ball_write_due ? stage2_ball_label : (fit_issue ? list_head : head_ball_label);
+  assign ball_enable = stage2_ball_write_pins | (head_issue & ball_reads(head_ball_kind)) | fit_issue;
+  assign ball_write = stage2_ball_write_pins;
+  assign ball_address = stage2_ball_write_pins ? stage2_ball_label : (fit_issue ? list_head : head_ball_label);
 
-  assign void_enable = void_write_due | (head_issue & void_reads(head_void_kind));
-  assign void_write = void_write_due;
-  assign void_address = void_write_due ? stage2_void_label : head_void_label;
+  assign void_enable = stage2_void_write_pins | (head_issue & void_reads(head_void_kind));
+  assign void_write = stage2_void_write_pins;
+  assign void_address = stage2_void_write_pins ? stage2_void_label : head_void_label;
 
   // Pipeline
   always_ff @(posedge clk or negedge rst_n) begin
@@ -326,15 +335,12 @@ module accum_control
       stage2_link_data <= '0;
       stage2_fit_invalid <= 1'b0;
       stage2_fit_next_head <= 1'b0;
-      stage2_ball_forward <= 1'b0;
-      stage2_ball_forward_body <= 1'b0;
       stage2_void_forward <= 1'b0;
     end else if (clear) begin
       stage1_ball_kind <= BALL_NONE;
       stage1_void_kind <= VOID_NONE;
       stage2_ball_kind <= BALL_NONE;
       stage2_void_kind <= VOID_NONE;
-      stage2_ball_forward <= 1'b0;
       stage2_void_forward <= 1'b0;
     end else begin
       if (head_issue) begin
@@ -363,35 +369,110 @@ module accum_control
       stage2_link_data <= stage1_link_data;
       stage2_fit_invalid <= stage1_fit_invalid;
       stage2_fit_next_head <= stage1_fit_next_head;
-      stage2_ball_forward <= ball_reads(stage1_ball_kind) & ball_writes(stage2_ball_kind)
-                           & (stage1_ball_label == stage2_ball_label);
-      stage2_ball_forward_body <= stage2_ball_kind != BALL_LINK;
       stage2_void_forward <= void_reads(stage1_void_kind) & void_writes(stage2_void_kind)
                            & (stage1_void_label == stage2_void_label);
     end
   end
 
-  // Datapath controls of the access in stage 2
-  assign record_keep = stage2_ball_kind != BALL_FIRST;
-  assign record_add_terms = uses_terms(stage2_ball_kind);
-  assign record_add_merge = stage2_ball_kind == BALL_MERGE_INTO;
-  assign record_add_void = stage2_ball_kind == BALL_VOID_ADD;
-  assign record_link_write = stage2_ball_kind == BALL_LINK;
-  assign record_link_data = stage2_link_data;
-  assign record_forward = stage2_ball_forward;
-  assign record_forward_body = stage2_ball_forward_body;
-  assign terms_pop = uses_terms(stage2_ball_kind);
+  // Stage 1 write flag, for the merge's wait
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1_ball_write <= 1'b0;
+    end else if (clear) begin
+      stage1_ball_write <= 1'b0;
+    end else begin
+      stage1_ball_write <= head_issue & ball_writes(head_ball_kind);
+    end
+  end
 
-  assign entry_write = void_write_due;
-  assign entry_keep = stage2_void_kind != VOID_FIRST;
-  assign entry_add_count = uses_void_run(stage2_void_kind);
-  assign entry_add_capture = stage2_void_kind == VOID_MERGE_INTO;
-  assign entry_set_parent = uses_void_run(stage2_void_kind);
-  assign entry_set_open_edge = stage2_void_kind == VOID_OPEN_EDGE;
+  // Decoded stage 2 for the issue decision, the macro pins, the queues and the fitter side
+  logic [2:0] stage1_ball_next;
+  logic [2:0] stage1_void_next;
+
+  assign stage1_ball_next = clear ? BALL_NONE : stage1_ball_kind;
+  assign stage1_void_next = clear ? VOID_NONE : stage1_void_kind;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage2_ball_write_issue <= 1'b0;
+      stage2_ball_write_pins <= 1'b0;
+      stage2_ball_terms <= 1'b0;
+      stage2_ball_fit <= 1'b0;
+      stage2_void_write_issue <= 1'b0;
+      stage2_void_write_pins <= 1'b0;
+      stage2_void_run <= 1'b0;
+    end else begin
+      stage2_ball_write_issue <= ball_writes(stage1_ball_next);
+      stage2_ball_write_pins <= ball_writes(stage1_ball_next);
+      stage2_ball_terms <= uses_terms(stage1_ball_next);
+      stage2_ball_fit <= stage1_ball_next == BALL_FIT;
+      stage2_void_write_issue <= void_writes(stage1_void_next);
+      stage2_void_write_pins <= void_writes(stage1_void_next);
+      stage2_void_run <= uses_void_run(stage1_void_next);
+    end
+  end
+
+  // Record datapath selects, one copy a record macro, each in its own block: Yosys folds equal bits of one
+  // register into a single flop. The forward flag compares the labels of stages 1 and 2 here, one cycle
+  // before the data it selects arrives.
+  logic forward_next;
+
+  assign forward_next = ~clear & ball_reads(stage1_ball_kind) & ball_writes(stage2_ball_kind)
+                      & (stage1_ball_label == stage2_ball_label);
+
+  for (genvar macro = 0; macro < 4; macro++) begin : g_record_select
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        record_keep[macro] <= 1'b1;
+        record_add_terms[macro] <= 1'b0;
+        record_add_merge[macro] <= 1'b0;
+        record_add_void[macro] <= 1'b0;
+        record_link_write[macro] <= 1'b0;
+        record_forward[macro] <= 1'b0;
+        record_forward_body[macro] <= 1'b0;
+      end else begin
+        record_keep[macro] <= stage1_ball_next != BALL_FIRST;
+        record_add_terms[macro] <= uses_terms(stage1_ball_next);
+        record_add_merge[macro] <= stage1_ball_next == BALL_MERGE_INTO;
+        record_add_void[macro] <= stage1_ball_next == BALL_VOID_ADD;
+        record_link_write[macro] <= stage1_ball_next == BALL_LINK;
+        record_forward[macro] <= forward_next;
+        if (!clear) begin
+          record_forward_body[macro] <= stage2_ball_kind != BALL_LINK;
+        end
+      end
+    end
+  end
+
+  // Void entry selects
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_write <= 1'b0;
+      entry_keep <= 1'b1;
+      entry_add_count <= 1'b0;
+      entry_add_capture <= 1'b0;
+      entry_set_parent <= 1'b0;
+      entry_set_open_edge <= 1'b0;
+      entry_capture <= 1'b0;
+    end else begin
+      entry_write <= void_writes(stage1_void_next);
+      entry_keep <= stage1_void_next != VOID_FIRST;
+      entry_add_count <= uses_void_run(stage1_void_next);
+      entry_add_capture <= stage1_void_next == VOID_MERGE_INTO;
+      entry_set_parent <= uses_void_run(stage1_void_next);
+      entry_set_open_edge <= stage1_void_next == VOID_OPEN_EDGE;
+      entry_capture <= (stage1_void_next == VOID_MERGE_FROM) | (stage1_void_next == VOID_CLOSE_READ);
+    end
+  end
+
+  assign record_link_data = stage2_link_data;
+  assign terms_pop = stage2_ball_terms;
   assign entry_forward = stage2_void_forward;
-  assign entry_capture = (stage2_void_kind == VOID_MERGE_FROM) | (stage2_void_kind == VOID_CLOSE_READ);
   assign entry_parent = stage2_parent;
-  assign void_runs_pop = uses_void_run(stage2_void_kind);
+  assign void_runs_pop = stage2_void_run;
 
   // Command steps
   always_ff @(posedge clk or negedge rst_n) begin
@@ -407,7 +488,7 @@ module accum_control
   // Closed-ball list
   logic fit_done;
 
-  assign fit_done = stage2_ball_kind == BALL_FIT;
+  assign fit_done = stage2_ball_fit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

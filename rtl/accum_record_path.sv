@@ -8,14 +8,14 @@ module accum_record_path (
   input  logic [63:0] read_data1,
   input  logic [63:0] read_data2,
   input  logic [63:0] read_data3,
-  input  logic keep,
-  input  logic add_terms,
-  input  logic add_merge,
-  input  logic add_void,
-  input  logic link_write,
+  input  logic [3:0] keep,
+  input  logic [3:0] add_terms,
+  input  logic [3:0] add_merge,
+  input  logic [3:0] add_void,
+  input  logic [3:0] link_write,
   input  logic [9:0] link_data,
-  input  logic forward,
-  input  logic forward_body,
+  input  logic [3:0] forward,
+  input  logic [3:0] forward_body,
   input  logic [10:0] terms_area,
   input  logic [19:0] terms_sum_x,
   input  logic [19:0] terms_sum_y,
@@ -28,7 +28,10 @@ module accum_record_path (
   output logic [63:0] write_data1,
   output logic [63:0] write_data2,
   output logic [63:0] write_data3,
-  output logic [63:0] bit_mask,
+  output logic [63:0] bit_mask0,
+  output logic [63:0] bit_mask1,
+  output logic [63:0] bit_mask2,
+  output logic [63:0] bit_mask3,
   output logic [19:0] record_area,
   output logic [29:0] record_sum_x,
   output logic [29:0] record_sum_y,
@@ -44,6 +47,7 @@ module accum_record_path (
   // Record map: u_acc0 {spare, area, sum xx}, u_acc1 {spare, void total, sum yy},
   // u_acc2 {spare, largest void, sum xy}, u_acc3 {spare, sum y, sum x}.
   // The spare nibbles hold the closed-list link {invalid of the next ball, next label}.
+  // Every select comes one copy a macro (index = macro), each from its own register.
   localparam logic [63:0] MASK_ALL = '1;
   localparam logic [63:0] MASK_SPARE = {4'hF, 60'd0};
 
@@ -56,16 +60,12 @@ module accum_record_path (
   // Forwarding: a link write replaces only the spare nibbles
   always_comb begin
     old_record = read_record;
-    if (forward) begin
-      old_record[63:60] = forward_data[63:60];
-      old_record[127:124] = forward_data[127:124];
-      old_record[191:188] = forward_data[191:188];
-      old_record[255:252] = forward_data[255:252];
-      if (forward_body) begin
-        old_record[59:0] = forward_data[59:0];
-        old_record[123:64] = forward_data[123:64];
-        old_record[187:128] = forward_data[187:128];
-        old_record[251:192] = forward_data[251:192];
+    for (int macro = 0; macro < 4; macro++) begin
+      if (forward[macro]) begin
+        old_record[64 * macro + 60 +: 4] = forward_data[64 * macro + 60 +: 4];
+        if (forward_body[macro]) begin
+          old_record[64 * macro +: 60] = forward_data[64 * macro +: 60];
+        end
       end
     end
   end
@@ -123,14 +123,14 @@ module accum_record_path (
 
   assign nested_area = void_nested ? void_area : 20'd0;
 
-  assign add_area = ({20{add_terms}} & {9'd0, terms_area}) | ({20{add_merge}} & merge_area);
-  assign add_sum_x = ({30{add_terms}} & {10'd0, terms_sum_x}) | ({30{add_merge}} & merge_sum_x);
-  assign add_sum_y = ({30{add_terms}} & {10'd0, terms_sum_y}) | ({30{add_merge}} & merge_sum_y);
-  assign add_sum_xx = ({40{add_terms}} & {11'd0, terms_sum_xx}) | ({40{add_merge}} & merge_sum_xx);
-  assign add_sum_yy = ({40{add_terms}} & {10'd0, terms_sum_yy}) | ({40{add_merge}} & merge_sum_yy);
-  assign add_sum_xy = ({40{add_terms}} & {10'd0, terms_sum_xy}) | ({40{add_merge}} & merge_sum_xy);
-  assign add_void_total = ({20{add_merge}} & merge_void_total) | ({20{add_void}} & nested_area);
-  assign add_void_largest = ({20{add_merge}} & merge_void_largest) | ({20{add_void}} & nested_area);
+  assign add_area = ({20{add_terms[0]}} & {9'd0, terms_area}) | ({20{add_merge[0]}} & merge_area);
+  assign add_sum_xx = ({40{add_terms[0]}} & {11'd0, terms_sum_xx}) | ({40{add_merge[0]}} & merge_sum_xx);
+  assign add_sum_yy = ({40{add_terms[1]}} & {10'd0, terms_sum_yy}) | ({40{add_merge[1]}} & merge_sum_yy);
+  assign add_void_total = ({20{add_merge[1]}} & merge_void_total) | ({20{add_void[1]}} & nested_area);
+  assign add_sum_xy = ({40{add_terms[2]}} & {10'd0, terms_sum_xy}) | ({40{add_merge[2]}} & merge_sum_xy);
+  assign add_void_largest = ({20{add_merge[2]}} & merge_void_largest) | ({20{add_void[2]}} & nested_area);
+  assign add_sum_x = ({30{add_terms[3]}} & {10'd0, terms_sum_x}) | ({30{add_merge[3]}} & merge_sum_x);
+  assign add_sum_y = ({30{add_terms[3]}} & {10'd0, terms_sum_y}) | ({30{add_merge[3]}} & merge_sum_y);
 
   // New record
   logic [19:0] base_area;
@@ -143,15 +143,15 @@ module accum_record_path (
   logic [19:0] base_void_largest;
   logic [15:0] base_spare;
 
-  assign base_area = {20{keep}} & old_area;
-  assign base_sum_x = {30{keep}} & old_sum_x;
-  assign base_sum_y = {30{keep}} & old_sum_y;
-  assign base_sum_xx = {40{keep}} & old_sum_xx;
-  assign base_sum_yy = {40{keep}} & old_sum_yy;
-  assign base_sum_xy = {40{keep}} & old_sum_xy;
-  assign base_void_total = {20{keep}} & old_void_total;
-  assign base_void_largest = {20{keep}} & old_void_largest;
-  assign base_spare = {16{keep}} & old_spare;
+  assign base_area = {20{keep[0]}} & old_area;
+  assign base_sum_xx = {40{keep[0]}} & old_sum_xx;
+  assign base_sum_yy = {40{keep[1]}} & old_sum_yy;
+  assign base_void_total = {20{keep[1]}} & old_void_total;
+  assign base_sum_xy = {40{keep[2]}} & old_sum_xy;
+  assign base_void_largest = {20{keep[2]}} & old_void_largest;
+  assign base_sum_x = {30{keep[3]}} & old_sum_x;
+  assign base_sum_y = {30{keep[3]}} & old_sum_y;
+  assign base_spare = {{4{keep[3]}}, {4{keep[2]}}, {4{keep[1]}}, {4{keep[0]}}} & old_spare;
 
   logic [19:0] new_area;
   logic [29:0] new_sum_x;
@@ -171,14 +171,20 @@ module accum_record_path (
   assign new_sum_xy = base_sum_xy + add_sum_xy;
   assign new_void_total = base_void_total + add_void_total;
   assign new_void_largest = (add_void_largest > base_void_largest) ? add_void_largest : base_void_largest;
-  assign new_spare = link_write ? {6'd0, link_data} : base_spare;
+  assign new_spare[3:0] = link_write[0] ? link_data[3:0] : base_spare[3:0];
+  assign new_spare[7:4] = link_write[1] ? link_data[7:4] : base_spare[7:4];
+  assign new_spare[11:8] = link_write[2] ? {2'd0, link_data[9:8]} : base_spare[11:8];
+  assign new_spare[15:12] = link_write[3] ? 4'd0 : base_spare[15:12];
 
   // Macro data pins
   assign write_data0 = {new_spare[3:0], new_area, new_sum_xx};
   assign write_data1 = {new_spare[7:4], new_void_total, new_sum_yy};
   assign write_data2 = {new_spare[11:8], new_void_largest, new_sum_xy};
   assign write_data3 = {new_spare[15:12], new_sum_y, new_sum_x};
-  assign bit_mask = link_write ? MASK_SPARE : MASK_ALL;
+  assign bit_mask0 = link_write[0] ? MASK_SPARE : MASK_ALL;
+  assign bit_mask1 = link_write[1] ? MASK_SPARE : MASK_ALL;
+  assign bit_mask2 = link_write[2] ? MASK_SPARE : MASK_ALL;
+  assign bit_mask3 = link_write[3] ? MASK_SPARE : MASK_ALL;
 
   // Record driven on the data pins, for the next access. It is loaded every cycle to keep an enable
   // out of the loop, so the merge's second access must follow its first at once.

@@ -334,3 +334,13 @@ a unit that is not idle after draining, since the record sums still come out rig
 
 Not covered by the bench: the BIST ports (tied off), a soft reset in mid-traffic, and streams that break
 the rules above.
+
+Timing structure
+----------------
+
+The stage-2 selects are decoded one cycle ahead into registers, one copy for each record macro, and the
+write flags that decide the next issue and those that drive the macro pins are separate registers. Each
+copy sits in its own kept block, because Yosys otherwise merges equal registers into one flop with a long
+fan-out. The run-terms and void-run queues shift on pop (``accum_shift_fifo``), so the head that feeds the
+40-bit adders is a register with no read multiplexer.
+
