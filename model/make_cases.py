@@ -898,17 +898,19 @@ The invalid records of ``shortline`` are exact as well. In its frame 2 the thres
 ends on row 19 closes in row 20 with a valid record and the one that ends on row 20 closes in row 21 with
 an invalid one.
 
-``exhaust`` and ``overflow`` are for the label-stall and back-pressure runs. In ``exhaust`` the first
-frame closes 254 balls every four lines, more than the result port can send at 32 core cycles a record, so
-with pixels at the full rate and ``res_ready`` high ``LABEL_STALL`` must be set. If ``OVERFLOW`` stays
-clear, every record must match. If it is set, every valid record of the first frame must be among that
-frame's expected records, its invalid records are checked for their frame number only, and the second
+``exhaust`` and ``overflow`` are for the label-stall and back-pressure runs. Both start a new ball every
+4 pixels, outside the design conditions, where the labeler can fall behind a 100 MHz source, so at the
+full pixel rate the input FIFO overflows before the labels run out. The testbench therefore sends them at
+half rate as well. In ``exhaust`` the first frame closes 254 balls every four lines, more than the result
+port can send at 32 core cycles a record, so at half rate ``LABEL_STALL`` must be set. If ``OVERFLOW``
+stays clear, every record must match. If it is set, every valid record of the first frame must be among
+that frame's expected records, its invalid records are checked for their frame number only, and the second
 frame must match exactly. In ``overflow`` the testbench holds ``res_ready`` low from the start until after
-the third frame start, so the labels run out in the first frame and the input FIFO overflows. ``OVERFLOW``
-and ``LABEL_STALL`` must then be set, ``GEOMETRY_ERROR`` stays clear, and ``DROPPED_FRAMES`` counts the
-frame starts that found no free FIFO entry. Valid records of frames 0 to 2 must be among those frames'
-expected records, and frame 3, sent once the result port has drained, must match exactly, frame number 3
-included.
+the third frame start. At half rate the labels then run out in the first frame and the input FIFO
+overflows, so ``OVERFLOW`` and ``LABEL_STALL`` must be set, ``GEOMETRY_ERROR`` stays clear, and
+``DROPPED_FRAMES`` counts the frame starts that found no free FIFO entry. Valid records of frames 0 to 2
+must be among those frames' expected records, and frame 3, sent once the result port has drained, must
+match exactly, frame number 3 included. The testbench's README gives what each rate decides.
 """
 
 
