@@ -50,6 +50,14 @@ reached the clock tree yet, so hold, global-route overflow and DRC are not measu
      - not run
      - not run
      - 75,337 cells, 1.166 mm², 55.0%
+   * - 5, `accum-selects <accum-selects.rst>`_: registered accumulator selects, chains stitched
+     - placement
+     - +0.166
+     - 0
+     - not run
+     - not run
+     - not run
+     - 75,573 cells, 1.170 mm², 55.1%
 
 Area is the placed cells' count and area (macros aside) and the utilization of the 2,116.80 um core with the
 macros counted.
