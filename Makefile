@@ -32,14 +32,14 @@ lint:
 
 # Sign-off of the sources: lock, design description and the top-level bench
 signoff-function:
-	signoff run $(CONFIG) --only lock,design,bench
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
 
 # Constraints and taps on the placed database
 signoff-early: $(FLOW_PLACED)
 	signoff run $(CONFIG) --early $(FLOW_PLACED)
 
 # The landing checks, as CI runs them
-test: check-cases units signoff-function flow-place check-floorplan signoff-early
+test: check-cases units xcheck signoff-function flow-place check-floorplan check-scan-balance signoff-early
 
 ci: test
 
