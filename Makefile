@@ -43,9 +43,10 @@ test: check-cases units xcheck signoff-function flow-place check-floorplan check
 
 ci: test
 
-# Every level from a clean checkout to GDS, then the whole sign-off and the project's own checks
-signoff: flow-final
-	signoff run $(CONFIG)
+# Every level from a clean checkout as far as the flow reaches (placement today), then the whole sign-off and
+# the project's own checks, which run even when sign-off fails because they read its parasitics and IR files
+signoff: flow-report check-floorplan check-scan-balance scan-flush
+	signoff run $(CONFIG); status=$$?; $(MAKE) own-checks || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)/*
