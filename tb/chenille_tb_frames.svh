@@ -426,3 +426,87 @@ function automatic void image_arms();
     end
   end
 endfunction
+
+// A comb of 2 x 6 teeth on a 6-pixel pitch whose bar joins them all in one row, so that row has one merge
+// fewer than the comb has teeth. The merge table holds 16 merges of one mask within two rows.
+localparam int COMB_LEFT = 8;
+localparam int COMB_TOP = 8;
+
+// Teeth first_tooth to last_tooth - 1 of a comb of the given number of teeth, with or without the bar
+function automatic void draw_comb(int teeth, int first_tooth, int last_tooth, bit with_bar);
+  for (int tooth = first_tooth; tooth < last_tooth; tooth++) begin
+    image_box(COMB_LEFT + 6 * tooth, COMB_TOP, 2, 6, SOLDER);
+  end
+  if (with_bar) begin
+    image_box(COMB_LEFT, COMB_TOP + 6, 6 * teeth - 4, 2, SOLDER);
+  end
+endfunction
+
+function automatic void image_comb(int teeth, int first_tooth, int last_tooth, bit with_bar);
+  image_clear(128, 32);
+  draw_comb(teeth, first_tooth, last_tooth, with_bar);
+endfunction
+
+// The 16-merge comb, whose eleventh tooth rises into an arch with its other leg right of the comb. The bar
+// merges that tooth away from the tenth table entry, and the leg's stored label, further along the same
+// row, must be found through the table. Below, the same with two balls (a bar joins the left leg of an
+// arch), and a ball with a U-shaped void, whose two arms merge.
+function automatic void image_merges();
+  image_clear(128, 96);
+  draw_comb(17, 0, 17, 1'b1);
+  image_box(COMB_LEFT + 60, 5, 2, 3, SOLDER);
+  image_box(COMB_LEFT + 60, 5, 46, 2, SOLDER);
+  image_box(COMB_LEFT + 104, 5, 2, 14, SOLDER);
+  image_box(10, 22, 2, 14, SOLDER);
+  image_box(30, 22, 32, 2, SOLDER);
+  image_box(30, 24, 2, 10, SOLDER);
+  image_box(60, 24, 2, 14, SOLDER);
+  image_box(10, 34, 22, 2, SOLDER);
+  image_box(8, 44, 34, 30, SOLDER);
+  image_box(14, 48, 2, 14, VOID_BRIGHT);
+  image_box(24, 48, 2, 14, VOID_BRIGHT);
+  image_box(14, 62, 12, 2, VOID_BRIGHT);
+endfunction
+
+// A narrow ball with voids in a 16-pixel frame, where the line reader follows the row being written. In
+// each 8-row period a void starts apart from the void above it and joins it later in its row, so its
+// provisional label becomes an alias and comes back. None to two single-pixel voids follow, which shifts
+// the order in which returned labels are taken again. Then a void starts alone and runs to the last
+// classified column, so its label is looked up just as its run ends, with one more row below it.
+function automatic void image_void_aliases();
+  image_clear(16, 256);
+  image_box(4, 4, 8, 248, SOLDER);
+  for (int top = 6; top + 7 < 252; top += 8) begin
+    image_box(8, top, 2, 1, VOID_BRIGHT);
+    image_box(5, top + 1, 5, 1, VOID_BRIGHT);
+    if (top % 24 != 6) begin
+      image_box(10, top + 3, 1, 1, VOID_BRIGHT);
+    end
+    if (top % 24 == 22) begin
+      image_box(7, top + 3, 1, 1, VOID_BRIGHT);
+    end
+    image_box(5, top + 5, 7, 1, VOID_BRIGHT);
+    image_box(6, top + 6, 4, 1, VOID_BRIGHT);
+  end
+endfunction
+
+// Rows of 41 balls of 2 pixels on a 6-pixel pitch every 12 rows, each of a random height of 2 to 10 rows.
+// Labels are handed out in bursts and come back in the order of fitting, which the heights shuffle, so
+// once the fresh labels are used up the recycled stack holds a scattered set while many labels are held
+// by open balls and balls waiting for the fitter.
+function automatic void image_shuffled_heights();
+  image_clear(256, 256);
+  for (int top = 6; top + 10 < 252; top += 12) begin
+    for (int left = 6; left + 2 < 252; left += 6) begin
+      image_box(left, top, 2, $urandom_range(10, 2), SOLDER);
+    end
+  end
+endfunction
+
+// 14 balls of 2 x 2 in the frame's last classified rows, 64 x 16, which all close at the frame end
+function automatic void image_last_row_dots();
+  image_clear(64, 16);
+  for (int left = 4; left + 2 < 60; left += 4) begin
+    image_box(left, 10, 2, 2, SOLDER);
+  end
+endfunction

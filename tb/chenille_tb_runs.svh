@@ -437,7 +437,9 @@ endtask
 // Result back-pressure
 task automatic run_backpressure();
   require_checks('{"backpressure.random.records", "backpressure.alternate.records", "backpressure.bursts.records",
-                   "backpressure.held.records", "result.hold_until_taken", "result.launch_cycle",
+                   "backpressure.held.records", "backpressure.held_frames.waiting",
+                   "backpressure.held_frames.records", "backpressure.held_frames.status",
+                   "result.hold_until_taken", "result.launch_cycle",
                    "result.data_held_when_idle"});
   start_run(2500.0);
 
@@ -461,6 +463,52 @@ task automatic run_backpressure();
   wait_cycles(6000);
   ready_mode = READY_HIGH;
   case_end("backpressure.held", case_status, PACED_STATUS, '{}, 400.0);
+
+  held_frames();
+endtask
+
+// res_ready low across five frames of 14 balls that all close at their frame end. With four records in the
+// record queue and one in the fitter, the closed balls of the first four frames fill the accumulator's four
+// frame slots, so the closes of the fifth wait in the command stream and the labeler waits behind them. All
+// pixels have been read by then, so nothing overflows, no frame completes, and every record comes out
+// exactly once res_ready rises.
+task automatic held_frames();
+  bit [127:0] expected[$];
+  bit [127:0] part[$];
+  bit [127:0] actual[$];
+  bit [15:0] status;
+  bit [15:0] value;
+  bit [7:0] first;
+
+  ready_mode = READY_LOW;
+  pixel_pace = PACE_CONTINUOUS;
+  image_last_row_dots();
+  image_registers();
+  clear_received();
+  clear_status();
+  first = 8'(frame_starts_numbered);
+  for (int frame = 0; frame < 5; frame++) begin
+    expected_from_image(DEFAULT_BG_LEVEL, DEFAULT_OFFSET, first + 8'(frame), part);
+    foreach (part[index]) begin
+      expected.push_back(part[index]);
+    end
+    queue_image();
+  end
+  wait_pixels_sent();
+  wait_cycles(4000);
+  read_register(REGISTER_STATUS, status);
+  check("backpressure.held_frames.waiting", status[7:0] == 8'h00 && status[STATUS_RECORD_READY],
+        $sformatf("STATUS 0x%04h with five frames held behind the receiver", status));
+  ready_mode = READY_HIGH;
+  wait_frame_complete("backpressure.held_frames.complete", first + 8'd4, 300.0);
+  wait_results_drained("backpressure.held_frames.complete", 300.0);
+  expected.sort();
+  actual = received_records;
+  actual.sort();
+  compare_sorted("backpressure.held_frames.records", "five frames held behind the receiver", expected, actual);
+  check_status("backpressure.held_frames.status", 8'h80, ALL_STATUS);
+  read_register(REGISTER_BALL_COUNT, value);
+  check("backpressure.held_frames.status", value == 16'd14, $sformatf("BALL_COUNT %0d, expected 14", value));
 endtask
 
 // Frame geometry
@@ -793,7 +841,12 @@ endtask
 task automatic run_labels();
   require_checks('{"labels.scoreboard", "labels.bridged.records", "labels.voidlink.records", "labels.edge.records",
                    "labels.multi.records", "labels.ordinary.records", "labels.mesh.records", "labels.mesh.status",
-                   "labels.recycled_parent.records", "labels.recycled_parent.status"});
+                   "labels.recycled_parent.records", "labels.recycled_parent.status",
+                   "labels.merge_table_full.records", "labels.merge_table_full.status",
+                   "labels.dropped_merge.records", "labels.dropped_merge.status",
+                   "labels.after_dropped_merge.records", "labels.after_dropped_merge.status",
+                   "labels.void_alias_reuse.records", "labels.void_alias_reuse.status",
+                   "labels.recycled_stack.records", "labels.recycled_stack.status"});
   start_run(3000.0);
 
   check_scoreboard("classes");
@@ -821,6 +874,77 @@ task automatic run_labels();
   clear_status();
   image_begin();
   image_end("labels.recycled_parent", 8'h80, ALL_STATUS, 300.0);
+
+  // Sixteen merges in one row, which the merge table holds, a label merged away after its word was stored,
+  // and a void merge. The rows of new balls on a 6-pixel pitch are outside the design conditions, so the
+  // source leaves gaps between lines.
+  pixel_pace = PACE_LINE_GAPS;
+  image_merges();
+  clear_received();
+  clear_status();
+  image_begin();
+  image_end("labels.merge_table_full", 8'h80, ALL_STATUS, 300.0);
+
+  // One merge more than the table holds, then the same frame as above, measured normally
+  merge_dropped();
+  image_merges();
+  clear_received();
+  clear_status();
+  image_begin();
+  image_end("labels.after_dropped_merge", 8'h80, ALL_STATUS, 300.0);
+
+  // Void labels that come back from aliases and are taken again while the line reader follows the writer
+  image_void_aliases();
+  clear_received();
+  clear_status();
+  image_begin();
+  image_end("labels.void_alias_reuse", 8'h80, ALL_STATUS, 300.0);
+
+  // More than 512 balls in bursts, with the fresh labels used up and the recycled stack in use
+  image_shuffled_heights();
+  clear_received();
+  clear_status();
+  image_begin();
+  image_end("labels.recycled_stack", 8'h80, ALL_STATUS, 2000.0);
+  pixel_pace = PACE_CONTINUOUS;
+endtask
+
+// A comb of 18 teeth makes 17 merges in its bar row, one more than the merge table holds. The last merge is
+// dropped with LABEL_STALL, so the last tooth stays a ball of its own, and both balls close after the drop
+// with invalid records. The bar's pixels all belong to the first ball, so no pixel is lost.
+task automatic merge_dropped();
+  bit [127:0] expected[$];
+  bit [127:0] part[$];
+  bit [127:0] actual[$];
+  bit [7:0] number;
+
+  image_comb(18, 0, 18, 1'b1);
+  image_registers();
+  number = 8'(frame_starts_numbered);
+  image_comb(18, 17, 18, 1'b0);
+  expected_from_image(DEFAULT_BG_LEVEL, DEFAULT_OFFSET, number, part);
+  expected = part;
+  image_comb(18, 0, 17, 1'b1);
+  expected_from_image(DEFAULT_BG_LEVEL, DEFAULT_OFFSET, number, part);
+  foreach (part[index]) begin
+    expected.push_back(part[index]);
+  end
+  foreach (expected[index]) begin
+    expected[index][119] = 1'b1;
+  end
+  expected.sort();
+
+  image_comb(18, 0, 18, 1'b1);
+  clear_received();
+  clear_status();
+  queue_image();
+  wait_pixels_sent();
+  wait_frame_complete("labels.dropped_merge.complete", number, 200.0);
+  wait_results_drained("labels.dropped_merge.complete", 200.0);
+  actual = received_records;
+  actual.sort();
+  compare_sorted("labels.dropped_merge.records", "comb with 17 merges in one row", expected, actual);
+  check_status("labels.dropped_merge.status", 8'h88, ALL_STATUS);
 endtask
 
 // Resets
