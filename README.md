@@ -17,7 +17,7 @@ unit's micro-architecture is in doc/units/.
 ## Status
 
 The chip is placed, not routed. Nothing is signed off: every item that a whole `signoff run` would miss stands in
-[signoff/pending](signoff/pending). The figures below come from commit 1441f43 (RTL and flow); the runs are
+[signoff/pending](signoff/pending). The flow figures below come from commit 1441f43 and the bench figures from 1b69f56; the runs are
 recorded in [runs/README.rst](runs/README.rst).
 
 | target | specification | measured | run |
@@ -33,7 +33,7 @@ recorded in [runs/README.rst](runs/README.rst).
 | scan shift | every chain flushes at 25 MHz | 8 of 8 chains on the placed netlist | `make scan-flush` |
 | square core at 53% starting utilization | 53% | 2,116.80 um square core, 52.6% at the start (the core side is rounded up to the pad grid), 55.1% placed | `make check-floorplan` |
 | cells | about 31,000 planned (limit 62,000, synthesis at most 1.5 times) | 61,747 at synthesis without buffers; 75,573 placed | flow run 5 |
-| mutants | 26 of 30 and 14 of 20 | 24 of 30 and passed on control logic | `signoff run --only mutants` |
+| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 16 of 20 | `signoff run --only mutants` (CI) |
 
 The cell count is about twice the plan's estimate. By unit, without buffers: accum 17,505, labeler 17,059,
 fitter 11,585, thresh 7,850, regs 3,364, pix_in 2,988, result_out 2,359, mbist 768 (`make flow-units`). The window
@@ -41,7 +41,7 @@ height stays at 9 lines: 7 lines would shrink only the threshold, and the count 
 
 Closed: specification and interface, reference model and cases, the full RTL with unit benches, the top-level bench
 (9 runs, all passing), constraints for func, shift and bist, the flow through placement with scan stitching, and the
-project's own checks. Open: mutants at 24 of 30, RTL freeze and coverage, clock tree with the planned trunk,
+project's own checks. Open: RTL freeze and coverage, clock tree with the planned trunk,
 routing, the sealed and filled GDS, and the whole sign-off run. A label wait that can deadlock when every label is
 held by open balls is listed as open in the design review table.
 
