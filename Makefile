@@ -32,7 +32,7 @@ lint:
 
 # Sign-off of the sources: lock, design description and the top-level bench
 signoff-function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # Constraints and taps on the placed database
 signoff-early: $(FLOW_PLACED)

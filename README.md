@@ -34,6 +34,7 @@ recorded in [runs/README.rst](runs/README.rst).
 | square core at 53% starting utilization | 53% | 2,116.80 um square core, 52.6% at the start (the core side is rounded up to the pad grid), 55.1% placed | `make check-floorplan` |
 | cells | about 31,000 planned (limit 62,000, synthesis at most 1.5 times) | 61,747 at synthesis without buffers; 75,573 placed | flow run 5 |
 | mutants | 26 of 30 and 14 of 20 | 27 of 30 and 16 of 20 | `signoff run --only mutants` (CI) |
+| RTL coverage by all bench runs | 90% of lines and of branches | 97.9% of lines, 97.2% of branches | `signoff run --only coverage` (CI) |
 
 The cell count is about twice the plan's estimate. By unit, without buffers: accum 17,505, labeler 17,059,
 fitter 11,585, thresh 7,850, regs 3,364, pix_in 2,988, result_out 2,359, mbist 768 (`make flow-units`). The window
@@ -41,7 +42,7 @@ height stays at 9 lines: 7 lines would shrink only the threshold, and the count 
 
 Closed: specification and interface, reference model and cases, the full RTL with unit benches, the top-level bench
 (9 runs, all passing), constraints for func, shift and bist, the flow through placement with scan stitching, and the
-project's own checks. Open: RTL freeze and coverage, clock tree with the planned trunk,
+project's own checks. Open: RTL freeze, clock tree with the planned trunk,
 routing, the sealed and filled GDS, and the whole sign-off run. A label wait that can deadlock when every label is
 held by open balls is listed as open in the design review table.
 
