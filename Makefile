@@ -2,6 +2,7 @@
 
 SHELL := /bin/bash
 export TMPDIR ?= /tmp
+export PDK_ROOT ?= /opt/pdk
 CONFIG := signoff/chenille.toml
 BUILD := build
 
