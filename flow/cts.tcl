@@ -276,6 +276,77 @@ clock_tree_synthesis {*}$cts_args
 
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
+
+# ---------------------------------------------------------------------------------------------------------
+# Leaves hung far away. The tree builder splits each tree's sinks into halves by count, so where a gate's
+# registers lie in two groups of unequal size, clusters of the larger group can hang on a branch built for the
+# other. In run 13, nine leaf buffers of the threshold unit's tree stood beside its gate but hung on final
+# buffers 600 to 740 um to the south; their registers came last, 0.4 ns after their neighbours, and gave
+# 0.790 ns of skew at the slow corner. A leaf buffer more than 400 um from its driver moves to the nearest
+# final buffer of the same tree that stands within half that distance and drives fewer than 8 pins.
+proc buffer_distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [ord::dbu_to_microns [expr {abs($ax - $bx) + abs($ay - $by)}]]
+}
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+set finals {}
+set leaves {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^clkbuf_(\d+)_\d+__f_(.+)$} $name -> level tree]} {
+    dict lappend finals [list $tree $level] $inst
+  } elseif {[regexp {^clkbuf_leaf_\d+_(.+)$} $name -> tree]} {
+    lappend leaves [list $inst $tree]
+  }
+}
+set moved 0
+foreach entry $leaves {
+  lassign $entry leaf tree
+  set input [$leaf findITerm A]
+  set driver ""
+  foreach iterm [[$input getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![regexp {^clkbuf_(\d+)_\d+__f_(.+)$} [$driver getName] -> level driver_tree]} continue
+  if {$driver_tree ne $tree} continue
+  set distance [buffer_distance $leaf $driver]
+  if {$distance <= 400.0} continue
+  set best ""
+  set best_distance [expr {$distance / 2.0}]
+  foreach other [dict get $finals [list $tree $level]] {
+    if {$other eq $driver} continue
+    set other_net [[$other findITerm X] getNet]
+    if {$other_net eq "NULL" || [load_count $other_net] >= 8} continue
+    set other_distance [buffer_distance $leaf $other]
+    if {$other_distance < $best_distance} {
+      set best $other
+      set best_distance $other_distance
+    }
+  }
+  if {$best eq ""} {
+    puts [format "Far leaf %s: %.0f um from %s, no final buffer of its tree nearer with room" \
+      [$leaf getName] $distance [$driver getName]]
+    continue
+  }
+  $input disconnect
+  $input connect [[$best findITerm X] getNet]
+  puts [format "Far leaf %s: %.0f um from %s, moved to %s at %.0f um" \
+    [$leaf getName] $distance [$driver getName] [$best getName] $best_distance]
+  incr moved
+}
+puts "Leaf buffers moved to a nearer final buffer of their tree: $moved"
+
 detailed_placement
 estimate_parasitics -placement
 
