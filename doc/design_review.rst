@@ -288,3 +288,13 @@ reviewed on the specification and the shift constraints, with the same rules.
      - Measured in run 12: in shift at the slow corner 2.828 ns of insertion and 0.784 ns of skew, the same as
        the functional tree, against 2.712 ns and 0.843 ns in run 8.
      - ``make check-clock-tree`` on run 12.
+   * - 19.6
+     - With the tester's 0 ns minimum counted from the ``clk`` pin, each scan input still needed about 2 ns
+       of delay against the insertion of ``clk``. On ``pix_data[1]`` four such cells sat on the pixel
+       capture path and took it 0.374 ns past its functional setup at the slow corner (run 13).
+     - serious
+     - The tester's input budget in ``shift.sdc`` counts from the mean arrival of ``clk`` at the
+       registers, the sign-off's reference for port budgets, so the 0 ns minimum stands as specified and
+       no longer asks for delay. The tester's waveform changes inputs at 16 ns, inside that window at every
+       corner.
+     - Sign-off ``slack`` in shift, func and bist, every corner, run 14.

@@ -241,7 +241,13 @@ registers' median latency is within 0.1 ns of the median of all registers. The f
 input of each mux is not changed.
 
 Below the trunk the tree builder works on the tap and on each gated net, with leaf clusters of at most 8
-sinks (the Liberty fanout limit binds clock nets too) and buffers at most 400 um apart. Three passes follow:
+sinks (the Liberty fanout limit binds clock nets too) and buffers at most 400 um apart. The builder splits each
+tree's sinks in halves by count, so where a gate's registers lie in two groups of unequal size, clusters of the
+larger group can hang on a branch built for the other. In run 13 nine leaf buffers of the threshold unit's tree
+stood beside its gate but hung on final buffers 600 to 740 um to the south, and their registers came 0.4 ns
+after their neighbours at the slow corner. A leaf buffer more than 400 um from its driver is therefore moved to
+the nearest final buffer of the same tree that stands within half that distance and drives fewer than 8 pins.
+Three passes follow:
 
 * a net that drives more than 8 loads is split by position behind extra buffers;
 * a load other than a buffer on a long or mixed tree net gets a buffer beside it, so that the net stays on

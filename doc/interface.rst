@@ -368,8 +368,9 @@ Overflow and frame numbering
 
 The input FIFO holds 16 words and is written in the ``pix_clk`` domain. The last free entry is kept for a
 frame-start word. An ordinary word that finds 15 entries in use overflows, while a frame-start word is
-written as long as any entry is free. An overflow sets ``STATUS.OVERFLOW`` within 4 core cycles of the lost
-word, not when the core reaches it. The core reads the FIFO at one word per core cycle when it is not
+written as long as any entry is free. A frame start that finds no free entry while ``ENABLE`` is 1 is lost
+too: it overflows, and it counts as a discarded frame. An overflow sets ``STATUS.OVERFLOW`` within 4 core
+cycles of the lost word, not when the core reaches it. The core reads the FIFO at one word per core cycle when it is not
 stalled, except for 4 cycles at the end of every line from line 8 on, and ``FRAME_WIDTH`` - *L* + 4 cycles
 after a short line of *L* pixels. The FIFO therefore overflows only after a much shortened line, when the
 labeler waits for a free label (``LABEL_STALL``), or when the measurement pipeline is otherwise held up,
