@@ -44,7 +44,8 @@ signoff-early: $(FLOW_PLACED)
 	signoff run $(CONFIG) --early $(FLOW_PLACED)
 
 # The landing checks, as CI runs them
-test: check-cases units xcheck signoff-function flow-place check-floorplan check-scan-balance signoff-early
+test: check-cases units xcheck bist-sequence bist-sequence-case signoff-function flow-place check-floorplan \
+  check-scan-balance signoff-early
 
 ci: test
 
@@ -53,11 +54,12 @@ ci: test
 # parasitics and IR files
 signoff: flow-gds check-floorplan check-scan-balance
 	$(MAKE) scan-flush SCAN_FLUSH_DB=$(FLOW_FINAL); flush=$$?; \
+	$(MAKE) bist-sequence-netlist; bist=$$?; \
 	$(MAKE) xcheck; xcheck=$$?; \
 	$(MAKE) handoff handoff-check; handoff=$$?; \
 	signoff run $(CONFIG) $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) own-checks || status=1; \
-	[ $$flush -eq 0 ] && [ $$xcheck -eq 0 ] && [ $$handoff -eq 0 ] || status=1; exit $$status
+	[ $$flush -eq 0 ] && [ $$bist -eq 0 ] && [ $$xcheck -eq 0 ] && [ $$handoff -eq 0 ] || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

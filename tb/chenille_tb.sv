@@ -49,6 +49,7 @@ module chenille_tb;
   `include "chenille_tb_cases.svh"
   `include "chenille_tb_frames.svh"
   `include "chenille_tb_runs.svh"
+  `include "chenille_tb_sequence.svh"
   `include "chenille_tb_worker.svh"
 
   // Run selection. Each run is its own process, which keeps the simulator's code for each one small.
@@ -71,7 +72,7 @@ module chenille_tb;
     $display("chenille_tb: test %s, seed %0d, clk period %0.3f ns, cases %s", test_name, seed, clock_period_ns,
              case_directory);
     test_known = test_name inside {"workload", "bist", "spi", "backpressure", "geometry", "resets", "errors",
-                                   "classes", "labels", "shortage"};
+                                   "classes", "labels", "shortage", "bist_sequence"};
     if (!test_known) begin
       check("bench.test_name", 1'b0, $sformatf("unknown test %s", test_name));
       finish_bench();
@@ -154,6 +155,14 @@ module chenille_tb;
     wait (test_known);
     if (test_name == "shortage") begin
       run_shortage();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (test_known);
+    if (test_name == "bist_sequence") begin
+      run_bist_sequence();
       finish_bench();
     end
   end

@@ -174,6 +174,7 @@ localparam real SPI_HALF_NS = 20.0;
 localparam real SPI_MOSI_DELAY_NS = 5.0;
 
 realtime spi_edge32_time = 0.0;
+longint spi_edge32_cycle = 0;
 longint spi_transfers = 0;
 bit spi_miso_noise = 1'b0;
 
@@ -185,12 +186,10 @@ always @(negedge rst_n) begin
   spi_miso_held = 1'b0;
 end
 
-task automatic spi_transfer_body(input bit write, input bit [6:0] address, input bit [15:0] data,
-                                 output bit [15:0] read_data, input int edges, input bit cs_at_fall);
-  bit [31:0] word;
+task automatic spi_transfer_body(input bit [31:0] word, output bit [15:0] read_data, input int edges,
+                                 input bit cs_at_fall);
   bit fall_value;
 
-  word = {write, address, 8'h00, data};
   read_data = '0;
   fall_value = 1'b0;
   spi_cs_n = 1'b0;
@@ -212,6 +211,7 @@ task automatic spi_transfer_body(input bit write, input bit [6:0] address, input
     spi_sclk = 1'b1;
     if (edge_number == 32) begin
       spi_edge32_time = $realtime;
+      spi_edge32_cycle = core_cycles;
     end
     #(SPI_HALF_NS);
     spi_sclk = 1'b0;
@@ -225,16 +225,14 @@ task automatic spi_transfer_body(input bit write, input bit [6:0] address, input
   spi_cs_n = 1'b1;
   spi_mosi = 1'($urandom);
   spi_transfers++;
-  spi_miso_held = !write && edges >= 16 && edges < 32;
+  spi_miso_held = !word[31] && edges >= 16 && edges < 32;
   spi_miso_held_value = fall_value;
   #(2.0 * SPI_HALF_NS);
 endtask
 
 // Transfers run in one process, so the transfer code is built once and transfers never overlap
 bit spi_request = 1'b0;
-bit spi_request_write;
-bit [6:0] spi_request_address;
-bit [15:0] spi_request_data;
+bit [31:0] spi_request_word;
 int spi_request_edges;
 bit spi_request_cs_at_fall;
 bit [15:0] spi_response;
@@ -242,23 +240,26 @@ bit [15:0] spi_response;
 initial begin
   forever begin
     wait (spi_request);
-    spi_transfer_body(spi_request_write, spi_request_address, spi_request_data, spi_response, spi_request_edges,
-                      spi_request_cs_at_fall);
+    spi_transfer_body(spi_request_word, spi_response, spi_request_edges, spi_request_cs_at_fall);
     spi_request = 1'b0;
   end
 end
 
-task automatic spi_transfer(input bit write, input bit [6:0] address, input bit [15:0] data,
-                            output bit [15:0] read_data, input int edges = 32, input bit cs_at_fall = 1'b0);
+// A whole 32-bit word as a host sends it, turnaround bits included
+task automatic spi_transfer_word(input bit [31:0] word, output bit [15:0] read_data, input int edges = 32,
+                                 input bit cs_at_fall = 1'b0);
   wait (!spi_request);
-  spi_request_write = write;
-  spi_request_address = address;
-  spi_request_data = data;
+  spi_request_word = word;
   spi_request_edges = edges;
   spi_request_cs_at_fall = cs_at_fall;
   spi_request = 1'b1;
   wait (!spi_request);
   read_data = spi_response;
+endtask
+
+task automatic spi_transfer(input bit write, input bit [6:0] address, input bit [15:0] data,
+                            output bit [15:0] read_data, input int edges = 32, input bit cs_at_fall = 1'b0);
+  spi_transfer_word({write, address, 8'h00, data}, read_data, edges, cs_at_fall);
 endtask
 
 task automatic write_register(input bit [6:0] address, input bit [15:0] value);
