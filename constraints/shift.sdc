@@ -19,17 +19,12 @@ set tester_driven {clk rst_n test_mode scan_en pix_data[0] pix_data[1] pix_data[
   pix_data[5] pix_data[6] pix_data[7]}
 set_case_analysis 0 [lmap port [all_inputs] { if {[get_name $port] in $tester_driven} continue; set port }]
 
-# Tester budgets as for the host at the same rate: inputs 40% and outputs 50% of the period. The input
-# budget counts from clk's mean arrival at the registers, the sign-off's reference for port budgets: the
-# tester changes its inputs at 16 ns of each cycle (doc/scan.rst), inside that window at every corner, and
-# counted from the clk pin instead, a 0 ns hold at the pin asked for about 2 ns of delay against clk's
-# insertion on every scan input, which run 13 found on pix_data[1] 0.37 ns past its functional setup.
-# The output budget counts from the clk pin, where the tester strobes at 20 ns.
+# Tester budgets as for the host at the same rate: inputs 40% and outputs 50% of the period, counted from
+# the clk pin's edge, since the tester drives and samples against the clock it sends
 set tester_inputs [lmap port [all_inputs] { if {[get_name $port] in {clk rst_n}} continue; set port }]
 set tester_outputs [lmap port [all_outputs] { if {[get_name $port] eq "irq"} continue; set port }]
-set tester_clock [at_mean_arrival clk]
-set_input_delay {*}$tester_clock -max [expr {0.4 * $shift_period}] $tester_inputs
-set_input_delay {*}$tester_clock -min 0.0 $tester_inputs
+set_input_delay -clock clk -max [expr {0.4 * $shift_period}] $tester_inputs
+set_input_delay -clock clk -min 0.0 $tester_inputs
 set_output_delay -clock clk -max [expr {0.5 * $shift_period}] $tester_outputs
 set_output_delay -clock clk -min 0.0 $tester_outputs
 

@@ -179,7 +179,7 @@ proc legalize_changed {masters} {
 }
 
 # Both repair steps time the routed database at its own parasitics
-if {$eco_step eq "shift"} {
+if {$eco_step in {trim shift}} {
   read_db $routed_db
 } else {
   set_thread_count $flow_route_threads
@@ -209,10 +209,157 @@ proc note {line} {
   flush $::eco_report
 }
 
+# Delay cells on setup misses. Hold repair in each mode adds delay that the other modes' setup must
+# carry: on run 13 six delay cells, from the functional and the scan-shift repairs, held pix_data[1]
+# 0.374 ns past its setup at the slow corner, with 0.98 ns of shift hold slack left at the fast corner.
+# The functional session lists the delay cells on each setup miss with their hold slack and delay in
+# that mode, and the shift session removes those that every mode and corner can spare, keeping
+# trim_margin of hold slack, above the repair's own margin so that hold repair does not put them back.
+set trim_file [file join $eco_dir trim.txt]
+set trim_margin 0.15
+
+# Worst hold slack through an output pin at one corner, and the delay of its cell on that path
+proc hold_through {pin corner} {
+  set paths [find_timing_paths -path_delay min -through $pin -corner $corner]
+  if {![llength $paths]} {
+    return {1000.0 0.0}
+  }
+  set path [lindex $paths 0]
+  set cell [get_full_name [get_cells -of_objects $pin]]
+  set input ""
+  set delay ""
+  foreach point [get_property $path points] {
+    set point_pin [get_property $point pin]
+    set point_cell [get_cells -quiet -of_objects $point_pin]
+    if {[llength $point_cell] != 1 || [get_full_name [lindex $point_cell 0]] ne $cell} continue
+    if {[get_property $point_pin direction] eq "input"} {
+      set input [get_property $point arrival]
+    } elseif {$input ne ""} {
+      set delay [expr {[get_property $point arrival] - $input}]
+    }
+  }
+  if {$delay eq ""} {
+    error "no delay of $cell on its hold path at the $corner corner"
+  }
+  return [list [get_property $path slack] $delay]
+}
+
+if {$eco_step eq "trim"} {
+  set stream [open $trim_file w]
+  set listed 0
+  foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 100 \
+      -endpoint_path_count 1] {
+    set deficit [expr {$setup_margin - [get_property $path slack]}]
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set input ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set cell [get_cells -quiet -of_objects $pin]
+      if {[llength $cell] != 1 || ![string match sg13g2_dlygate* [get_property [lindex $cell 0] ref_name]]} continue
+      if {[get_property $pin direction] eq "input"} {
+        set input [get_property $point arrival]
+        continue
+      }
+      set line [list $endpoint $deficit [get_full_name $cell] [expr {[get_property $point arrival] - $input}]]
+      foreach corner {slow fast} {
+        lappend line {*}[hold_through $pin $corner]
+      }
+      puts $stream $line
+      incr listed
+    }
+  }
+  close $stream
+  note "trim: $listed delay cells on functional setup paths within $setup_margin ns"
+  exit
+}
+
+# The delay cells to remove: for each setup miss, the slowest first, while the hold slack through every
+# cell of the path stays above trim_margin in both modes at both corners, and until the miss is covered
+proc trim_choice {} {
+  set by_endpoint [dict create]
+  set stream [open $::trim_file]
+  while {[gets $stream line] >= 0} {
+    lassign $line endpoint deficit cell setup_delay slow_slack slow_delay fast_slack fast_delay
+    dict lappend by_endpoint $endpoint [list $deficit $cell $setup_delay \
+      [dict create func,slow [list $slow_slack $slow_delay] func,fast [list $fast_slack $fast_delay]]]
+  }
+  close $stream
+  set chosen {}
+  dict for {endpoint cells} $by_endpoint {
+    set budget [dict create]
+    set entries {}
+    foreach entry $cells {
+      lassign $entry deficit cell setup_delay holds
+      set pin [get_pins $cell/X]
+      foreach corner {slow fast} {
+        dict set holds shift,$corner [hold_through $pin $corner]
+      }
+      dict for {key hold} $holds {
+        set spare [expr {[lindex $hold 0] - $::trim_margin}]
+        if {![dict exists $budget $key] || $spare < [dict get $budget $key]} {
+          dict set budget $key $spare
+        }
+      }
+      lappend entries [list $setup_delay $cell $holds]
+    }
+    set removed [dict create]
+    set gained 0.0
+    foreach entry [lsort -real -decreasing -index 0 $entries] {
+      lassign $entry setup_delay cell holds
+      if {$gained >= $deficit} break
+      set fits 1
+      if {$cell ni $chosen} {
+        dict for {key hold} $holds {
+          set total [expr {([dict exists $removed $key] ? [dict get $removed $key] : 0.0) + [lindex $hold 1]}]
+          if {$total > [dict get $budget $key]} {
+            set fits 0
+          }
+        }
+      }
+      if {!$fits} continue
+      if {$cell ni $chosen} {
+        lappend chosen $cell
+      }
+      dict for {key hold} $holds {
+        dict set removed $key [expr {([dict exists $removed $key] ? [dict get $removed $key] : 0.0) + [lindex $hold 1]}]
+      }
+      set gained [expr {$gained + $setup_delay}]
+    }
+    note [format "trim: %s misses by %.3f ns with %d delay cells, %.3f ns of them removed" \
+      $endpoint $deficit [llength $entries] $gained]
+  }
+  return $chosen
+}
+
+# A delay cell comes out and its loads move to its input net, whose wire goes, to be routed again
+proc remove_delay_cell {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no delay cell $name"
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  if {[llength [$output getBTerms]]} {
+    error "delay cell $name drives a port"
+  }
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  if {[$input getWire] ne "NULL"} {
+    odb::dbWire_destroy [$input getWire]
+  }
+}
+
 # Hold in scan shift: the tester's inputs against the clk pin, and the chains
 if {$eco_step eq "shift"} {
   note [slack_line shift before]
-  if {[sta::worst_slack_cmd min] >= 0} {
+  set trimmed [trim_choice]
+  if {![llength $trimmed] && [sta::worst_slack_cmd min] >= 0} {
     note "shift: nothing to repair, route.odb passes through unchanged"
     file copy -force $routed_db $shift_db
     exit
@@ -220,6 +367,11 @@ if {$eco_step eq "shift"} {
   remove_fillers
   global_route -start_incremental
   set masters [instance_masters]
+  foreach cell $trimmed {
+    remove_delay_cell $cell
+  }
+  note "trim: [llength $trimmed] delay cells removed: $trimmed"
+  note [slack_line shift "after the trim"]
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1
   set changed [legalize_changed $masters]
   global_route -end_incremental -congestion_report_file [file join $report_dir congestion_eco_shift.rpt]

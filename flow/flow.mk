@@ -140,13 +140,15 @@ $(FLOW_STAMPS)/route: $(FLOW_SHIFT_HOLD) FORCE
 $(FLOW_ROUTED): $(FLOW_STAMPS)/route
 	$(call flow_run,route,env $(FLOW_ENV) openroad -no_init -no_splash -threads $(FLOW_ROUTE_THREADS) -exit flow/drt.tcl)
 
-# Timing ECO on the routed database at sign-off's parasitics: extraction, hold repair in scan shift, then
+# Timing ECO on the routed database at sign-off's parasitics: extraction, delay cells that setup misses
+# can spare, hold repair in scan shift, then
 # setup, capacitance and hold in the functional mode with the routing of the changed nets
 $(FLOW_STAMPS)/eco: $(FLOW_ROUTED) FORCE
 	$(call flow_stamp,$(FLOW_SETTINGS) flow/eco.tcl $(FLOW_CONSTRAINTS) $(FLOW_ROUTED),$(FLOW_THREADS) $(FLOW_ROUTE_THREADS))
 
 $(FLOW_ECO): $(FLOW_STAMPS)/eco
 	$(call flow_run,eco_parasitics,env $(FLOW_ENV) FLOW_ECO_STEP=parasitics $(FLOW_OPENROAD) flow/eco.tcl)
+	$(call flow_run,eco_trim,env $(FLOW_ENV) FLOW_ECO_STEP=trim $(FLOW_OPENROAD) flow/eco.tcl)
 	$(call flow_run,eco_shift,env $(FLOW_ENV) FLOW_ECO_STEP=shift $(FLOW_OPENROAD) flow/eco.tcl)
 	$(call flow_run,eco_func,env $(FLOW_ENV) FLOW_ECO_STEP=func openroad -no_init -no_splash -threads $(FLOW_ROUTE_THREADS) -exit flow/eco.tcl)
 
