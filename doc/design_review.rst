@@ -293,8 +293,8 @@ reviewed on the specification and the shift constraints, with the same rules.
        of delay against the insertion of ``clk``. On ``pix_data[1]`` four such cells sat on the pixel
        capture path and took it 0.374 ns past its functional setup at the slow corner (run 13).
      - serious
-     - The tester's input budget in ``shift.sdc`` counts from the mean arrival of ``clk`` at the
-       registers, the sign-off's reference for port budgets, so the 0 ns minimum stands as specified and
-       no longer asks for delay. The tester's waveform changes inputs at 16 ns, inside that window at every
-       corner.
-     - Sign-off ``slack`` in shift, func and bist, every corner, run 14.
+     - The 0 ns minimum stays at the pin, where sign-off counts budgets at pads (run 14 counted it from the
+       mean arrival of ``clk`` and failed sign-off's ``sdc`` check). The cells came from two hold repairs
+       that each overshoot, and left 0.98 ns of shift hold slack at the fast corner. The post-route ECO
+       removes delay cells from functional setup misses while every mode and corner keeps 0.15 ns of hold.
+     - Sign-off ``slack`` in shift, func and bist, every corner, run 15.

@@ -188,13 +188,14 @@ both from its scan input (shift) and from its functional input (capture). ``scan
 with the same budget as the scan data. Capture turns the paths between clock domains into paths on one
 clock: the pixel FIFO's pointers and words between the pixel capture and the core, and the SPI holding
 registers. The ports that are timed against ``pix_clk``, ``spi_sclk`` and ``res_clk`` in operation are
-timed against ``clk`` with the tester's budgets. The input budget counts from the mean arrival of ``clk``
-at the registers, which is the sign-off's reference for port budgets, and the output budget from the ``clk``
-pin, where the tester strobes. The tester changes its inputs 16 ns after the ``clk`` edge at the pin, inside
-that window at every corner. Counted from the pin instead, the 0 ns minimum asked for about 2 ns of delay
-against the insertion of ``clk`` on every scan input, and in run 13 four such cells put ``pix_data[1]``
-0.374 ns past its functional setup. Setup is easy at 25 MHz, but hold is checked at every corner like any
-other path, and the flow repairs hold in this mode after global routing (``flow/shift_hold.tcl``). Capture at 25 MHz tests these crossings for stuck-at faults only, not against
+timed against ``clk`` with the tester's budgets, counted from the ``clk`` pin as sign-off counts budgets at
+pads. Setup is easy at 25 MHz, but hold is checked at every corner like any other path, and the flow repairs
+hold in this mode after global routing (``flow/shift_hold.tcl``). The 0 ns minimum at the pin asks for about
+the insertion of ``clk`` as delay on each scan input's capture path, which that path's functional setup must
+then carry. Hold repair in one mode overshoots what the other needs: in run 13 the six delay cells on
+``pix_data[1]`` left 0.98 ns of shift hold slack at the fast corner and missed functional setup by 0.374 ns.
+The post-route ECO therefore removes delay cells from functional setup misses as long as every mode and
+corner keeps 0.15 ns of hold slack (``runs/eco.rst``). Capture at 25 MHz tests these crossings for stuck-at faults only, not against
 their bounds in operation. The tester drives only ``clk``, ``rst_n``, ``test_mode``, ``scan_en`` and
 ``pix_data[7:0]``, and every other input, which it holds at 0, is held at 0 in the constraints too. Timed as
 switching inputs against ``clk``, they would need hold delay for the 2 ns of ``clk`` insertion, on pins whose

@@ -5,12 +5,15 @@ Run 8's sign-off missed on three things that a post-route ECO can close: setup o
 path (-0.181 ns, func and bist, slow corner), hold on tester inputs in scan shift (-0.131 ns at the fast
 corner, -0.067 ns at the typical one) and the capacitance of one threshold flop output (317.8 fF, limit 300).
 The ``eco`` stage of ``flow/flow.mk`` now sits between ``route`` and ``final``. It reads ``route.odb`` and
-writes ``eco.odb``, in three OpenROAD sessions of ``flow/eco.tcl``:
+writes ``eco.odb``, in four OpenROAD sessions of ``flow/eco.tcl``:
 
 1. ``parasitics`` extracts ``route.odb`` as sign-off does and writes nothing else but checksums of every net's
    wire and the list of cells.
-2. ``shift`` repairs hold in scan shift with delay cells.
-3. ``func`` repairs capacitance, setup and hold in the functional mode, legalizes only the new and resized
+2. ``trim`` lists the delay cells on each functional setup miss (within the 0.15 ns setup margin), with
+   their functional hold slack and delay at each corner.
+3. ``shift`` removes those delay cells that both modes can spare, then repairs hold in scan shift with delay
+   cells.
+4. ``func`` repairs capacitance, setup and hold in the functional mode, legalizes only the new and resized
    cells, routes the nets that lost their wires and checks every other net against its checksum.
 
 A stage with nothing to repair copies ``route.odb`` through byte for byte.
@@ -167,3 +170,31 @@ ECO database has not been run since the trunk was frozen. The one earlier second
 because its trunk had been routed again. The stage still times each mode in its own session. The functional
 repairs cannot see shift hold beyond keeping the delay cells, and the ECO's rerun and sign-off are what show
 it.
+
+Delay cells that every mode can spare
+-------------------------------------
+
+Run 13 left one setup miss, ``pix_data[1]`` into its pixel capture flop (-0.374 ns at the slow corner), on a
+path of six delay cells. Two came from the functional hold repair at the slow corner and four from the scan
+shift repair, each repair adding its own margin on top of the cells that were already there. Timed on run
+13's extraction, the path kept far more hold slack than either mode needs::
+
+    shift hold, fast corner   +0.977 ns
+    shift hold, slow corner   +2.991 ns
+    func hold, fast corner    +2.242 ns
+    func hold, slow corner    +4.433 ns
+    func setup, slow corner   -0.374 ns
+
+The ``trim`` session times the functional mode and writes each delay cell of each setup path within the
+margin, with its hold slack and its delay on the hold path at both corners. The ``shift`` session adds the
+shift mode's hold slack and delay for the same cells, and then, for each endpoint, removes the slowest cells
+first while the removed delay at every corner stays within the hold slack through every cell of the path less
+0.15 ns, in both modes, and stops when the miss and the setup margin are covered. That margin lies above the
+hold repair's own (0.03 ns), so the repair that follows does not put the cells back. A removed cell's loads
+move to its input net, whose wire goes, and the ``func`` session routes that net with the others.
+
+On run 13's routed database the stage removed one cell (1.126 ns at the slow corner)::
+
+    trim: u_core.u_pix_in.u_write.capture_data[1]_reg/D misses by 0.524 ns with 6 delay cells, 1.126 ns of them removed
+    func before: setup -0.026 ns (total -0.026), hold 0.043 ns (total 0.000)
+    func after, extracted: setup 0.275 ns (total 0.000), hold 0.043 ns (total 0.000)
