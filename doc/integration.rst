@@ -180,7 +180,7 @@ Scan needs ``clk``, ``test_mode``, ``scan_en`` and ``rst_n``, with the eight cha
 two ``clk`` cycles in reset, and releases ``rst_n`` with ``clk`` stopped low, because in test mode the reset
 reaches every flop without a synchronizer. It then holds ``spi_cs_n`` at 0, ``pix_clk``, ``spi_sclk`` and the
 other inputs at 0, and shifts at 25 MHz with inputs changing 16 ns after each rising edge and outputs strobed
-at 20 ns. A shift takes 1,154 cycles, the length of the longest chain. The cycle-by-cycle sequence, with the
+at 20 ns. A shift takes 1,160 cycles, the length of the longest chain. The cycle-by-cycle sequence, with the
 chain lengths and end flops of the current layout, is ``handoff/scan_sequence.txt``, and the design of the
 chains is in ``doc/scan.rst``.
 

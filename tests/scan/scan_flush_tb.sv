@@ -1,14 +1,10 @@
-// Scan shift flush of the chip netlist: every chain from pix_data[i] to res_data[i] at 25 MHz on clk
+// Scan flush of the chip netlist as the tester's scan sequence file gives it
 `timescale 1ns / 1ps
 
 module scan_flush_tb;
 
   localparam int CHAINS = 8;
-  localparam real PERIOD_NS = 40.0;
-
-  // Tester timing within a cycle: inputs change at 40% and outputs are strobed at 50% of the period
-  localparam real INPUT_NS = 0.4 * PERIOD_NS;
-  localparam real STROBE_NS = 0.5 * PERIOD_NS;
+  localparam int MAX_BITS = 65536;
 
   logic clk;
   logic pix_clk;
@@ -50,118 +46,386 @@ module scan_flush_tb;
     .irq(irq)
   );
 
-  int expected_length [CHAINS];
-  int longest;
-  int cycles;
-  bit stimulus [CHAINS][$];
-  bit observed [CHAINS][$];
+  // Contents of the flush data block
+  real period_ns;
+  real clk_fall_ns;
+  real input_ns;
+  real strobe_ns;
+  int reset_cycles;
+  int idle_periods;
+  int chain_length [CHAINS];
+  bit stream [CHAINS][MAX_BITS];
+  int stream_length;
+  int first_one [CHAINS];
 
-  // Pattern of one chain: a walking 1 in zeros, a walking 0 in ones, 0101, 0011 and a pseudo-random
-  // stretch seeded by the chain number, each run long enough to pass the whole chain
-  function automatic void build_pattern(int chain, int run);
-    bit [15:0] lfsr;
-    lfsr = 16'hACE1 ^ 16'(chain * 16'h1F3B);
-    repeat (run) stimulus[chain].push_back(1'b0);
-    stimulus[chain].push_back(1'b1);
-    repeat (run) stimulus[chain].push_back(1'b0);
-    repeat (run) stimulus[chain].push_back(1'b1);
-    stimulus[chain].push_back(1'b0);
-    repeat (run) stimulus[chain].push_back(1'b1);
-    for (int bit_index = 0; bit_index < 64; bit_index++) begin
-      stimulus[chain].push_back(bit_index[0]);
-    end
-    for (int bit_index = 0; bit_index < 64; bit_index++) begin
-      stimulus[chain].push_back(bit_index[1]);
-    end
-    for (int bit_index = 0; bit_index < 256; bit_index++) begin
-      lfsr = {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
-      stimulus[chain].push_back(lfsr[0]);
-    end
-    repeat (run) stimulus[chain].push_back(1'b0);
+  // Pads that the file must hold, and those it held
+  localparam int HELD_PADS = 10;
+  bit held [HELD_PADS];
+
+  function automatic string held_pad_name(int index);
+    case (index)
+      0: return "test_mode";
+      1: return "spi_cs_n";
+      2: return "pix_clk";
+      3: return "spi_sclk";
+      4: return "pix_data[15:8]";
+      5: return "pix_valid";
+      6: return "pix_line_start";
+      7: return "pix_frame_start";
+      8: return "spi_mosi";
+      default: return "res_ready";
+    endcase
   endfunction
 
+  function automatic int held_pad_index(string name);
+    for (int index = 0; index < HELD_PADS; index++) begin
+      if (name == held_pad_name(index)) begin
+        return index;
+      end
+    end
+    return -1;
+  endfunction
+
+  // The first fault found in the file; the run stops on it before any cycle
+  string file_error;
+
+  task automatic fail_file(string text);
+    if (file_error == "") begin
+      file_error = text;
+    end
+  endtask
+
+  task automatic hold_pad(int index, bit value);
+    case (index)
+      0: test_mode = value;
+      1: spi_cs_n = value;
+      2: pix_clk = value;
+      3: spi_sclk = value;
+      4: pix_data[15:8] = {8{value}};
+      5: pix_valid = value;
+      6: pix_line_start = value;
+      7: pix_frame_start = value;
+      8: spi_mosi = value;
+      default: res_ready = value;
+    endcase
+    held[index] = 1'b1;
+  endtask
+
+  // Words of one line, split at blanks; the count goes on past the words kept
+  localparam int MAX_WORDS = 12;
+  string words [MAX_WORDS];
+  int word_count;
+
+  task automatic split_line(string line);
+    int first;
+    word_count = 0;
+    first = -1;
+    for (int position = 0; position <= line.len(); position++) begin
+      if (position == line.len() || line[position] == 8'd9 || line[position] == 8'd10 || line[position] == 8'd13
+          || line[position] == 8'd32) begin
+        if (first >= 0) begin
+          if (word_count < MAX_WORDS) begin
+            words[word_count] = line.substr(first, position - 1);
+          end
+          word_count++;
+          first = -1;
+        end
+      end else if (first < 0) begin
+        first = position;
+      end
+    end
+  endtask
+
+  function automatic bit is_made_of(string text, string characters);
+    bit found;
+    if (text.len() == 0) begin
+      return 1'b0;
+    end
+    for (int position = 0; position < text.len(); position++) begin
+      found = 1'b0;
+      for (int index = 0; index < characters.len(); index++) begin
+        if (text[position] == characters[index]) begin
+          found = 1'b1;
+        end
+      end
+      if (!found) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic int whole_number(string text);
+    return is_made_of(text, "0123456789") ? text.atoi() : -1;
+  endfunction
+
+  // A flush line: the count, then one pattern for every chain or one for each chain
+  task automatic add_segment(string line);
+    string text;
+    int count;
+    int width;
+    text = words[1];
+    count = whole_number(text);
+    text = words[2];
+    width = text.len();
+    if (word_count != 3 && word_count != 2 + CHAINS) begin
+      fail_file($sformatf("a flush line needs a count and 1 or %0d patterns: %s", CHAINS, line));
+    end else if (count < 1) begin
+      fail_file($sformatf("bad count in %s", line));
+    end else if (stream_length + count * width > MAX_BITS) begin
+      fail_file($sformatf("the stream is longer than %0d bits", MAX_BITS));
+    end else begin
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        text = words[word_count == 3 ? 2 : 2 + chain];
+        if (!is_made_of(text, "01") || text.len() != width) begin
+          fail_file($sformatf("bad pattern in %s", line));
+        end else begin
+          for (int repeat_index = 0; repeat_index < count; repeat_index++) begin
+            for (int position = 0; position < width; position++) begin
+              stream[chain][stream_length + repeat_index * width + position] = text[position] == "1";
+            end
+          end
+        end
+      end
+      stream_length += count * width;
+    end
+  endtask
+
+  task automatic read_sequence(string file_name);
+    int file;
+    bit in_block;
+    bit ended;
+    bit [5:0] timing_seen;
+    bit [CHAINS-1:0] chain_seen;
+    string line;
+    string item;
+    real number;
+    int index;
+    int value;
+
+    file = $fopen(file_name, "r");
+    if (file == 0) begin
+      fail_file($sformatf("cannot open %s", file_name));
+      return;
+    end
+    in_block = 1'b0;
+    ended = 1'b0;
+    timing_seen = '0;
+    chain_seen = '0;
+    stream_length = 0;
+    while (!ended && file_error == "" && $fgets(line, file) > 0) begin
+      split_line(line);
+      if (!in_block) begin
+        in_block = word_count == 2 && words[0] == "begin" && words[1] == "flush_data";
+      end else if (word_count == 0) begin
+        fail_file("blank line inside the flush data");
+      end else if (words[0] == "end" && word_count == 2 && words[1] == "flush_data") begin
+        ended = 1'b1;
+      end else if (words[0] == "flush") begin
+        add_segment(line);
+      end else if (words[0] == "hold") begin
+        item = words[1];
+        index = word_count == 3 ? held_pad_index(item) : -1;
+        value = word_count == 3 ? whole_number(words[2]) : -1;
+        if (index < 0 || value < 0 || value > 1) begin
+          fail_file($sformatf("unknown pad or value: %s", line));
+        end else begin
+          hold_pad(index, value[0]);
+        end
+      end else if (words[0] == "chain") begin
+        index = word_count == 3 ? whole_number(words[1]) : -1;
+        value = word_count == 3 ? whole_number(words[2]) : -1;
+        if (index < 0 || index >= CHAINS || value < 1 || chain_seen[index]) begin
+          fail_file($sformatf("unparsed or repeated chain line: %s", line));
+        end else begin
+          chain_length[index] = value;
+          chain_seen[index] = 1'b1;
+        end
+      end else if (word_count != 2) begin
+        fail_file($sformatf("unparsed line: %s", line));
+      end else if (words[0] == "reset_cycles" || words[0] == "idle_periods") begin
+        value = whole_number(words[1]);
+        if (value < 1) begin
+          fail_file($sformatf("unparsed line: %s", line));
+        end else if (words[0] == "reset_cycles") begin
+          reset_cycles = value;
+          timing_seen[4] = 1'b1;
+        end else begin
+          idle_periods = value;
+          timing_seen[5] = 1'b1;
+        end
+      end else if (!is_made_of(words[1], "0123456789.")) begin
+        fail_file($sformatf("unparsed line: %s", line));
+      end else begin
+        item = words[1];
+        number = item.atoreal();
+        item = words[0];
+        if (item == "period_ns") begin
+          period_ns = number;
+          timing_seen[0] = 1'b1;
+        end else if (item == "clk_fall_ns") begin
+          clk_fall_ns = number;
+          timing_seen[1] = 1'b1;
+        end else if (item == "input_ns") begin
+          input_ns = number;
+          timing_seen[2] = 1'b1;
+        end else if (item == "strobe_ns") begin
+          strobe_ns = number;
+          timing_seen[3] = 1'b1;
+        end else begin
+          fail_file($sformatf("unknown item %s", item));
+        end
+      end
+    end
+    $fclose(file);
+    if (file_error != "") begin
+      return;
+    end
+
+    if (!ended) begin
+      fail_file("no complete flush data block");
+    end else if (timing_seen != '1) begin
+      fail_file("the timing, reset_cycles or idle_periods line is missing");
+    end else if (chain_seen != '1) begin
+      fail_file($sformatf("chains %b of 7 to 0 given, expected all", chain_seen));
+    end
+    for (int pad = 0; pad < HELD_PADS; pad++) begin
+      if (!held[pad]) begin
+        fail_file($sformatf("no hold line for %s", held_pad_name(pad)));
+      end
+    end
+    if (file_error != "") begin
+      return;
+    end
+    if (period_ns <= 0.0 || clk_fall_ns <= 0.0 || clk_fall_ns >= period_ns || input_ns <= 0.0
+        || input_ns >= period_ns || strobe_ns <= 0.0 || strobe_ns >= period_ns) begin
+      fail_file("the times must lie inside the period");
+    end
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      first_one[chain] = -1;
+      for (int position = 0; position < stream_length; position++) begin
+        if (stream[chain][position] && first_one[chain] < 0) begin
+          first_one[chain] = position;
+        end
+      end
+      if (first_one[chain] <= chain_length[chain] || stream_length <= 2 * chain_length[chain]) begin
+        fail_file($sformatf("the stream of chain %0d must open with more zeros than its %0d flops", chain,
+          chain_length[chain]));
+      end
+    end
+  endtask
+
+  // Comparison at each strobe
+  int mismatches [CHAINS];
+  int first_mismatch [CHAINS];
+  int measured_length [CHAINS];
+
+  task automatic strobe(int cycle);
+    int position;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      position = cycle - chain_length[chain];
+      if (position >= 1 && res_data[chain] !== stream[chain][position - 1]) begin
+        if (mismatches[chain] == 0) begin
+          first_mismatch[chain] = cycle;
+        end
+        mismatches[chain]++;
+      end
+      if (measured_length[chain] < 0 && cycle > first_one[chain] + 1 && res_data[chain] === 1'b1) begin
+        measured_length[chain] = cycle - first_one[chain] - 1;
+      end
+    end
+  endtask
+
   initial begin
+    string sequence_file;
+    real event_time [3];
+    bit event_done [3];
+    real now;
+    int next;
     int passed;
     int failed;
 
-    // Shift mode as the tester holds it: reset released, SPI counter out of reset, other inputs low
-    test_mode = 1'b1;
-    scan_en = 1'b1;
-    rst_n = 1'b1;
-    spi_cs_n = 1'b0;
-    spi_sclk = 1'b0;
-    spi_mosi = 1'b0;
-    pix_clk = 1'b0;
-    pix_valid = 1'b0;
-    pix_line_start = 1'b0;
-    pix_frame_start = 1'b0;
-    pix_data = 16'd0;
-    res_ready = 1'b0;
-
-    longest = 0;
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      if (!$value$plusargs($sformatf("length%0d=%%d", chain), expected_length[chain])) begin
-        $display("FAIL  no +length%0d given", chain);
-        $finish;
-      end
-      longest = expected_length[chain] > longest ? expected_length[chain] : longest;
-    end
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      build_pattern(chain, longest + 8);
-    end
-    cycles = stimulus[0].size();
-
-    // Cycle k: rising edge k, bit k on the inputs at 40%, strobe at 50% just ahead of the falling edge.
-    // Bit k is captured at edge k + 1 and reaches res_data after edge k + length.
     clk = 1'b0;
-    #(PERIOD_NS / 2.0);
-    for (int cycle = 0; cycle < cycles; cycle++) begin
+    rst_n = 1'b0;
+    scan_en = 1'b1;
+    pix_data = 16'd0;
+    for (int pad = 0; pad < HELD_PADS; pad++) begin
+      held[pad] = 1'b0;
+    end
+    file_error = "";
+    if (!$value$plusargs("sequence=%s", sequence_file)) begin
+      fail_file("no +sequence given");
+    end else begin
+      read_sequence(sequence_file);
+    end
+    if (file_error != "") begin
+      $display("FAIL  sequence file: %s", file_error);
+      // Wait here, so that no cycle runs before the finish takes effect
+      $finish;
+      #1;
+    end
+    $display("sequence %s: %0d bits on chains of %0d, %0d, %0d, %0d, %0d, %0d, %0d and %0d flops", sequence_file,
+      stream_length, chain_length[0], chain_length[1], chain_length[2], chain_length[3], chain_length[4],
+      chain_length[5], chain_length[6], chain_length[7]);
+
+    // Start-up: reset with clk running, then release with clk stopped
+    #(period_ns);
+    repeat (reset_cycles) begin
       clk = 1'b1;
-      #(INPUT_NS);
-      for (int chain = 0; chain < CHAINS; chain++) begin
-        pix_data[chain] = stimulus[chain][cycle];
-      end
-      #(STROBE_NS - INPUT_NS);
-      for (int chain = 0; chain < CHAINS; chain++) begin
-        observed[chain].push_back(res_data[chain]);
-      end
+      #(clk_fall_ns);
       clk = 1'b0;
-      #(PERIOD_NS - STROBE_NS);
+      #(period_ns - clk_fall_ns);
+    end
+    rst_n = 1'b1;
+    #(idle_periods * period_ns);
+
+    // Cycle k drives stream bit k and strobes bit k - length; at equal times the input goes first,
+    // then the strobe, then the falling edge
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      mismatches[chain] = 0;
+      first_mismatch[chain] = -1;
+      measured_length[chain] = -1;
+    end
+    for (int cycle = 1; cycle <= stream_length; cycle++) begin
+      clk = 1'b1;
+      event_time[0] = input_ns;
+      event_time[1] = strobe_ns;
+      event_time[2] = clk_fall_ns;
+      for (int index = 0; index < 3; index++) begin
+        event_done[index] = 1'b0;
+      end
+      now = 0.0;
+      repeat (3) begin
+        next = -1;
+        for (int index = 0; index < 3; index++) begin
+          if (!event_done[index] && (next < 0 || event_time[index] < event_time[next])) begin
+            next = index;
+          end
+        end
+        #(event_time[next] - now);
+        now = event_time[next];
+        event_done[next] = 1'b1;
+        case (next)
+          0: for (int chain = 0; chain < CHAINS; chain++) pix_data[chain] = stream[chain][cycle - 1];
+          1: strobe(cycle);
+          default: clk = 1'b0;
+        endcase
+      end
+      #(period_ns - now);
     end
 
     passed = 0;
     failed = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      int measured;
-      int mismatches;
-      int first_mismatch;
-      int walking_one;
-      measured = -1;
-      walking_one = longest + 8;
-      for (int cycle = walking_one + 1; cycle < cycles; cycle++) begin
-        if (observed[chain][cycle] == 1'b1) begin
-          measured = cycle - walking_one;
-          break;
-        end
-      end
-      mismatches = 0;
-      first_mismatch = -1;
-      for (int cycle = expected_length[chain]; cycle < cycles; cycle++) begin
-        if (observed[chain][cycle] != stimulus[chain][cycle - expected_length[chain]]) begin
-          if (mismatches == 0) begin
-            first_mismatch = cycle;
-          end
-          mismatches++;
-        end
-      end
-      if (measured == expected_length[chain] && mismatches == 0) begin
+      if (measured_length[chain] == chain_length[chain] && mismatches[chain] == 0) begin
         passed++;
-        $display("pass  chain %0d: length %0d, %0d bits shifted through and matched", chain, measured,
-          cycles - expected_length[chain]);
+        $display("pass  chain %0d: length %0d, %0d bits compared", chain, measured_length[chain],
+          stream_length - chain_length[chain]);
       end else begin
         failed++;
-        $display("FAIL  chain %0d: walking 1 after %0d cycles (expected %0d), %0d of %0d bits wrong, first at cycle %0d",
-          chain, measured, expected_length[chain], mismatches, cycles - expected_length[chain], first_mismatch);
+        $display("FAIL  chain %0d: single one after %0d cycles (file: %0d), %0d of %0d bits wrong, first at cycle %0d",
+          chain, measured_length[chain], chain_length[chain], mismatches[chain],
+          stream_length - chain_length[chain], first_mismatch[chain]);
       end
     end
     $display("%0d passed, %0d failed", passed, failed);
