@@ -266,15 +266,11 @@ antenna diode dropped and a missing file for the netlist check.
 Known limits
 ------------
 
-The chip is not signed off. These misses stand as of run 13 (``runs/closure.rst``), and each that remains is
-listed in the sign-off's pending file with its figure.
+The chip is signed off (run 15, ``runs/closure.rst``), with nothing on the sign-off's pending list. What
+remains are limits of the design itself and of the checks that were run:
 
-* Setup at the slow corner misses on a pixel input, ``pix_data[1]``, into its capture flop: the delay cells
-  that hold needs in scan shift, against the tester's 0 ns hold budget and the 2 ns insertion of ``clk``, use
-  up the pin's 5.5 ns window. In run 12 ``spi_mosi`` missed in the same way, by 1.28 ns; the scan-test
-  constraints now hold the inputs that the tester holds at 0, which removes that case.
-* At the slow corner the ``clk`` tree has 0.790 ns of skew (run 13) against the 0.7 ns target in every mode, because
-  the threshold unit's gated tree arrives last. The typical and fast corners are within the target.
+* The scan flush runs on the final netlist without delays. A flush with the signed-off delays (SDF) was
+  tried in Icarus and not completed, so scan shift timing rests on the sign-off's static timing alone.
 * A frame that follows within a few lines of a frame that ended with hundreds of balls open may wait for
   labels and overflow the input FIFO, as the interface specification describes under label shortage. When
   every label of one kind is held by open objects, the runs that need one go unmeasured, the rest of that

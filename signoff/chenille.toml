@@ -110,3 +110,16 @@ reason = "the SPI shifter is cleared by the synchronized core reset, whose relea
 [[retimed]]
 registers = ["u_core.u_labeler.u_sequencer.u_window.slot_ball*", "u_core.u_labeler.u_sequencer.u_window.slot_void*", "u_core.u_labeler.u_ball_merges.into_label*", "u_core.u_labeler.u_void_merges.into_label*"]
 reason = "synthesis flattens these unpacked arrays of labels into one vector each (slot_ball[0][0] to slot_ball[0][26] for the three 9-bit words), so only their first word pairs with the RTL's registers by name"
+
+# Hand-off views, committed from the run that the README names and built again by every make signoff
+[[rebuilt]]
+committed = "handoff/chenille_chip.lef"
+built = "build/flow/handoff/chenille_chip.lef"
+
+[[rebuilt]]
+committed = "handoff/chenille_chip_*.sdc"
+built = "build/flow/handoff/chenille_chip_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/chenille_chip_*.lib"
+built = "build/flow/handoff/chenille_chip_*.lib"

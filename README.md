@@ -9,7 +9,7 @@ on a 16-bit result port. The core runs at 120 MHz inside a 64-pad ring.
 
 ![Chenille-BVM: pad ring, SRAM macros (dark), register regions by unit and the clock trunk with its branches (red)](runs/chip.png)
 
-The picture is `make flow-picture` of run 13: the pad ring with its fillers, the eleven SRAM macros, and the
+The picture is `make flow-picture` of run 15: the pad ring with its fillers, the eleven SRAM macros, and the
 placed cells, coloured by the unit of the registers among them (pixel input orange, threshold blue, labeler
 green, accumulator vermilion, fitter pink, result port yellow, host and test grey), with the clock trunk, its
 gate branch and the two test-clock branches drawn in red from their routed wires.
@@ -24,46 +24,45 @@ and the scan sequence ([handoff/scan_sequence.txt](handoff/scan_sequence.txt)).
 
 ## Status
 
-The chip is not signed off. The last whole run, run 13, was `make signoff SIGNOFF_ARGS=--record` in a clean
-checkout of commit f726eeb, with the sign-off configuration and pending list of commit 56af31c pulled in
-before the sign-off stage (no flow input differs). It ended **SIGNOFF OPEN**: every sign-off check passed
-except setup slack, whose one failing endpoint stands in [signoff/pending](signoff/pending). That endpoint is
-the pixel input `pix_data[1]` into its capture flop, -0.374 ns at the slow corner in func and bist, where the
-delay cells that scan-shift hold needs against the tester's 0 ns budget use up the pin's 5.5 ns window. Of the
-project's own checks only the clock tree fails: 0.790 ns of skew at the slow corner in every mode (limit 0.7),
-with the thresh unit's gated tree arriving last. Run table and records are in [runs/README.rst](runs/README.rst)
-and [runs/closure.rst](runs/closure.rst); the recorded figures are in [runs/signoff.csv](runs/signoff.csv), the
+The chip is signed off. Run 15, `make signoff SIGNOFF_ARGS=--record` in a clean checkout of commit 1fc92a6,
+ended **SIGNOFF PASS** at the level `chenille` with an empty pending list, and every own check of the project
+passed (clock tree, TopMetal2 spacing, current density, outline, scan balance, scan flush, BIST sequence on the
+final netlist, four-state reset check and the hand-off views' checks). The release run, `signoff run
+signoff/chenille.toml --release` on run 15's build at the release commit, is recorded in
+[runs/release.rst](runs/release.rst). Run table and records are in [runs/README.rst](runs/README.rst) and
+[runs/closure.rst](runs/closure.rst); the recorded figures are in [runs/signoff.csv](runs/signoff.csv), the
 worst paths by mode and corner in [runs/worst-paths.rst](runs/worst-paths.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner with OCV | 8.333 ns, setup slack >= 0 in func, bist | -0.374 ns on 1 endpoint (`pix_data[1]` input); every register path meets, worst +0.275 ns | run 13 |
-| core clock, typical and fast corners | setup slack >= 0 | +1.469 ns (typical), +2.080 ns (fast) | run 13 |
-| hold, every mode and corner | slack >= 0 | worst +0.043 ns (fast corner, func, bist and shift) | run 13 |
-| scan shift and capture timing | 25 MHz, tester budgets 40% in, 50% out | setup +10.28 ns, hold as above | run 13 |
-| slice throughput, densest 1,024 x 1,024 slice | at most 1,100,000 core cycles | 1,054,888 | bench `+test=workload`, run 13 |
-| BIST run on all 11 macros | at most 6,000 cycles | 5,134 from the SPI start to the interrupt | bench `+test=bist`, run 13 |
-| label latency | 4 lines plus 20 core cycles | probe-ball record 96 cycles after the 4 lines (bound 200) | bench `+test=geometry`, run 13 |
-| insertion delay from the clock pad | at most 3.5 ns | 2.829 ns (slow), 1.932 ns (typical), 1.405 ns (fast), every mode | `make check-clock-tree`, run 13 |
-| clock skew | at most 0.7 ns | 0.790 ns at the slow corner in every mode (thresh gated tree last); 0.611 ns typical, 0.485 ns fast; scan shift equals the functional tree | `make check-clock-tree`, run 13 |
-| static IR drop per rail | at most 3% | 0.78% (9.3 mV) | run 13 |
-| supply current density | within the technology LEF's DC limits | every solver segment matched and within its limit, worst 83.5% (a Metal1 rail) | `make check-current-density`, run 13 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no violation among 178 supply lines | `make check-tm2`, run 13 |
-| DRC, LVS, antennas, routing | clean | 0 markers (the kit's main rules and density; bond pad markers set aside by sign-off), LVS clean, no antenna or router violation | run 13 |
-| electrical | Liberty limits | pass in every mode and corner | run 13 |
-| crossings | every crossing listed with its scheme | pass | run 13 |
-| scan chain balance | within 5% | 8 chains of 1,159 and 1,160 flops | `make check-scan-balance`, run 13 |
-| scan shift | every chain flushes at 25 MHz | 8 of 8 chains on the final netlist | `make scan-flush`, run 13 |
-| four-state reset | no control output unknown after reset | 5,128 samples, none unknown | `make xcheck`, run 13 |
-| hand-off views | each checked against what it stands for | LEF against GDS, Liberty against flat timing, netlists against the database: pass | `make handoff-check`, run 13 |
-| square core at 53% starting utilization, die at most 8,433,216 um² | 53% | 2,116.80 um square core, 52.81% at the start, 58.4% routed with macros; die 2,904 um square | `make check-outline`, run 13 |
-| cells | about 31,000 planned | 62,207 logic cells at synthesis, 80,957 placed (1.318 mm²) | run 13 |
-| power | not specified | 125.2 mW at the typical corner on the workload (clock 51.5 mW) | run 13 |
-| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | run 13 |
-| RTL coverage by all bench runs | 90% of lines and of branches | 98.15% of lines, 97.40% of branches | run 13 |
+| core clock, slow corner with OCV | 8.333 ns, setup slack >= 0 in func, bist | +0.191 ns (`u_thresh.u_window.b_kept[60]_reg`) | run 15 |
+| core clock, typical and fast corners | setup slack >= 0 | +1.606 ns (typical), +2.185 ns (fast) | run 15 |
+| hold, every mode and corner | slack >= 0 | worst +0.063 ns (fast corner, func, bist and shift) | run 15 |
+| scan shift and capture timing | 25 MHz, tester budgets 40% in, 50% out | setup +10.29 ns, hold as above | run 15 |
+| slice throughput, densest 1,024 x 1,024 slice | at most 1,100,000 core cycles | 1,054,888 | bench `+test=workload`, run 15 |
+| BIST run on all 11 macros | at most 6,000 cycles | 5,134 from the SPI start to the interrupt as the bench polls it (5,133 at the pin) | bench `+test=bist` and `bist-sequence-netlist`, run 15 |
+| label latency | 4 lines plus 20 core cycles | probe-ball record 96 cycles after the 4 lines (bound 200) | bench `+test=geometry`, run 15 |
+| insertion delay from the clock pad | at most 3.5 ns | 2.606 ns (slow), 1.738 ns (typical), 1.245 ns (fast), every mode | `make check-clock-tree`, run 15 |
+| clock skew | at most 0.7 ns | 0.562 ns (slow), 0.429 ns (typical), 0.346 ns (fast), every mode | `make check-clock-tree`, run 15 |
+| static IR drop per rail | at most 3% | 0.77% (9.3 mV) | run 15 |
+| supply current density | within the technology LEF's DC limits | every solver segment matched and within its limit, worst 83.9% (a Metal1 rail) | `make check-current-density`, run 15 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no violation among 178 supply lines | `make check-tm2`, run 15 |
+| DRC, LVS, antennas, routing | clean | 0 markers (the kit's main rules and density; bond pad markers set aside by sign-off), LVS clean, no antenna or router violation | run 15 |
+| kit's extra DRC rules | clean | not yet run on run 15's GDS | |
+| electrical | Liberty limits | pass in every mode and corner | run 15 |
+| crossings | every crossing listed with its scheme | pass | run 15 |
+| scan chain balance | within 5% | 8 chains of 1,159 and 1,160 flops | `make check-scan-balance`, run 15 |
+| scan shift | every chain flushes at 25 MHz | 8 of 8 chains on the final netlist, run as `handoff/scan_sequence.txt` gives it | `make scan-flush`, run 15 |
+| four-state reset | no control output unknown after reset | 5,128 samples, none unknown | `make xcheck`, run 15 |
+| hand-off views | each checked against what it stands for | LEF against GDS, Liberty against flat timing, netlists against the database: pass | `make handoff-check`, run 15 |
+| square core at 53% starting utilization, die at most 8,433,216 um² | 53% | 2,116.80 um square core, 52.81% at the start, 58.4% routed with macros; die 2,904 um square | `make check-outline`, run 15 |
+| cells | about 31,000 planned | 62,207 logic cells at synthesis, 80,873 placed (1.316 mm²) | run 15 |
+| power | not specified | 125.0 mW at the typical corner on the workload (clock 51.4 mW) | run 15 |
+| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | run 15 |
+| RTL coverage by all bench runs | 90% of lines and of branches | 98.15% of lines, 97.40% of branches | run 15 |
 
 RTL freeze is declared from commit 2e1d191, with the outline in [signoff/outline.txt](signoff/outline.txt)
-(die 0, 0 to 2,904, 2,904 um, core 393.12, 393.12 to 2,509.92, 2,509.92 um), which the floorplan now reads. Two
+(die 0, 0 to 2,904, 2,904 um, core 393.12, 393.12 to 2,509.92, 2,509.92 um), which the floorplan reads. Two
 RTL changes followed, each with its reason: the labeler no longer waits for a label that only later pixels
 could free (design review case 18, reviewed before it was merged), and the count of runs without a label is
 registered before its adder (a 0.985 ns miss at the first placement).
@@ -71,15 +70,32 @@ registered before its adder (a 0.985 ns miss at the first placement).
 Closed: specification and interface with the label shortage behaviour, reference model and cases, the full
 RTL with unit benches, the top-level bench (15 runs, all passing), constraints for func, shift and bist with
 capture cycles timed, the flow from synthesis to the sealed, filled GDS with measured wire RC and margins
-([runs/correlation.rst](runs/correlation.rst)), the test clock branches, the post-route ECO stage
-([runs/eco.rst](runs/eco.rst)), scan stitching with the flush simulation and the scan sequence, the hand-off
-views with their checks (`make handoff handoff-check`), and the project's own checks.
+([runs/correlation.rst](runs/correlation.rst)), the test clock branches, the tree's far-leaf rule, the
+post-route ECO stage with its delay-cell trim ([runs/eco.rst](runs/eco.rst)), scan stitching with the flush
+simulation and the scan sequence, the BIST sequence run on RTL and on the final netlist with planted macro
+faults, the hand-off views committed from run 15 and held to every build by `[[rebuilt]]`, the pad list from
+run 15, and the project's own checks.
 
-Open: the setup miss on the functional input `pix_data[1]`, where the hold that scan shift needs against
-the tester's 0 ns budget meets the pixel input's 5.5 ns window (three attempts so far, see
-[runs/closure.rst](runs/closure.rst)); the clock skew at the slow corner, where the thresh unit's gated tree
-arrives last (one attempt); the kit's extra DRC rules, run only on an earlier routed pass; and the release
-(views committed from a signed-off run, the pad table regenerated from it, and a `--release` run).
+Open: the kit's extra DRC rules, which the sign-off leaves out at this size, have not yet been run on run 15's
+GDS; the flush with signed-off delays is not run, because Icarus took over an hour to annotate the SDF and then
+lost bits behind the clock tree ([doc/scan.rst](doc/scan.rst)); the design review's open rows are listed in
+[doc/integration.rst](doc/integration.rst) under known limits.
+
+## Hand-off files
+
+`make handoff` builds every view from the final database, and `make handoff-check` checks each one against what it
+stands for. The LEF abstract, the SDC of each mode and the Liberty models of each mode and corner are committed
+in [handoff/](handoff/) from run 15. The GDS, the netlists and the parasitics are built, not committed; these are
+run 15's, in `build/flow/handoff/`:
+
+| file | bytes | SHA-256 |
+|---|---|---|
+| chenille_chip.gds (sealed and filled) | 156,170,582 | 99af108046abfe9a31b926657c8e82a65f74c2f3ef619abfb743b07118dfb795 |
+| chenille_chip.v | 10,877,141 | 35ae51dc3aeefb8f6645fd8d86f27595d5938aa4734e92d7597f4cd20902c2bd |
+| chenille_chip_pg.v (with supply pins) | 13,308,576 | 7c40d768d93cb2dff59047bf0e614b91cbd7cf7f907b45901512f473ad4f5892 |
+| chenille_chip_slow_1p08V_125C.spef | 84,053,500 | 9d57a763ed2adc2fecd51a68f270cb79113a677044b383d8aeec2e5c70bad51b |
+| chenille_chip_typ_1p20V_25C.spef | 84,074,943 | 4ef4d7c7708d23f9b740c46bd5d0592de9b33fb955e786c8bfb2354e8f2b2543 |
+| chenille_chip_fast_1p32V_m40C.spef | 84,105,248 | a9653fa94fdefa8d53cf651a4ea4d8e48c30cd1902f54bfca4365ef5dd862cf1 |
 
 ## Tools
 
@@ -90,16 +106,20 @@ place), and the sign-off command `signoff`, which is the project's sign-off. Onl
 
 ## Commands
 
-    make test          # what CI runs: cases, unit benches, four-state check, function sign-off with mutants and
-                       # coverage, flow through placement, floorplan and scan checks, early sign-off
-    make model         # regenerate tests/cases from the reference model
-    make bench         # the top-level bench runs, as signoff runs them
-    make flow-gds      # synthesis to the sealed, filled GDS in build/flow/final
-    make signoff       # the GDS, the scan flush on the final netlist, the whole sign-off and the own checks
-    make handoff       # GDS, abstract, netlists, SDC, timing models and parasitics of the final layout
-    make handoff-check # each view against what it stands for
-    make flow-picture  # the small picture above, from the final database
-    make own-checks    # the project's own checks on the final layout and sign-off's parasitics and IR files
+    make test             # what CI runs: cases, unit benches, four-state check, BIST sequence on RTL, function
+                          # sign-off with mutants and coverage, flow through placement, floorplan and scan checks,
+                          # early sign-off
+    make model            # regenerate tests/cases from the reference model
+    make bench            # the top-level bench runs, as signoff runs them
+    make flow-gds         # synthesis to the sealed, filled GDS in build/flow/final
+    make signoff          # the GDS, the scan flush and BIST sequence on the final netlist, the hand-off views and
+                          # their checks, the whole sign-off and the own checks
+    make handoff          # GDS, abstract, netlists, SDC, timing models and parasitics of the final layout
+    make handoff-check    # each view against what it stands for
+    make pad-table        # handoff/pads.rst from the final layout and the sign-off's timing reports
+    make scan-sequence    # handoff/scan_sequence.txt from the stitching report
+    make flow-picture     # the small picture above, from the final database
+    make own-checks       # the project's own checks on the final layout and sign-off's parasitics and IR files
 
-`make signoff` takes about two and a half hours on 15 cores: the flow about 80 minutes, the hand-off views
-and their checks about 10, the sign-off run about 40 and the own checks about 10.
+`make signoff` took 1 hour 34 minutes on 15 cores in run 15: the flow 45 minutes, the flush, the BIST sequence,
+the four-state check and the hand-off views with their checks 15, the sign-off run 30 and the own checks 4.
