@@ -27,9 +27,10 @@ and the scan sequence ([handoff/scan_sequence.txt](handoff/scan_sequence.txt)).
 The chip is signed off. Run 15, `make signoff SIGNOFF_ARGS=--record` in a clean checkout of commit 1fc92a6,
 ended **SIGNOFF PASS** at the level `chenille` with an empty pending list, and every own check of the project
 passed (clock tree, TopMetal2 spacing, current density, outline, scan balance, scan flush, BIST sequence on the
-final netlist, four-state reset check and the hand-off views' checks). The release run, `signoff run
-signoff/chenille.toml --release` on run 15's build at the release commit, is recorded in
-[runs/release.rst](runs/release.rst). Run table and records are in [runs/README.rst](runs/README.rst) and
+final netlist, four-state reset check and the hand-off views' checks). Release 1.0 is commit 62def8e, which
+adds run 15's hand-off views; `signoff run signoff/chenille.toml --release` on run 15's build at that commit
+ended **SIGNOFF PASS** with 31 checks passed, the committed views and the recorded figures included
+([runs/release.rst](runs/release.rst)). Run table and records are in [runs/README.rst](runs/README.rst) and
 [runs/closure.rst](runs/closure.rst); the recorded figures are in [runs/signoff.csv](runs/signoff.csv), the
 worst paths by mode and corner in [runs/worst-paths.rst](runs/worst-paths.rst).
 
