@@ -205,8 +205,10 @@ Hand-off files
 ``make handoff`` builds every view from the final database into ``build/flow/handoff``, and
 ``make handoff-check`` holds them to the GDS and the database. The small text views (LEF, SDC and Liberty)
 are committed under ``handoff/`` by ``make handoff-commit-views``, which runs the checks first, and each
-carries a first line naming its generator and run. No views are committed yet, since no run has been signed
-off. The hand-off checks passed on the final databases of run 8 and run 12.
+carries a first line naming its generator and run. The committed views come from run 15, the signed-off run
+of release 1.0, and every ``make signoff`` builds them again and compares them (``[[rebuilt]]`` in
+``signoff/chenille.toml``). The hand-off checks passed on the final database of run 15. The README gives the
+sizes and checksums of run 15's GDS, netlists and parasitics, which are built and not committed.
 
 .. list-table::
    :header-rows: 1
