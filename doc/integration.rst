@@ -271,6 +271,8 @@ Known limits
 The chip is signed off (run 15, ``runs/closure.rst``), with nothing on the sign-off's pending list. What
 remains are limits of the design itself and of the checks that were run:
 
+* The kit's extra DRC rules, which the sign-off leaves out at this size, have no result on the release GDS:
+  the deck did not finish in one process (``runs/drc_extra.rst``). The main rules and density are clean.
 * The scan flush runs on the final netlist without delays. A flush with the signed-off delays (SDF) was
   tried in Icarus and not completed, so scan shift timing rests on the sign-off's static timing alone.
 * A frame that follows within a few lines of a frame that ended with hundreds of balls open may wait for

@@ -47,5 +47,6 @@ compared on each).
    * - placed cells, cell area, utilization with macros
      - 80,873, 1.316 mm², 58.4%
 
-What was not run: the kit's extra DRC rules are left out of sign-off at this size, and the scan flush with
-signed-off delays could not be run in Icarus (``doc/scan.rst``).
+What was not run: the kit's extra DRC rules are left out of sign-off at this size, and their own run on this
+GDS did not finish (``runs/drc_extra.rst``). The scan flush with signed-off delays could not be run in Icarus
+(``doc/scan.rst``). No clean checkout of the release commit itself was built; its flow inputs are run 15's.

@@ -135,7 +135,61 @@ check-outline-cases:
 	$(call expect_failure,outline_no_database,env $(CHECKS_ENV) CHECK_DB=$(CHECKS_BUILD)/cases/none.odb \
 	  $(CHECKS_OPENROAD) scripts/check_outline.tcl,^FAIL  no database)
 
-own-checks-cases: check-clock-tree-cases check-tm2-cases check-current-density-cases check-outline-cases
+own-checks-cases: check-clock-tree-cases check-tm2-cases check-current-density-cases check-outline-cases drc-extra-cases
+
+# The kit's extra rules, which sign-off leaves out at this size, run by the kit's own runner on the release GDS.
+# The main tables (FEOL, BEOL, offgrid, angle) and density are switched off because sign-off's drc check judges
+# them on the same GDS, and in flat mode each main table held up to 8 GB beside the extra deck. The runner adds its
+# small forbidden and pin tables in any case. The antenna deck is a table of its own, and sign-off's antenna check
+# covers the routed nets. Deep mode keeps the hierarchy, because in flat mode the extra deck grew to 29 GB on run
+# 13's GDS and was killed after two hours. The runner hands --density_thr to every table as its KLayout thread
+# count, so 1 keeps the run at --mp processes.
+DRC_EXTRA_GDS ?= $(GDS_FILLED)
+DRC_EXTRA_TOP ?= chenille_chip
+DRC_EXTRA_DIR ?= build/drc_extra
+DRC_EXTRA_PROCESSES := 3
+DRC_EXTRA_CHECK := $(PYTHON_EXE) scripts/check_drc_extra.py
+
+.PHONY: drc-extra drc-extra-cases
+
+drc-extra:
+	@test -f $(DRC_EXTRA_GDS) || { echo "FAIL  no GDS at $(DRC_EXTRA_GDS)"; echo "drc-extra: FAIL"; exit 1; }
+	rm -rf $(DRC_EXTRA_DIR)
+	mkdir -p $(DRC_EXTRA_DIR)
+	/usr/bin/time -v -o $(DRC_EXTRA_DIR)/time.txt $(PYTHON_EXE) $(GDS_KIT_DRC) --path=$(DRC_EXTRA_GDS) \
+	  --topcell=$(DRC_EXTRA_TOP) --run_dir=$(DRC_EXTRA_DIR) --mp=$(DRC_EXTRA_PROCESSES) --density_thr=1 \
+	  --run_mode=deep --no_feol --no_beol --no_offgrid --no_angle --no_density > $(DRC_EXTRA_DIR)/console.log 2>&1; \
+	$(DRC_EXTRA_CHECK) $(DRC_EXTRA_DIR) --layout $(DRC_EXTRA_GDS) --top $(DRC_EXTRA_TOP) --runner-status $$? | tee $(DRC_EXTRA_DIR)/markers.txt; \
+	exit $${PIPESTATUS[0]}
+
+# Marker count: a hand-written run with one extra-rule marker and one Pad.fR marker fails on the first alone.
+# Without that database it passes. With no database, no end of run, a cut database, no log of the extra deck or a
+# table log without its end line it fails.
+DRC_EXTRA_CASE := $(CHECKS_CASES)/drc_extra
+DRC_EXTRA_CASES := $(CHECKS_BUILD)/cases/drc_extra
+DRC_EXTRA_CASE_CHECK := $(DRC_EXTRA_CHECK) --layout case.gds --top case
+
+drc-extra-cases:
+	@rm -rf $(DRC_EXTRA_CASES)
+	@for variant in pads no_database unfinished unparsed no_extra incomplete; do \
+	  mkdir -p $(DRC_EXTRA_CASES)/$$variant; cp $(DRC_EXTRA_CASE)/*.log $(DRC_EXTRA_CASES)/$$variant; \
+	done
+	@cp $(DRC_EXTRA_CASE)/case_pad.lyrdb $(DRC_EXTRA_CASES)/pads
+	@cp $(DRC_EXTRA_CASE)/*.lyrdb $(DRC_EXTRA_CASES)/unfinished
+	@sed -i '/Total DRC Run time/d' $(DRC_EXTRA_CASES)/unfinished/drc_run_case.log
+	@cp $(DRC_EXTRA_CASE)/case_pad.lyrdb $(DRC_EXTRA_CASES)/unparsed
+	@head -c 400 $(DRC_EXTRA_CASE)/case_sg13g2_maximal.lyrdb > $(DRC_EXTRA_CASES)/unparsed/case_sg13g2_maximal.lyrdb
+	@cp $(DRC_EXTRA_CASE)/*.lyrdb $(DRC_EXTRA_CASES)/no_extra
+	@rm $(DRC_EXTRA_CASES)/no_extra/case_case_sg13g2_maximal.log
+	@cp $(DRC_EXTRA_CASE)/*.lyrdb $(DRC_EXTRA_CASES)/incomplete
+	@sed -i '/completed/d' $(DRC_EXTRA_CASES)/incomplete/case_case_pad.log
+	$(call expect_failure,drc_extra_marker,$(DRC_EXTRA_CASE_CHECK) $(DRC_EXTRA_CASE),^check_drc_extra: FAIL .1 markers in 1 rules: LU\.a)
+	$(call expect_pass,drc_extra_pads,$(DRC_EXTRA_CASE_CHECK) $(DRC_EXTRA_CASES)/pads --runner-status 1)
+	$(call expect_failure,drc_extra_no_database,$(DRC_EXTRA_CASE_CHECK) $(DRC_EXTRA_CASES)/no_database,^FAIL  no marker database)
+	$(call expect_failure,drc_extra_unfinished,$(DRC_EXTRA_CASE_CHECK) $(DRC_EXTRA_CASES)/unfinished,^FAIL  .*did not finish)
+	$(call expect_failure,drc_extra_unparsed,$(DRC_EXTRA_CASE_CHECK) $(DRC_EXTRA_CASES)/unparsed,^FAIL  cannot parse)
+	$(call expect_failure,drc_extra_no_extra,$(DRC_EXTRA_CASE_CHECK) $(DRC_EXTRA_CASES)/no_extra,^FAIL  the extra rules .* were not run)
+	$(call expect_failure,drc_extra_incomplete,$(DRC_EXTRA_CASE_CHECK) $(DRC_EXTRA_CASES)/incomplete,^FAIL  table pad did not complete)
 
 # The worst endpoints of each mode and corner of the last sign-off run, for runs/
 WORST_PATHS_RUN ?= the last sign-off run

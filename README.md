@@ -49,7 +49,7 @@ worst paths by mode and corner in [runs/worst-paths.rst](runs/worst-paths.rst).
 | supply current density | within the technology LEF's DC limits | every solver segment matched and within its limit, worst 83.9% (a Metal1 rail) | `make check-current-density`, run 15 |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no violation among 178 supply lines | `make check-tm2`, run 15 |
 | DRC, LVS, antennas, routing | clean | 0 markers (the kit's main rules and density; bond pad markers set aside by sign-off), LVS clean, no antenna or router violation | run 15 |
-| kit's extra DRC rules | clean | not yet run on run 15's GDS | |
+| kit's extra DRC rules | clean | no result: the deck ran over 2 hours in one process on run 15's GDS and did not finish ([runs/drc_extra.rst](runs/drc_extra.rst)); its two small tables ended clean | `make drc-extra`, run 15's GDS |
 | electrical | Liberty limits | pass in every mode and corner | run 15 |
 | crossings | every crossing listed with its scheme | pass | run 15 |
 | scan chain balance | within 5% | 8 chains of 1,159 and 1,160 flops | `make check-scan-balance`, run 15 |
@@ -77,8 +77,8 @@ simulation and the scan sequence, the BIST sequence run on RTL and on the final 
 faults, the hand-off views committed from run 15 and held to every build by `[[rebuilt]]`, the pad list from
 run 15, and the project's own checks.
 
-Open: the kit's extra DRC rules, which the sign-off leaves out at this size, have not yet been run on run 15's
-GDS; the flush with signed-off delays is not run, because Icarus took over an hour to annotate the SDF and then
+Open: the kit's extra DRC rules, which the sign-off leaves out at this size, did not finish on run 15's GDS
+(one process for over 2 hours and 29 GB; [runs/drc_extra.rst](runs/drc_extra.rst)); the flush with signed-off delays is not run, because Icarus took over an hour to annotate the SDF and then
 lost bits behind the clock tree ([doc/scan.rst](doc/scan.rst)); the design review's open rows are listed in
 [doc/integration.rst](doc/integration.rst) under known limits.
 
@@ -119,6 +119,7 @@ place), and the sign-off command `signoff`, which is the project's sign-off. Onl
     make handoff-check    # each view against what it stands for
     make pad-table        # handoff/pads.rst from the final layout and the sign-off's timing reports
     make scan-sequence    # handoff/scan_sequence.txt from the stitching report
+    make drc-extra        # the kit's extra DRC rules on the final GDS (hours, see runs/drc_extra.rst)
     make flow-picture     # the small picture above, from the final database
     make own-checks       # the project's own checks on the final layout and sign-off's parasitics and IR files
 
