@@ -25,9 +25,10 @@ and the scan sequence ([handoff/scan_sequence.txt](handoff/scan_sequence.txt)).
 ## Status
 
 The chip is signed off. Run 15, `make signoff SIGNOFF_ARGS=--record` in a clean checkout of commit 1fc92a6,
-ended **SIGNOFF PASS** at the level `chenille` with an empty pending list, and every own check of the project
-passed (clock tree, TopMetal2 spacing, current density, outline, scan balance, scan flush, BIST sequence on the
-final netlist, four-state reset check and the hand-off views' checks). Release 1.0 is commit 62def8e, which
+ended **SIGNOFF PASS** at the level `chenille` with no sign-off row on its pending list (only the project's
+own clock-tree row, since removed), and every own check of the project passed (clock tree, TopMetal2 spacing,
+current density, outline, scan balance, scan flush, BIST sequence on the final netlist, four-state reset
+check and the hand-off views' checks). Release 1.0 is commit 62def8e, which
 adds run 15's hand-off views; `signoff run signoff/chenille.toml --release` on run 15's build at that commit
 ended **SIGNOFF PASS** with 31 checks passed, the committed views and the recorded figures included
 ([runs/release.rst](runs/release.rst)). Run table and records are in [runs/README.rst](runs/README.rst) and
@@ -78,8 +79,10 @@ faults, the hand-off views committed from run 15 and held to every build by `[[r
 run 15, and the project's own checks.
 
 Open: the kit's extra DRC rules, which the sign-off leaves out at this size, did not finish on run 15's GDS
-(one process for over 2 hours and 29 GB; [runs/drc_extra.rst](runs/drc_extra.rst)); the flush with signed-off delays is not run, because Icarus took over an hour to annotate the SDF and then
-lost bits behind the clock tree ([doc/scan.rst](doc/scan.rst)); the design review's open rows are listed in
+(one process for over 2 hours and 29 GB; [runs/drc_extra.rst](runs/drc_extra.rst)); no clean checkout of the
+release commit itself was built (its flow inputs are run 15's, [runs/release.rst](runs/release.rst)); the flush
+with signed-off delays is not run, because Icarus took over an hour to annotate the SDF and then lost bits
+behind the clock tree ([doc/scan.rst](doc/scan.rst)); the design review's open rows are listed in
 [doc/integration.rst](doc/integration.rst) under known limits.
 
 ## Hand-off files
