@@ -273,8 +273,9 @@ remains are limits of the design itself and of the checks that were run:
 
 * The kit's extra DRC rules, which the sign-off leaves out at this size, have no result on the release GDS:
   the deck did not finish in one process (``runs/drc_extra.rst``). The main rules and density are clean.
-* The scan flush runs on the final netlist without delays. A flush with the signed-off delays (SDF) was
-  tried in Icarus and not completed, so scan shift timing rests on the sign-off's static timing alone.
+* The scan flush with the signed-off delays (``make scan-flush-sdf``) runs by hand at the slow and fast
+  corners, outside sign-off, and Icarus simulates no timing checks. Shift margins rest on the sign-off's
+  static timing in the ``shift`` mode.
 * A frame that follows within a few lines of a frame that ended with hundreds of balls open may wait for
   labels and overflow the input FIFO, as the interface specification describes under label shortage. When
   every label of one kind is held by open objects, the runs that need one go unmeasured, the rest of that

@@ -260,36 +260,205 @@ chains passed (``make scan-flush``, 3,834 or 3,835 bits compared a chain, 225 s 
 Delay-annotated flush
 ~~~~~~~~~~~~~~~~~~~~~
 
-The flush is not run with the signed-off delays, because Icarus cannot annotate this netlist in useful time.
-We tried it on run 13 at the slow corner. OpenROAD wrote the SDF from the final database in 22 s
-(``read_db``, the corner's Liberty as sign-off reads it, ``read_spef`` of sign-off's ``slow_1p08V_125C``
-parasitics, ``write_sdf``), and the same at the fast corner took 18 s. Each file holds 77,103 cells and
-188,638 ``INTERCONNECT`` entries, and only the slow one was given to Icarus. Icarus 13.0
-(``iverilog -g2012 -gspecify -ginterconnect -Tmax``, with the kit's cell, pad and SRAM models and the final
-netlist without fill) built the simulation in 15 s to 18 s, leaving
-out the kit models' ``ifnone`` edge paths (``sorry: ifnone with an edge-sensitive path is not supported``)
-and every timing check. ``$sdf_annotate`` then failed in four ways:
+``make scan-flush-sdf`` runs the same bench and the same sequence file with the signed-off delays of one
+corner, on Icarus. ``SCAN_FLUSH_SDF_CORNER`` selects ``slow`` or ``fast``, and ``SCAN_FLUSH_SDF_DB`` and
+``SCAN_FLUSH_SDF_SIGNOFF`` name the final database and sign-off's folder (``build/flow/final/chenille_chip.odb``
+and ``build/signoff/chenille`` by default). ``scripts/scan_flush_sdf`` works in four steps.
 
-#. Icarus splits every instance name in the SDF at its dots, so it finds none of the flat netlist's
-   escaped names (``SDF ERROR: ... Submodule u_core in port path not found!``). Renaming them in copies of
-   the netlist and the SDF cured this.
-#. The 95 zero-delay entries between the ports, the pads and the bond pads gave ``Could not find
-   intermodpath!``.
-#. The Liberty's condition for ``sg13g2_mux2_1`` is written with a single ``&`` (``COND A0 == 1'b1 &
-   A1 == 1'b0``), which the Icarus SDF reader does not parse. At the first one it printed ``Invalid/malformed
-   COND`` and ``Invalid DELAYFILE format`` and annotated nothing more. The SRAM delays to single bits of a
-   bus (``IOPATH A_CLK A_DOUT[0]``) stop it in the same way (``Invalid/malformed IOPATH``).
-#. Icarus looks up every instance and pin with a linear search of the top scope, which holds all 81,100
-   instances. The ``INTERCONNECT`` entries alone took 52 minutes, and the cell entries up to the first SRAM
-   (84% of the file) another 12 minutes, before the first clock edge.
+#. OpenROAD reads the corner's Liberty as sign-off reads it (the kit's cells and pads, sign-off's own copy
+   of the 512x64 SRAM view and the kit's views of the other two), the final database and sign-off's
+   parasitics of that corner, and writes the netlist and the SDF (``flow/scan_sdf.tcl``).
+#. ``scripts/sdf_for_icarus.py`` writes simulation copies of both, described below, and lists every SDF
+   entry that it leaves out with the rule that left it out.
+#. Icarus builds the bench of ``make scan-flush`` with the kit's Verilog models, at ``-Tmax`` for the slow
+   corner and ``-Tmin`` for the fast one. A second top, ``tests/scan/scan_flush_sdf.sv``, annotates the
+   chip at time 0, before the bench's first clock edge.
+#. ``vvp -sdf-verbose`` annotates and runs the flush, which is judged as in ``make scan-flush``.
 
-A flush therefore takes over an hour at each corner before it shifts a bit, well past the 40 minutes that
-we allow it, so it is not part of ``make signoff``. A run with only the cell delays, cut off at the first
-SRAM by the parse error above, showed the hazard of a partial annotation: all eight chains came out 94 to
-146 flops short (16 minutes in all), because a flop with no delay on ``Q`` hands its new bit to a
-neighbour whose clock comes later through the tree, and the chain loses a stage.
-Shift timing with real clock trees is left to the ``shift`` mode of sign-off, which checks setup and hold
-at every corner with the same parasitics.
+OpenSTA writes the corner's delays into both the minimum and the maximum field, so ``-Tmin`` and ``-Tmax``
+pick the same figures to within 0.1 ps. We keep the usual choice all the same. The design's netlist is never
+changed, only the copies.
+
+.. list-table:: What the simulation copies change
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Item
+     - In the copies
+     - Reason
+   * - Instances
+     - Grouped 256 at a time into modules of their own (317 on run 15), with plain names
+       (``u_core.u_accum.x_reg`` becomes ``u_core_u_accum_x_reg``). Fill and decap cells are left out.
+     - Icarus splits SDF names at dots, and it finds every instance and pin by a linear search of the
+       scope. With all 81,100 instances in one scope, the ``INTERCONNECT`` entries alone took 52 minutes on
+       run 13. In groups the whole annotation takes a minute.
+   * - SRAMs
+     - Each macro sits in a wrapper whose ports are single bits, and the SDF names the wrapper's pins.
+     - Where a net reaches a bus port through a concatenation, Icarus finds no interconnect path for one
+       other load of that net (``Could not find intermodpath!``, 211 loads on run 15).
+   * - ``INTERCONNECT`` at chip ports and bond pads
+     - Left out (96), each after a check that its delay is zero
+     - Icarus has no interconnect path into a chip port or an ``inout`` pin.
+   * - ``COND`` ``IOPATH``
+     - Left out (82,501), each after a check that an ``IOPATH`` without a condition joins the same pins
+     - Icarus parses a ``COND`` written with ``&&`` (Liberty's single ``&`` is a syntax error to it) but
+       does not apply it. The ``IOPATH`` without a condition goes onto every modpath between the two pins.
+   * - SRAM ``IOPATH`` to single bus bits
+     - One ``IOPATH`` per bus, with the smallest and the largest bit delay as minimum and maximum
+     - The model has one modpath for the whole bus.
+   * - ``TIMINGCHECK``
+     - Left out (169,815 checks at slow)
+     - Icarus runs no timing checks and warns at each one.
+   * - Kit models
+     - Copied with ``timescale 1ns/1ps``
+     - At the models' 10 ps precision Icarus rounds every annotated delay to 10 ps.
+
+A partial annotation is worse than none. On run 13 a run with the cell delays cut off at the first SRAM
+lost 94 to 146 flops on every chain, because a flop with no delay on ``Q`` hands its new bit to a neighbour
+whose clock comes later through the tree. The script therefore fails on any of these:
+
+* an SDF entry or netlist statement that the copy cannot parse, an instance that the netlist lacks, a
+  ``COND`` without its ``IOPATH`` between the same pins, or a nonzero delay at a chip port or bond pad;
+* any build message other than the models' 68 ``ifnone`` edge paths, exactly those, and the timing checks;
+* any ``SDF ERROR``, ``SDF WARNING``, ``sorry`` or other error at run time, except the bus modpath message
+  below, an annotation that does not end, or an ``INTERCONNECT`` count read or annotated by Icarus that
+  differs from the copy's;
+* a clock or scan data arc that Icarus does not keep, or that has no delay in the SDF (below);
+* a failing chain, a run without a result, or a run over 4 hours.
+
+An ``IOPATH`` that matches no modpath gives an ``SDF ERROR``. Icarus prints nothing for an ``IOPATH`` that
+it annotates, but with ``-sdf-verbose`` it prints a line for every ``INTERCONNECT`` that it reads and one for
+every one it annotates. The copy ends on ``INTERCONNECT`` entries, so that the count also shows that the
+reader got to the end of the file.
+
+Icarus leaves out three things. It drops the models' ``ifnone`` paths with an edge at the build (``sorry:
+ifnone with an edge-sensitive path is not supported``), 52 of them in the 13 cell types of the netlist that
+have any. It drops every timing check and joins the checks' delayed signals to the original ones, so a
+setup or hold violation shows only where it changes the shifted data. And at run time a bus modpath, which
+only the SRAMs' read data have, takes the delay of its lowest bit's transition for every bit (``sorry:
+multi-bit module path delays are currently not fully supported``, 20 times in each run 15 flush). The
+script accepts that message only while no bus modpath lies on the flush.
+
+To see what the flush depends on, the script traces every clock pin of a scan flop or lockup latch back to
+the ``clk`` pad, and every scan input and every chain's scan-out pad back to the previous flop, latch or
+``pix_data`` pad, through every input that the tester does not hold. Every arc on those paths must keep a
+modpath in Icarus and have its ``IOPATH`` and ``INTERCONNECT`` entries in the SDF. On run 15 they are these.
+
+.. list-table:: Arcs of the flush on run 15
+   :header-rows: 1
+   :widths: 14 40 12 34
+
+   * - Path
+     - Cell and arc
+     - Instances
+     - In Icarus
+   * - clock
+     - ``sg13g2_IOPadIn`` ``pad`` to ``p2c`` (``clk``)
+     - 1
+     - kept
+   * - clock
+     - ``sg13g2_buf_16``, ``_8`` and ``_4``, ``A`` to ``X``
+     - 2,064, 93, 3
+     - kept
+   * - clock
+     - ``sg13g2_mux2_2`` ``A1`` to ``X`` (clock muxes)
+     - 2
+     - kept
+   * - clock
+     - ``sg13g2_slgcp_1`` ``CLK`` to ``GCLK`` (clock gates)
+     - 4
+     - kept
+   * - clock
+     - ``sg13g2_dllrq_1`` ``GATE_N`` to ``Q`` (lockup latches)
+     - 284
+     - kept
+   * - scan data
+     - ``sg13g2_sdfrbpq_1`` and ``_2`` ``CLK`` to ``Q``
+     - 9,249, 29
+     - the paths under ``SCE == 1'b1`` and ``SCE == 1'b0``; the ``ifnone`` path is dropped
+   * - scan data
+     - ``sg13g2_dllrq_1`` ``D`` to ``Q``
+     - 284
+     - kept
+   * - scan data
+     - ``sg13g2_dlygate4sd3_1``, ``sg13g2_buf_1``, ``_2`` and ``_8``, ``A`` to ``X``
+     - 575, 39, 4, 6
+     - kept
+   * - scan data
+     - ``sg13g2_IOPadIn`` ``pad`` to ``p2c`` (``pix_data[7:0]``)
+     - 8
+     - kept
+   * - scan data
+     - ``sg13g2_mux2_1`` ``A0`` and ``A1`` to ``X`` (scan-out muxes)
+     - 8, 8
+     - kept
+
+The only arc with a dropped path is the flop's ``CLK`` to ``Q``. It keeps its paths under ``SCE == 1'b1`` and
+``SCE == 1'b0``, and ``scan_en`` is 1 through the whole flush, so the first always applies. Its ``COND``
+delays differ from the ``IOPATH`` without a condition by at most 0.4 ps at slow and 0.1 ps at fast. No flop,
+latch or clock buffer path of the flush depends on what Icarus leaves out. The ``COND`` entries that differ
+most (up to 0.55 ns on ``sg13g2_xnor2_1``) and the dropped ``ifnone`` paths all lie in functional logic,
+which the flush does not time.
+
+On run 15's layout (final database SHA-256 92347575..., sign-off's ``slow_1p08V_125C`` and
+``fast_1p32V_m40C`` parasitics) all eight chains passed at both corners, with every one of the 188,458
+``INTERCONNECT`` entries of the copy annotated and no SDF message.
+
+.. list-table:: Delay-annotated flush on run 15
+   :header-rows: 1
+   :widths: 16 16 34 34
+
+   * - Chain
+     - Flops
+     - Slow (``-Tmax``)
+     - Fast (``-Tmin``)
+   * - 0
+     - 1,159
+     - pass, 3,835 bits
+     - pass, 3,835 bits
+   * - 1
+     - 1,160
+     - pass, 3,834 bits
+     - pass, 3,834 bits
+   * - 2
+     - 1,160
+     - pass, 3,834 bits
+     - pass, 3,834 bits
+   * - 3
+     - 1,160
+     - pass, 3,834 bits
+     - pass, 3,834 bits
+   * - 4
+     - 1,159
+     - pass, 3,835 bits
+     - pass, 3,835 bits
+   * - 5
+     - 1,160
+     - pass, 3,834 bits
+     - pass, 3,834 bits
+   * - 6
+     - 1,160
+     - pass, 3,834 bits
+     - pass, 3,834 bits
+   * - 7
+     - 1,160
+     - pass, 3,834 bits
+     - pass, 3,834 bits
+   * - Time
+     -
+     - 6 min 6 s: SDF 17 s, copies 20 s, build 14 s, annotation 58 s, flush 241 s
+     - 5 min 53 s: SDF 19 s, copies 20 s, build 14 s, annotation 58 s, flush 226 s
+
+Each corner runs on one core, and its largest step peaks at 2.4 GB. The target is run by hand and is not part
+of ``make signoff`` or ``make test``, because it needs sign-off's parasitics and takes about 6 minutes a corner
+on top of a full sign-off. ``make scan-flush-sdf-cases`` shows its failures on eight chains of two flops
+(``tests/cases/checks/scan_sdf``): one malformed ``IOPATH`` fails on ``SDF ERROR``, a 6 ns clock wire to the
+second flop of chain 3 fails chain 3 as one flop short, a missing SDF fails before the build and a time limit
+of 0 s fails the run, while the clean SDF passes. On run 15's netlist, a copy of the slow SDF with the clock wire to one flop of chain 3 set
+to 15 ns failed chain 3 alone, one flop short. The record of the run 15 flush is ``runs/scan-flush-sdf.rst``.
+
+Shift timing with its margins is still the ``shift`` mode of sign-off, which checks setup and hold at every
+corner with the same parasitics. The flush shows that the chains shift with those delays, not by how much.
 
 .. list-table::
    :header-rows: 1
@@ -306,5 +475,11 @@ at every corner with the same parasitics.
        (``handoff/scan_sequence.txt``)
    * - ``scan-flush-cases``
      - Runs the same flush on the three bad sequence inputs above, each of which must fail
+   * - ``scan-flush-sdf``
+     - Writes the netlist and SDF of ``SCAN_FLUSH_SDF_DB`` at ``SCAN_FLUSH_SDF_CORNER`` (``slow`` or ``fast``)
+       and runs the flush with them on Icarus into ``build/flow/scan/flush_sdf_<corner>``
+   * - ``scan-flush-sdf-cases``
+     - Runs the delay-annotated flush on the small chip of ``tests/cases/checks/scan_sdf``: one clean SDF that
+       must pass and four bad inputs that must fail
    * - ``scan-sequence``
      - Writes ``handoff/scan_sequence.txt`` from ``SCAN_CHAINS``

@@ -11,7 +11,8 @@ SCAN_SEQUENCE ?= handoff/scan_sequence.txt
 SCAN_THREADS := 4
 SCAN_ENV := FLOW_HOME=$(or $(FLOW_HOME),/opt/orfs/flow) FLOW_THREADS=$(SCAN_THREADS) TMPDIR=/tmp
 
-.PHONY: scan-stitch check-scan-balance scan-flush scan-flush-cases scan-sequence
+.PHONY: scan-stitch check-scan-balance scan-flush scan-flush-cases scan-sequence scan-flush-sdf \
+  scan-flush-sdf-cases
 
 scan-stitch: $(SCAN_BUILD)/chenille_chip.odb
 
@@ -46,3 +47,56 @@ scan-flush-cases:
 
 scan-sequence:
 	scripts/scan_sequence $(SCAN_CHAINS) $(SCAN_SEQUENCE)
+
+# The same flush with the signed-off delays of one corner, on Icarus. It takes about 6 minutes a corner
+# and is run by hand, outside make signoff and make test.
+SCAN_FLUSH_SDF_CORNER ?= slow
+SCAN_FLUSH_SDF_DB ?= build/flow/final/chenille_chip.odb
+SCAN_FLUSH_SDF_SIGNOFF ?= build/signoff/chenille
+SCAN_FLUSH_SDF_OUT ?= $(SCAN_BUILD)/flush_sdf_$(SCAN_FLUSH_SDF_CORNER)
+SCAN_KIT_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# Liberty as sign-off reads it at each corner, with its own copy of the 512x64 SRAM view
+ifeq ($(SCAN_FLUSH_SDF_CORNER),slow)
+SCAN_SDF_CELLS := slow_1p08V_125C
+SCAN_SDF_PADS := slow_1p08V_3p0V_125C
+SCAN_SDF_SRAM := slow_1p08V_125C
+else ifeq ($(SCAN_FLUSH_SDF_CORNER),fast)
+SCAN_SDF_CELLS := fast_1p32V_m40C
+SCAN_SDF_PADS := fast_1p32V_3p6V_m40C
+SCAN_SDF_SRAM := fast_1p32V_m55C
+endif
+SCAN_SDF_LIBERTY := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(SCAN_SDF_CELLS).lib \
+  $(SCAN_KIT_LIB)/sg13g2_io/lib/sg13g2_io_$(SCAN_SDF_PADS).lib \
+  $(SCAN_FLUSH_SDF_SIGNOFF)/liberty$(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$(SCAN_SDF_SRAM).lib \
+  $(SCAN_KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$(SCAN_SDF_SRAM).lib \
+  $(SCAN_KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_$(SCAN_SDF_SRAM).lib
+
+scan-flush-sdf:
+	@if [ -z "$(SCAN_SDF_CELLS)" ]; then echo "scan-flush-sdf: FAIL: SCAN_FLUSH_SDF_CORNER must be slow or fast"; exit 1; fi
+	env $(SCAN_ENV) scripts/scan_flush_sdf --corner $(SCAN_FLUSH_SDF_CORNER) --sequence $(SCAN_SEQUENCE) \
+	  --odb $(SCAN_FLUSH_SDF_DB) --spef $(SCAN_FLUSH_SDF_SIGNOFF)/parasitics/$(SCAN_SDF_CELLS).spef \
+	  --liberty $(SCAN_SDF_LIBERTY) --out $(SCAN_FLUSH_SDF_OUT)
+
+# Failure cases on eight chains of two flops: the clean SDF passes, one malformed IOPATH fails the
+# annotation check, a 6 ns clock wire to the second flop of chain 3 makes that chain one flop short, a
+# missing SDF fails before the build, and a time limit of 0 s fails the run. The two bad SDFs are edits of
+# the clean one.
+SCAN_SDF_CASE := tests/cases/checks/scan_sdf
+SCAN_SDF_CASE_SDF := $(SCAN_CASES)/sdf_inputs
+SCAN_SDF_CASE_RUN = env $(SCAN_ENV) scripts/scan_flush_sdf --corner slow --sequence $(SCAN_SDF_CASE)/sequence.txt \
+  --netlist $(SCAN_SDF_CASE)/netlist.v --out $(SCAN_CASES)/sdf_$(1) --sdf $(2)
+
+scan-flush-sdf-cases:
+	@rm -rf $(SCAN_SDF_CASE_SDF) && mkdir -p $(SCAN_SDF_CASE_SDF)
+	@sed 's|^\(    (IOPATH A X (0.2105\):\(:0.2105)\)|\1\2|' $(SCAN_SDF_CASE)/chip.sdf > $(SCAN_SDF_CASE_SDF)/malformed.sdf
+	@sed 's|\(u_chain3\\.second_reg/CLK\) (0.0210::0.0210) (0.0210::0.0210)|\1 (6.0000::6.0000) (6.0000::6.0000)|' \
+	  $(SCAN_SDF_CASE)/chip.sdf > $(SCAN_SDF_CASE_SDF)/late_clock.sdf
+	@! cmp -s $(SCAN_SDF_CASE)/chip.sdf $(SCAN_SDF_CASE_SDF)/malformed.sdf
+	@! cmp -s $(SCAN_SDF_CASE)/chip.sdf $(SCAN_SDF_CASE_SDF)/late_clock.sdf
+	$(call expect_pass,scan_flush_sdf_clean,$(call SCAN_SDF_CASE_RUN,chip,$(SCAN_SDF_CASE)/chip.sdf))
+	$(call expect_failure,scan_flush_sdf_malformed,$(call SCAN_SDF_CASE_RUN,malformed,$(SCAN_SDF_CASE_SDF)/malformed.sdf),^SDF ERROR: .*Invalid/malformed IOPATH)
+	$(call expect_failure,scan_flush_sdf_late_clock,$(call SCAN_SDF_CASE_RUN,late_clock,$(SCAN_SDF_CASE_SDF)/late_clock.sdf),^FAIL  chain 3: single one after 1 cycles \(file: 2\))
+	$(call expect_failure,scan_flush_sdf_no_sdf,$(call SCAN_SDF_CASE_RUN,none,$(SCAN_SDF_CASE_SDF)/none.sdf),^scan_flush_sdf: FAIL: cannot read)
+	$(call expect_failure,scan_flush_sdf_timeout,$(call SCAN_SDF_CASE_RUN,chip,$(SCAN_SDF_CASE)/chip.sdf) --timeout 0 \
+	  --out $(SCAN_CASES)/sdf_timeout,^scan_flush_sdf: FAIL: the flush did not end within 0 s)

@@ -143,8 +143,9 @@ without the bond pad markers that sign-off sets aside.
      - 0
      - 80,873 cells, 1.316 mm², 58.4%
 
-The release run of release 1.0, on run 15's build, is recorded in `release <release.rst>`_, and the run of the
-kit's extra DRC rules on its GDS in `drc_extra <drc_extra.rst>`_.
+The release run of release 1.0, on run 15's build, is recorded in `release <release.rst>`_, the run of the kit's
+extra DRC rules on its GDS in `drc_extra <drc_extra.rst>`_, and the scan flush with its signed-off delays in
+`scan-flush-sdf <scan-flush-sdf.rst>`_.
 
 Area is the placed cells' count and area (macros aside) and the utilization of the 2,116.80 um core with the
 macros counted.

@@ -54,7 +54,7 @@ worst paths by mode and corner in [runs/worst-paths.rst](runs/worst-paths.rst).
 | electrical | Liberty limits | pass in every mode and corner | run 15 |
 | crossings | every crossing listed with its scheme | pass | run 15 |
 | scan chain balance | within 5% | 8 chains of 1,159 and 1,160 flops | `make check-scan-balance`, run 15 |
-| scan shift | every chain flushes at 25 MHz | 8 of 8 chains on the final netlist, run as `handoff/scan_sequence.txt` gives it | `make scan-flush`, run 15 |
+| scan shift | every chain flushes at 25 MHz | 8 of 8 chains on the final netlist, run as `handoff/scan_sequence.txt` gives it, without delays and with the signed-off delays at the slow and fast corners | `make scan-flush` and `make scan-flush-sdf`, run 15 |
 | four-state reset | no control output unknown after reset | 5,128 samples, none unknown | `make xcheck`, run 15 |
 | hand-off views | each checked against what it stands for | LEF against GDS, Liberty against flat timing, netlists against the database: pass | `make handoff-check`, run 15 |
 | square core at 53% starting utilization, die at most 8,433,216 um² | 53% | 2,116.80 um square core, 52.81% at the start, 58.4% routed with macros; die 2,904 um square | `make check-outline`, run 15 |
@@ -80,10 +80,8 @@ run 15, and the project's own checks.
 
 Open: the kit's extra DRC rules, which the sign-off leaves out at this size, did not finish on run 15's GDS
 (one process for over 2 hours and 29 GB; [runs/drc_extra.rst](runs/drc_extra.rst)); no clean checkout of the
-release commit itself was built (its flow inputs are run 15's, [runs/release.rst](runs/release.rst)); the flush
-with signed-off delays is not run, because Icarus took over an hour to annotate the SDF and then lost bits
-behind the clock tree ([doc/scan.rst](doc/scan.rst)); the design review's open rows are listed in
-[doc/integration.rst](doc/integration.rst) under known limits.
+release commit itself was built (its flow inputs are run 15's, [runs/release.rst](runs/release.rst)); the design
+review's open rows are listed in [doc/integration.rst](doc/integration.rst) under known limits.
 
 ## Hand-off files
 
@@ -123,6 +121,7 @@ place), and the sign-off command `signoff`, which is the project's sign-off. Onl
     make pad-table        # handoff/pads.rst from the final layout and the sign-off's timing reports
     make scan-sequence    # handoff/scan_sequence.txt from the stitching report
     make drc-extra        # the kit's extra DRC rules on the final GDS (hours, see runs/drc_extra.rst)
+    make scan-flush-sdf   # the scan flush with the signed-off delays, SCAN_FLUSH_SDF_CORNER=slow or fast (6 minutes)
     make flow-picture     # the small picture above, from the final database
     make own-checks       # the project's own checks on the final layout and sign-off's parasitics and IR files
 
