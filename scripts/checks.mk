@@ -191,6 +191,24 @@ drc-extra-cases:
 	$(call expect_failure,drc_extra_no_extra,$(DRC_EXTRA_CASE_CHECK) $(DRC_EXTRA_CASES)/no_extra,^FAIL  the extra rules .* were not run)
 	$(call expect_failure,drc_extra_incomplete,$(DRC_EXTRA_CASE_CHECK) $(DRC_EXTRA_CASES)/incomplete,^FAIL  table pad did not complete)
 
+# Two GDS files of the same layout differ in their time stamps alone. The release's GDS is compared so with
+# the one that the extra rules ran on.
+GDS_SAME := $(PYTHON_EXE) scripts/gds_same.py
+GDS_SAME_CASES := $(CHECKS_BUILD)/cases/gds_same
+
+.PHONY: gds-same gds-same-cases
+
+gds-same:
+	$(GDS_SAME) $(GDS_SAME_A) $(GDS_SAME_B)
+
+# A small layout passes against itself with other dates, and fails with one point moved or cut short
+gds-same-cases:
+	@rm -rf $(GDS_SAME_CASES)
+	@$(PYTHON_EXE) $(CHECKS_CASES)/gds_same_case.py $(GDS_SAME_CASES)
+	$(call expect_pass,gds_same_dated,$(GDS_SAME) $(GDS_SAME_CASES)/case.gds $(GDS_SAME_CASES)/dated.gds)
+	$(call expect_failure,gds_same_moved,$(GDS_SAME) $(GDS_SAME_CASES)/case.gds $(GDS_SAME_CASES)/moved.gds,^gds_same: FAIL .the layouts differ)
+	$(call expect_failure,gds_same_short,$(GDS_SAME) $(GDS_SAME_CASES)/case.gds $(GDS_SAME_CASES)/short.gds,^FAIL  .*runs past the file)
+
 # The worst endpoints of each mode and corner of the last sign-off run, for runs/
 WORST_PATHS_RUN ?= the last sign-off run
 .PHONY: worst-paths
