@@ -193,7 +193,7 @@ drc-extra-cases:
 
 # Two GDS files of the same layout differ in their time stamps alone. The release's GDS is compared so with
 # the one that the extra rules ran on.
-GDS_SAME := $(PYTHON_EXE) scripts/gds_same.py
+GDS_SAME := python3 scripts/gds_same.py
 GDS_SAME_CASES := $(CHECKS_BUILD)/cases/gds_same
 
 .PHONY: gds-same gds-same-cases
@@ -204,7 +204,7 @@ gds-same:
 # A small layout passes against itself with other dates, and fails with one point moved or cut short
 gds-same-cases:
 	@rm -rf $(GDS_SAME_CASES)
-	@$(PYTHON_EXE) $(CHECKS_CASES)/gds_same_case.py $(GDS_SAME_CASES)
+	@python3 $(CHECKS_CASES)/gds_same_case.py $(GDS_SAME_CASES)
 	$(call expect_pass,gds_same_dated,$(GDS_SAME) $(GDS_SAME_CASES)/case.gds $(GDS_SAME_CASES)/dated.gds)
 	$(call expect_failure,gds_same_moved,$(GDS_SAME) $(GDS_SAME_CASES)/case.gds $(GDS_SAME_CASES)/moved.gds,^gds_same: FAIL .the layouts differ)
 	$(call expect_failure,gds_same_short,$(GDS_SAME) $(GDS_SAME_CASES)/case.gds $(GDS_SAME_CASES)/short.gds,^FAIL  .*runs past the file)

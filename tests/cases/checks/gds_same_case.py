@@ -4,39 +4,38 @@ import struct
 import sys
 from pathlib import Path
 
-import klayout.db as db
+
+def record(kind, payload=b""):
+    return struct.pack(">HH", 4 + len(payload), kind) + payload
+
+
+def dates(year):
+    return struct.pack(">12H", *([year, 12, 26, 0, 0, 0] * 2))
+
+
+def layout(year, corner):
+    points = [(corner, 0), (2000, 0), (2000, 1000), (0, 1000), (corner, 0)]
+    return b"".join([
+        record(0x0002, struct.pack(">H", 600)),
+        record(0x0102, dates(year)),
+        record(0x0206, b"case"),
+        record(0x0305, bytes.fromhex("3E4189374BC6A7F0 3944B82FA09B5A54")),
+        record(0x0502, dates(year)),
+        record(0x0606, b"case"),
+        record(0x0800),
+        record(0x0D02, struct.pack(">h", 8)),
+        record(0x0E02, struct.pack(">h", 0)),
+        record(0x1003, b"".join(struct.pack(">ii", x, y) for x, y in points)),
+        record(0x1100),
+        record(0x0700),
+        record(0x0400),
+    ])
+
 
 out = Path(sys.argv[1])
 out.mkdir(parents=True, exist_ok=True)
-
-layout = db.Layout()
-layout.dbu = 0.001
-top = layout.create_cell("case")
-top.shapes(layout.layer(8, 0)).insert(db.Box(0, 0, 2000, 1000))
-layout.write(str(out / "case.gds"))
-data = bytearray((out / "case.gds").read_bytes())
-
-# Dates: every BGNLIB and BGNSTR field set to another year
-dated = bytearray(data)
-offset = 0
-while offset < len(dated):
-    length, record = struct.unpack(">HH", dated[offset:offset + 4])
-    if record in (0x0102, 0x0502):
-        for field in range(offset + 4, offset + length, 12):
-            dated[field:field + 2] = struct.pack(">H", 1999)
-    offset += length
-(out / "dated.gds").write_bytes(bytes(dated))
-
-# Moved: the first XY record's first coordinate one unit further
-moved = bytearray(data)
-offset = 0
-while offset < len(moved):
-    length, record = struct.unpack(">HH", moved[offset:offset + 4])
-    if record == 0x1003:
-        value = struct.unpack(">i", moved[offset + 4:offset + 8])[0]
-        moved[offset + 4:offset + 8] = struct.pack(">i", value + 1)
-        break
-    offset += length
-(out / "moved.gds").write_bytes(bytes(moved))
-
-(out / "short.gds").write_bytes(bytes(data[:len(data) // 2]))
+original = layout(2026, 0)
+(out / "case.gds").write_bytes(original)
+(out / "dated.gds").write_bytes(layout(1999, 0))
+(out / "moved.gds").write_bytes(layout(2026, 1))
+(out / "short.gds").write_bytes(original[:len(original) // 2])
