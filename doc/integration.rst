@@ -205,10 +205,10 @@ Hand-off files
 ``make handoff`` builds every view from the final database into ``build/flow/handoff``, and
 ``make handoff-check`` holds them to the GDS and the database. The small text views (LEF, SDC and Liberty)
 are committed under ``handoff/`` by ``make handoff-commit-views``, which runs the checks first, and each
-carries a first line naming its generator and run. The committed views come from run 15, the signed-off run
-of release 1.0, and every ``make signoff`` builds them again and compares them (``[[rebuilt]]`` in
-``signoff/chenille.toml``). The hand-off checks passed on the final database of run 15. The README gives the
-sizes and checksums of run 15's GDS, netlists and parasitics, which are built and not committed.
+carries a first line naming its generator and run. The committed views come from run 17, the clean build of
+release 1.0, and every ``make signoff`` builds them again and compares them (``[[rebuilt]]`` in
+``signoff/chenille.toml``). The hand-off checks passed on the final database of run 17. The README gives the
+sizes and checksums of run 17's GDS, netlists and parasitics, which are built and not committed.
 
 .. list-table::
    :header-rows: 1
@@ -268,11 +268,14 @@ antenna diode dropped and a missing file for the netlist check.
 Known limits
 ------------
 
-The chip is signed off (run 15, ``runs/closure.rst``), with nothing on the sign-off's pending list. What
+The chip is signed off (run 17, ``runs/release.rst``), with nothing on the sign-off's pending list. What
 remains are limits of the design itself and of the checks that were run:
 
-* The kit's extra DRC rules, which the sign-off leaves out at this size, have no result on the release GDS:
-  the deck did not finish in one process (``runs/drc_extra.rst``). The main rules and density are clean.
+* The kit's extra DRC rules, which the sign-off leaves out at this size, find 712 markers in two recommended
+  rules at the bond pads and none elsewhere (``runs/drc_extra.rst``). ``Pad.kR`` counts the TopVia2 squares
+  under each pad opening in the bond pad's own layout. ``Pad.d1R`` finds each opening 8.14 um from the
+  Activ of its I/O cell and 10.97 um from that of the I/O fillers, against a recommended 11.2 um. Neither is
+  fixed in this release. The main rules and density are clean.
 * The scan flush with the signed-off delays (``make scan-flush-sdf``) runs by hand at the slow and fast
   corners, outside sign-off, and Icarus simulates no timing checks. Shift margins rest on the sign-off's
   static timing in the ``shift`` mode.

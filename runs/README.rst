@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow in ``flow/`` on the full RTL. Runs 1 to 5 stopped at placement and were judged
 by ``make flow-report check-floorplan``: slow corner (1.08 V, 125 C) with 5% derates and 0.25 ns setup
 uncertainty, on placement parasitics with ideal clocks, in the ``func`` mode (``bist`` gave the same figures).
-Runs 6 to 8 and 12 to 15 reached the sealed, filled GDS and were judged by a whole ``signoff run``: the worst setup slack
+Runs 6 to 8 and 12 to 17 reached the sealed, filled GDS and were judged by a whole ``signoff run``: the worst setup slack
 and its total over all modes at the slow corner, the worst hold slack over all modes and corners, on sign-off's
 own extraction. Overflow is global routing's after its extra iterations; DRC counts the kit deck's markers
 without the bond pad markers that sign-off sets aside.
@@ -142,9 +142,26 @@ without the bond pad markers that sign-off sets aside.
      - 0
      - 0
      - 80,873 cells, 1.316 mm², 58.4%
+   * - 16, `release <release.rst>`_: run 15's inputs, views named for the run, commit 4242e1d, clean checkout
+     - GDS, sign-off (PASS)
+     - +0.191
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 80,873 cells, 1.316 mm², 58.4%
+   * - 17, `release <release.rst>`_: release 1.0, commit 46f93be, clean checkout
+     - GDS, sign-off (PASS)
+     - +0.191
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 80,873 cells, 1.316 mm², 58.4%
 
-The release run of release 1.0, on run 15's build, is recorded in `release <release.rst>`_, the run of the kit's
-extra DRC rules on its GDS in `drc_extra <drc_extra.rst>`_, and the scan flush with its signed-off delays in
+Runs 16 and 17 rebuilt run 15's layout from the same flow inputs, with the same figures. The release run of
+release 1.0, on run 17's build, is recorded in `release <release.rst>`_, the run of the kit's extra DRC rules on
+the release layout in `drc_extra <drc_extra.rst>`_, and the scan flush with its signed-off delays in
 `scan-flush-sdf <scan-flush-sdf.rst>`_.
 
 Area is the placed cells' count and area (macros aside) and the utilization of the 2,116.80 um core with the

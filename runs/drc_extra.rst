@@ -2,30 +2,157 @@ The kit's extra DRC rules
 =========================
 
 Sign-off runs the kit's main KLayout rules and its density rules on every layout, and leaves out the extra
-rules (``sg13g2_maximal``) above 10,000 cells, as ``[decks]`` in ``signoff/chenille.toml`` says. ``make
-drc-extra`` runs them with the kit's own runner (``run_drc.py``) on the final GDS, with the main tables and
-density switched off, since sign-off judges those on the same GDS, and ``scripts/check_drc_extra.py`` counts the
-markers of every database that the runner wrote. The check fails on any marker, on a run that did not end, and
-on a database or log that it cannot read; ``make drc-extra-cases`` shows each of those failures on hand-written
-inputs. Markers of the bond pad against its I/O cell (``Pad.fR``) are listed apart, as sign-off lists them.
+rules (the ``sg13g2_maximal`` deck) above 10,000 cells, as ``[decks]`` in ``signoff/chenille.toml`` says. The
+release runs them once instead, with ``make drc-extra``. The target calls the kit's own runner (``run_drc.py``)
+on the sealed and filled GDS with the extra deck alone, in deep mode, on three KLayout processes of one thread
+each, and ``scripts/check_drc_extra.py`` then counts the markers rule by rule and checks in the logs that every
+table ran to its end. The main tables (FEOL, BEOL, offgrid, angle) and density stay off, because sign-off's drc
+check judges them on the same GDS. The runner always adds its small ``forbidden`` and ``pin`` tables. The check
+fails on any marker, on a run that did not end, and on a database or log that it cannot read, and ``make
+drc-extra-cases`` shows each of those failures on hand-written inputs.
 
-Release GDS, run 15
--------------------
+Release GDS
+-----------
 
-The runner was started on run 15's sealed and filled GDS (``build/flow/final/chenille_chip.gds``, SHA-256
-99af1080...) with the options of ``make drc-extra`` in flat mode. Its two small tables ended clean::
+The run was made on run 15's GDS (``build/flow/final/chenille_chip.gds``, 156,170,582 bytes)::
 
-    KLayout DRC run for tables 'forbidden' completed
-    KLayout DRC run for tables 'pin' completed in 390.58 seconds
-    forbidden: 0 markers, pin: 0 markers
+   make drc-extra DRC_EXTRA_GDS=<run 15>/build/flow/final/chenille_chip.gds
 
-The extra deck itself runs as one KLayout process over the whole die. After 2 hours 6 minutes it had not
-finished and held 29 GB, and a second copy in deep mode on run 13's GDS, which held 13 GB after 1 hour
-38 minutes, was stopped to keep the first within the machine's memory. So there is no result of the extra
-rules on the release GDS yet, and the check reads this run as a failure::
+The release build, run 17, streams the same layout. Its GDS differs from run 15's only in the dates that the
+writer puts into the library and into each of the 547 cells, which ``make gds-same`` leaves out::
 
-    FAIL  drc_run_2026_12_25_19_02_46.log has no total run time, so the runner did not finish
-    check_drc_extra: FAIL
+   $ make gds-same GDS_SAME_A=<run 15>/build/flow/final/chenille_chip.gds GDS_SAME_B=<run 17>/build/flow/final/chenille_chip.gds
+   a1140c0df7a0bd66...  156170582 bytes, 548 dates left out  <run 15>/build/flow/final/chenille_chip.gds
+   a1140c0df7a0bd66...  156170582 bytes, 548 dates left out  <run 17>/build/flow/final/chenille_chip.gds
+   gds_same: PASS (equal apart from time stamps)
 
-A run that ends needs the deck split into parts that each hold a few rules, or the die cut into overlapping
-windows (a 500 um window ran in 354 s in flat mode); neither is built yet.
+The extra deck ran to its end and found 712 markers in 2 of its 272 rules, so the check fails. The two small
+tables ended clean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - Table
+     - Rules
+     - Markers
+     - Time (s, from the table's log)
+   * - ``sg13g2_maximal``
+     - 272
+     - 712
+     - 11,345.0
+   * - ``forbidden``
+     - 11
+     - 0
+     - 68.5
+   * - ``pin``
+     - 9
+     - 0
+     - 86.7
+
+The whole run took 3 h 9 min of wall time, with a peak of 12.7 GiB (13,311,596 kB) for the largest process
+(``/usr/bin/time -v``). It shared the machine with the two release builds. From the runner::
+
+   Rule Pad.d1R: 136 error(s)
+   Rule Pad.kR: 576 error(s)
+   ERROR   | Violated rules are : {'Pad.d1R', 'Pad.kR'}
+   INFO    | Total DRC Run time: 11350.64 seconds (including execution, analysis, and reporting)
+
+and from ``check_drc_extra.py``::
+
+        576  Pad.kR
+        136  Pad.d1R
+        712  total over 292 rules in 1 databases, 0 set apart
+   check_drc_extra: FAIL (712 markers in 2 rules: Pad.d1R, Pad.kR)
+
+The markers
+-----------
+
+Every marker lies on a bond pad, in the bond pad cell or between it and the kit's I/O cell that it sits on.
+Both rules are recommended rules (their names end in R), and neither is counted by sign-off. ``flow/floorplan.tcl``
+places the flow platform's ``bondpad_70x70`` on the outer edge of each I/O cell with the platform's own offset
+(5 um and -70 um), so that the bond pad abuts the cell's ``pad`` pin, a 70 x 3 um strip on Metal2 to TopMetal2
+along the cell's outer edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 76
+
+   * - Rule
+     - Markers
+     - Where
+   * - ``Pad.kR``, no TopVia2 under a pad opening
+     - 576
+     - Inside the bond pad cell, whose layout holds 144 TopVia2 squares under its opening. Deep mode reports
+       them once for each of the cell's four orientations, so 576 stands for 144 vias under each of the 64
+       pads.
+   * - ``Pad.d1R``, pad opening at least 11.2 um from Activ
+     - 136
+     - 64 markers, one a pad, at 8.14 um between the opening and the Activ at the outer edge of the I/O cell
+       (the clamp of an ``sg13g2_IOPadOut16mA`` at y = 2,758 um, for example, against the opening at
+       2,766.14 um), and 72 at 10.97 um between a corner of the opening and the Activ of the I/O filler cells.
+       38 lie on the south side, 34 on the north and 32 on each of east and west.
+
+No marker lies in the core, in the fill or in the seal ring. Neither rule has been fixed, and the check is left
+failing on them rather than setting them apart. ``Pad.kR`` comes from the bond pad's own layout, so only another
+bond pad clears it. The kit's bond pad generator can draw a pad without the stacked metals (its ``stack``
+parameter), which would then need a LEF and a GDS of its own. ``Pad.d1R`` needs the openings 3.06 um further
+out. Since the bond pad joins the I/O cell only by abutment, moving it out needs a 3.06 um bridge on TopMetal2
+(and TopMetal1) across the gap at every pad, and the opening then lies 32.7 um from the seal ring instead of
+35.7 um, still above the 25 um that ``Pad.dR`` recommends. Both are changes to the pad ring that need a new
+layout and a new sign-off run, and are left for a later release.
+
+Earlier runs
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 8 68
+
+   * - GDS
+     - Tables
+     - Mode
+     - Outcome
+   * - run 13
+     - main tables, extra, forbidden, pin
+     - flat
+     - Stopped after 13 minutes at 25 GiB in three processes (extra deck 13.7, ``nwell`` 7.8, ``activ`` 3.8).
+   * - run 13
+     - extra, forbidden, pin
+     - flat
+     - The extra deck was killed by the kernel for want of memory after 2 h 3 min, at 29.4 GiB.
+   * - run 13
+     - extra, forbidden, pin
+     - deep
+     - The extra deck was killed (exit 137) after 1 h 38 min at 12.5 GiB, while the machine was short of
+       memory.
+   * - run 13
+     - extra, forbidden, pin
+     - deep
+     - Ended after 2 h 49 min at 12.4 GiB: 712 markers, 576 ``Pad.kR`` and 136 ``Pad.d1R``, the same as on
+       the release GDS.
+   * - run 15
+     - extra, forbidden, pin
+     - flat
+     - Stopped after 2 h 6 min at 29 GB to keep memory for the run above. ``forbidden`` and ``pin`` ended clean.
+
+On a 500 um window of the GDS the extra deck took 354 s in flat mode and had not ended after 576 s in deep
+mode, which is why flat mode was tried first. Over the whole die flat mode keeps every derived layer flat, the
+fill included, and its memory kept growing. In deep mode the small tables also ran about seven times faster.
+
+The killed runs also show why the check reads the logs. Both times the runner logged the lost table, then
+declared the layout clean and exited 0::
+
+   ERROR   | sg13g2_maximal generated an exception: Command 'klayout -b -r ... sg13g2_maximal.drc' ...
+           returned non-zero exit status 137.
+   INFO    | ✅ --- KLayout DRC Check Passed: No DRC violations detected in the layout. --- ✅
+
+``check_drc_extra.py`` failed both on the exception line.
+
+What was not run
+----------------
+
+The main FEOL and BEOL tables, offgrid, angle and density are left to sign-off's drc check, which ran them on
+the same layout in runs 15 to 17 with no marker counted beyond the ``Pad.fR`` markers that it sets aside. The
+kit's antenna deck is a table of its own, outside the extra rules, and was not run. Sign-off's antenna check
+covers the routed nets.

@@ -78,3 +78,19 @@ The capture cycle is not simulated. In functional logic the ``COND`` delays (up 
 dropped ``ifnone`` paths are not simulated as the SDF gives them, and the SRAM read data take one delay for
 the whole bus. The SDF is written without the shift constraints, so the pads' input slews are OpenSTA's
 default rather than the tester's.
+
+Release build
+-------------
+
+The same target ran on run 17's build, the clean build of the release commit, at both corners side by side::
+
+    make scan-flush-sdf SCAN_FLUSH_SDF_CORNER=slow SCAN_FLUSH_SDF_DB=<run 17>/flow/final/chenille_chip.odb \
+      SCAN_FLUSH_SDF_SIGNOFF=<run 17>/signoff/chenille
+
+    scan_flush_sdf: slow corner (-Tmax), SDF 77020 cells, 241359 IOPATH (82501 COND), 188554 INTERCONNECT;
+      annotated 158325 IOPATH and 188458 INTERCONNECT; times sdf 21 s, rewrite 21 s, build 15 s, annotate 61 s,
+      shift 282 s
+    scan_flush_sdf: PASS, 8 chains as scan_sequence.txt gives them, slow corner
+
+The fast corner gave the same counts and passed (annotation 59 s, shift 278 s). The whole runs took 6 min 56 s
+(slow) and 6 min 48 s (fast) of wall time.
