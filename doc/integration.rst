@@ -276,6 +276,10 @@ remains are limits of the design itself and of the checks that were run:
   under each pad opening in the bond pad's own layout. ``Pad.d1R`` finds each opening 8.14 um from the
   Activ of its I/O cell and 10.97 um from that of the I/O fillers, against a recommended 11.2 um. Neither is
   fixed in this release. The main rules and density are clean.
+* The kit's antenna deck made strict (``make antenna-strict``, a probe outside sign-off) finds nine SRAM input
+  pins and one standard cell input whose cumulative antenna ratio is 200.3 to 250.7 against 200
+  (``runs/antenna.rst``). Sign-off's antenna check passes them. Antenna diodes beside those macro inputs would
+  clear them, and are not in this release.
 * The scan flush with the signed-off delays (``make scan-flush-sdf``) runs by hand at the slow and fast
   corners, outside sign-off, and Icarus simulates no timing checks. Shift margins rest on the sign-off's
   static timing in the ``shift`` mode.

@@ -161,8 +161,9 @@ without the bond pad markers that sign-off sets aside.
 
 Runs 16 and 17 rebuilt run 15's layout from the same flow inputs, with the same figures. The release run of
 release 1.0, on run 17's build, is recorded in `release <release.rst>`_, the run of the kit's extra DRC rules on
-the release layout in `drc_extra <drc_extra.rst>`_, and the scan flush with its signed-off delays in
-`scan-flush-sdf <scan-flush-sdf.rst>`_.
+the release layout in `drc_extra <drc_extra.rst>`_, the scan flush with its signed-off delays in
+`scan-flush-sdf <scan-flush-sdf.rst>`_, and the strict antenna probe of the release layout in
+`antenna <antenna.rst>`_.
 
 Area is the placed cells' count and area (macros aside) and the utilization of the 2,116.80 um core with the
 macros counted.

@@ -154,5 +154,5 @@ What was not run
 
 The main FEOL and BEOL tables, offgrid, angle and density are left to sign-off's drc check, which ran them on
 the same layout in runs 15 to 17 with no marker counted beyond the ``Pad.fR`` markers that it sets aside. The
-kit's antenna deck is a table of its own, outside the extra rules, and was not run. Sign-off's antenna check
-covers the routed nets.
+kit's antenna deck is a table of its own, outside the extra rules. It ran separately, in a strict copy, as a
+probe of the same layout (``runs/antenna.rst``).

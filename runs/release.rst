@@ -86,8 +86,12 @@ Beside the release run, on run 17's build:
   markers in two recommended bond pad rules (``Pad.kR`` and ``Pad.d1R``), so ``make drc-extra`` fails
   (``runs/drc_extra.rst``). They are not fixed in this release.
 
+* the kit's antenna deck, made strict so that no gate counts a driver that only a higher metal joins, found
+  nine SRAM input pins and one standard cell input with a cumulative ratio of 200.3 to 250.7 against 200,
+  where sign-off's antenna check passes (``runs/antenna.rst``). They are not fixed in this release.
+
 What was not run: the kit's extra rules on run 17's own GDS file (they take over three hours, and the layout is
-run 15's), and the kit's antenna deck, which sign-off's antenna check stands in for.
+run 15's), and the kit's antenna deck as it stands, whose strict copy above is the harder test.
 
 An earlier release run, at commit 62def8e on run 15's build, also ended SIGNOFF PASS with 31 checks. It is
 superseded by this one, because no clean checkout of that commit itself had been built.

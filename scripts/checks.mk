@@ -209,6 +209,45 @@ gds-same-cases:
 	$(call expect_failure,gds_same_moved,$(GDS_SAME) $(GDS_SAME_CASES)/case.gds $(GDS_SAME_CASES)/moved.gds,^gds_same: FAIL .the layouts differ)
 	$(call expect_failure,gds_same_short,$(GDS_SAME) $(GDS_SAME_CASES)/case.gds $(GDS_SAME_CASES)/short.gds,^FAIL  .*runs past the file)
 
+# The kit's antenna deck made strict, as a probe of the release GDS outside sign-off. The stock deck lets a net
+# count a driver or diode that only a higher metal joins, and OpenROAD's abstract view of an SRAM hides the
+# gates behind its pins, so gates at the macros' inputs can break the cumulative ratio unseen. The copy judges
+# every gate by Ant.b (no diode credit) unless a diode over 0.16 um2 sits on its net.
+ANTENNA_STRICT_GDS ?= $(GDS_FILLED)
+ANTENNA_STRICT_DIR ?= build/antenna_strict
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_STRICT_CHECK := python3 scripts/check_antenna_strict.py
+
+.PHONY: antenna-strict antenna-strict-cases
+
+antenna-strict:
+	@test -f $(ANTENNA_STRICT_GDS) || { echo "FAIL  no GDS at $(ANTENNA_STRICT_GDS)"; echo "antenna-strict: FAIL"; exit 1; }
+	rm -rf $(ANTENNA_STRICT_DIR)
+	mkdir -p $(ANTENNA_STRICT_DIR)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_STRICT_DIR)/strict.drc
+	@test $$(diff $(ANTENNA_DECKS)/antenna.drc $(ANTENNA_STRICT_DIR)/strict.drc | grep -c '^>') -eq 4 || \
+	  { echo "FAIL  the kit's antenna deck changed, the strict copy has not 4 edited lines"; exit 1; }
+	/usr/bin/time -v -o $(ANTENNA_STRICT_DIR)/time.txt klayout -b -r $(ANTENNA_STRICT_DIR)/strict.drc \
+	  -rd input=$(ANTENNA_STRICT_GDS) -rd topcell=chenille_chip -rd report=$(ANTENNA_STRICT_DIR)/antenna.lyrdb \
+	  -rd threads=4 > $(ANTENNA_STRICT_DIR)/console.log 2>&1; \
+	$(ANTENNA_STRICT_CHECK) $(ANTENNA_STRICT_DIR)/antenna.lyrdb --status $$? | tee $(ANTENNA_STRICT_DIR)/markers.txt; \
+	exit $${PIPESTATUS[0]}
+
+# One gate over the ratio fails, the same database without its marker passes, and a missing database or a
+# failed KLayout run fails
+ANTENNA_CASE := $(CHECKS_CASES)/antenna
+ANTENNA_CASES := $(CHECKS_BUILD)/cases/antenna
+
+antenna-strict-cases:
+	@rm -rf $(ANTENNA_CASES) && mkdir -p $(ANTENNA_CASES)
+	@python3 -c "import re, sys; text = open(sys.argv[1]).read(); open(sys.argv[2], 'w').write(re.sub(r'<items>.*</items>', '<items/>', text, flags=re.S))" \
+	  $(ANTENNA_CASE)/one_marker.lyrdb $(ANTENNA_CASES)/clean.lyrdb
+	$(call expect_failure,antenna_one_marker,$(ANTENNA_STRICT_CHECK) $(ANTENNA_CASE)/one_marker.lyrdb,^check_antenna_strict: FAIL .1 markers on 1 gate shapes)
+	$(call expect_pass,antenna_clean,$(ANTENNA_STRICT_CHECK) $(ANTENNA_CASES)/clean.lyrdb)
+	$(call expect_failure,antenna_no_database,$(ANTENNA_STRICT_CHECK) $(ANTENNA_CASES)/none.lyrdb,^FAIL  cannot read)
+	$(call expect_failure,antenna_klayout_failed,$(ANTENNA_STRICT_CHECK) $(ANTENNA_CASES)/clean.lyrdb --status 1,^FAIL  KLayout exited with 1)
+
 # The worst endpoints of each mode and corner of the last sign-off run, for runs/
 WORST_PATHS_RUN ?= the last sign-off run
 .PHONY: worst-paths

@@ -54,6 +54,7 @@ corner are in [runs/worst-paths.rst](runs/worst-paths.rst).
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no violation among 178 supply lines | `make check-tm2`, run 17 |
 | DRC, LVS, antennas, routing | clean | 0 markers (the kit's main rules and density; bond pad markers set aside by sign-off), LVS clean, no antenna or router violation | run 17 |
 | kit's extra DRC rules | clean | 712 markers in two recommended rules at the bond pads (576 `Pad.kR`, TopVia2 under the opening in the bond pad's own layout; 136 `Pad.d1R`, opening 8.14 and 10.97 um from the I/O cells' Activ against 11.2), none elsewhere among 292 rules; not fixed | `make drc-extra` on run 15's GDS, equal to run 17's apart from dates |
+| antenna ratio at SRAM inputs (probe outside sign-off) | Ant.b cumulative ratio at most 200 | 10 gates over it under the kit's antenna deck made strict: 9 SRAM inputs from 201.6 to 250.7 and one standard cell at 200.3; not fixed | `make antenna-strict`, run 17 |
 | electrical | Liberty limits | pass in every mode and corner | run 17 |
 | crossings | every crossing listed with its scheme | pass | run 17 |
 | scan chain balance | within 5% | 8 chains of 1,159 and 1,160 flops | `make check-scan-balance`, run 17 |
@@ -86,7 +87,11 @@ Open: the kit's extra DRC rules find 576 `Pad.kR` and 136 `Pad.d1R` markers at t
 drc-extra` fails. Both are recommended rules, outside sign-off, and both come from the platform's bond pad as
 the floorplan places it on the I/O cells' outer edge. Clearing them needs a bond pad without TopVia2 under its
 opening and the pads moved 3.06 um out with a TopMetal bridge to the I/O cell, which is a new layout and a new
-sign-off run ([runs/drc_extra.rst](runs/drc_extra.rst)). The design review's open rows are listed in
+sign-off run ([runs/drc_extra.rst](runs/drc_extra.rst)). A probe with the kit's antenna deck made strict, which
+gives no gate credit for a driver that only a higher metal joins, finds nine SRAM input pins and one standard
+cell input with a cumulative antenna ratio of 200.3 to 250.7 against 200, where sign-off's antenna check
+passes; antenna diodes at those macro inputs and a new sign-off run would clear them
+([runs/antenna.rst](runs/antenna.rst)). The design review's open rows are listed in
 [doc/integration.rst](doc/integration.rst) under known limits.
 
 ## Hand-off files
@@ -130,6 +135,7 @@ place), and the sign-off command `signoff`, which is the project's sign-off. Onl
     make scan-sequence    # handoff/scan_sequence.txt from the stitching report
     make drc-extra        # the kit's extra DRC rules on the final GDS (hours, see runs/drc_extra.rst)
     make scan-flush-sdf   # the scan flush with the signed-off delays, SCAN_FLUSH_SDF_CORNER=slow or fast (6 minutes)
+    make antenna-strict   # the kit's antenna deck made strict, on the final GDS (30 minutes, runs/antenna.rst)
     make gds-same         # two GDS files compared without their dates, GDS_SAME_A= and GDS_SAME_B=
     make flow-picture     # the small picture above, from the final database
     make own-checks       # the project's own checks on the final layout and sign-off's parasitics and IR files
