@@ -21,6 +21,11 @@ database as::
    python3 scripts/check_antenna_strict.py <hand run>/antenna.lyrdb
    check_antenna_strict: FAIL (84 markers on 20 gate shapes)
 
+The target then ran on the same GDS in 31 minutes at 3.8 GiB and gave the same list::
+
+   make antenna-strict ANTENNA_STRICT_GDS=<run 17>/build/flow/final/chenille_chip.gds
+   check_antenna_strict: FAIL (84 markers on 20 gate shapes)
+
 The 20 shapes are the two gate fingers of ten gates. Nine lie inside SRAM macros, under an input pin that the
 design drives, and one in a standard cell.
 
