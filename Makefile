@@ -44,7 +44,7 @@ signoff-early: $(FLOW_PLACED)
 	signoff run $(CONFIG) --early $(FLOW_PLACED)
 
 # The landing checks, as CI runs them
-test: check-cases units xcheck scan-flush-sdf-cases gds-same-cases antenna-strict-cases bist-sequence bist-sequence-case signoff-function flow-place check-floorplan \
+test: check-cases units xcheck scan-flush-sdf-cases gds-same-cases antenna-strict-cases bondpad-cases bist-sequence bist-sequence-case signoff-function flow-place check-floorplan \
   check-scan-balance signoff-early
 
 ci: test

@@ -31,7 +31,8 @@ Outward from the core, each side needs these margins.
      - Note
    * - Seal ring and bond pad
      - 140
-     - 70 um bond pad (``bondpad_70x70``) outside each pad, and 70 um for the seal ring
+     - 77 um bond pad cell (``bondpad_70x70_tm2``, a 70 um pad and its 7 um bridge) outside each pad, and 63 um
+       for the seal ring
    * - Pad row
      - 180
      - Height of every I/O cell and of the corner cells
@@ -55,8 +56,20 @@ specification. The row between the corners is 2,904 - 2 x 320 = 2,264 um long, s
 141.5 um pitch, with centres at 320 + (*i* - 0.5) x 141.5 um for position *i*, rounded to the 1 um site. Every
 gap of about 61.5 um between two pads is closed with I/O filler cells (``sg13g2_Filler10000`` down to
 ``sg13g2_Filler200``), so that no supply pad abuts another pad, which the kit's rules do not allow for some
-supply pads. A bond pad is placed over the outer pin of every pad, and each chip port has its pin on its
+supply pads. A bond pad is placed outside the outer pin of every pad, and each chip port has its pin on its
 bond pad.
+
+The bond pad is drawn at build time by ``flow/bondpad.py`` with the kit's bond pad generator (``bondpad`` in
+the kit's ``SG13_dev`` library: square, 70 um, TopMetal2 only, without stacked metals). It has no metal or
+via below TopMetal2, so no TopVia2 lies under the passivation opening (``Pad.kR``). The pad stands 7 um off
+the I/O cell and a TopMetal2 bridge of the pad's full 70 um width joins it to the cell's pad pin. The 7 um
+gap keeps the opening 15.1 um from the I/O cell's active area (``Pad.d1R`` asks for 11.2 um), gives the
+7 um of exit metal that ``Pad.fR`` recommends, and leaves 28.7 um from the opening to the seal ring
+(``Pad.dR`` asks for 25 um). The bridge carries the worst DC current that any pad sees. If every output
+sourced its rated current at once (22 outputs of 16 mA, one of 30 mA and one of 4 mA) through a single I/O
+supply pad, that pad would carry 386 mA, which needs 24.1 um of TopMetal2 at the technology LEF's 16 mA/um.
+The core's 104 mA through one core supply pad needs 6.5 um. The script checks the bridge against that
+figure.
 
 .. list-table::
    :header-rows: 1
@@ -317,8 +330,11 @@ while the first flop of each chain sees ``clk`` about 2 ns later. ``flow/drt.tcl
 up to three times. ``flow/final.tcl`` extracts the routed chip with the platform's rules, reports its timing and
 writes the final database and netlist.
 
-The GDS (``flow/gds.mk``) is streamed from the final database with the kit's cell, pad and SRAM layouts, and
-every port is labelled on its bond pad. The kit's seal ring generator then draws the ring at the die edge,
-and ``flow/fill.py`` adds our own fill in tiles. Active and poly fill keep 1.2 um from every cell, and metal
-fill keeps the kit's spacing to existing metal, with smaller shapes in the gaps that routing leaves. The kit's
-density rules are checked by sign-off's DRC.
+The GDS (``flow/gds.mk``) is streamed from the final database with the kit's cell, pad and SRAM layouts and
+the bond pad drawn by ``flow/bondpad.py``, and every port is labelled on its bond pad. The kit's seal ring
+generator then draws the ring at the die edge, and ``flow/fill.py`` adds our own fill in tiles. Active and
+poly fill keep 1.2 um from every cell, and metal fill keeps the kit's spacing to existing metal, with smaller
+shapes in the gaps that routing leaves. Front-end fill keeps 12 um from the bond pads, and Metal1 to Metal5
+fill runs under them, inside each pad's outline, as the kit's own bond pad allows. Without it Metal2 came to
+32.0% against the global 35%, because the pads no longer carry the lower metals. The kit's density rules are
+checked by sign-off's DRC.

@@ -55,6 +55,14 @@ FRONT_KEEP_OUT = 1.2
 PAD_KEEP_OUT = 12.0
 SEAL_KEEP_OUT = 5.0
 
+# The bond pads have TopMetal2 alone, and Metal1 to Metal5 fill runs under them and up to them, as the kit's
+# own bond pad allows by default. Without it Metal2 stays under its global 35% (M2.j). Fill under a pad keeps
+# inside its dfpad outline, so that no piece crosses it and reads as exit metal (Pad.fR).
+PAD_METALS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
+PAD_METAL_KEEP_OUT = 1.0
+PAD_INSIDE_MARGIN = 1.0
+DFPAD = (41, 0)
+
 TILE_UM = 150.0
 
 # Cells that keep every layer's fill out of their outline
@@ -236,7 +244,16 @@ def main():
         fail("the seal ring has no inside")
 
     closed = outlines(layout, top, CLOSED_CELLS)
-    bond_pads = outlines(layout, top, re.compile(r"^bondpad_")).sized(um(PAD_KEEP_OUT, layout))
+    pad_outlines = outlines(layout, top, re.compile(r"^bondpad_"))
+    bond_pads = pad_outlines.sized(um(PAD_KEEP_OUT, layout))
+    open_cells = [instance.cell.cell_index() for instance in top.each_inst()
+                  if not instance.cell.name.startswith("bondpad_")]
+    pad_shapes = top.begin_shapes_rec(layout.layer(*DFPAD))
+    pad_shapes.unselect_cells(open_cells)
+    pad_openings = db.Region(pad_shapes).merged()
+    under_pads = inside & pad_openings.sized(-um(PAD_INSIDE_MARGIN, layout))
+    if under_pads.count() != pad_outlines.count():
+        fail(f"{pad_outlines.count()} bond pads but {under_pads.count()} areas under their dfpad")
     closed_cells = [layout.cell(name).cell_index() for name in {instance.cell.name for instance in top.each_inst()}
                     if CLOSED_CELLS.match(name)]
     print(f"fill: {closed.count()} closed outlines, {bond_pads.count()} bond pads, read in {time.time() - start:.0f} s")
@@ -260,7 +277,12 @@ def main():
                 shapes = top.begin_shapes_rec(index)
                 shapes.unselect_cells(closed_cells + [ring.cell_index()])
                 sources.append(shapes)
-        allowed = inside - closed.sized(um(keep_out, layout)) - bond_pads
+        if name in PAD_METALS:
+            opened = closed - pad_outlines
+            allowed = inside - opened.sized(um(keep_out, layout)) - pad_outlines.sized(um(PAD_METAL_KEEP_OUT, layout))
+            allowed += under_pads
+        else:
+            allowed = inside - closed.sized(um(keep_out, layout)) - bond_pads
         grid = (pitch_x, pitch_y, offset_x, offset_y)
         if width is None:
             count = fill_pieces(layout, top, f"fill_{name}_{step}", number, drawn, filled, keep_out, space,

@@ -120,8 +120,9 @@ foreach row {IO_SOUTH IO_WEST IO_EAST IO_NORTH} {
 }
 connect_by_abutment
 
-# Bond pads over each pad's outer pin; the chip's ports sit on them
-place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} u_pad_*
+# Bond pads outside each pad's outer pin, joined to it by the bond pad cell's 7 um bridge; the chip's ports
+# sit on the I/O cells' pins
+place_bondpad -bond bondpad_70x70_tm2 -offset {5.0 -77.0} u_pad_*
 place_io_terminals u_pad_*/pad
 remove_io_rows
 

@@ -76,9 +76,35 @@ $(FLOW_STAMPS)/units: FORCE
 $(FLOW_BUILD)/units/synth/stat.txt: $(FLOW_STAMPS)/units
 	$(call flow_run,units,env $(FLOW_ENV) FLOW_BUILD=$(FLOW_BUILD)/units FLOW_RTL="$(FLOW_RTL)" FLOW_SYNTH_HIERARCHY=1 yosys -c flow/synth.tcl)
 
+# Bond pad, drawn by the kit's generator in the kit's KLayout setup
+FLOW_BOND_PAD := $(FLOW_BUILD)/bondpad/bondpad_70x70_tm2.gds
+FLOW_BOND_PAD_LEF := $(FLOW_BUILD)/bondpad/bondpad_70x70_tm2.lef
+FLOW_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+FLOW_KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+FLOW_BOND_PAD_GENERATOR := $(FLOW_KIT_KLAYOUT)/python/sg13g2_pycell_lib/ihp/bondpad_code.py
+
+$(FLOW_STAMPS)/bondpad: FORCE
+	$(call flow_stamp,flow/bondpad.py $(FLOW_TECH_LEF) $(FLOW_BOND_PAD_GENERATOR),)
+
+FLOW_BOND_PAD_RUN := env PDK=ihp-sg13g2 KLAYOUT_PATH=$(FLOW_KIT_KLAYOUT) klayout -n sg13g2 -zz -r flow/bondpad.py
+
+$(FLOW_BOND_PAD): $(FLOW_STAMPS)/bondpad
+	$(call flow_run,bondpad,$(FLOW_BOND_PAD_RUN) -rd out_dir=$(FLOW_BUILD)/bondpad -rd tech_lef=$(FLOW_TECH_LEF))
+
+# A technology LEF with a tenth of the TopMetal2 limit, and one without it, must stop the bond pad
+FLOW_BOND_PAD_CASES := tests/cases/checks/bondpad
+FLOW_BOND_PAD_CASES_OUT := build/checks/cases/bondpad
+
+.PHONY: bondpad-cases
+bondpad-cases:
+	$(call expect_failure,bondpad_low_limit,$(FLOW_BOND_PAD_RUN) -rd out_dir=$(FLOW_BOND_PAD_CASES_OUT) \
+	  -rd tech_lef=$(FLOW_BOND_PAD_CASES)/tech_low_limit.lef,^bondpad: FAIL bridge of 70.0 um is narrower than 241.2 um)
+	$(call expect_failure,bondpad_no_limit,$(FLOW_BOND_PAD_RUN) -rd out_dir=$(FLOW_BOND_PAD_CASES_OUT) \
+	  -rd tech_lef=$(FLOW_BOND_PAD_CASES)/tech_no_limit.lef,^bondpad: FAIL .*gives TopMetal2 no DCCURRENTDENSITY)
+
 # Floorplan and pad ring
-$(FLOW_STAMPS)/floorplan: $(FLOW_NETLIST) FORCE
-	$(call flow_stamp,$(FLOW_SETTINGS) flow/floorplan.tcl signoff/outline.txt $(FLOW_NETLIST),$(FLOW_THREADS))
+$(FLOW_STAMPS)/floorplan: $(FLOW_NETLIST) $(FLOW_BOND_PAD) FORCE
+	$(call flow_stamp,$(FLOW_SETTINGS) flow/floorplan.tcl signoff/outline.txt $(FLOW_NETLIST) $(FLOW_BOND_PAD_LEF),$(FLOW_THREADS))
 
 $(FLOW_FLOORPLAN): $(FLOW_STAMPS)/floorplan
 	$(call flow_run,floorplan,env $(FLOW_ENV) $(FLOW_OPENROAD) flow/floorplan.tcl)

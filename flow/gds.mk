@@ -18,7 +18,7 @@ flow-gds: $(GDS_FILLED)
 
 # Stream, with the DEF beside it
 $(GDS_STAMPS)/stream: $(GDS_DATABASE) FORCE
-	$(call flow_stamp,flow/settings.tcl flow/stream.py $(GDS_DATABASE))
+	$(call flow_stamp,flow/settings.tcl flow/stream.py $(GDS_DATABASE) $(FLOW_BOND_PAD))
 
 $(GDS_STREAMED): $(GDS_STAMPS)/stream
 	$(call flow_run,gds_stream,env $(GDS_ENV) $(PYTHON_EXE) flow/stream.py --odb $(GDS_DATABASE) \

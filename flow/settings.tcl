@@ -18,7 +18,8 @@ if {[info exists ::env(FLOW_ROUTE_THREADS)]} {
   set flow_route_threads $::env(FLOW_ROUTE_THREADS)
 }
 
-# Kit views: cells, pad LEF and bond pad as the sign-off reads them; SRAMs and pad Liberty from the kit
+# Kit views: cells and pad LEF as the sign-off reads them; SRAMs and pad Liberty from the kit. The bond pad
+# is drawn at build time by flow/bondpad.py.
 set platform_dir [file join $::env(FLOW_HOME) platforms ihp-sg13g2]
 set sram_dir [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref sg13g2_sram]
 set io_dir [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref sg13g2_io]
@@ -32,7 +33,7 @@ set lef_files [list \
   $platform_dir/lef/sg13g2_tech.lef \
   $platform_dir/lef/sg13g2_stdcell.lef \
   $platform_dir/lef/sg13g2_io.lef \
-  $platform_dir/lef/bondpad_70x70.lef]
+  [file join $flow_build bondpad bondpad_70x70_tm2.lef]]
 foreach master $sram_masters {
   lappend lef_files $sram_dir/lef/$master.lef
 }

@@ -14,6 +14,7 @@ import klayout.db as db
 FLOW = Path(__file__).resolve().parent
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2"
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
+BOND_PAD = Path(os.environ.get("FLOW_BUILD", "build/flow")).resolve() / "bondpad" / "bondpad_70x70_tm2.gds"
 
 # The SRAM layouts carry empty placeholders of their bit kit
 ALLOWED_EMPTY = re.compile(r"RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)(\$\d+)?$")
@@ -46,8 +47,9 @@ def write_def(odb, def_file):
 
 
 def layout_files(masters):
-    """The kit's GDS for each master: SRAMs from the kit's memory folder, the rest from the platform."""
-    files = [PLATFORM / "gds" / "sg13g2_stdcell.gds", PLATFORM / "gds" / "sg13g2_io.gds", PLATFORM / "gds" / "bondpad_70x70.gds"]
+    """The layout of each master: SRAMs from the kit's memory folder, the bond pad from the build, the rest from the
+    platform."""
+    files = [PLATFORM / "gds" / "sg13g2_stdcell.gds", PLATFORM / "gds" / "sg13g2_io.gds", BOND_PAD]
     files += sorted({KIT / "sg13g2_sram" / "gds" / f"{name}.gds" for name in masters if name.startswith("RM_IHPSG13_")})
     missing = [str(path) for path in files if not path.exists()]
     if missing:

@@ -33,6 +33,14 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 
+# Bond pad from the kit's generator without stacked metals, drawn by flow/bondpad.py
+[[macro]]
+name = "bondpad_70x70_tm2"
+lef = "$flow/bondpad/bondpad_70x70_tm2.lef"
+gds = "$flow/bondpad/bondpad_70x70_tm2.gds"
+lib = { slow_1p08V_125C = "$flow/bondpad/bondpad_70x70_tm2_slow_1p08V_125C.lib", typ_1p20V_25C = "$flow/bondpad/bondpad_70x70_tm2_typ_1p20V_25C.lib", fast_1p32V_m40C = "$flow/bondpad/bondpad_70x70_tm2_fast_1p32V_m40C.lib" }
+model = ["$flow/bondpad/bondpad_70x70_tm2.v"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
