@@ -147,7 +147,7 @@ $(FLOW_CTS): $(FLOW_STAMPS)/cts
 
 # Global routing with repair and antenna diodes
 $(FLOW_STAMPS)/grt: $(FLOW_CTS) FORCE
-	$(call flow_stamp,$(FLOW_SETTINGS) flow/grt.tcl $(FLOW_CONSTRAINTS) $(FLOW_CTS),$(FLOW_THREADS))
+	$(call flow_stamp,$(FLOW_SETTINGS) flow/grt.tcl flow/antenna_diodes.tcl $(FLOW_CONSTRAINTS) $(FLOW_CTS),$(FLOW_THREADS))
 
 $(FLOW_GRT): $(FLOW_STAMPS)/grt
 	$(call flow_run,grt,env $(FLOW_ENV) $(FLOW_OPENROAD) flow/grt.tcl)

@@ -40,6 +40,12 @@ set_placement_padding -global -left 1 -right 1
 # the coupling that no per-layer figure carries
 repair_design -slew_margin 30 -cap_margin 25
 global_route -start_incremental
+# Antenna diodes beside gates at the far end of long nets, routed by the incremental global route. They go in
+# after repair_design, which counts each diode against the fanout limit of 8 (sign-off sets them aside) and
+# buffered 854 nets for them on run 17's clock tree, and before timing repair, which makes up for the cells
+# that they push aside. They are placed again for the repeaters that timing repair adds.
+source [file join $flow_root flow antenna_diodes.tcl]
+place_antenna_diodes "after repair_design"
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $report_dir congestion_repair_design.rpt]
 
@@ -47,6 +53,7 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.25 -repair_tns 100 -max_iterations 600
 repair_timing -hold -hold_margin 0.15 -max_buffer_percent 20
 global_route -start_incremental
+place_antenna_diodes "after timing repair"
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $report_dir congestion_repair_timing.rpt]
 

@@ -26,62 +26,243 @@ The target then ran on the same GDS in 31 minutes at 3.8 GiB and gave the same l
    make antenna-strict ANTENNA_STRICT_GDS=<run 17>/build/flow/final/chenille_chip.gds
    check_antenna_strict: FAIL (84 markers on 20 gate shapes)
 
-The 20 shapes are the two gate fingers of ten gates. Nine lie inside SRAM macros, under an input pin that the
-design drives, and one in a standard cell.
+The 20 shapes are the two gate fingers of ten gates. Nine lie inside SRAM macros, each under an input pin
+that the design drives, and one in a standard cell. The pin of each SRAM gate was traced through the macro's
+own layout: the gate's poly, contacts, Metal1 and Metal2 were extracted with KLayout from the kit's GDS of the
+macro, and the Metal2 of the gate's net meets exactly one input pin of the LEF. The Metal2 area that the
+trace found matches that pin's ``ANTENNAPARTIALMETALAREA`` within 0.07 um², and every gate has 0.2009 um²,
+the LEF's ``ANTENNAGATEAREA``. The two ``A_DIN`` gates sit in a column cell nested deeper than the trace
+followed, and are named by that area match alone. An earlier version of this table matched gates to pins by
+x position and named the wrong pin for seven of the nine.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 18 18 30
+   :widths: 26 16 9 17 10 12 10
 
    * - Gate
      - Pin
      - Ratio
      - Driver
+     - Distance (um)
+     - Driver joins on
+     - Estimate
    * - ``u_core.u_accum.u_acc0.u_macro``
-     - ``A_BIST_ADDR[5]``
+     - ``A_ADDR[4]``
      - 250.7
-     - ``sg13g2_buf_4``
+     - ``sg13g2_buf_8``
+     - 798
+     - TopMetal1
+     - 250.5
    * - ``u_core.u_thresh.u_store.u_ls1.u_macro``
-     - ``A_ADDR[6]``
+     - ``A_BIST_ADDR[7]``
      - 236.7
      - ``sg13g2_buf_8``
+     - 734
+     - Metal5
+     - 234.9
    * - ``u_core.u_labeler.u_eq_void.u_macro``
-     - ``A_BIST_ADDR[3]``
+     - ``A_BIST_ADDR[4]``
      - 226.8
      - ``sg13g2_buf_8``
+     - 679
+     - Metal4
+     - 225.2
    * - ``u_core.u_accum.u_acc0.u_macro``
-     - ``A_WEN``
+     - ``A_REN``
      - 219.4
      - ``sg13g2_buf_8``
+     - 759
+     - TopMetal2
+     - 252.1
    * - ``u_core.u_labeler.u_eq_void.u_macro``
-     - ``A_BIST_ADDR[5]``
+     - ``A_ADDR[5]``
      - 218.2
-     - ``sg13g2_buf_8``
-   * - ``u_core.u_labeler.u_eq_void.u_macro``
-     - ``A_ADDR[1]``
-     - 210.5
      - ``sg13g2_buf_4``
+     - 405
+     - Metal4
+     - 216.6
+   * - ``u_core.u_labeler.u_eq_void.u_macro``
+     - ``A_BIST_ADDR[1]``
+     - 210.5
+     - ``sg13g2_buf_8``
+     - 688
+     - Metal4
+     - 339.2
    * - ``u_core.u_thresh.u_store.u_ls1.u_macro``
      - ``A_DIN[6]``
      - 208.3
      - ``sg13g2_buf_2``
+     - 300
+     - TopMetal1
+     - 204.0
    * - ``u_core.u_thresh.u_store.u_ls1.u_macro``
-     - ``A_BIST_ADDR[5]``
+     - ``A_ADDR[5]``
      - 208.1
      - ``sg13g2_buf_8``
+     - 695
+     - Metal5
+     - 206.2
    * - ``u_core.u_thresh.u_store.u_ls1.u_macro``
      - ``A_DIN[36]``
      - 201.6
      - ``sg13g2_buf_2``
+     - 274
+     - Metal5
+     - 199.7
    * - ``_238933_`` (``sg13g2_a21oi_1``)
-     - an input
+     - ``A1``
      - 200.3
-     - not traced
+     - ``sg13g2_inv_1``
+     - 471
+     - Metal4
+     - 199.1
 
-The pins were found by matching each gate's x position to the nearest pin of the macro in the routed database
-(within 0.42 um), so the table names the likely pin, not one traced through the macro's layout. Three gates
-lie above 220 (250.7, 236.7 and 226.8).
+The driver is the one in run 17's final database, and the distance is the Manhattan distance from the pin to
+its driver in run 17's ``cts.odb``, before global routing and the repeaters that it adds. The cell input is
+``A1`` of ``_238933_``, the poly finger nearest the gate shape, on net ``_041933_``. That net runs 471 um from
+an ``sg13g2_inv_1`` (``_238928_``) to this input, with a second load beside the driver.
 
-Nothing has been changed. A fix puts an antenna diode (``sg13g2_antennanp``) beside each flagged macro input
-before global routing, or on the routed database as an ECO, and then needs a new sign-off run and a new run
-of this probe. It is open for the next release.
+Cause
+-----
+
+Every one of the ten nets is long, and its route climbs to a higher layer somewhere between the driver and the
+gate. Below that layer, the gate's side of the net holds no diffusion, so the strict deck counts all of the
+Metal2 to Metal5 on that side, plus the macro's own Metal2 behind the pin (8.6 to 13.9 um² on the address pins,
+a ratio of 43 to 69 before any routing). With 0.2 um wires, each micron of that wire adds about one to the
+ratio of a 0.2 um² gate. For example, ``A_ADDR[4]`` of ``u_acc0`` leaves the pin on Metal2, runs 179 um of
+Metal4 up to a TopMetal1 trunk and only there meets its driver, which gives 62 + 5 + 179 + 5 = 250.
+
+The estimate column repeats that sum from run 17's final database. For each layer it joins the net's wires
+and vias up to that layer, takes the part that holds the gate, and counts its metal until the driver joins.
+It comes within 2% of the deck for eight gates. It ignores the gate area of other loads on the same part, which
+is why it reads high for ``A_REN`` and ``A_BIST_ADDR[1]``. The cell input has no macro metal behind it and a
+gate of 0.24 um², and 198 um of Metal3 on its side of a Metal4 jump brings it to 200.
+
+The stock deck does not flag any of them because it credits the driver's diffusion to the whole net, and
+``check_antennas``, which takes the diffusion areas from the LEF, passed them too.
+
+Diodes at global routing
+------------------------
+
+``flow/antenna_diodes.tcl`` places an ``sg13g2_antennanp`` beside every input that could reach the limit. The
+query takes each input pin with a gate area in its LEF, on a net with one driver that is not a tie cell, and
+works out the ratio that the gate would reach if the whole direct wire to the nearest diffusion on its net
+(the driver or a diode already placed) lay on its side at 0.2 um:
+
+   ratio = (partial metal area + 0.2 um × Manhattan distance) / gate area
+
+The ten gates come to 281 to 856 on run 17's ``cts.odb`` (281 for ``A_DIN[36]``, 390 for the cell input), and
+the deck's ratios on the routed layout were 0.27 to 0.72 of those figures. A diode goes beside every input
+above 150. That is 1.9 times under the lowest of the ten and 2.6 times under the cell input, and an input
+below it would need more than a third of detour on its own side to reach 200.
+
+A macro pin's diode goes just outside the 40 um halo on the edge that holds the pin, and a cell's diode in
+the cell's row. Detailed placement then finds each a legal site. Along a crowded macro edge it can push a
+diode up to 40 um further, so the query runs again after each legalization, up to three times, and adds a
+diode where the moved one no longer keeps the ratio under 150. The stage reports its counts by macro and pin
+group, and lists every input that is still above 150. A diode protects its gate only if the router joins
+the two on a low layer, which is likely over a few microns but has not been checked on a routed layout.
+
+The stage first ran before the first global route and again after repair. On run 17's ``cts.odb`` it placed
+4,957 diodes (596 at SRAM inputs), placement stayed legal and global routing had no overflow, but
+``repair_design`` counted every diode against Liberty's fanout limit of 8::
+
+   [INFO RSZ-0035] Found 640 fanout violations.
+   [INFO RSZ-0038] Inserted 854 buffers in 854 nets.
+
+Setup repair then started from -2.385 ns and ended at -0.190 ns with 107 endpoints failing, where run 17
+ended at +0.117 ns. Sign-off sets antenna diodes aside in its fanout check, so those buffers served nothing.
+The second call also stopped the run, because one gate's new diode was pushed out of range in every round::
+
+   Error: grt.tcl, 55 antenna diodes after repair: still 1 gates above the threshold after 4 rounds
+
+A second try placed the diodes once, after setup and hold repair. It gave 5,005 diodes and no fanout buffers,
+but the cells that detailed placement pushed aside for them were never repaired again, and the stage ended
+at a worst setup slack of -0.94 ns (TNS -5.34 ns).
+
+The stage now runs after ``repair_design``, inside the incremental global route that follows it, so that
+setup and hold repair see the diodes and the cells they moved. It runs again inside the incremental route
+after timing repair, for the repeaters that it adds and the diodes that its legalization pushes away. An input
+that is still above 150 after three rounds is listed in the log rather than stopping the run.
+
+Global routing from run 17's clock tree
+---------------------------------------
+
+``make flow-grt`` ran on a copy of run 17's build, whose stamps left every stage before global routing as it
+was, on 8 threads. The first two columns below are the attempts described above, and the last is the flow
+as it stands. Figures come from each run's ``grt`` log.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * -
+     - Run 17
+     - Before global route
+     - After timing repair
+     - After ``repair_design``
+   * - Diodes from the stage
+     - none
+     - 4,957
+     - 5,005
+     - 5,012 and 76
+   * - Overflow, first global route
+     - 0
+     - 0
+     - 0
+     - 0
+   * - First global route
+     - 12:32
+     - 18:29
+     - 12:49
+     - 14:06
+   * - Buffers from ``repair_design``
+     - 170
+     - 854
+     - 170
+     - 170
+   * - Setup after ``repair_timing`` (ns)
+     - +0.117
+     - -0.190
+     - +0.117
+     - +0.161
+   * - ``repair_antennas``
+     - 61 diodes, 314 jumpers
+     - not reached
+     - 21 jumpers
+     - 1 diode, 26 jumpers
+   * - ``check_placement``, ``check_antennas``
+     - clean
+     - not reached
+     - clean
+     - clean
+   * - Worst setup, TNS, worst hold (ns)
+     - -0.02, -0.02, +0.12
+     - not reached
+     - -0.94, -5.34, +0.13
+     - +0.06, 0.00, +0.15
+   * - Stage time (s)
+     - 1,024
+     - stopped
+     - 1,061
+     - 1,273
+
+The last run placed 5,012 diodes after ``repair_design`` (574 at SRAM inputs, 4,438 at cell inputs, in two
+rounds of 4,956 and 56) and 76 after timing repair, 50 of them at the delay cells that hold repair added::
+
+   Antenna diodes after timing repair: 76 at a ratio above 150 (by round: 67 8 1)
+     left above 150 with no diode near: 1
+       u_core.u_labeler.u_lbl_line.u_macro/A_BIST_ADDR[7]              151
+
+Each of the ten gates of the table above has a diode on its net in the new ``grt.odb``, 44 to 76 um from the
+SRAM pins (the halo is 40 um) and 7.5 um from ``A1`` of ``_238933_``. One SRAM input is left at 151 by the
+stage's own measure, just over its threshold and well under 200. The first global route took longer in the
+last run than in run 17 on the same input, so its time varies with the load on the machine.
+
+Not checked
+-----------
+
+The diodes have not been through scan-shift hold repair, detailed routing, the ECO, sign-off or this probe.
+The stage is judged here by global routing alone, and a full build followed by ``make antenna-strict`` on its
+GDS must show that no gate is left over 200. The stage assumes that the router joins each diode to its gate
+on a low layer. Inputs of the output pads (``c2p``) have no gate area in the kit's LEF and are not judged.
