@@ -35,8 +35,9 @@ lint:
 	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 
-# Sign-off of the sources: lock, design description and the top-level bench
-signoff-function:
+# Sign-off of the sources: lock, design description and the top-level bench. The bond pad's model, which
+# the build writes, is among the macro models that the bench compiles.
+signoff-function: $(FLOW_BOND_PAD)
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # Constraints and taps on the placed database
