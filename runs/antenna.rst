@@ -9,7 +9,25 @@ in four lines, so that every gate is judged by ``Ant.b`` (the cumulative metal r
 200) unless a diode of over 0.16 um² sits on its net, and ``scripts/check_antenna_strict.py`` lists each
 flagged gate with the largest cumulative ratio that the deck attached to it. The check fails on any marker, on a
 KLayout failure and on a database it cannot read (``make antenna-strict-cases``). It is a probe outside
-sign-off, and it is stricter than the process needs wherever the driver is joined on a low metal.
+sign-off.
+
+What the process asks
+---------------------
+
+The kit's layout rules (SG13G2 Layout Rules, Rev. 0.4, section 7.1, Antenna Rules) set ``Ant.b`` at 200 for
+the cumulative metal area from Metal1 to TopMetal2 over the connected gate area without a protection diode,
+and ``Ant.e`` at 20,000 with one. The section's example (Figure 7.1) sums the layers one at a time, each
+over the gate area that the metal joins on that layer, so charge taken up while a layer is etched counts
+against the gates connected by then. The section does not say how a driver's output counts, but it
+recommends joining the antenna node to the driver's output on a low metal, or to a diode, to keep the ratio
+down. A driver or diode therefore protects a gate only from the layer on which it joins.
+
+The kit's deck builds the ratios layer by layer in the same way, but decides whether a gate has a diode from
+the finished net, where every driver's diffusion counts, and then holds every layer to ``Ant.e``. The strict
+copy asks for the diffusion (over 0.16 um², ``Ant.g``) on each layer's own net and counts that layer's metal
+only where none is joined yet, against ``Ant.b``. That is the reading of section 7.1, not a stricter one. It
+credits a diode in the same way as a driver, so a diode that the router joins only on a high layer protects
+nothing below it.
 
 Release GDS
 -----------
