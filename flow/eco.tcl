@@ -435,6 +435,39 @@ foreach line [split $cap_report \n] {
     lappend over_cap $inst
   }
 }
+
+# Pins over their slew limit: the net's driver is sized up like a capacitance miss. An SRAM input 203 um
+# from a sg13g2_buf_1, with its antenna diode, reached 0.610 ns against the macro's 0.595 on run 18.
+utl::teeStringBegin
+report_check_types -max_slew -violators
+set slew_report [utl::teeStringEnd]
+foreach line [split $slew_report \n] {
+  if {![string match {*(VIOLATED)} $line]} continue
+  if {![regexp {^(\S+)\s} $line -> name]} {
+    error "unread slew line: $line"
+  }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    error "no pin $name of the slew report"
+  }
+  set load [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  if {$load eq "NULL"} {
+    error "no instance of $name in the database"
+  }
+  if {[[$load getMaster] isPad]} continue
+  set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  if {[llength $drivers] != 1} {
+    error "slew miss at $name: [llength $drivers] drivers on its net"
+  }
+  set inst [$block findInst [get_full_name [get_cells -of_objects $drivers]]]
+  if {$inst eq "NULL"} {
+    error "no instance driving $name"
+  }
+  if {![[$inst getMaster] isPad]} {
+    lappend over_cap $inst
+    note "func: slew [lrange $line 1 2] at $name"
+  }
+}
 if {$unrouted == 0 && [llength $over_cap] == 0 && [sta::worst_slack_cmd max] >= 0
     && [sta::worst_slack_cmd min] >= 0} {
   note "func: nothing to repair, route.odb passes through unchanged"
@@ -446,8 +479,8 @@ remove_fillers
 global_route -start_incremental
 set masters [instance_masters]
 
-# Capacitance misses on core cells: the driver takes the next drive strength of its family. The output
-# pads are left out, since their board load is judged against their delay tables.
+# Capacitance and slew misses on core cells: the driver takes the next drive strength of its family. The
+# output pads are left out, since their board load is judged against their delay tables.
 foreach inst [lsort -unique $over_cap] {
   set master [[$inst getMaster] getName]
   if {![regexp {^(.*)_(\d+)$} $master -> family drive]} {
@@ -467,7 +500,7 @@ foreach inst [lsort -unique $over_cap] {
   }
   set name [lindex [lsort -integer -index 0 $stronger] 0 1]
   replace_cell [sta::find_instance [$inst getName]] [lindex [get_lib_cells */$name] 0]
-  note "func: [$inst getName] from $master to $name for its load"
+  note "func: [$inst getName] from $master to $name for its load or slew"
 }
 
 # Sizing first; buffers only where sizing cannot close a path. Delay cells stay as they are: the setup
