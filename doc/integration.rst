@@ -2,8 +2,8 @@ Chenille-BVM integration notes
 ==============================
 
 Chenille-BVM is a flat 2,904 um square die with 64 pads, sixteen on each side, in the kit's I/O ring. Every
-port has its pin on a 70 um bond pad in TopMetal2, and the sealed and filled GDS holds the seal ring and all
-metal fill. The chip takes pixels on a forwarded clock from the west and south, sends records on a forwarded
+port has its pin on a 70 um bond pad in TopMetal2, 7 um outside its I/O cell and joined to the cell's pad
+pin by a TopMetal2 bridge, and the sealed and filled GDS holds the seal ring and all metal fill. The chip takes pixels on a forwarded clock from the west and south, sends records on a forwarded
 clock from the east and north, and is set up and read over SPI on the north side. These notes are for the
 team that puts the die in its package and on the board. The pins and registers are specified in
 ``doc/interface.rst``, and the pad list with board timing is ``handoff/pads.rst``.
@@ -205,10 +205,11 @@ Hand-off files
 ``make handoff`` builds every view from the final database into ``build/flow/handoff``, and
 ``make handoff-check`` holds them to the GDS and the database. The small text views (LEF, SDC and Liberty)
 are committed under ``handoff/`` by ``make handoff-commit-views``, which runs the checks first, and each
-carries a first line naming its generator and run. The committed views come from run 17, the clean build of
-release 1.0, and every ``make signoff`` builds them again and compares them (``[[rebuilt]]`` in
-``signoff/chenille.toml``). The hand-off checks passed on the final database of run 17. The README gives the
-sizes and checksums of run 17's GDS, netlists and parasitics, which are built and not committed.
+carries a first line naming its generator and run. The committed views come from run 19, the clean build of
+release 1.1, and every ``make signoff`` builds them again and compares them (``[[rebuilt]]`` in
+``signoff/chenille.toml``). The hand-off checks passed on the final database of run 19. The README gives the
+sizes and checksums of run 19's GDS, netlists and parasitics, which are built and not committed. In the LEF,
+each signal port's pin is the whole bond pad cell, the 70 um pad and its 7 um bridge.
 
 .. list-table::
    :header-rows: 1
