@@ -269,18 +269,17 @@ antenna diode dropped and a missing file for the netlist check.
 Known limits
 ------------
 
-The chip is signed off (run 17, ``runs/release.rst``), with nothing on the sign-off's pending list. What
-remains are limits of the design itself and of the checks that were run:
+The chip is signed off (release 1.1, run 19, ``runs/release-1.1.rst``), with nothing on the sign-off's
+pending list. What remains are limits of the design itself and of the checks that were run:
 
-* The kit's extra DRC rules, which the sign-off leaves out at this size, find 712 markers in two recommended
-  rules at the bond pads and none elsewhere (``runs/drc_extra.rst``). ``Pad.kR`` counts the TopVia2 squares
-  under each pad opening in the bond pad's own layout. ``Pad.d1R`` finds each opening 8.14 um from the
-  Activ of its I/O cell and 10.97 um from that of the I/O fillers, against a recommended 11.2 um. Neither is
-  fixed in this release. The main rules and density are clean.
-* The kit's antenna deck made strict (``make antenna-strict``, a probe outside sign-off) finds nine SRAM input
-  pins and one standard cell input whose cumulative antenna ratio is 200.3 to 250.7 against 200
-  (``runs/antenna.rst``). Sign-off's antenna check passes them. Antenna diodes beside those macro inputs would
-  clear them, and are not in this release.
+* The kit's extra DRC rules, which the sign-off leaves out at this size, have no full result on release 1.1.
+  Their run on the release layout was killed for want of memory and not repeated. A trial of the new pad ring
+  found no marker at the pads (``runs/drc_extra.rst``).
+* The strict antenna probe (``make antenna-strict``) passes on the release layout, with the highest
+  cumulative ratio at 188.0 against 200 (``runs/antenna.rst``). It is a probe outside sign-off.
+* Register skew at the slow corner is 0.653 ns against the 0.7 ns limit, 0.091 ns more than release 1.0,
+  because a clock net of the threshold unit's gated branch came out of routing longer beside the antenna
+  diodes (``runs/release-1.1.rst``).
 * The scan flush with the signed-off delays (``make scan-flush-sdf``) runs by hand at the slow and fast
   corners, outside sign-off, and Icarus simulates no timing checks. Shift margins rest on the sign-off's
   static timing in the ``shift`` mode.

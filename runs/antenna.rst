@@ -277,10 +277,34 @@ SRAM pins (the halo is 40 um) and 7.5 um from ``A1`` of ``_238933_``. One SRAM i
 stage's own measure, just over its threshold and well under 200. The first global route took longer in the
 last run than in run 17 on the same input, so its time varies with the load on the machine.
 
+The release layout
+------------------
+
+The full builds of release 1.1 ran the stage as it stands. Run 18 placed 5,012 diodes after ``repair_design``
+and 76 after timing repair, as on run 17's tree, and its final database holds 5,092 diodes (5,088 from the
+stage and 4 from ``repair_antennas``, against 130 from ``repair_antennas`` alone in run 17). Run 19, the
+release build, streams the same GDS as run 18 with its ECO change (``make gds-same``,
+``runs/release-1.1.rst``). ``make antenna-strict`` found nothing on either::
+
+   make antenna-strict ANTENNA_STRICT_GDS=<run 18>/build/flow/final/chenille_chip.gds
+   check_antenna_strict: PASS (no marker in 31 rules)
+   make antenna-strict ANTENNA_STRICT_GDS=<run 18, ECO change>/build/flow/final/chenille_chip.gds
+   check_antenna_strict: PASS (no marker in 31 rules)
+
+They took 35 and 38 minutes. To see how close the layout comes to the limit, the strict deck ran once more by
+hand on the release GDS with ``Ant_b`` set to 100 in copies of the kit's rule files (36 minutes, 3.8 GiB).
+It flagged 256 gate shapes, and the highest cumulative ratio was 188.0::
+
+   check_antenna_strict: FAIL (1330 markers on 256 gate shapes)
+      188.0  polygon: (1786.35,2215.67;1786.35,2216.41;1786.48,2216.41;1786.48,2215.67)  Ant.b_Metal3 ...
+
+So the release layout keeps every gate under 200 by the strict reading, with 6% to spare at the worst.
+
 Not checked
 -----------
 
-The diodes have not been through scan-shift hold repair, detailed routing, the ECO, sign-off or this probe.
-The stage is judged here by global routing alone, and a full build followed by ``make antenna-strict`` on its
-GDS must show that no gate is left over 200. The stage assumes that the router joins each diode to its gate
-on a low layer. Inputs of the output pads (``c2p``) have no gate area in the kit's LEF and are not judged.
+The diodes are credited by the probe only from the layer on which the router joins them, and the probe
+passed, so no gate relies on a diode joined too high. The stage's own estimate was not compared gate by
+gate with the probe's ratios on the release layout. Inputs of the output pads (``c2p``) have no gate area
+in the kit's LEF and are not judged by the stage. The diodes on clock nets and the clock route that
+lengthened near them are described in ``runs/release-1.1.rst``.

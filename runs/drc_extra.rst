@@ -11,7 +11,57 @@ check judges them on the same GDS. The runner always adds its small ``forbidden`
 fails on any marker, on a run that did not end, and on a database or log that it cannot read, and ``make
 drc-extra-cases`` shows each of those failures on hand-written inputs.
 
-Release GDS
+Release 1.1
+-----------
+
+Release 1.1 replaces the bond pad (``flow/bondpad.py``, ``doc/floorplan.rst``). The new pad has TopMetal2
+alone, so no TopVia2 lies under its opening, and it stands 7 um further out, joined to the I/O cell by a
+TopMetal2 bridge, so that the opening keeps 15.1 um from the I/O cell's Activ.
+
+``make drc-extra`` started on the release layout (run 19's GDS, by way of the build that ``make gds-same``
+shows equal to it) and was killed by the kernel for want of memory after 2 h 25 min, while two sign-off runs
+shared the machine (``runs/release-1.1.rst``). It was not run again, so the extra rules have no full result on
+release 1.1.
+
+The new pad was first judged on a trial layout: run 17's final database with every bond pad swapped for the
+new cell and moved 7 um out by a one-off script, streamed, sealed and filled by the flow's own steps. Windows
+of 700 um at two opposite corners of the die, each holding a corner cell, two pads of each side and part of
+the core, ran through the extra deck and the main deck in flat mode. Every marker lay within 25 um of the
+two edges where the window cut through the layout, on shapes that the cut left narrow or open, and none
+away from them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - Window and deck
+     - Time (s)
+     - Markers
+     - Away from the cut edges
+   * - southwest, extra deck
+     - 631
+     - 1,648
+     - none
+   * - southwest, main deck
+     - 508
+     - 2,261
+     - none
+   * - northeast, extra deck
+     - 542
+     - 1,108
+     - none
+   * - northeast, main deck (pad, TopMetal2, passivation, seal ring)
+     - 39
+     - 1
+     - none
+
+Sign-off's drc check on the whole trial layout then failed on ``M2.j``: without the platform pad's stacked
+plates, Metal2 covered 32.0% of the die against 35%. ``flow/fill.py`` now fills Metal1 to Metal5 under the
+pads and up to 1 um from them, which brought Metal2 to 36.4%. On the refilled trial layout sign-off's drc check
+passed and set nothing aside, where it had set aside 772 ``Pad.fR`` markers on every earlier layout, and the
+southwest window was clean again away from its cut edges (549 s and 236 s).
+
+Release 1.0
 -----------
 
 The run was made on run 15's GDS (``build/flow/final/chenille_chip.gds``, 156,170,582 bytes)::
@@ -65,8 +115,8 @@ and from ``check_drc_extra.py``::
         712  total over 292 rules in 1 databases, 0 set apart
    check_drc_extra: FAIL (712 markers in 2 rules: Pad.d1R, Pad.kR)
 
-The markers
------------
+The markers of release 1.0
+--------------------------
 
 Every marker lies on a bond pad, in the bond pad cell or between it and the kit's I/O cell that it sits on.
 Both rules are recommended rules (their names end in R), and neither is counted by sign-off. ``flow/floorplan.tcl``
@@ -99,8 +149,8 @@ bond pad clears it. The kit's bond pad generator can draw a pad without the stac
 parameter), which would then need a LEF and a GDS of its own. ``Pad.d1R`` needs the openings 3.06 um further
 out. Since the bond pad joins the I/O cell only by abutment, moving it out needs a 3.06 um bridge on TopMetal2
 (and TopMetal1) across the gap at every pad, and the opening then lies 32.7 um from the seal ring instead of
-35.7 um, still above the 25 um that ``Pad.dR`` recommends. Both are changes to the pad ring that need a new
-layout and a new sign-off run, and are left for a later release.
+35.7 um, still above the 25 um that ``Pad.dR`` recommends. Release 1.1 made both changes, with the gap
+widened to 7 um so that the bridge alone gives the exit metal of ``Pad.fR``.
 
 Earlier runs
 ------------

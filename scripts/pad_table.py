@@ -42,7 +42,7 @@ def centre(box):
 
 def bond_centre(box, side):
     """Centre of the bond pad's square at the cell's outer end, beyond the bridge to the I/O cell."""
-    half = min(box.dx(), box.dy()) / 2
+    half = min(box.getDX(), box.getDY()) / 2
     x, y = centre(box)
     if side == "south":
         y = box.yMin() + half
@@ -334,7 +334,8 @@ def write(args, ring, directions, domain, rows, drives, load, transition, result
     text += paragraph(
         "Chenille-BVM sits in a ring of 64 pads, sixteen on each side. Every port has its pin on a 70 um bond pad "
         "in TopMetal2, 7 um outside its I/O cell and joined to the cell's pad pin by a TopMetal2 bridge of the pad's "
-        "width. The pad has no metal or via below TopMetal2. Positions count from the west end of the south and north sides and "
+        "width. The pad itself has no metal or via below TopMetal2, and only floating fill lies under it. "
+        "Positions count from the west end of the south and north sides and "
         "from the south end of the west and east sides, and x and y give the bond pad centre in um from the die's "
         f"southwest corner. The figures come from the layout of {args.run} and its sign-off timing.")
     text += ["Pads", "----", ""]
