@@ -274,7 +274,8 @@ pending list. What remains are limits of the design itself and of the checks tha
 
 * The kit's extra DRC rules, which the sign-off leaves out at this size, have no full result on release 1.1.
   Their run on the release layout was killed for want of memory and not repeated. A trial of the new pad ring
-  found no marker at the pads (``runs/drc_extra.rst``).
+  found no marker at the pads, and the deck run on 25 overlapping windows of the release layout found none
+  away from the window cuts (``runs/drc_extra.rst``).
 * The strict antenna probe (``make antenna-strict``) passes on the release layout, with the highest
   cumulative ratio at 188.0 against 200 (``runs/antenna.rst``). It is a probe outside sign-off.
 * Register skew at the slow corner is 0.653 ns against the 0.7 ns limit, 0.091 ns more than release 1.0,

@@ -21,7 +21,8 @@ TopMetal2 bridge, so that the opening keeps 15.1 um from the I/O cell's Activ.
 ``make drc-extra`` started on the release layout (run 19's GDS, by way of the build that ``make gds-same``
 shows equal to it) and was killed by the kernel for want of memory after 2 h 25 min, while two sign-off runs
 shared the machine (``runs/release-1.1.rst``). It was not run again, so the extra rules have no full result on
-release 1.1.
+release 1.1. As a probe in its place, the deck ran in flat mode on 25 overlapping windows of the release GDS
+and found no marker away from the window cuts (``runs/release-1.1.rst``).
 
 The new pad was first judged on a trial layout: run 17's final database with every bond pad swapped for the
 new cell and moved 7 um out by a one-off script, streamed, sealed and filled by the flow's own steps. Windows

@@ -175,12 +175,21 @@ as it must::
 Its ``forbidden`` and ``pin`` tables ended clean. Running the two sign-offs side by side beside it took the
 memory that it needed, and a second run of about three hours did not fit in the time left.
 
+In its place, as a probe and not as the target's result, the extra deck ran in flat mode on the release GDS cut
+into 25 windows of 580.8 um, each cut 40 um wider on every side that lies inside the die, five windows at a
+time (52 minutes). A marker counts if it lies inside its window's own square and away from the cut. Every
+window's three tables ran to their end, and no marker counted, in any rule. The windows cut through shapes
+and left between 900 and 2,100 markers each in the 40 um margins, which are not counted. The same window at the southwest corner of run 17's GDS, as a control, found the 576
+``Pad.kR`` and 12 ``Pad.d1R`` markers of its four pads, so the windows do see the old faults. Rules that need
+more than 40 um of context are not covered as the whole-die run covers them.
+
 What failed or went unchecked
 -----------------------------
 
 * ``make drc-extra`` on the release layout was killed and not repeated, so the extra rules' result for
-  release 1.1 is open. The trial layout and windows in ``runs/drc_extra.rst`` are the evidence that the new
-  pad clears ``Pad.kR``, ``Pad.d1R`` and ``Pad.fR``.
+  release 1.1 is open. The windowed probe above and the trial layout in ``runs/drc_extra.rst`` are the
+  evidence that the new pad clears ``Pad.kR``, ``Pad.d1R`` and ``Pad.fR``. The windowing script was a one-off
+  and is not in the repository.
 * The clock skew grew by 0.091 ns at the slow corner for the reasons above, and was not brought back.
 * The scan flush with signed-off delays (``make scan-flush-sdf``) was not run on release 1.1. ``make signoff``
   ran the flush without delays, on all eight chains, and passed.

@@ -62,7 +62,7 @@ Release 1.1 changed the pad ring and the antenna protection of release 1.0, and 
 | supply current density | within the technology LEF's DC limits | every solver segment matched and within its limit, worst 84.4% (a Metal1 rail) | `make check-current-density`, run 19 |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no violation among 178 supply lines | `make check-tm2`, run 19 |
 | DRC, LVS, antennas, routing | clean | 0 markers (the kit's main rules and density, nothing set aside), LVS clean, no antenna or router violation | run 19 |
-| kit's extra DRC rules | clean | not judged on the release layout: `make drc-extra` was killed by the kernel for want of memory after 2 h 25 min, no full result | `make drc-extra`, release GDS (runs/drc_extra.rst) |
+| kit's extra DRC rules | clean | not judged on the release layout: `make drc-extra` was killed by the kernel for want of memory after 2 h 25 min, no full result; the same deck on 25 overlapping windows of the release GDS, a probe, found no marker away from the cuts | `make drc-extra`, release GDS (runs/drc_extra.rst) |
 | antenna ratio, strict reading (probe outside sign-off) | Ant.b cumulative ratio at most 200 | no marker; highest ratio 188.0 (a run with the limit set to 100) | `make antenna-strict`, release GDS |
 | electrical | Liberty limits | pass in every mode and corner | run 19 |
 | crossings | every crossing listed with its scheme | pass | run 19 |
@@ -96,7 +96,8 @@ and held to every build by `[[rebuilt]]`, the pad list from run 19, the release 
 
 Open: `make drc-extra` did not finish on the release 1.1 layout. It ran beside run 19 and its release run and
 was killed by the kernel for want of memory after 2 h 25 min, and there was no time left to run it again
-alone (it needs about three hours and 13 GiB). The register skew rose from 0.562 to 0.653 ns at
+alone (it needs about three hours and 13 GiB). As a probe in its place, the extra deck ran on 25 overlapping
+windows of the release GDS and found no marker away from the window cuts. The register skew rose from 0.562 to 0.653 ns at
 the slow corner because one clock net of the threshold unit's gated branch was routed longer beside the
 diodes, and diodes went onto seven more clock nets; it stays under the 0.7 ns limit and is not fixed
 ([runs/release-1.1.rst](runs/release-1.1.rst)). The scan flush with signed-off delays was not repeated on
