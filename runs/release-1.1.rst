@@ -179,7 +179,8 @@ In its place, as a probe and not as the target's result, the extra deck ran in f
 into 25 windows of 580.8 um, each cut 40 um wider on every side that lies inside the die, five windows at a
 time (52 minutes). A marker counts if it lies inside its window's own square and away from the cut. Every
 window's three tables ran to their end, and no marker counted, in any rule. The windows cut through shapes
-and left between 797 and 6,927 markers a window in the 40 um margins, which are not counted. The same window at the southwest corner of run 17's GDS, as a control, found the 576
+and left between 797 and 6,927 markers a window in the 40 um margins, which are not counted.
+The same window at the southwest corner of run 17's GDS, as a control, found the 576
 ``Pad.kR`` and 12 ``Pad.d1R`` markers of its four pads, so the windows do see the old faults. Rules that need
 more than 40 um of context are not covered as the whole-die run covers them.
 
