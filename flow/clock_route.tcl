@@ -8,6 +8,12 @@
 # left out, and the detailed router then shares the tracks, as it does for the nets that the repair stages
 # route on their own.
 #
+# The nets go first onto Metal5 and TopMetal1, whose vertical wire has a fortieth of Metal4's resistance per
+# micron (flow/layer_rc.tcl); those that then take over 1.5 times their pin box go again with Metal4 added, so
+# that they have a second vertical layer. Given Metal4 for every net (run 20), the router put nearly all the
+# vertical clock wire on Metal4, the cheaper layer to reach, and pix_clk's tree below its mux carried 0.14 ns
+# more insertion at the slow corner than with TopMetal1 (release 1.0).
+#
 # An upper net is a clock net whose loads are all clock buffers (the leaf nets reach registers, gates and
 # macros on the signal layers). The incremental router only takes up a net whose pins have changed, so one
 # load of each is disconnected for a first round and connected again for a second. A net's route is measured
@@ -17,7 +23,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $flow_threads
 
 read_db [file join $flow_build grt.odb]
-set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_tree_layer_min-$clock_layer_max
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_route_layer_min-$clock_layer_max
 foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -91,31 +97,36 @@ foreach net [$block getNets] {
 }
 set over_before [route_summary before $upper]
 
-# First round: one load of each net off
-set parked {}
-global_route -start_incremental
-foreach net $upper {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend parked [list $iterm $net]
-      $iterm disconnect
-      break
+# Routes the nets again: a first round with one load of each off, a second with the loads back on
+proc route_again {nets} {
+  set parked {}
+  global_route -start_incremental
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend parked [list $iterm $net]
+        $iterm disconnect
+        break
+      }
     }
   }
+  global_route -end_incremental
+  global_route -start_incremental
+  foreach entry $parked {
+    lassign $entry iterm net
+    $iterm connect $net
+  }
+  global_route -end_incremental
 }
-global_route -end_incremental
+route_again $upper
+set over_top [route_summary top $upper]
 
-# Second round: the loads back on their nets
-global_route -start_incremental
-foreach entry $parked {
-  lassign $entry iterm net
-  $iterm connect $net
-}
-global_route -end_incremental
-
+# The nets that went round, again with Metal4 among their layers
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_tree_layer_min-$clock_layer_max
+route_again $over_top
 set over_after [route_summary after $upper]
-foreach net [lsort -unique [concat $over_before $over_after]] {
+foreach net [lsort -unique [concat $over_before $over_top $over_after]] {
   set name [$net getName]
-  puts [format "  %-52s %5.2f -> %5.2f" $name [set ::ratio_before($name)] [set ::ratio_after($name)]]
+  puts [format "  %-52s %5.2f -> %5.2f -> %5.2f" $name [set ::ratio_before($name)] [set ::ratio_top($name)] [set ::ratio_after($name)]]
 }
 write_db [file join $flow_build grt_clock.odb]

@@ -20,6 +20,7 @@ FLOW_TREE := $(FLOW_BUILD)/cts_tree.odb
 FLOW_CTS := $(FLOW_BUILD)/cts.odb
 FLOW_GRT := $(FLOW_BUILD)/grt.odb
 FLOW_CLOCK_ROUTE := $(FLOW_BUILD)/grt_clock.odb
+FLOW_CLOCK_PADS := $(FLOW_BUILD)/grt_clock_pads.odb
 FLOW_SHIFT_HOLD := $(FLOW_BUILD)/grt_shift.odb
 FLOW_ROUTED := $(FLOW_BUILD)/route.odb
 FLOW_ECO := $(FLOW_BUILD)/eco.odb
@@ -160,9 +161,16 @@ $(FLOW_STAMPS)/clock_route: $(FLOW_GRT) FORCE
 $(FLOW_CLOCK_ROUTE): $(FLOW_STAMPS)/clock_route
 	$(call flow_run,clock_route,env $(FLOW_ENV) $(FLOW_OPENROAD) flow/clock_route.tcl)
 
+# The clock pads' nets routed again on the top metals
+$(FLOW_STAMPS)/clock_pads: $(FLOW_CLOCK_ROUTE) FORCE
+	$(call flow_stamp,$(FLOW_SETTINGS) flow/clock_pads.tcl $(FLOW_CLOCK_ROUTE),$(FLOW_THREADS))
+
+$(FLOW_CLOCK_PADS): $(FLOW_STAMPS)/clock_pads
+	$(call flow_run,clock_pads,env $(FLOW_ENV) $(FLOW_OPENROAD) flow/clock_pads.tcl)
+
 # Hold repair in scan shift
-$(FLOW_STAMPS)/shift_hold: $(FLOW_CLOCK_ROUTE) FORCE
-	$(call flow_stamp,$(FLOW_SETTINGS) flow/shift_hold.tcl $(FLOW_CONSTRAINTS) $(FLOW_CLOCK_ROUTE),$(FLOW_THREADS))
+$(FLOW_STAMPS)/shift_hold: $(FLOW_CLOCK_PADS) FORCE
+	$(call flow_stamp,$(FLOW_SETTINGS) flow/shift_hold.tcl $(FLOW_CONSTRAINTS) $(FLOW_CLOCK_PADS),$(FLOW_THREADS))
 
 $(FLOW_SHIFT_HOLD): $(FLOW_STAMPS)/shift_hold
 	$(call flow_run,shift_hold,env $(FLOW_ENV) $(FLOW_OPENROAD) flow/shift_hold.tcl)

@@ -82,14 +82,17 @@ set signal_layer_min Metal2
 set signal_layer_max TopMetal2
 set clock_layer_min Metal2
 set clock_layer_max TopMetal1
-# Clock nets above the leaves: the trunk and the tree's upper levels. They route on Metal4 to TopMetal1, so
-# that they have two vertical layers. With Metal5 and TopMetal1 alone, TopMetal1 (2.28 um pitch, a third of it
-# under the supply straps) was their only vertical layer, and the upper nets of the threshold unit's gated tree,
-# which cross the line-store SRAMs, competed for it. Routed again among the 671 upper clock nets alone, 11 of
-# them took over 1.5 times their pin box, clknet_5_1__leaf_u_core.u_thresh.gated_clk 1.92; with Metal4 added, 2
-# did (1.56 and 1.58), and that net took 1.12 (runs/release-1.1.rst). Metal4 has Metal5's resistance and capacitance
-# (flow/layer_rc.tcl), which the tree builder's estimate already assumes.
+# Clock nets above the leaves: the trunk and the tree's upper levels. Global routing and the repair stages give
+# them Metal4 to TopMetal1, so that they have two vertical layers. With Metal5 and TopMetal1 alone, TopMetal1
+# (2.28 um pitch, a third of it under the supply straps) was their only vertical layer, and the upper nets of
+# the threshold unit's gated tree, which cross the line-store SRAMs, competed for it. Routed again among the 671
+# upper clock nets alone, 11 of them took over 1.5 times their pin box, clknet_5_1__leaf_u_core.u_thresh.gated_clk
+# 1.92; with Metal4 added, 2 did (1.56 and 1.58), and that net took 1.12 (runs/release-1.1.rst). Metal4 has
+# Metal5's resistance and capacitance (flow/layer_rc.tcl), which the tree builder's estimate already assumes.
 set clock_tree_layer_min Metal4
+# The clock routing stage (flow/clock_route.tcl) routes the upper nets on Metal5 and TopMetal1 first, for
+# TopMetal1's low resistance, and gives Metal4 only to the nets that then go round
+set clock_route_layer_min Metal5
 
 proc flow_read_libraries {corners} {
   foreach corner $corners {
