@@ -36,7 +36,13 @@ foreach lef $lef_files {
 # driver), which leaves a quarter of the limit for detours on the gate's side.
 set antenna_ratio_threshold 150.0
 set antenna_wire_width_um 0.2
+# Diode names continue after those that an earlier stage placed
 set antenna_diode_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^antenna_input_(\d+)$} [$inst getName] -> number] && $number >= $antenna_diode_count} {
+    set antenna_diode_count [expr {$number + 1}]
+  }
+}
 
 proc antenna_pin_xy {iterm} {
   lassign [$iterm getAvgXY] found x y

@@ -63,6 +63,12 @@ puts "Scan inputs split from their capture paths: $split"
 # runs/correlation.rst)
 repair_timing -hold -hold_margin 0.15 -max_buffer_percent 5
 detailed_placement
+
+# The hold buffers make new nets, which the antenna diode query of global routing never saw: the trial build of
+# 5e6c498 routed one, from hold36013 to scan_in_split_436004 170 um away, on 180 um of Metal2 that only Metal3
+# joined to its driver, and the strict antenna probe read a ratio of 200.02 at that gate (limit 200)
+source [file join $flow_root flow antenna_diodes.tcl]
+place_antenna_diodes "after shift hold repair"
 global_route -end_incremental -congestion_report_file [file join $report_dir congestion_shift_hold.rpt]
 
 estimate_parasitics -global_routing
