@@ -477,6 +477,62 @@ foreach line [split $slew_report \n] {
     note "func: slew [lrange $line 1 2] at $name"
   }
 }
+# Drivers within 3% of their capacitance limit are sized up too, by the net's largest total capacitance over
+# the corners and edges. The check above takes the figure that the timing uses, and a net that this step routes
+# again, or that moves over a changed cell, can come back longer: on the trial build of 1e7d20c, place27096
+# (sg13g2_buf_1), 600 um from its loads, had 0.3000 to 0.3002 pF before the ECO and passed the check, came out
+# at 0.3025 pF against its 0.3 pF limit, and sign-off's electrical check failed it. The limits are the standard
+# cells' own, read from their Liberty.
+set cap_margin 0.03
+array set cap_limit {}
+foreach lib $lib_files(slow) {
+  if {![string match *sg13g2_stdcell* [file tail $lib]]} continue
+  set stream [open $lib]
+  set cell ""
+  set port ""
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> cell]} continue
+    if {[regexp {^\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> port]} continue
+    if {[regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value] && $cell ne ""} {
+      set cap_limit($cell/$port) $value
+    }
+  }
+  close $stream
+}
+if {[array size cap_limit] == 0} {
+  error "no capacitance limit read from the standard cell Liberty"
+}
+set near_cap 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      break
+    }
+  }
+  if {$driver eq ""} continue
+  set key [[[$driver getInst] getMaster] getName]/[[$driver getMTerm] getName]
+  if {![info exists cap_limit($key)]} continue
+  utl::redirectStringBegin
+  report_net -digits 4 [$net getName]
+  set report [utl::redirectStringEnd]
+  # One figure, or the least and the most over the corners
+  set number {[0-9.]+(?:[eE][+-]?[0-9]+)?}
+  if {![regexp "Total capacitance:\\s*($number)(?:-($number))?\\s" $report -> low high]} {
+    error "no total capacitance for net [$net getName]: $report"
+  }
+  set total [expr {$high ne "" ? $high : $low}]
+  if {$total > (1.0 - $cap_margin) * $cap_limit($key)} {
+    lappend over_cap [$driver getInst]
+    incr near_cap
+    note [format "func: %s at %.4f pF, within %.0f%% of its limit %.3f" [[$driver getInst] getName] $total \
+      [expr {100 * $cap_margin}] $cap_limit($key)]
+  }
+}
+note "func: $near_cap drivers within [expr {round(100 * $cap_margin)}]% of their capacitance limit"
+
 if {$unrouted == 0 && [llength $over_cap] == 0 && [sta::worst_slack_cmd max] >= 0
     && [sta::worst_slack_cmd min] >= 0} {
   note "func: nothing to repair, route.odb passes through unchanged"

@@ -143,11 +143,12 @@ own-checks-cases: check-clock-tree-cases check-tm2-cases check-current-density-c
 # small forbidden and pin tables in any case. The antenna deck is a table of its own, and sign-off's antenna check
 # covers the routed nets. Deep mode keeps the hierarchy, because in flat mode the extra deck grew to 29 GB on run
 # 13's GDS and was killed after two hours. The runner hands --density_thr to every table as its KLayout thread
-# count, so 1 keeps the run at --mp processes.
+# count, so 1 keeps the run at --mp processes; DRC_EXTRA_THREADS gives each table more.
 DRC_EXTRA_GDS ?= $(GDS_FILLED)
 DRC_EXTRA_TOP ?= chenille_chip
 DRC_EXTRA_DIR ?= build/drc_extra
 DRC_EXTRA_PROCESSES := 3
+DRC_EXTRA_THREADS := 1
 DRC_EXTRA_CHECK := $(PYTHON_EXE) scripts/check_drc_extra.py
 
 .PHONY: drc-extra drc-extra-cases
@@ -157,7 +158,7 @@ drc-extra:
 	rm -rf $(DRC_EXTRA_DIR)
 	mkdir -p $(DRC_EXTRA_DIR)
 	/usr/bin/time -v -o $(DRC_EXTRA_DIR)/time.txt $(PYTHON_EXE) $(GDS_KIT_DRC) --path=$(DRC_EXTRA_GDS) \
-	  --topcell=$(DRC_EXTRA_TOP) --run_dir=$(DRC_EXTRA_DIR) --mp=$(DRC_EXTRA_PROCESSES) --density_thr=1 \
+	  --topcell=$(DRC_EXTRA_TOP) --run_dir=$(DRC_EXTRA_DIR) --mp=$(DRC_EXTRA_PROCESSES) --density_thr=$(DRC_EXTRA_THREADS) \
 	  --run_mode=deep --no_feol --no_beol --no_offgrid --no_angle --no_density > $(DRC_EXTRA_DIR)/console.log 2>&1; \
 	$(DRC_EXTRA_CHECK) $(DRC_EXTRA_DIR) --layout $(DRC_EXTRA_GDS) --top $(DRC_EXTRA_TOP) --runner-status $$? | tee $(DRC_EXTRA_DIR)/markers.txt; \
 	exit $${PIPESTATUS[0]}
