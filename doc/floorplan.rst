@@ -235,10 +235,13 @@ The ``clk`` tree is built after placement in ``flow/cts.tcl``. A trunk of ``sg13
 700 um apart runs from the pad east along the core's south edge, clear of the west SRAM band, and then north
 to the core centre. Its nets carry a double-width, double-spacing rule, and the global router keeps them, with
 every tree net that clocks no register directly, on Metal4 to TopMetal1 (Metal4 and TopMetal1 vertical,
-Metal5 horizontal; with TopMetal1 as their only vertical layer the upper nets went around one another where
-they cross the line-store SRAMs). After global routing those upper nets are routed again on a map that holds
-only themselves, so that no signal takes the one TopMetal1 track that a clock net needs over an SRAM
-(``flow/clock_route.tcl``, ``runs/release-1.1.rst``). The last trunk buffer stands at the
+Metal5 horizontal). After global routing those upper nets are routed again on a map that holds only
+themselves, so that no signal takes the one TopMetal1 track that a clock net needs over an SRAM
+(``flow/clock_route.tcl``, ``runs/release-1.1.rst``): first on Metal5 and TopMetal1, whose vertical wire has
+a fortieth of Metal4's resistance, and then, for the few that go round one another where they cross the
+line-store SRAMs, again with Metal4. The nets from the pix_clk and spi_sclk pads to their trees, which the
+router counts among the signals, are routed again on TopMetal1 and TopMetal2 alone (``flow/clock_pads.tcl``),
+since the input pad's core-side driver is weak and the pix_clk net crosses 1.1 mm of the die. The last trunk buffer stands at the
 centre and feeds every sink except the four clock gates and the two clock muxes. The gates hang on a branch
 that leaves the trunk one stage earlier, so that the gate's own delay is made up and gated registers see
 about the same latency as free ones. Each gate and mux is moved to the middle of the registers it drives
