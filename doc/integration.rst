@@ -205,10 +205,10 @@ Hand-off files
 ``make handoff`` builds every view from the final database into ``build/flow/handoff``, and
 ``make handoff-check`` holds them to the GDS and the database. The small text views (LEF, SDC and Liberty)
 are committed under ``handoff/`` by ``make handoff-commit-views``, which runs the checks first, and each
-carries a first line naming its generator and run. The committed views come from run 20, the clean build of
+carries a first line naming its generator and run. The committed views come from run 21, the clean build of
 release 1.1, and every ``make signoff`` builds them again and compares them (``[[rebuilt]]`` in
-``signoff/chenille.toml``). The hand-off checks passed on the final database of run 20. The README gives the
-sizes and checksums of run 20's GDS, netlists and parasitics, which are built and not committed. In the LEF,
+``signoff/chenille.toml``). The hand-off checks passed on the final database of run 21. The README gives the
+sizes and checksums of run 21's GDS, netlists and parasitics, which are built and not committed. In the LEF,
 each signal port's pin is the whole bond pad cell, the 70 um pad and its 7 um bridge.
 
 .. list-table::
@@ -269,19 +269,17 @@ antenna diode dropped and a missing file for the netlist check.
 Known limits
 ------------
 
-The chip is signed off (release 1.1, run 20, ``runs/release-1.1.rst``), with nothing on the sign-off's
+The chip is signed off (release 1.1, run 21, ``runs/release-1.1.rst``), with nothing on the sign-off's
 pending list. What remains are limits of the design itself and of the checks that were run:
 
 * The kit's extra DRC rules, which the sign-off leaves out at this size, ran once on the release layout
   (``make drc-extra``) and found no marker in 292 rules (``runs/drc_extra.rst``).
 * The strict antenna probe (``make antenna-strict``) passes on the release layout (``runs/antenna.rst``). It is a
   probe outside sign-off.
-* Hold at the slow corner is +0.094 ns, 0.203 ns less than in release 1.0, and ``pix_clk``'s insertion is
-  2.416 ns against 2.038 ns: the pix_clk pad's net to the clock mux routes partly on Metal4 since the clock
-  nets gained that layer. The worst hold paths at that corner are the pixel inputs against ``pix_clk``, so a
-  board that holds the pixel bus less than the input budget assumes loses that margin first. Register skew in
-  the ``shift`` mode is 0.579 ns at the slow corner, 0.017 ns more than release 1.0, behind the same mux
-  (``runs/release-1.1.rst``).
+* Setup slack at the slow corner is +0.127 ns, 0.064 ns less than in release 1.0 (within the record's 2% of
+  the period), on a threshold-window path whose data path took the time (``runs/release-1.1.rst``). Hold,
+  skew and insertion are at or better than release 1.0's: ``pix_clk``'s insertion is 1.925 ns against
+  2.038 ns, since the pix_clk pad's net to its clock mux now routes on TopMetal1 and TopMetal2.
 * The scan flush with the signed-off delays (``make scan-flush-sdf``) runs by hand at the slow and fast
   corners, outside sign-off, and Icarus simulates no timing checks. Shift margins rest on the sign-off's
   static timing in the ``shift`` mode.

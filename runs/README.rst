@@ -184,12 +184,22 @@ deck's markers without the bond pad markers that sign-off set aside up to run 17
      - 0
      - 0
      - 85,445 cells, 1.338 mm², 58.9%
+   * - 21, `release-1.1 <release-1.1.rst>`_: release 1.1, commit d0c4c72, clean checkout, ``--release``; upper
+       clock nets on Metal5 and TopMetal1 first, clock pads' nets on TopMetal1 and TopMetal2, diodes on shift
+       hold nets, ECO capacitance margin; register skew 0.447 ns, ``pix_clk`` insertion 1.925 ns
+     - GDS, sign-off (PASS)
+     - +0.127
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 85,483 cells, 1.338 mm², 58.9%
 
 Runs 16 and 17 rebuilt run 15's layout from the same flow inputs, with the same figures. The release run of
 release 1.0, on run 17's build, is recorded in `release <release.rst>`_, the run of the kit's extra DRC rules on
 the release layout in `drc_extra <drc_extra.rst>`_, the scan flush with its signed-off delays in
 `scan-flush-sdf <scan-flush-sdf.rst>`_, and the strict antenna probe of the release layout in
-`antenna <antenna.rst>`_. Release 1.1 (runs 18 to 20, the trial builds of the clock routing, the release
+`antenna <antenna.rst>`_. Release 1.1 (runs 18 to 21, the trial builds of the clock routing, the release
 run, the extra DRC rules and the strict antenna probe on its layout) is recorded in `release-1.1 <release-1.1.rst>`_.
 
 Area is the placed cells' count and area (macros aside) and the utilization of the 2,116.80 um core with the

@@ -309,8 +309,29 @@ found nothing in 29 minutes (3.7 GiB)::
    make antenna-strict ANTENNA_STRICT_GDS=<trial of 8a155d4>/chenille_chip.gds
    check_antenna_strict: PASS (no marker in 31 rules)
 
-The run with ``Ant_b`` set to 100 was not repeated on run 20's layout, so its worst ratio is not known; the
-188.0 above is run 19's.
+The release build of 1.1 is run 21 (``runs/release-1.1.rst``). Its first trial build (5e6c498) failed the
+probe on one gate::
+
+   check_antenna_strict: FAIL (12 markers on 2 gate shapes)
+      200.0  polygon: (396.54,1601.41;396.54,1601.96;396.67,1601.96;396.67,1601.41)  Ant.b_Metal2 ...
+
+It is the input of ``scan_in_split_436004``, on a net that hold repair in scan shift makes after the stage has
+run: 180 um of Metal2 from the gate to the point where Metal3 joins the driver, ``hold36013``, 170 um away,
+cumulative ratio 200.02 (Metal2 alone 199.3). Run 20 had the same net with 179 um of Metal2 and passed. Hold
+repair in scan shift (``flow/shift_hold.tcl``) now runs the stage's query as well, which placed 14 more
+diodes, 7 of them beside ``sg13g2_dlygate4sd3_1`` inputs. Run 21 has 4,968 diodes from the stage after
+``repair_design``, 7 after timing repair, 14 after shift hold repair and 8 from ``repair_antennas``, 4,997 in
+all. ``make antenna-strict`` on its GDS, by way of the trial build that ``make gds-same`` shows equal to it,
+found nothing in 32 minutes (3.7 GiB)::
+
+   make antenna-strict ANTENNA_STRICT_GDS=<trial of 0845186>/chenille_chip.gds
+   check_antenna_strict: PASS (no marker in 31 rules)
+
+The ECO stage's own hold repair can also make nets after the query; in run 21 it inserted no buffer, and the
+probe covers the final layout whatever made its nets.
+
+The run with ``Ant_b`` set to 100 was not repeated on the layouts of runs 20 and 21, so their worst ratio is
+not known; the 188.0 above is run 19's.
 
 Not checked
 -----------

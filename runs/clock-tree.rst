@@ -76,13 +76,16 @@ parasitics and are in the run table.
 Release 1.1
 -----------
 
-The tree's buffers are those of the last tree above, but its upper nets no longer route on Metal5 and
-TopMetal1 alone. With TopMetal1 their only vertical layer, and over an SRAM the only vertical layer at all,
-upper nets of the threshold unit's gated tree went around the line-store SRAMs in global routing, and run 19
-kept one such detour (0.271 against 0.183 pF): register skew 0.653 ns at the slow corner. They now route on
-Metal4 to TopMetal1, and ``flow/clock_route.tcl`` routes them again after global routing on a map that holds
-only themselves. Run 20: skew 0.489 ns and insertion 2.564 ns at the slow corner in ``func`` and ``bist``,
-0.579 and 2.654 ns in ``shift``, whose latest register sits behind the pixel clock mux. The pix_clk pad's net
-to that mux took Metal4 too and became slower (``pix_clk`` insertion 2.416 against 2.038 ns). Figures and
-trial builds are in ``runs/release-1.1.rst``.
-
+The tree's buffers are those of the last tree above, but its upper nets are routed again after global
+routing, on a map that holds only themselves (``flow/clock_route.tcl``). With Metal5 and TopMetal1 as their
+layers, TopMetal1 was their only vertical layer, and over an SRAM the only vertical layer at all: upper nets of
+the threshold unit's gated tree went around the line-store SRAMs, and run 19 kept one such detour (0.271
+against 0.183 pF), with a register skew of 0.653 ns at the slow corner. Run 20 gave them Metal4 as well, and
+the router then put nearly all their vertical wire on Metal4, which has forty times TopMetal1's resistance:
+skew 0.489 ns, but ``pix_clk``'s insertion rose from 2.038 to 2.416 ns and the ``shift`` mode's skew from
+0.562 to 0.579 ns. The stage now routes them on Metal5 and TopMetal1 first and gives Metal4 only to the nets
+that then go round (12 of 521), and a second stage routes the nets from the pix_clk and spi_sclk pads to
+their trees on TopMetal1 and TopMetal2 (``flow/clock_pads.tcl``). Run 21: register skew 0.447, 0.324 and
+0.242 ns at the slow, typical and fast corners in ``func`` and ``bist`` (0.562, 0.429 and 0.346 ns in release
+1.0), 0.511 ns in ``shift`` at the slow corner, insertion 2.491 ns (2.555 ns in ``shift``), and ``pix_clk``
+insertion 1.925 ns. Figures and trial builds are in ``runs/release-1.1.rst``.

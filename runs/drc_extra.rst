@@ -18,9 +18,19 @@ Release 1.1 replaces the bond pad (``flow/bondpad.py``, ``doc/floorplan.rst``). 
 alone, so no TopVia2 lies under its opening, and it stands 7 um further out, joined to the I/O cell by a
 TopMetal2 bridge, so that the opening keeps 15.1 um from the I/O cell's Activ.
 
-The release layout, run 20's GDS (by way of the trial build of 8a155d4, which ``make gds-same`` shows equal to
-it, ``runs/release-1.1.rst``), is clean in every rule of the extra deck. The run took 2 h 58 min of wall
-time, with a peak of 12.7 GiB (13,277,220 kB)::
+The release layout, run 21's GDS (by way of the trial build of 0845186, which ``make gds-same`` shows equal to
+it, ``runs/release-1.1.rst``), is clean in every rule of the extra deck. The run took 3 h 22 min of wall
+time, with a peak of 14.9 GiB (15,572,544 kB), beside the release run and a second extra-rule run::
+
+   make drc-extra DRC_EXTRA_GDS=<trial of 0845186>/chenille_chip.gds DRC_EXTRA_THREADS=4
+        0  total over 292 rules in 1 databases, 0 set apart
+   check_drc_extra: PASS (no marker in 292 rules)
+
+It gave the extra deck four KLayout threads; in deep mode it used about 1.15 cores. A second run beside it,
+with one thread as before, was stopped at 3 h 22 min, when the first had ended, so that the record could land.
+
+Run 20's GDS, the layout of the second release commit (2496aa5), was clean as well, in 2 h 58 min with a peak
+of 12.7 GiB (13,277,220 kB)::
 
    make drc-extra DRC_EXTRA_GDS=<trial of 8a155d4>/chenille_chip.gds
         0  total over 292 rules in 1 databases, 0 set apart

@@ -1,12 +1,14 @@
 Release 1.1
 ===========
 
-Release 1.1 is release 1.0 with a new bond pad, antenna diodes, and a change to the clock routing that
-run 19's skew asked for. The RTL, the constraints, the outline, the macro placement and the clock tree's structure (every
-buffer where release 1.0 placed it) are those of release 1.0 (commit 46f93be, run 17), which stays buildable
-from its own commit. The release commit is 2496aa5 and its build is run 20. A first release commit, 5ed9404
-(run 19), signed off too, but its register skew had risen from 0.562 to 0.653 ns at the slow corner; the
-clock routing below was changed for that reason, and 5ed9404 is not the release.
+Release 1.1 is release 1.0 with a new bond pad, antenna diodes, and changes to the clock routing that the
+figures of runs 19 and 20 asked for. The RTL, the constraints, the outline, the macro placement and the clock
+tree's structure (every buffer where release 1.0 placed it) are those of release 1.0 (commit 46f93be, run 17),
+which stays buildable from its own commit. The release commit is d0c4c72 and its build is run 21. Two earlier
+release commits signed off too: 5ed9404 (run 19), whose register skew had risen from 0.562 to 0.653 ns at the
+slow corner, and 2496aa5 (run 20), whose hold at the slow corner had fallen from +0.297 to +0.094 ns and whose
+``pix_clk`` insertion had risen from 2.038 to 2.416 ns. The clock routing below was changed for each, and
+neither is the release.
 
 What changed
 ------------
@@ -80,6 +82,94 @@ path's delay cells first. On the release build it removed one delay cell, ``hold
 the path into ``u_core.u_accum.u_record_path.forward_data[245]_reg``, which missed its 0.15 ns setup margin by
 0.022 ns.
 
+Clock pads' nets and TopMetal1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 20 signed off, but three of its figures had moved by more than 2% of their own value against release 1.0:
+hold at the slow corner (+0.094 against +0.297 ns), ``pix_clk``'s insertion (2.416 against 2.038 ns) and the
+``shift`` mode's register skew (0.579 against 0.562 ns). Both the worst hold paths at the slow corner (the
+pixel inputs into their capture registers) and the latest register in ``shift``
+(``u_core.u_pix_in.u_write.capture_data[14]_reg``) hang on the tree of the pixel clock mux. Its clock path in
+run 20 against release 1.0 (the flow's extraction, slow corner, ``func``), stage by stage:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Stage
+     - Release 1.0
+     - Run 20
+     - Change
+   * - pix_clk pad, ``p2c`` output (its load 0.260 and 0.370 pF)
+     - 0.348 ns
+     - 0.408 ns
+     - +0.060
+   * - wire ``core_pix_clk`` to the mux input (slew 0.595 and 0.901 ns)
+     - 0.120 ns
+     - 0.230 ns
+     - +0.110
+   * - clock mux ``u_core.u_clk_rst.u_pix_clock_mux.u_cell``
+     - 0.412 ns
+     - 0.483 ns
+     - +0.071
+   * - the mux's tree, five buffers and their wires, to the register
+     - 1.157 ns
+     - 1.295 ns
+     - +0.138
+   * - ``pix_clk`` at ``capture_data[14]_reg/CLK``
+     - 2.038 ns
+     - 2.416 ns
+     - +0.378
+
+Two causes, both in the routing layers:
+
+* ``core_pix_clk`` runs 1.1 mm from the pad (532, 320 um) to the mux in the middle of the die (970, 1,420 um).
+  The global router counts it a leaf net, since a pad pin is on it, so it routes among the signals. In
+  release 1.0 its horizontal leg lay on 586 um of TopMetal2; in run 20 on 764 um of Metal5, and in both its
+  vertical leg on 1.1 mm of Metal4. Metal4 and Metal5 have 0.435 ohm per micron in the flow's RC figures,
+  TopMetal1 0.0107 and TopMetal2 0.0031 (``flow/layer_rc.tcl``).
+* With Metal4 among the upper clock nets' layers (run 20), the router put their vertical wire on Metal4, the
+  layer it reaches with fewer vias, and none on TopMetal1: the clock nets of the mux's tree had
+  no TopMetal1 and 10.7 mm of Metal4 in run 20, against 6.1 mm of TopMetal1 and 4.6 mm of Metal4 in release
+  1.0 (the routed DEF of each).
+
+Two changes followed (commit 5e6c498), tried on trial builds before the release commit:
+
+* ``flow/clock_route.tcl`` routes the upper clock nets on Metal5 and TopMetal1 first, and then only the nets
+  that go over 1.5 times their pin box (12 of 521) again with Metal4 among their layers; 2 stay over 1.5, as
+  in run 20.
+* ``flow/clock_pads.tcl``, a stage of its own after it, routes the clock pads' nets (a clock net driven by a
+  pad cell, whose loads are not all clock buffers: ``core_pix_clk`` and ``core_spi_sclk``) on TopMetal1 and
+  TopMetal2 alone, in a session whose map holds only them. A probe with the upper clock nets on the map took a
+  row of Metal5 for ``core_pix_clk``. Detailed routing kept the layers: ``core_pix_clk`` has 1,100 um of
+  TopMetal1 and 440 um of TopMetal2, and 25 um below.
+
+The first trial build (5e6c498) then failed the strict antenna probe on one gate, by a hair::
+
+   check_antenna_strict: FAIL (12 markers on 2 gate shapes)
+      200.0  polygon: (396.54,1601.41;396.54,1601.96;396.67,1601.96;396.67,1601.41)  Ant.b_Metal2 ...
+
+It is the input of ``scan_in_split_436004`` (``sg13g2_buf_1``), on a net that hold repair in scan shift
+(``flow/shift_hold.tcl``) makes: its driver, ``hold36013``, stands 170 um away, and 180 um of Metal2 joins the
+gate, with only Metal3 joining the driver (Metal2 ratio 199.3, cumulative 200.02, limit 200). Run 20 routed the
+same net with 179 um of Metal2 and passed. The antenna diode query ran only at global routing, before these
+nets existed. Shift hold repair now runs it too (commit 1e7d20c), and places 14 diodes beside hold-buffer
+nets; the query's diode names now continue after those of the earlier stages (the first try stopped on a name
+that global routing had used).
+
+The second trial build (1e7d20c) passed the strict probe, and sign-off, run on it with ``--record``, failed
+its ``electrical`` check on one pin::
+
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst place27096/X 302.5 fF (at most 300)
+
+``place27096`` (``sg13g2_buf_1``) drives a net 600 um long. Before the ECO its net had 0.3000 to 0.3002 pF
+(``report_net`` over the corners and edges), and the ECO's capacitance check, which takes the figure that the
+timing uses, passed it; the ECO then routed the net again beside a cell that setup repair had sized up, and it
+came back at 0.3025 pF. The ECO stage (``flow/eco.tcl``, commit 0845186) now sizes up, with the misses, every
+standard-cell driver whose net comes within 3% of the limit that the cell's Liberty gives, by the largest
+figure of the net's report: 5 drivers in the release build, ``place27096`` among them.
+
+
 Runs
 ----
 
@@ -117,31 +207,55 @@ Runs
      - 2496aa5
      - ``make signoff SIGNOFF_ARGS=--release`` in a clean checkout beside the locked limits: SIGNOFF PASS, 31
        passed (``lock`` 2 of 2, ``rebuilt`` 13 of 13, ``record`` 19 of 19), every own check passing; 1 h 20 min
-       (flow 34 minutes, sign-off 28), beside the extra DRC rules and the strict antenna probe.
+       (flow 34 minutes, sign-off 28), beside the extra DRC rules and the strict antenna probe. The second
+       release commit, replaced for its hold at the slow corner and ``pix_clk``'s insertion.
+   * - trial
+     - 5e6c498
+     - Run 20's build from the clock routing stage on, in a checkout of its own: clock pads' nets on the top
+       metals, upper clock nets on Metal5 and TopMetal1 first. Skew 0.436 ns, ``pix_clk`` insertion 1.935 ns
+       (flow extraction). ``make antenna-strict`` failed on its GDS (one gate at 200.02). A trial of the
+       pad-net stage alone, on the same build, gave 0.469 ns and 2.009 ns.
+   * - trial
+     - 1e7d20c
+     - The full build of 5e6c498 (``make flow-gds`` from synthesis, whose GDS ``make gds-same`` found equal
+       to the trial above) from global routing on, with the diode query after shift hold repair:
+       ``make antenna-strict`` passed; ``signoff run --record`` on it failed ``electrical`` (the capacitance
+       above), 29 passed.
+   * - trial
+     - 0845186
+     - The trial of 1e7d20c from the ECO stage on, with the capacitance margin (its ECO script differed from
+       0845186's in one comment line): ``make handoff handoff-check``
+       passed, and ``signoff run --record`` on it ended SIGNOFF PASS, 30 passed (``lock`` included). Its views,
+       named for run 21, and its ``runs/signoff.csv`` are committed in the release commit.
+   * - 21
+     - d0c4c72
+     - ``make signoff SIGNOFF_ARGS=--release`` in a clean checkout beside the locked limits: SIGNOFF PASS, 31
+       passed (``lock`` 2 of 2, ``rebuilt`` 13 of 13, ``record`` 19 of 19), every own check passing; 1 h 54 min
+       (flow 45 minutes, sign-off 45), beside two extra-rule runs. The release.
 
-Run 20 is both the clean build of the release commit and its release run: ``SIGNOFF_ARGS=--release`` makes
-the sign-off inside ``make signoff`` the release run on that build. Its verdict::
+Run 21 is both the clean build of the release commit and its release run: ``SIGNOFF_ARGS=--release`` makes
+the sign-off inside ``make signoff`` the release run on that build, as in run 20. Its verdict::
 
     PASS  lock         2 of 2 items passed, 0 s
     PASS  rebuilt      13 of 13 items passed, 0 s
-    PASS  electrical   28 of 28 items passed, 142 s
-    PASS  slack        60 of 60 items passed, 149 s
-    PASS  drc          3 of 3 items passed, 1578 s
-    PASS  lvs          25 of 25 items passed, 1639 s
+    PASS  electrical   28 of 28 items passed, 225 s
+    PASS  slack        60 of 60 items passed, 237 s
+    PASS  drc          3 of 3 items passed, 2191 s
+    PASS  lvs          25 of 25 items passed, 2689 s
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS chenille: 31 passed; not applicable: frozen, levels, faults
 
-Its figures lie within the record's 2% of run 18's, so ``runs/signoff.csv`` was not recorded again. The drc
+Its figures match those that sign-off recorded on the trial build of 0845186 (``runs/signoff.csv``). The drc
 check set nothing aside. The pad list (``handoff/pads.rst``), the worst paths (``runs/worst-paths.rst``) and
-the picture in the README come from run 20.
+the picture in the README come from run 21.
 
-The trial build of 8a155d4 streamed the same GDS as run 20 apart from the dates that the writer stamps, so
-the strict antenna probe and the extra DRC rules, started on the trial's GDS as soon as it was streamed, ran on
-the release layout::
+The trial build of 0845186 streamed the same GDS as run 21 apart from the dates that the writer stamps, so
+the strict antenna probe, the scan flush with signed-off delays and the extra DRC rules, started on the trial's
+GDS as soon as it was streamed, ran on the release layout::
 
-   $ make gds-same GDS_SAME_A=<trial of 8a155d4>/chenille_chip.gds GDS_SAME_B=<run 20>/build/flow/final/chenille_chip.gds
-   e3e560a3ddd6c343...  156078752 bytes, 547 dates left out  <trial of 8a155d4>/chenille_chip.gds
-   e3e560a3ddd6c343...  156078752 bytes, 547 dates left out  <run 20>/build/flow/final/chenille_chip.gds
+   $ make gds-same GDS_SAME_A=<trial of 0845186>/chenille_chip.gds GDS_SAME_B=<run 21>/build/flow/final/chenille_chip.gds
+   5f73e047a12addb4...  156519306 bytes, 547 dates left out  <trial of 0845186>/chenille_chip.gds
+   5f73e047a12addb4...  156519306 bytes, 547 dates left out  <run 21>/build/flow/final/chenille_chip.gds
    gds_same: PASS (equal apart from time stamps)
 
 Release 1.0 and 1.1
@@ -153,8 +267,8 @@ Release 1.0 and 1.1
 
    * - Figure
      - Release 1.0 (run 17)
-     - Run 19 (5ed9404)
-     - Release 1.1 (run 20)
+     - Run 20 (2496aa5)
+     - Release 1.1 (run 21)
    * - ``make drc-extra`` markers
      - 576 ``Pad.kR``, 136 ``Pad.d1R``, none in 270 other rules
      - none in 292 rules
@@ -165,126 +279,124 @@ Release 1.0 and 1.1
      - none
    * - ``make antenna-strict``
      - 84 markers on 10 gates, worst ratio 250.7
-     - no marker; worst ratio 188.0
+     - no marker
      - no marker
    * - Antenna diodes
      - 130, all from ``repair_antennas``
-     - 5,092
      - 4,984
+     - 4,997
    * - Setup slack, slow corner (func, bist)
      - +0.191 ns
-     - +0.188 ns
      - +0.173 ns
+     - +0.127 ns
    * - Setup slack, typical and fast corners
      - +1.606, +2.185 ns
-     - +1.436, +2.057 ns
      - +1.521, +2.133 ns
+     - +1.626, +2.207 ns
    * - Hold slack, slow corner (func, bist)
      - +0.297 ns
-     - +0.275 ns
      - +0.094 ns
+     - +0.293 ns
    * - Hold slack, fast corner, func and shift
      - +0.063, +0.063 ns
-     - +0.087, +0.087 ns
      - +0.114, +0.056 ns
-   * - Register skew, slow corner, func and bist
+     - +0.101, +0.096 ns
+   * - Register skew, func and bist, slow, typical, fast
+     - 0.562, 0.429, 0.346 ns
+     - 0.489, 0.341, 0.241 ns
+     - 0.447, 0.324, 0.242 ns
+   * - Register skew, shift, slow corner
      - 0.562 ns
-     - 0.653 ns
-     - 0.489 ns
-   * - Register skew, slow corner, shift
-     - 0.562 ns
-     - 0.653 ns
      - 0.579 ns
+     - 0.511 ns
    * - Insertion delay, slow corner, func and shift
      - 2.606, 2.606 ns
-     - 2.684, 2.684 ns
      - 2.564, 2.654 ns
+     - 2.491, 2.555 ns
    * - ``pix_clk`` insertion, slow corner (not a target)
      - 2.038 ns
-     - 2.107 ns
      - 2.416 ns
+     - 1.925 ns
    * - Static IR drop
      - 0.77% (9.3 mV)
      - 0.78% (9.3 mV)
      - 0.78% (9.3 mV)
    * - Current density, worst segment
      - 83.9% of the limit (Metal1)
-     - 84.4% of the limit (Metal1)
      - 82.3% of the limit (Metal1)
+     - 82.2% of the limit (Metal1)
    * - Power, typical corner, workload
      - 125.0 mW
-     - 125.2 mW
      - 125.2 mW (clock 51.6)
+     - 125.0 mW (clock 51.4)
    * - Placed cells, cell area, utilization
      - 80,873, 1.316 mm², 58.4%
-     - 85,850, 1.344 mm², 59.0%
      - 85,445, 1.338 mm², 58.9%
+     - 85,483, 1.338 mm², 58.9%
    * - Wire, of it on TopMetal1
      - 4.900 m, 108.7 mm
-     - 4.900 m, 101.9 mm
      - 4.842 m, 66.6 mm
+     - 4.844 m, 111.6 mm
 
-All figures of runs 17 and 19 are from their sign-off reports and ``make check-clock-tree``; run 20's from
-its own. Setup, the worst hold over all modes and corners (the recorded figure), IR drop, power and current
-density moved by less than the record's 2% (for a slack, 2% of the 8.333 ns period). Register skew and
-insertion of the core clock in the functional modes are now better than release 1.0's at every corner (typical
-0.341 against 0.429 ns, fast 0.241 against 0.346 ns). Three figures moved by more than 2% of their own value,
-and their causes were read but not fixed:
+All figures of runs 17 and 20 are from their sign-off reports and ``make check-clock-tree``; run 21's from
+its own. Run 19 (5ed9404) had setup +0.188 ns, hold +0.275 ns at the slow corner and +0.087 ns at the fast
+one, register skew 0.653 ns and insertion 2.684 ns, 5,092 diodes and 85,850 cells. Against release 1.0, hold
+at every corner, IR drop, power and current density moved by less than the record's 2% (for a slack, 2% of
+the 8.333 ns period), and register skew and insertion are better at every corner and in every mode, by 0.115 ns
+of skew at the slow corner in ``func`` and 0.051 ns in ``shift``. ``pix_clk``'s insertion is 0.113 ns below
+release 1.0's, so the pixel inputs' hold at the slow corner, which bound run 20, is no longer the worst path
+there: that is now an SRAM data input in ``u_acc2``, at +0.293 ns.
 
-* Hold at the slow corner fell from +0.297 to +0.094 ns, and ``pix_clk``'s insertion rose from 2.038 to
-  2.416 ns. The worst hold paths at that corner are the pixel inputs into their capture registers, timed
-  against ``pix_clk``. The pix_clk pad's core net, ``core_pix_clk``, from the pad to the clock mux, is a clock
-  net on the tree's layers; with Metal4 among them it came out of detailed routing with 0.326 pF against
-  0.228 pF in run 17 (the flow's extraction), on the weak core-side driver of the input pad, and the tree below
-  the mux carries 6% more wire capacitance (3.32 against 3.14 pF). The inputs' hold slack stays positive at every corner.
-* Register skew in the ``shift`` mode at the slow corner rose from 0.562 to 0.579 ns (3%). Its latest register
-  is ``u_core.u_pix_in.u_write.capture_data[14]_reg``, behind the same clock mux, which in ``shift`` passes
-  ``clk``; the tree below the mux is the one above.
-
-Keeping the pad-to-mux net and the mux's tree on TopMetal1, which has a fortieth of Metal4's resistance, would
-be the fix; the flow's router settings give layers by class of net (signal or clock), so it needs a stage of its own and another
-full build with the extra rules, which did not fit. Wire on TopMetal1 fell from 101.9 to 66.6 mm.
+Setup slack at the slow corner fell from +0.191 to +0.127 ns, 0.064 ns or 0.8% of the period, within the
+record's 2%. The worst path ends, as in run 20, at ``u_core.u_thresh.u_window.c_column_sum[14]_reg``, now from
+``b_kept[98]_reg`` instead of ``b_kept[55]_reg``. Timed again with sign-off's slow parasitics on both builds,
+its clock side is better than run 20's (launch against capture below the threshold unit's gated clock root,
+0.077 against 0.091 ns), and its data path is 0.09 ns longer than that of run 20's worst path; which cells or
+wires took that time was not read. Wire on TopMetal1 is back at 111.6 mm (108.7 in release 1.0, 66.6 in run
+20).
 
 Extra DRC rules, antenna probe and scan flush
 ---------------------------------------------
 
-``make scan-flush-sdf`` passed on run 20 at the slow and fast corners, all eight chains with the signed-off
-delays (``runs/scan-flush-sdf.rst``).
+``make scan-flush-sdf`` passed on the release layout at the slow and fast corners, all eight chains with the
+signed-off delays (``runs/scan-flush-sdf.rst``), as it had on run 20.
 
-``make antenna-strict`` passed on the release layout in 29 minutes (3.7 GiB), and on run 19's GDS in 38
-(``runs/antenna.rst``)::
+``make antenna-strict`` passed on the release layout in 32 minutes (3.7 GiB), as it had on run 20's in 29 and
+run 19's in 38 (``runs/antenna.rst``)::
 
+   make antenna-strict ANTENNA_STRICT_GDS=<trial of 0845186>/chenille_chip.gds
    check_antenna_strict: PASS (no marker in 31 rules)
 
-``make drc-extra`` ran on the same GDS beside run 20, the extra-rule run on run 19's GDS, the strict probe and
-the scan flush, and ended in 2 h 58 min (12.7 GiB)::
+``make drc-extra`` ran on the same GDS beside run 21, with four KLayout threads for each table, and ended in
+3 h 22 min (14.9 GiB)::
 
-   make drc-extra DRC_EXTRA_GDS=<trial of 8a155d4>/chenille_chip.gds
+   make drc-extra DRC_EXTRA_GDS=<trial of 0845186>/chenille_chip.gds DRC_EXTRA_THREADS=4
         0  total over 292 rules in 1 databases, 0 set apart
    check_drc_extra: PASS (no marker in 292 rules)
 
-On run 19's GDS, the first release commit's layout, ``make drc-extra`` ran alone to its end in 3 h 11 min
-(12.1 GiB), after a first run on it had been killed for want of memory beside two sign-offs::
+A second run with one thread, started beside it, was stopped when the first ended (``runs/drc_extra.rst``).
 
-        0  total over 292 rules in 1 databases, 0 set apart
-   check_drc_extra: PASS (no marker in 292 rules)
-
-Runs 19 and 20 have the same pad ring; their layouts differ only in the core's routing and cells. Before that
-run ended, the extra deck had also run in flat mode on 25 overlapping windows of run 19's GDS, as a probe, and
-found no marker away from the window cuts, while the same window of run 17's GDS found its 576 ``Pad.kR`` and
-12 ``Pad.d1R`` markers (``runs/drc_extra.rst``).
+On the layouts of run 20 and of run 19, the two earlier release commits, ``make drc-extra`` had also found no
+marker in 292 rules (2 h 58 min and 3 h 11 min, 12.7 and 12.1 GiB; ``runs/drc_extra.rst``). All three share
+the pad ring; they differ in the core's routing and cells.
 
 What failed or went unchecked
 -----------------------------
 
-* Hold at the slow corner, ``pix_clk``'s insertion and the ``shift`` mode's register skew moved by more than
-  2% of their own values against release 1.0, for the causes above, which were not fixed.
-* The clock routing stage routes the upper clock nets without the signal nets on its map; detailed routing
-  then found no violation (run 20's routing and drc checks), but the global router's congestion figures no
-  longer count those nets against the signals.
+* Setup slack at the slow corner fell by 0.064 ns against release 1.0, within the record's 2%; the data path
+  that took the time was not read.
+* The clock routing stages route the upper clock nets and the clock pads' nets without the signal nets on
+  their maps; detailed routing then found no violation (run 21's routing and drc checks), but the global
+  router's congestion figures do not count those nets against the signals.
+* The ECO stage's own hold repair makes nets after the antenna diode query; it inserted none in run 21, and
+  the strict probe judges the final layout.
+* The run with ``Ant_b`` set to 100 was not repeated on run 21's layout.
 * Runs stopped on purpose: the full extra-rule run on the trial layout of the new pad (after 2 h 17 min), the
   one on run 18's GDS (35 min, replaced by the ECO change), the one on the trial of 571809b (30 min, replaced by
-  the trial of 8a155d4), and a clock routing stage that routed all 2,241 clock nets again (17 min, no gain:
-  the nets went around one another on Metal5 and TopMetal1 alone).
+  the trial of 8a155d4), a clock routing stage that routed all 2,241 clock nets again (17 min, no gain:
+  the nets went around one another on Metal5 and TopMetal1 alone), the extra-rule runs on the trials of
+  5e6c498 (43 min; the strict probe failed it) and 1e7d20c (1 h 30 min; sign-off's electrical check failed
+  it), the hand-off views of the trial of 5e6c498, and the one-thread extra-rule run on the release layout
+  (3 h 22 min, when the four-thread run had ended with no marker).
 * Killed by the kernel: the first extra-rule run on run 19's GDS, after 2 h 25 min at 13.0 GiB, beside two
   sign-offs.

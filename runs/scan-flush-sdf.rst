@@ -111,3 +111,17 @@ On run 20's build, the clean build of the release 1.1 commit, one corner after t
 The fast corner gave the same counts and passed (annotation 58 s, shift 242 s). The whole runs took 6 min 1 s
 (slow) and 6 min 7 s (fast) of wall time, beside the extra DRC rules.
 
+
+On the release build of 1.1, run 21, by way of the trial build of 0845186, whose GDS ``make gds-same`` shows equal
+to run 21's (``runs/release-1.1.rst``), one corner after the other, beside the release run and the extra DRC
+rules::
+
+    make scan-flush-sdf SCAN_FLUSH_SDF_CORNER=slow
+
+    8 passed, 0 failed
+    scan_flush_sdf: slow corner (-Tmax), SDF 76763 cells, 241102 IOPATH (82501 COND), 193164 INTERCONNECT;
+      annotated 158068 IOPATH and 193068 INTERCONNECT; times sdf 20 s, rewrite 23 s, build 19 s, annotate 77 s,
+      shift 348 s
+    scan_flush_sdf: PASS, 8 chains as scan_sequence.txt gives them, slow corner
+
+The fast corner gave the same counts and passed (annotation 72 s, shift 323 s).

@@ -9,7 +9,7 @@ on a 16-bit result port. The core runs at 120 MHz inside a 64-pad ring.
 
 ![Chenille-BVM: pad ring, SRAM macros (dark), register regions by unit and the clock trunk with its branches (red)](runs/chip.png)
 
-The picture is `make flow-picture` of run 20: the pad ring with its fillers, the eleven SRAM macros, and the
+The picture is `make flow-picture` of run 21: the pad ring with its fillers, the eleven SRAM macros, and the
 placed cells, coloured by the unit of the registers among them (pixel input orange, threshold blue, labeler
 green, accumulator vermilion, fitter pink, result port yellow, host and test grey), with the clock trunk, its
 gate branch and the two test-clock branches drawn in red from their routed wires.
@@ -24,63 +24,68 @@ and the scan sequence ([handoff/scan_sequence.txt](handoff/scan_sequence.txt)).
 
 ## Status
 
-The chip is signed off. Release 1.1 is commit 2496aa5, and release 1.0 (commit 46f93be) stays buildable from its own
-commit. Run 20, `make signoff SIGNOFF_ARGS=--release` in a clean checkout of 2496aa5 beside the locked limits,
+The chip is signed off. Release 1.1 is commit d0c4c72, and release 1.0 (commit 46f93be) stays buildable from its own
+commit. Run 21, `make signoff SIGNOFF_ARGS=--release` in a clean checkout of d0c4c72 beside the locked limits,
 ended **SIGNOFF PASS** at the level `chenille` with 31 checks passed, the locked limits, the committed
 hand-off views rebuilt and every recorded figure matched among them, nothing on a pending list, and every own
 check of the project passed (clock tree, TopMetal2 spacing, current density, outline, scan balance, scan flush,
 BIST sequence on the final netlist, four-state reset check and the hand-off views' checks). On the same layout
 the strict antenna probe (`make antenna-strict`) passed with no marker, and the kit's extra DRC rules
 (`make drc-extra`) found no marker in 292 rules ([runs/release-1.1.rst](runs/release-1.1.rst)). The figures below
-are run 20's. Run table and records are in [runs/README.rst](runs/README.rst),
+are run 21's. Run table and records are in [runs/README.rst](runs/README.rst),
 [runs/closure.rst](runs/closure.rst) and the release records; the worst paths by mode and corner are in
-[runs/worst-paths.rst](runs/worst-paths.rst). A first release commit of 1.1, 5ed9404 (run 19), also signed
-off, with its register skew risen to 0.653 ns; the clock routing change below replaced it.
+[runs/worst-paths.rst](runs/worst-paths.rst). Two earlier release commits of 1.1 also signed off: 5ed9404 (run 19),
+with its register skew risen to 0.653 ns, and 2496aa5 (run 20), with hold at the slow corner fallen to +0.094 ns
+and `pix_clk`'s insertion risen to 2.416 ns; the clock routing changes below replaced them.
 
-Release 1.1 changed the pad ring and the antenna protection of release 1.0, and nothing else:
+Release 1.1 changed the pad ring and the antenna protection of release 1.0, and the clock routing that those
+changes disturbed, and nothing else:
 
 * Each bond pad is drawn by the kit's bond pad generator at build time (`flow/bondpad.py`) with TopMetal2
   alone, so no TopVia2 lies under its opening, and stands 7 um off its I/O cell, joined to the cell's pad pin
   by a 70 um TopMetal2 bridge. Metal1 to Metal5 fill now runs under the pads, to keep Metal2 above its global
   35%.
 * A flow stage at global routing (`flow/antenna_diodes.tcl`) places an antenna diode beside every input
-  that a long wire could charge before its driver joins it: 4,975 in run 20, beside 9 from the router's own
-  antenna repair.
-* The ECO stage sizes up the driver of any pin over its slew limit, as it did for capacitance misses.
-* The clock tree's upper nets route on Metal4 to TopMetal1 instead of Metal5 and TopMetal1, and a stage after
-  global routing (`flow/clock_route.tcl`) routes them again with the signal nets left out, as clocks go ahead
-  of signals. With TopMetal1 as their only vertical layer, the threshold unit's upper clock nets went around the
-  line-store SRAMs, and run 19's register skew rose from 0.562 to 0.653 ns; run 20 has 0.489 ns. The buffers of
-  the tree are where release 1.0 placed them.
+  that a long wire could charge before its driver joins it, and hold repair in scan shift runs it again on the
+  nets it makes: 4,975 and 14 diodes in run 21, beside 8 from the router's own antenna repair.
+* The ECO stage sizes up the driver of any pin over its slew limit, as it did for capacitance misses, and every
+  driver within 3% of its capacitance limit.
+* The clock tree's upper nets are routed again after global routing (`flow/clock_route.tcl`) with the signal
+  nets left out, as clocks go ahead of signals: first on Metal5 and TopMetal1, and the few that then go round
+  one another (12 of 521) again with Metal4 among their layers. With TopMetal1 as their only vertical layer the
+  threshold unit's upper clock nets went around the line-store SRAMs (run 19's skew 0.653 ns); with Metal4 for
+  every net the vertical clock wire left TopMetal1 for Metal4 (run 20). The nets from the pix_clk and spi_sclk
+  pads to their trees are routed on TopMetal1 and TopMetal2 alone (`flow/clock_pads.tcl`). The buffers of the
+  tree are where release 1.0 placed them.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner with OCV | 8.333 ns, setup slack >= 0 in func, bist | +0.173 ns (`u_thresh.u_window.c_column_sum[14]_reg`) | run 20 |
-| core clock, typical and fast corners | setup slack >= 0 | +1.521 ns (typical), +2.133 ns (fast) | run 20 |
-| hold, every mode and corner | slack >= 0 | worst +0.056 ns (fast corner, shift; +0.114 ns in func and bist); +0.094 ns at the slow corner, 0.203 ns less than release 1.0, see below | run 20 |
-| scan shift and capture timing | 25 MHz, tester budgets 40% in, 50% out | setup +10.60 ns, hold as above | run 20 |
-| slice throughput, densest 1,024 x 1,024 slice | at most 1,100,000 core cycles | 1,054,888 | bench `+test=workload`, run 20 |
-| BIST run on all 11 macros | at most 6,000 cycles | 5,134 from the SPI start to the interrupt as the bench polls it (5,133 at the pin) | bench `+test=bist` and `bist-sequence-netlist`, run 20 |
-| label latency | 4 lines plus 20 core cycles | probe-ball record 96 cycles after the 4 lines (bound 200) | bench `+test=geometry`, run 20 |
-| insertion delay from the clock pad | at most 3.5 ns | 2.564 ns (slow), 1.694 ns (typical), 1.187 ns (fast) in func and bist; 2.654, 1.756, 1.245 ns in shift | `make check-clock-tree`, run 20 |
-| clock skew | at most 0.7 ns | 0.489 ns (slow), 0.341 ns (typical), 0.241 ns (fast) in func and bist; 0.579, 0.404, 0.298 ns in shift (0.562 ns at the slow corner in release 1.0, see below) | `make check-clock-tree`, run 20 |
-| static IR drop per rail | at most 3% | 0.78% (9.3 mV) | run 20 |
-| supply current density | within the technology LEF's DC limits | every solver segment matched and within its limit, worst 82.3% (a Metal1 rail) | `make check-current-density`, run 20 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no violation | `make check-tm2`, run 20 |
-| DRC, LVS, antennas, routing | clean | 0 markers (the kit's main rules and density, nothing set aside), LVS clean, no antenna or router violation | run 20 |
+| core clock, slow corner with OCV | 8.333 ns, setup slack >= 0 in func, bist | +0.127 ns (`u_thresh.u_window.c_column_sum[14]_reg`; +0.191 ns in release 1.0) | run 21 |
+| core clock, typical and fast corners | setup slack >= 0 | +1.626 ns (typical), +2.207 ns (fast) | run 21 |
+| hold, every mode and corner | slack >= 0 | worst +0.096 ns (fast corner, shift; +0.101 ns in func and bist); +0.293 ns at the slow corner (+0.297 ns in release 1.0) | run 21 |
+| scan shift and capture timing | 25 MHz, tester budgets 40% in, 50% out | setup +10.54 ns, hold as above | run 21 |
+| slice throughput, densest 1,024 x 1,024 slice | at most 1,100,000 core cycles | 1,054,888 | bench `+test=workload`, run 21 |
+| BIST run on all 11 macros | at most 6,000 cycles | 5,134 from the SPI start to the interrupt as the bench polls it (5,133 at the pin) | bench `+test=bist` and `bist-sequence-netlist`, run 21 |
+| label latency | 4 lines plus 20 core cycles | probe-ball record 96 cycles after the 4 lines (bound 200) | bench `+test=geometry`, run 21 |
+| insertion delay from the clock pad | at most 3.5 ns | 2.491 ns (slow), 1.639 ns (typical), 1.147 ns (fast) in func and bist; 2.555, 1.655, 1.167 ns in shift | `make check-clock-tree`, run 21 |
+| clock skew | at most 0.7 ns | 0.447 ns (slow), 0.324 ns (typical), 0.242 ns (fast) in func and bist; 0.511, 0.339, 0.262 ns in shift (0.562 ns at the slow corner in release 1.0) | `make check-clock-tree`, run 21 |
+| static IR drop per rail | at most 3% | 0.78% (9.3 mV) | run 21 |
+| supply current density | within the technology LEF's DC limits | every solver segment matched and within its limit, worst 82.2% (a Metal1 rail) | `make check-current-density`, run 21 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no violation | `make check-tm2`, run 21 |
+| DRC, LVS, antennas, routing | clean | 0 markers (the kit's main rules and density, nothing set aside), LVS clean, no antenna or router violation | run 21 |
 | kit's extra DRC rules | clean | no marker in 292 rules (release 1.0: 576 `Pad.kR`, 136 `Pad.d1R`) | `make drc-extra`, release GDS (runs/drc_extra.rst) |
 | antenna ratio, strict reading (probe outside sign-off) | Ant.b cumulative ratio at most 200 | no marker (highest ratio 188.0 on run 19's layout, with the limit set to 100; not repeated) | `make antenna-strict`, release GDS |
-| electrical | Liberty limits | pass in every mode and corner | run 20 |
-| crossings | every crossing listed with its scheme | pass | run 20 |
-| scan chain balance | within 5% | 8 chains of 1,159 and 1,160 flops | `make check-scan-balance`, run 20 |
-| scan shift | every chain flushes at 25 MHz | 8 of 8 chains on the final netlist, run as `handoff/scan_sequence.txt` gives it, without delays and with the signed-off delays at the slow and fast corners | `make scan-flush` and `make scan-flush-sdf`, run 20 |
-| four-state reset | no control output unknown after reset | 5,128 samples, none unknown | `make xcheck`, run 20 |
-| hand-off views | each checked against what it stands for | LEF against GDS, Liberty against flat timing, netlists against the database: pass | `make handoff-check`, run 20 |
-| square core at 53% starting utilization, die at most 8,433,216 um² | 53% | 2,116.80 um square core, 52.81% at the start, 58.9% routed with macros; die 2,904 um square | `make check-outline`, run 20 |
-| cells | about 31,000 planned | 62,207 logic cells at synthesis, 85,445 placed (1.338 mm²), 4,984 of them antenna diodes | run 20 |
-| power | not specified | 125.2 mW at the typical corner on the workload (clock 51.6 mW) | run 20 |
-| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | run 20 |
-| RTL coverage by all bench runs | 90% of lines and of branches | 98.15% of lines, 97.40% of branches | run 20 |
+| electrical | Liberty limits | pass in every mode and corner | run 21 |
+| crossings | every crossing listed with its scheme | pass | run 21 |
+| scan chain balance | within 5% | 8 chains of 1,159 and 1,160 flops | `make check-scan-balance`, run 21 |
+| scan shift | every chain flushes at 25 MHz | 8 of 8 chains on the final netlist, run as `handoff/scan_sequence.txt` gives it, without delays and with the signed-off delays at the slow and fast corners | `make scan-flush`, run 21; `make scan-flush-sdf` on the trial build whose GDS equals run 21's |
+| four-state reset | no control output unknown after reset | 5,128 samples, none unknown | `make xcheck`, run 21 |
+| hand-off views | each checked against what it stands for | LEF against GDS, Liberty against flat timing, netlists against the database: pass | `make handoff-check`, run 21 |
+| square core at 53% starting utilization, die at most 8,433,216 um² | 53% | 2,116.80 um square core, 52.81% at the start, 58.9% routed with macros; die 2,904 um square | `make check-outline`, run 21 |
+| cells | about 31,000 planned | 62,207 logic cells at synthesis, 85,483 placed (1.338 mm²), 4,997 of them antenna diodes | run 21 |
+| power | not specified | 125.0 mW at the typical corner on the workload (clock 51.4 mW) | run 21 |
+| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | run 21 |
+| RTL coverage by all bench runs | 90% of lines and of branches | 98.15% of lines, 97.40% of branches | run 21 |
 
 RTL freeze is declared from commit 2e1d191, with the outline in [signoff/outline.txt](signoff/outline.txt)
 (die 0, 0 to 2,904, 2,904 um, core 393.12, 393.12 to 2,509.92, 2,509.92 um), which the floorplan reads. Two
@@ -97,34 +102,31 @@ with the flush simulation and the scan sequence, the flush with the signed-off d
 releases 1.0 and 1.1 ([runs/scan-flush-sdf.rst](runs/scan-flush-sdf.rst)), the BIST sequence run on RTL and on the final
 netlist with planted macro faults, the bond pad without TopVia2 under its opening and clear of the I/O cells'
 Activ, the antenna diodes that the strict antenna probe asks for, the clock routing that keeps the upper clock nets
-off detours, the hand-off views committed from run 20 and held to every build by `[[rebuilt]]`, the pad list
-from run 20, the release builds and release runs of 1.0 and 1.1, and the project's own checks.
+off detours and on TopMetal1 and the clock pads' nets on the top metals, the hand-off views committed from run 21
+and held to every build by `[[rebuilt]]`, the pad list from run 21, the release builds and release runs of 1.0
+and 1.1, and the project's own checks.
 
-Open: against release 1.0, hold at the slow corner fell from +0.297 to +0.094 ns and the `pix_clk` tree's
-insertion rose from 2.038 to 2.416 ns, because the pix_clk pad's net to the clock mux now routes partly on
-Metal4 (0.326 against 0.228 pF on the input pad's weak core-side driver); the `shift` mode's skew at the slow
-corner rose from 0.562 to 0.579 ns, its latest register behind the same mux. Hold stays positive everywhere
-and sign-off passes; keeping that net and the mux's tree on TopMetal1 needs a stage of its own and a new build
-([runs/release-1.1.rst](runs/release-1.1.rst)). The design review's open rows are listed in [doc/integration.rst](doc/integration.rst)
-under known limits.
+Open: against release 1.0, setup slack at the slow corner is 0.064 ns lower (+0.127 against +0.191 ns, on the
+same threshold-window path), within the record's 2% of the period; its cause was not read. The design review's
+open rows are listed in [doc/integration.rst](doc/integration.rst) under known limits.
 
 ## Hand-off files
 
 `make handoff` builds every view from the final database, and `make handoff-check` checks each one against what it
 stands for. The LEF abstract, the SDC of each mode and the Liberty models of each mode and corner are committed
-in [handoff/](handoff/) from run 20. The GDS, the netlists and the parasitics are built, not committed; these are
-run 20's, in `build/flow/handoff/`. The GDS differs from other builds of the same commit only in the dates that
+in [handoff/](handoff/) from run 21. The GDS, the netlists and the parasitics are built, not committed; these are
+run 21's, in `build/flow/handoff/`. The GDS differs from other builds of the same commit only in the dates that
 its writer stamps (`make gds-same` compares two builds without them), the netlists in their first line and the
 parasitics in their date line.
 
 | file | bytes | SHA-256 |
 |---|---|---|
-| chenille_chip.gds (sealed and filled) | 156,078,752 | 5de3fd1723f07e6355b7df96ede24a9f659423441ce7a82811b3515d30ac8d92 |
-| chenille_chip.v | 11,130,518 | 2578e9ef0f9afd3000e7c29813912755988aca112618c0062cd35ff05a31844a |
-| chenille_chip_pg.v (with supply pins) | 13,699,113 | 5bdc0b58e1e39aa5ac7c46a7bb82b477db6b976944d47ea164d485a399c07dec |
-| chenille_chip_slow_1p08V_125C.spef | 84,716,118 | d7315ea06e407af0784fe44f29ae7bb7f257952c73373ca2f9f8e24818d7b354 |
-| chenille_chip_typ_1p20V_25C.spef | 84,737,040 | 5ffe87783876f795810e56d13a3b7d4bc011d47b553f08741836ef99e19e9031 |
-| chenille_chip_fast_1p32V_m40C.spef | 84,765,752 | b1680dd9c46bfd21979ffb271f0136967dabd3dd33a55287f9525b0cd0f39638 |
+| chenille_chip.gds (sealed and filled) | 156,519,306 | 148e60453a22416b8deb65991e38e043c246378f162f2fa5887e708e4e3e58ca |
+| chenille_chip.v | 11,133,170 | 95eabff5cef162a1248baa1ce664cf0c9f69a3fcc5b3479d68e7473356231c58 |
+| chenille_chip_pg.v (with supply pins) | 13,702,905 | cdfb864075da71f285c05968d39dcfaae799b4169837f26142e47cecda327d97 |
+| chenille_chip_slow_1p08V_125C.spef | 84,702,882 | 42af0db0f6f64535e28dddf5bb9b3d166d57afe8fd41b2d3cdfc5fb2b5d0c3d0 |
+| chenille_chip_typ_1p20V_25C.spef | 84,724,714 | 7f73fbfd1a9de521aabb8ed8724e231ced56cbd75ebd4df0270f7417520fb71c |
+| chenille_chip_fast_1p32V_m40C.spef | 84,753,156 | 2c0a043cc4acaf6861ffab51658d85fbd3038b356a6fe392a154f38ed46a4c92 |
 
 ## Tools
 
@@ -159,4 +161,5 @@ the flush, the BIST sequence, the four-state check and the hand-off views with t
 run 30 and the own checks 4. Runs 18 and 19 took 2 hours 0 minutes and 2 hours 40 minutes while other runs
 shared the machine (run 19 beside its release run and the extra DRC rules). Run 20 took 1 hour 20 minutes beside
 the extra DRC rules and the strict antenna probe: the flow 34 minutes, since the first global route, with
-Metal4 open to the clock nets, took 3 minutes instead of 21.
+Metal4 open to the clock nets, took 3 minutes instead of 21. Run 21 took 1 hour 54 minutes beside two
+extra-rule runs: the flow 45 minutes, the sign-off run 45.
