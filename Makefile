@@ -48,7 +48,7 @@ signoff-early: $(FLOW_PLACED)
 	signoff run $(CONFIG) --early $(FLOW_PLACED)
 
 # The landing checks, as CI runs them
-test: check-cases units formal formal-cases xcheck scan-flush-sdf-cases gds-same-cases antenna-strict-cases bondpad-cases bist-sequence bist-sequence-case signoff-function flow-place check-floorplan \
+test: check-cases units labeler-merges-cases bank-activity-cases formal formal-cases xcheck scan-flush-sdf-cases gds-same-cases antenna-strict-cases bondpad-cases bist-sequence bist-sequence-case signoff-function flow-place check-floorplan \
   check-scan-balance signoff-early
 
 ci: test

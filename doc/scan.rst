@@ -159,7 +159,107 @@ The chains differ by one flop (0.09%), against the 5% that the specification all
 latches of run 13 join flops of the fitter, threshold and labeler behind their clock gates to ungated flops
 placed among them. The bank gates add branches among the free flops of the accumulator, the result queue and
 the register file, and among the gated flops of the labeler and the fitter. The chains of release 1.2 are
-given by its trial build's ``chains.txt``, with FIGURE-TBD lockup latches.
+given by its trial build's ``chains.txt``. On run 26 they hold 1,160 flops each, with 603 lockup latches.
+
+Lockup latches with the bank gates
+----------------------------------
+
+Run 26, the trial build with the 17 bank gates, has 603 lockup latches against 284 in run 21 (release 1.1).
+We read both routed databases, tracing every chain back from its scan-out mux to its ``pix_data`` pad and
+every clock pin back through the tree to its clock gate, its clock mux or the ``clk`` pad. In both, each
+latch sits where its chain changes branch and takes the launching flop's clock, and no change of branch
+lacks one.
+
+Run 26 has 24 branches where run 21 has 7. The 3,259 flops of the bank gates come off the free clock, which
+falls from 3,810 flops to 2,114, and off the labeler and fitter gates, which fall from 2,704 to 1,442 and
+from 950 to 651. These flops are placed among those of the tree they left, so the columns of the stitch mix
+more branches. Recomputed on the final placement, a column holds 2.3 branches on average against 1.6, and
+281 of 433 columns hold more than one branch against 210 of 432. The table gives the latches by the branches
+of the flops on their two sides.
+
+.. list-table:: Lockup latches by the branches they join
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Branches
+     - Run 21
+     - Run 26
+   * - Free clock and a unit gate
+     - 195
+     - 113
+   * - Two unit gates
+     - 50
+     - 12
+   * - Clock mux and a branch other than a bank gate
+     - 39
+     - 43
+   * - Bank gate and the free clock
+     -
+     - 129
+   * - Bank gate and a unit gate
+     -
+     - 174
+   * - Two bank gates
+     -
+     - 118
+   * - Bank gate and a clock mux
+     -
+     - 14
+   * - Total
+     - 284
+     - 603
+
+The stitch's own ordering, run again on run 26's final placement, gives 597 latches (the stitch itself ran
+on the global placement). With every bank folded into the tree that it would hang on without its gate (the
+labeler or fitter gate for the banks inside those units, the free clock for the others), it gives 286, about
+as many as release 1.1. So about 310 of the latches come from the bank gates' own branches, and the new
+placement adds almost none.
+
+Ordering each chain by branch would cut the count to one latch for each branch that a chain crosses. We
+recomputed that on the same flops, with every chain keeping its own 1,160 flops and every branch laid out as
+a serpentine of its own, west to east. Run 26's chains cross 7 to 13 branches, which leaves 72 latches. The
+estimated chain wire grows by 13%, because a bank's flops are spread along the band and each branch then
+runs the band on its own. Cutting the whole chip into eight chains of whole branches leaves 23 latches, one
+fewer than the branches, but a chain then no longer lies between its own pads.
+
+.. list-table:: Lockup latches by chain order, recomputed on the final placement
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Order
+     - Run 21 latches
+     - Run 26 latches
+     - Run 21 wire (mm)
+     - Run 26 wire (mm)
+   * - As stitched and routed
+     - 284
+     - 603
+     - 246.8
+     - 274.7
+   * - Stitch recomputed
+     - 282
+     - 597
+     - 242.6
+     - 269.3
+   * - Stitch recomputed, banks folded into their parent tree
+     - 282
+     - 286
+     - 242.6
+     - 246.1
+   * - Each chain ordered by branch
+     - 31
+     - 72
+     - 267.8
+     - 311.1
+   * - Whole chip ordered by branch, cut into eight
+     - 6
+     - 23
+     - 411.3
+     - 422.9
+
+The wire is the Manhattan length through the flop centres, from the scan-in pad to the scan-out mux, as
+``chains.txt`` counts it. Only the first row was built. The others were neither stitched nor routed, so
+their hold repair and routed wire are not known.
 
 Shift sequence
 --------------

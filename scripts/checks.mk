@@ -21,8 +21,8 @@ CHECK_SPEF ?=
 CHECK_GDS ?= $(CHECKS_FINAL_GDS)
 CHECK_IR ?= $(CHECKS_SIGNOFF_OUT)/ir
 
-.PHONY: check-clock-tree check-tm2 check-current-density check-outline own-checks
-.PHONY: check-clock-tree-cases check-tm2-cases check-current-density-cases check-outline-cases own-checks-cases
+.PHONY: check-clock-tree check-tm2 check-current-density check-outline own-checks clock-stages
+.PHONY: clock-stages-cases check-clock-tree-cases check-tm2-cases check-current-density-cases check-outline-cases own-checks-cases
 
 # Insertion delay from the clk pad, skew and clock-path slew, every mode and corner
 check-clock-tree:
@@ -135,7 +135,13 @@ check-outline-cases:
 	$(call expect_failure,outline_no_database,env $(CHECKS_ENV) CHECK_DB=$(CHECKS_BUILD)/cases/none.odb \
 	  $(CHECKS_OPENROAD) scripts/check_outline.tcl,^FAIL  no database)
 
-own-checks-cases: check-clock-tree-cases check-tm2-cases check-current-density-cases check-outline-cases drc-extra-cases
+# Clock stages: a missing database and a table with an unparsed line
+clock-stages-cases:
+	$(call expect_failure,clock_stages_no_database,env $(CHECKS_ENV) CHECK_DB=$(CHECKS_BUILD)/cases/none.odb \
+	  CHECK_OUT=$(CHECKS_BUILD)/cases/clock_stages $(CHECKS_OPENROAD) scripts/clock_stages.tcl,^FAIL  missing .*none.odb)
+	$(call expect_failure,clock_stages_unparsed,python3 scripts/clock_stages.py $(CHECKS_CASES)/clock_stages/unparsed.tsv,^FAIL  .*unparsed.tsv:2: unparsed line)
+
+own-checks-cases: clock-stages-cases check-clock-tree-cases check-tm2-cases check-current-density-cases check-outline-cases drc-extra-cases
 
 # The kit's extra rules, which sign-off leaves out at this size, run by the kit's own runner on the release GDS.
 # The main tables (FEOL, BEOL, offgrid, angle) and density are switched off because sign-off's drc check judges
@@ -274,3 +280,12 @@ power-breakdown:
 	$(CHECKS_MAKE) bank-activity BANK_ACTIVITY_NETLIST_BANKS=$(POWER_BUILD)/netlist_banks.tsv
 	python3 scripts/power_breakdown.py $(POWER_ARGS) --banks $(BANK_ACTIVITY_BUILD)/banks.tsv > $(POWER_BUILD)/breakdown.rst
 	@echo "written $(POWER_BUILD)/breakdown.rst"
+
+# Clock paths stage by stage and latency by clock gate, for the tree's record. CHECK_SPEF empty gives the
+# flow's own estimate, as the tree stage sees it.
+CLOCK_STAGES_PATHS ?=
+clock-stages:
+	env $(CHECKS_ENV) CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_OUT=$(CHECKS_BUILD)/clock_stages \
+	  $(CHECKS_OPENROAD) -threads $(CHECKS_THREADS) scripts/clock_stages.tcl
+	python3 scripts/clock_stages.py $(CHECKS_BUILD)/clock_stages/stages.tsv \
+	  $(foreach sink,$(CLOCK_STAGES_PATHS),--path '$(sink)') | tee $(CHECKS_BUILD)/clock_stages/summary.md

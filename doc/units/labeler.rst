@@ -441,3 +441,13 @@ buffers and each word of the bundle queue must equal their values of the falling
 cycle had their load with ``gate_enable`` high (a merge, a returned label, a push at that word). After the
 last pass a label returned in the cycle of a rebuild must be dropped, and one returned in the first cycle
 after it must be the only label in each return buffer.
+
+The merge table has a bench of its own (``tests/unit/labeler_merges_tb.sv``, target ``unit-labeler_merges``),
+which checks one ``labeler_merges`` against a model of the table and looks up every stored label and a few
+others in every cycle. Directed rows come first. The first row holds six merges and two more, one into
+another root and one that moves the root of two stored entries, the second row fills the 16 slots, and the
+releases of both rows follow. Then 3,000 random rows of up to 40 columns merge, close and release labels,
+some with more merges than the table holds, with a reset and a clear in mid-traffic. The bench also checks
+the row-end marks, the label of each release and ``no_room``, which is set while the slots in use fill the
+table once the merge being entered is counted. ``make labeler-merges-cases`` builds a copy of the table in
+which slot 5 loads its root on the inverted insert select, and the bench must fail on it in the first row.
