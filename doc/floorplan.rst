@@ -244,10 +244,13 @@ a fortieth of Metal4's resistance, and then, for the few that go round one anoth
 line-store SRAMs, again with Metal4. The nets from the pix_clk and spi_sclk pads to their trees, which the
 router counts among the signals, are routed again on TopMetal1 and TopMetal2 alone (``flow/clock_pads.tcl``),
 since the input pad's core-side driver is weak and the pix_clk net crosses 1.1 mm of the die. The last trunk buffer stands at the
-centre and feeds every sink except the 21 clock gates and the two clock muxes. The gates, the four unit gates
-and the 17 bank gates alike, hang on a branch that leaves the trunk one stage earlier, so that the gate's own
-delay is made up and gated registers see about the same latency as free ones. No gate is cascaded below
-another, so every gated tree starts at that branch. Each gate and mux is moved to the middle of the registers
+centre and feeds every sink except the 21 clock gates and the two clock muxes. The gates hang on two branches
+that leave the trunk one stage earlier, so that the gate's own delay is made up. The four unit gates in front
+of 500 registers or more (labeler, threshold, fitter and result queue) have one branch to themselves, as the
+unit gates had in release 1.1, and the 17 smaller gates share the other. On a single branch over all 21 gates
+the tree builder gave it a third level, and the deepest gated trees came 0.38 ns later than before
+(``runs/clock-tree.rst``). No gate is cascaded below another, so every gated tree starts at one of those
+branches. Each gate and mux is moved to the middle of the registers
 it drives by a query in the placement script (``flow/place.tcl``) after global placement, and detailed
 placement legalises it there, because a single-strength gate output driving a long wire to its subtree cost
 1.1 ns. The tree builder then builds a tree below every gate, with ``sg13g2_buf_4`` leaves, and the tree
@@ -277,10 +280,13 @@ Three passes follow:
 * a net that drives more than 8 loads is split by position behind extra buffers;
 * a load other than a buffer on a long or mixed tree net gets a buffer beside it, so that the net stays on
   the upper layers;
-* the SRAM clock pins and the gated trees are brought level with the registers in rounds, one buffer per
-  pin each round. A gate whose registers' median latency is more than 0.1 ns early gets a buffer in front
-  of its clock input, so a small bank's tree, a level or two deep, is padded up to the large trees. A macro clock pin is held within 0.15 to 0.23 ns before the registers' median, because
-  the read path from the macro binds and the macro inputs need 1 ns of hold at the slow corner.
+* the free tree and the gated trees are brought level in rounds, one buffer per pin each round. The target is
+  the latest median latency among the free registers and the registers behind each gate, as the tree builder
+  left them. A gate whose registers' median is more than 0.1 ns early gets a buffer in front of its clock
+  input, and an early free tree gets an ``sg13g2_buf_16`` between the tap and its root. Three quarters of the
+  registers sit behind gates, so the free tree is usually the group that is raised. A macro clock pin is held
+  within 0.23 ns before the registers' median and no later, because the read path from the macro binds and
+  the macro inputs need 1 ns of hold at the slow corner.
 
 The insertion delay from the pad and the skew are measured by ``scripts/check_clock_tree.tcl`` in every mode
 and corner.

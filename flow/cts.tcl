@@ -81,27 +81,42 @@ for {set stage 0} {$stage < $stages} {incr stage} {
 }
 
 # The last buffer, at the centre, feeds every sink but the clock gates and the clock muxes. The gates hang on
-# a branch that leaves the trunk one stage earlier, which makes up for the gate's own delay, so gated and free
-# registers see about the same latency. The muxes' test inputs get branches of their own further down.
+# two branches that leave the trunk one stage earlier, which makes up for the gate's own delay. The unit gates
+# in front of 500 registers or more keep a branch of their own, as in release 1.1: on one branch with the bank
+# gates (run 26) the branch grew a third level over 21 gates across the core, its long nets came out 0.2 ns
+# slower routed than estimated, and the deepest gated trees arrived 0.38 ns later than in run 23. The muxes'
+# test inputs get branches of their own further down.
+set unit_gate_registers 500
 set gate_input [lindex $trunk_nets end-1]
 set gate_location [trunk_point [expr {($stages - 1) * $step + 10.0}]]
 set gate_net [trunk_buffer u_clk_trunk_gates $gate_location $gate_input clk_trunk_gates]
+set bank_location [trunk_point [expr {($stages - 1) * $step - 10.0}]]
+set bank_net [trunk_buffer u_clk_trunk_banks $bank_location $gate_input clk_trunk_banks]
 set tap_net [trunk_buffer u_clk_trunk_tap [list $centre_x $centre_y] $previous clk_trunk_tap]
-set gated 0
+set unit_gates 0
+set bank_gates 0
 set mux_inputs {}
 foreach iterm $sinks {
-  set cell [[[$iterm getInst] getMaster] getName]
+  set inst [$iterm getInst]
+  set cell [[$inst getMaster] getName]
   if {$cell eq "sg13g2_slgcp_1"} {
-    $iterm connect $gate_net
-    incr gated
+    set registers [expr {[[[$inst findITerm GCLK] getNet] getITermCount] - 1}]
+    if {$registers >= $unit_gate_registers} {
+      $iterm connect $gate_net
+      incr unit_gates
+    } else {
+      $iterm connect $bank_net
+      incr bank_gates
+    }
   } elseif {$cell eq "sg13g2_mux2_2"} {
     lappend mux_inputs $iterm
   } else {
     $iterm connect $tap_net
   }
 }
-puts [format "Trunk: %.0f um, %d buffers; %d clock gates on clk_trunk_gates, %d mux inputs, %d sinks on clk_trunk_tap" \
-  $trunk_length [expr {$stages + 2}] $gated [llength $mux_inputs] [expr {[llength $sinks] - $gated - [llength $mux_inputs]}]]
+puts [format "Trunk: %.0f um, %d buffers; %d unit gates on clk_trunk_gates, %d bank gates on clk_trunk_banks, %d mux inputs, %d sinks on clk_trunk_tap" \
+  $trunk_length [expr {$stages + 3}] $unit_gates $bank_gates [llength $mux_inputs] \
+  [expr {[llength $sinks] - $unit_gates - $bank_gates - [llength $mux_inputs]}]]
 global_connect
 
 # The test input of each clock mux (clk in scan test) leaves the trunk at the nearest trunk buffer from which
@@ -258,8 +273,8 @@ set cts_args [list \
   -repair_clock_nets]
 # The tree builder works on the nets below the trunk only: the trunk's last net feeds two buffers and would
 # otherwise get a tree of its own
-set tree_nets [list clk_trunk_tap clk_trunk_gates]
-foreach iterm [concat [$gate_net getITerms] $mux_inputs] {
+set tree_nets [list clk_trunk_tap clk_trunk_gates clk_trunk_banks]
+foreach iterm [concat [$gate_net getITerms] [$bank_net getITerms] $mux_inputs] {
   if {[$iterm isOutputSignal]} continue
   foreach output [[$iterm getInst] getITerms] {
     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -438,10 +453,13 @@ puts "Buffers added beside loads of upper tree nets: $isolated"
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------------------------------------
-# Balance. The clock gates and the SRAM clock pins are brought level with the registers: each gate whose
-# registers' median latency is early gets buffers in front of its clock input, and each macro clock pin gets
-# buffers until it is within 0.15 ns of the registers' median, and no later, since the read path from the
-# macro is the longer one. Each round adds at most one buffer a pin and then times the whole tree again.
+# Balance. The registers of the free tree and those behind each clock gate are brought level with the latest
+# of these groups, judged by their median latency before any buffer is added: an early gate gets buffers in front of its clock input, and
+# an early free tree gets buffers between the tap and its root. Run 26 only delayed early gates towards the
+# median of all registers, which three quarters of them now sit behind gates, so the free tree stayed 0.3 ns
+# ahead and a late gate stayed late. Each SRAM clock pin gets buffers until it is within 0.23 ns of the
+# registers' median, and no later, since the read path from the macro is the longer one. Each round adds at
+# most one buffer a pin and then times the whole tree again.
 proc clock_latency {pin} {
   set latest ""
   set vertex [lindex [$pin vertices] 0]
@@ -492,38 +510,59 @@ proc register_domains {} {
 }
 
 set domains [register_domains]
+set tap [$block findInst u_clk_trunk_tap]
 set added 0
-for {set round 1} {$round <= 8} {incr round} {
+set free_added 0
+for {set round 1} {$round <= 12} {incr round} {
   sta::worst_slack_cmd max
   set all {}
-  set by_gate {}
+  set groups {}
   foreach pin [all_registers -clock_pins] {
     if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
     set latency [clock_latency $pin]
     if {$latency eq ""} continue
     lappend all $latency
     set name [get_full_name $pin]
-    if {[dict exists $domains $name]} {
-      dict lappend by_gate [dict get $domains $name] $latency
+    dict lappend groups [expr {[dict exists $domains $name] ? [dict get $domains $name] : "free"}] $latency
+  }
+  set medians [dict map {group latencies} $groups {median $latencies}]
+  if {$round == 1} {
+    set target [tcl::mathfunc::max {*}[dict values $medians]]
+    set latest [lindex [lsort -stride 2 -index 1 -real -decreasing $medians] 0]
+  }
+  set early {}
+  dict for {group middle} $medians {
+    if {$middle >= $target - 0.1} continue
+    if {$group eq "free"} {
+      lappend early free
+    } elseif {[set clock_input [get_pins -quiet $group/CLK]] ne ""} {
+      lappend early $clock_input
     }
   }
-  set target [median $all]
-  set late {}
-  dict for {gate latencies} $by_gate {
-    set clock_input [get_pins -quiet $gate/CLK]
-    if {$clock_input ne "" && [median $latencies] < $target - 0.1} {
-      lappend late $clock_input
-    }
-  }
+  set register_median [median $all]
   foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] -filter "name == A_CLK"] {
     set latency [clock_latency $pin]
-    if {$latency ne "" && $latency < $target - 0.23} {
-      lappend late $pin
+    if {$latency ne "" && $latency < $register_median - 0.23} {
+      lappend early $pin
     }
   }
-  puts [format "Balance round %d: registers' median %.3f ns, %d pins early" $round $target [llength $late]]
-  if {![llength $late]} break
-  foreach pin $late {
+  puts [format "Balance round %d: target %.3f ns (%s), free tree's median %.3f ns, %d pins early" $round \
+    $target $latest [dict get $medians free] [llength $early]]
+  if {![llength $early]} break
+  foreach pin $early {
+    if {$pin eq "free"} {
+      set loads [lmap iterm [[[$tap findITerm X] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        get_pins [$iterm getName]
+      }]
+      lassign [$tap getLocation] x y
+      insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clk_free_delay_$free_added -net_name clk_free_delay_net_$free_added
+      [[sta::sta_to_db_pin [lindex $loads 0]] getNet] setSigType CLOCK
+      incr free_added
+      continue
+    }
     set iterm [sta::sta_to_db_pin $pin]
     lassign [$iterm getAvgXY] found x y
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
@@ -534,7 +573,8 @@ for {set round 1} {$round <= 8} {incr round} {
   }
   estimate_parasitics -placement
 }
-puts "Buffers added to balance gates and SRAM clock pins: $added"
+puts "Buffers added to balance gates and SRAM clock pins: $added, between the tap and the free tree: $free_added"
+
 
 # In scan test the muxes pass clk to the pixel and SPI registers. Each mux's test input gets buffers until
 # its registers' median latency is within 0.1 ns of the median of all registers, with test mode on.
