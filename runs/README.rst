@@ -236,6 +236,15 @@ deck's markers without the bond pad markers that sign-off set aside up to run 17
      - 0
      - 0
      - 86,095 cells, 1.316 mm²
+   * - 27, `clock-tree <clock-tree.rst>`_: main with the unit gates on a branch of their own and the balance
+       raising the free tree; 82.6 mW on the workload, register skew 0.497 ns at the slow corner
+     - GDS, sign-off timing and layout (PASS)
+     - +0.209
+     - 0
+     - +0.077
+     - 0
+     - not run
+     - 1.314 mm² of cells
 
 Runs 16 and 17 rebuilt run 15's layout from the same flow inputs, with the same figures. The release run of
 release 1.0, on run 17's build, is recorded in `release <release.rst>`_, the run of the kit's extra DRC rules on

@@ -2,17 +2,17 @@ name,figure,value
 chenille,bench_bist_cycles,5134
 chenille,bench_cycles,1.05489e+06
 chenille,bench_probe_cycles,96
-chenille,cell_area_um2,1.33834e+06
+chenille,cell_area_um2,1.31381e+06
 chenille,core_area_um2,4.48084e+06
 chenille,die_area_um2,8.43322e+06
-chenille,excepted_endpoints,14612
+chenille,excepted_endpoints,14648
 chenille,exceptions,27
-chenille,hold_slack_ns,0.096482
+chenille,hold_slack_ns,0.076741
 chenille,max_delays_ns,48.333
 chenille,multicycles,10
 chenille,period_ns,8.333
-chenille,power_mw,125.017
-chenille,setup_slack_ns,0.126628
-chenille,synth_cells,130782
-chenille,timed_endpoints,90675
-chenille,wire_length_um,4.8443e+06
+chenille,power_mw,82.647
+chenille,setup_slack_ns,0.208998
+chenille,synth_cells,128801
+chenille,timed_endpoints,91704
+chenille,wire_length_um,4.98478e+06

@@ -227,6 +227,7 @@ ANTENNA_STRICT_CHECK := python3 scripts/check_antenna_strict.py
 
 .PHONY: antenna-strict antenna-strict-cases
 
+# KLayout opens a relative report path beside the layout, so both paths are made absolute
 antenna-strict:
 	@test -f $(ANTENNA_STRICT_GDS) || { echo "FAIL  no GDS at $(ANTENNA_STRICT_GDS)"; echo "antenna-strict: FAIL"; exit 1; }
 	rm -rf $(ANTENNA_STRICT_DIR)
@@ -236,7 +237,7 @@ antenna-strict:
 	@test $$(diff $(ANTENNA_DECKS)/antenna.drc $(ANTENNA_STRICT_DIR)/strict.drc | grep -c '^>') -eq 4 || \
 	  { echo "FAIL  the kit's antenna deck changed, the strict copy has not 4 edited lines"; exit 1; }
 	/usr/bin/time -v -o $(ANTENNA_STRICT_DIR)/time.txt klayout -b -r $(ANTENNA_STRICT_DIR)/strict.drc \
-	  -rd input=$(ANTENNA_STRICT_GDS) -rd topcell=chenille_chip -rd report=$(ANTENNA_STRICT_DIR)/antenna.lyrdb \
+	  -rd input=$(abspath $(ANTENNA_STRICT_GDS)) -rd topcell=chenille_chip -rd report=$(abspath $(ANTENNA_STRICT_DIR))/antenna.lyrdb \
 	  -rd threads=4 > $(ANTENNA_STRICT_DIR)/console.log 2>&1; \
 	$(ANTENNA_STRICT_CHECK) $(ANTENNA_STRICT_DIR)/antenna.lyrdb --status $$? | tee $(ANTENNA_STRICT_DIR)/markers.txt; \
 	exit $${PIPESTATUS[0]}
