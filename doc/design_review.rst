@@ -329,10 +329,12 @@ requirements, the specification and the plan.
        layers (it would then clock a gate), slowing every other sink below it past the skew and insertion
        limits.
      - serious
-     - Every new gate takes the free clock and hangs on the trunk's early gate branch with the four unit
-       gates. Its own tree is built below it, and the tree script's balance loop pads its clock input while
-       its registers are early. No gate is placed on an upper tree net.
-     - ``make check-clock-tree`` in func, bist and shift at every corner.
+     - Every new gate takes the free clock and hangs on an early branch of the trunk. The four unit gates
+       have one branch and the 17 bank gates the other. Its own tree is built below it, and the tree
+       script's balance pads its clock input while its registers are early and raises the free tree when
+       that is early. No gate is placed on an upper tree net.
+     - ``make check-clock-tree`` in func, bist and shift at every corner (run 28: 0.497 ns at the slow
+       corner).
    * - 20.3
      - The tree script builds trees only for the nets it lists. A gate under a unit gate would get none,
        and the fanout split would hang about 1.1 pF of buffers on a 0.3 pF output.
@@ -347,8 +349,9 @@ requirements, the specification and the plan.
      - moderate
      - The pixel input FIFO stays ungated in this release. Small gated trees have a narrow spread, and skew
        is measured with every gate in place.
-     - ``make check-clock-tree`` in every mode and corner. Open: run 26 measured 0.790 ns at the slow
-       corner, with the unit gates' registers up to 0.28 ns later than in release 1.1.
+     - ``make check-clock-tree`` in every mode and corner. Run 26, with all 21 gates on one branch,
+       measured 0.790 ns at the slow corner. With the unit gates on a branch of their own and the free tree
+       raised, run 28 measured 0.497 ns (``runs/clock-tree.rst``).
    * - 20.5
      - Dropping the D-side hold bank by bank would overwrite all four result entries on a push, or reload
        the fitter's void ratio with the centroid quotient.
@@ -360,7 +363,8 @@ requirements, the specification and the plan.
      - Gated run-queue words and frame counters launch into the SRAM address and enable pins, and gated
        bundle words capture the end of the labeler's decision.
      - moderate
-     - The gates' registers are balanced to the free registers' median, so these paths keep their clocks.
+     - The free tree and every gate's registers are balanced to the latest group's median, so these paths
+       keep their clocks.
      - Sign-off ``slack`` at slow and fast, compared with release 1.1 in the power record.
    * - 20.7
      - The merge tables' gate enable would load ``merge_held_valid``, a net of the left-neighbour loop.
@@ -408,7 +412,8 @@ requirements, the specification and the plan.
      - Every gate adds a clock branch, and each branch change in a chain adds a lockup latch that toggles
        on every cycle.
      - minor
-     - Counted in the trial build's chain report and in the power figure.
+     - Counted in the chain report (603 lockup latches in run 28, against 284) and in the power figure.
+       ``doc/scan.rst`` gives them by the branches they join.
      - ``make check-scan-balance``. Sign-off ``power``.
    * - 20.15
      - Whether the change is an engineering change order on the frozen database or a new release from RTL.

@@ -40,8 +40,8 @@ pads sit at the same four positions of all four sides.
      - Ground of ``iovdd``
 
 Every supply pad must be bonded. The core ring joins the four ``vdd`` and four ``vss`` pads, and the static
-IR drop at the workload's activity was 0.75% (9.1 mV) with the core fed from those eight pads alone, for a
-chip power of 121.5 mW at the typical corner (run 8). The output pads drive the board's 10 pF from ``iovdd``, so
+IR drop at the workload's activity was 0.54% (6.5 mV) with the core fed from those eight pads alone, for a
+chip power of 82.6 mW at the typical corner (run 28, the release 1.2 candidate). The output pads drive the board's 10 pF from ``iovdd``, so
 the result port's switching current is drawn there and returns on ``iovss``, not on the core rail.
 
 Power-up and resets
@@ -205,10 +205,10 @@ Hand-off files
 ``make handoff`` builds every view from the final database into ``build/flow/handoff``, and
 ``make handoff-check`` holds them to the GDS and the database. The small text views (LEF, SDC and Liberty)
 are committed under ``handoff/`` by ``make handoff-commit-views``, which runs the checks first, and each
-carries a first line naming its generator and run. The committed views come from run 21, the clean build of
-release 1.1, and every ``make signoff`` builds them again and compares them (``[[rebuilt]]`` in
-``signoff/chenille.toml``). The hand-off checks passed on the final database of run 21. The README gives the
-sizes and checksums of run 21's GDS, netlists and parasitics, which are built and not committed. In the LEF,
+carries a first line naming its generator and run. The committed views come from run 28, the clean build of
+the release 1.2 candidate, and every ``make signoff`` builds them again and compares them (``[[rebuilt]]`` in
+``signoff/chenille.toml``). The hand-off checks passed on the final database of run 28. The README gives the
+sizes and checksums of run 28's GDS, netlists and parasitics, which are built and not committed. In the LEF,
 each signal port's pin is the whole bond pad cell, the 70 um pad and its 7 um bridge.
 
 .. list-table::
@@ -269,17 +269,17 @@ antenna diode dropped and a missing file for the netlist check.
 Known limits
 ------------
 
-The chip is signed off (release 1.1, run 21, ``runs/release-1.1.rst``), with nothing on the sign-off's
-pending list. What remains are limits of the design itself and of the checks that were run:
+Release 1.1 (run 21) is signed off. The release 1.2 candidate on main (run 28, ``runs/power.rst``) passes the
+sign-off with nothing on its pending list, but is not released. What remains are limits of the design itself
+and of the checks that were run:
 
-* The kit's extra DRC rules, which the sign-off leaves out at this size, ran once on the release layout
-  (``make drc-extra``) and found no marker in 292 rules (``runs/drc_extra.rst``).
-* The strict antenna probe (``make antenna-strict``) passes on the release layout (``runs/antenna.rst``). It is a
-  probe outside sign-off.
-* Setup slack at the slow corner is +0.127 ns, 0.064 ns less than in release 1.0 (within the record's 2% of
-  the period), on a threshold-window path whose data path took the time (``runs/release-1.1.rst``). Hold,
-  skew and insertion are at or better than release 1.0's: ``pix_clk``'s insertion is 1.925 ns against
-  2.038 ns, since the pix_clk pad's net to its clock mux now routes on TopMetal1 and TopMetal2.
+* The kit's extra DRC rules, which the sign-off leaves out at this size, ran on the layout of run 27, whose GDS
+  equals run 28's apart from dates, and found no marker in 292 rules.
+* The strict antenna probe (``make antenna-strict``), a probe outside sign-off, fails on the same layout at one
+  cell input (ratio 200.5 against 200, ``runs/antenna.rst``). Release 1.1's layout passes it.
+* The chip takes 82.6 mW at the typical corner on the workload, against 125.0 mW in release 1.1. The 21 clock
+  gates take their enables from registers or from one gate after them, and ``scan_en`` opens all of them in
+  scan test, so shift and capture clock every flop as before.
 * The scan flush with the signed-off delays (``make scan-flush-sdf``) runs by hand at the slow and fast
   corners, outside sign-off, and Icarus simulates no timing checks. Shift margins rest on the sign-off's
   static timing in the ``shift`` mode.

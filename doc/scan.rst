@@ -261,6 +261,10 @@ The wire is the Manhattan length through the flop centres, from the scan-in pad 
 ``chains.txt`` counts it. Only the first row was built. The others were neither stitched nor routed, so
 their hold repair and routed wire are not known.
 
+The stitch is the same in release 1.2. The clock tree's skew and the hold margin in shift came right without
+it (run 28: register skew 0.497 ns in ``shift`` at the slow corner, hold +0.077 ns at the fast corner), and
+the latches cost 1.4 mW of the 82.6 mW on the workload.
+
 Shift sequence
 --------------
 

@@ -711,8 +711,8 @@ branch for a gate.
 
 Every bank gate opens in scan shift through its test pin. In capture and in BIST it follows its functional
 enable, and no gated bank is written by BIST. Asynchronous resets act without the clock. A bank gate sits on
-the trunk's early branch with the unit gates and is placed at the middle of its registers, and its own tree
-is built below it (see Clock tree).
+an early branch of the trunk beside the unit gates' own branch and is placed at the middle of its registers,
+and its own tree is built below it (see Clock tree).
 
 Resets
 ------

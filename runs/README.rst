@@ -238,13 +238,22 @@ deck's markers without the bond pad markers that sign-off set aside up to run 17
      - 86,095 cells, 1.316 mm²
    * - 27, `clock-tree <clock-tree.rst>`_: main with the unit gates on a branch of their own and the balance
        raising the free tree; 82.6 mW on the workload, register skew 0.497 ns at the slow corner
-     - GDS, sign-off timing and layout (PASS)
+     - GDS, sign-off (PASS, 30 passed, views and record written)
      - +0.209
      - 0
      - +0.077
      - 0
-     - not run
-     - 1.314 mm² of cells
+     - 0
+     - 85,913 cells, 1.314 mm²
+   * - 28, `power <power.rst>`_: release 1.2 candidate, commit 90f7dd1, clean checkout; GDS equal to run 27's;
+       the strict antenna probe fails at one cell input (`antenna <antenna.rst>`_)
+     - GDS, sign-off (PASS, 31 passed)
+     - +0.209
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 85,913 cells, 1.314 mm²
 
 Runs 16 and 17 rebuilt run 15's layout from the same flow inputs, with the same figures. The release run of
 release 1.0, on run 17's build, is recorded in `release <release.rst>`_, the run of the kit's extra DRC rules on
@@ -252,6 +261,9 @@ the release layout in `drc_extra <drc_extra.rst>`_, the scan flush with its sign
 `scan-flush-sdf <scan-flush-sdf.rst>`_, and the strict antenna probe of the release layout in
 `antenna <antenna.rst>`_. Release 1.1 (runs 18 to 21, the trial builds of the clock routing, the release
 run, the extra DRC rules and the strict antenna probe on its layout) is recorded in `release-1.1 <release-1.1.rst>`_.
+Release 1.2 (runs 22 to 28: the power measures, the clock tree for the bank gates and the candidate's release
+run) is recorded in `power <power.rst>`_ and `clock-tree <clock-tree.rst>`_, and its extra DRC rules, scan
+flush with signed-off delays and strict antenna probe in the records named above.
 
 Area is the placed cells' count and area (macros aside) and the utilization of the 2,116.80 um core with the
 macros counted.

@@ -341,3 +341,32 @@ passed, so no gate relies on a diode joined too high. The stage's own estimate w
 gate with the probe's ratios on the release layout. Inputs of the output pads (``c2p``) have no gate area
 in the kit's LEF and are not judged by the stage. The clock route that lengthened in run 19, and
 its fix in run 20, are described in ``runs/release-1.1.rst``.
+
+Release 1.2 candidate
+---------------------
+
+The probe failed on run 27's GDS, which ``make gds-same`` ties to run 28, the release 1.2 candidate::
+
+   200.5  polygon: (1997.25,2191.11;1997.25,2191.85;1997.4,2191.85;1997.4,2191.11)  Ant.b_Metal3 ... Ant.b_TopMetal2
+   200.5  polygon: (1997.25,2189.12;1997.25,2190.24;1997.4,2190.24;1997.4,2189.12)  Ant.b_Metal3 ... Ant.b_TopMetal2
+   check_antenna_strict: FAIL (10 markers on 2 gate shapes)
+
+Both shapes are the gate of input ``A1`` of ``_236564_`` (``sg13g2_o21ai_1``) on ``net35715``, which
+``max_cap35716`` drives from 862 um away through 278 um of Metal3 and 573 um of Metal4. The stage had put a
+diode (``antenna_input_13``) beside another load of the same net, 18.5 um from this gate, and then counted it
+as this gate's diffusion, so the gate's estimate fell far under 150. The router, however, brought the Metal3
+run from the driver straight to ``A1`` and joined the diode only through a Metal4 jog::
+
+   Metal3  1994.40, 2189.04 to 1997.28, 2189.04   (end of the run from the driver)
+   Metal2  1997.28, 2189.04 to 1997.28, 2190.72   (down to A1)
+   Metal4  1997.28, 2189.04 to 1997.28, 2201.64   (up towards the diode's cluster)
+
+So on Metal3 the gate carries the whole run, 200.5 times its gate area. The estimate assumed that a gate's
+wire passes its nearest diffusion, which holds for the driver and for a diode beside the gate, but not for a
+diode that a neighbour of the gate got. Release 1.1 (run 21) passed with the same stage, and the failing gate
+is new with the release 1.2 placement.
+
+A diode can therefore be counted for a gate only where the gate's own wire is likely to reach it first. Counting
+it only for gates within 5 um gave 5,411 loads above 150 on run 27's routed database; on a trial from run 27's
+tree stage the pass did not settle (8,276, 3,393 and 3,331 diodes in its three rounds), since legalization moved
+each new diode out of its own gate's reach.

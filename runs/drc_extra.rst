@@ -232,3 +232,16 @@ The main FEOL and BEOL tables, offgrid, angle and density are left to sign-off's
 the same layout in runs 15 to 17 with no marker counted beyond the ``Pad.fR`` markers that it sets aside. The
 kit's antenna deck is a table of its own, outside the extra rules. It ran separately, in a strict copy, as a
 probe of the same layout (``runs/antenna.rst``).
+
+Release 1.2 candidate
+---------------------
+
+The extra rules ran on run 27's GDS, which ``make gds-same`` shows equal to run 28's, the build of the
+release 1.2 candidate, on three processes with no other long run beside them for most of the time::
+
+   make drc-extra DRC_EXTRA_THREADS=4
+   0  total over 292 rules in 1 databases, 0 set apart
+   check_drc_extra: PASS (no marker in 292 rules)
+
+It took 3 hours 8 minutes at a peak of 14.4 GiB. The candidate is not released (``runs/antenna.rst``), and
+the layout that replaces it needs its own run.

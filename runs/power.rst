@@ -480,3 +480,101 @@ What failed or went unchecked in this work:
   ``into_label`` load; the locked bench does not reach it, and the unit benches are not among sign-off's.
 * ``make drc-extra`` and ``make antenna-strict`` were not run on run 26, and the hand-off views built from it
   are not committed, since its tree is not the release's.
+
+Release 1.2
+-----------
+
+The skew that stopped run 26 came from the gate branch, which over 21 gates grew a third level, and from a
+balance that could only delay early gates (``runs/clock-tree.rst``). The four unit gates now keep a branch of
+their own and the balance raises the free tree to the latest group. Run 27, a trial build of main with that
+change, passed the whole sign-off and the project's checks, and its views and figures went into the release
+candidate 90f7dd1. Run 28 is ``make signoff SIGNOFF_ARGS=--release`` in a clean checkout of 90f7dd1. The
+candidate is not released, since the strict antenna probe fails on its layout at one cell input
+(``runs/antenna.rst``), and the diode rule that fixes it changes the layout. Run 28's tables are in
+`power-run28 <power-run28.rst>`_, from ``make power-breakdown``, now with every bank's load share from the
+RTL workload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 21 (release 1.1)
+     - Run 28 (release 1.2 candidate)
+   * - ``power_mw``
+     - 125.02
+     - 82.65
+   * - ``clock_power_mw``
+     - 51.42
+     - 23.66
+   * - ``sequential_power_mw``
+     - 44.98
+     - 30.65
+   * - ``combinational_power_mw``
+     - 8.03
+     - 7.75
+   * - ``macro_power_mw``
+     - 15.31
+     - 15.30
+   * - ``pad_power_mw``
+     - 5.28
+     - 5.28
+   * - Labeler, accumulator, threshold unit (cells and tree share)
+     - 32.08, 26.60, 26.39 mW
+     - 16.79, 14.27, 23.65 mW
+   * - Fitter, result FIFO, register file, pixel input
+     - 7.08, 5.49, 4.99, 5.27 mW
+     - 3.86, 0.40, 2.89, 4.09 mW
+   * - SRAM macros (line stores, label line, accumulators and tables)
+     - 15.31 mW
+     - 15.30 mW
+   * - Clock gates, registers of ``clk`` behind them
+     - 4, 4,993 of 8,910
+     - 21, 6,979 of 9,221
+   * - Clock buffers, lockup latches
+     - 2,228, 284
+     - 2,583, 603
+   * - Cell area
+     - 1.338 mm²
+     - 1.314 mm²
+   * - Setup at the slow, typical and fast corners
+     - +0.127, +1.626, +2.207 ns
+     - +0.209, +1.639, +2.233 ns
+   * - Hold at the fast and slow corners
+     - +0.096 ns (shift), +0.293 ns
+     - +0.077 ns (every mode), +0.258 ns
+   * - Register skew, ``func`` and ``bist``, slow, typical and fast
+     - 0.447, 0.324, 0.242 ns
+     - 0.497, 0.346, 0.242 ns
+   * - Register skew, ``shift``
+     - 0.511, 0.339, 0.262 ns
+     - 0.497, 0.346, 0.256 ns
+   * - Insertion, ``func`` and ``bist`` (``shift``), slow, typical and fast
+     - 2.491, 1.639, 1.147 ns (2.555, 1.655, 1.167)
+     - 2.701, 1.765, 1.227 ns (2.701, 1.765, 1.240)
+   * - ``pix_clk`` insertion, slow
+     - 1.925 ns
+     - 1.934 ns
+   * - IR drop
+     - 0.78% (9.3 mV)
+     - 0.54% (6.49 mV)
+
+Of the 42.4 mW saved, 27.8 mW are the clock tree's (the leaves' own power and the 17 bank gates' smaller
+trees) and 14.3 mW the flip-flops' clock pins behind the bank gates. The skew fix itself cost little: run 27
+took 0.22 mW more than run 26, and its clock buffers, 15 more than run 26's 2,568 with the second branch, the
+two delay buffers of the free tree and the balance's own, took 23.58 mW against 23.32 mW.
+
+Sign-off's report lines for run 28::
+
+    figures: ... power_mw=82.647 period_ns=8.333 setup_slack_ns=0.209 hold_slack_ns=0.076741 ...
+    PASS  func slow_1p08V_125C clk: insertion 2.701 ns (limit 3.5), register skew 0.497 ns over 9221 registers (limit 0.7)
+
+Setup at the slow corner moved from the ``u_ls1`` read path (+0.169 ns in run 26) to the accumulator's record
+path (``u_void_path.capture_flags[0]`` to ``u_record_path.forward_data[183]``, +0.189 ns in run 26 and +0.209
+ns now). The free tree's registers now see their clock 0.23 ns later, which the SRAM read paths into them
+gained (``u_ls1`` +0.422 ns), while the SRAM clock pins stayed where they were (2.349 ns at ``u_ls1``). Hold in
+shift rose from +0.025 to +0.077 ns (release 1.1: +0.096 ns), on the same SRAM input as in ``func``. The ``scan_en`` path to
+``u_thresh.u_window.history_sum[68]`` that gave run 26's +0.025 ns is no longer the worst: in run 26 that
+register's clock came at 1.180 ns at the fast corner behind the threshold unit's late gate branch, against
+1.139 ns of data on ``scan_en`` through one delay cell and four fanout buffers, and the unit's gate now comes
+a level earlier. The same pin now holds by +0.161 ns.

@@ -125,3 +125,18 @@ rules::
     scan_flush_sdf: PASS, 8 chains as scan_sequence.txt gives them, slow corner
 
 The fast corner gave the same counts and passed (annotation 72 s, shift 323 s).
+
+Release 1.2 candidate
+---------------------
+
+The flush ran on run 27, whose GDS ``make gds-same`` shows equal to run 28's, with its sign-off parasitics
+and the chains of release 1.2 (8 of 1,160 flops, 603 lockup latches)::
+
+    make scan-flush-sdf SCAN_FLUSH_SDF_CORNER=slow SCAN_FLUSH_SDF_SIGNOFF=build/signoff/t2
+
+    8 passed, 0 failed
+    scan_flush_sdf: slow corner (-Tmax), SDF 76346 cells, 241266 IOPATH (83334 COND), 192397 INTERCONNECT;
+      annotated 157399 IOPATH and 192301 INTERCONNECT
+    scan_flush_sdf: PASS, 8 chains as scan_sequence.txt gives them, slow corner
+
+The fast corner gave the same counts and passed (8 minutes for each corner).

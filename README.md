@@ -24,30 +24,70 @@ and the scan sequence ([handoff/scan_sequence.txt](handoff/scan_sequence.txt)).
 
 ## Status
 
-The chip is signed off. Release 1.1 is commit d0c4c72, and release 1.0 (commit 46f93be) stays buildable from its own
-commit. Run 21, `make signoff SIGNOFF_ARGS=--release` in a clean checkout of d0c4c72 beside the locked limits,
-ended **SIGNOFF PASS** at the level `chenille` with 31 checks passed, the locked limits, the committed
-hand-off views rebuilt and every recorded figure matched among them, nothing on a pending list, and every own
-check of the project passed (clock tree, TopMetal2 spacing, current density, outline, scan balance, scan flush,
-BIST sequence on the final netlist, four-state reset check and the hand-off views' checks). On the same layout
-the strict antenna probe (`make antenna-strict`) passed with no marker, and the kit's extra DRC rules
-(`make drc-extra`) found no marker in 292 rules ([runs/release-1.1.rst](runs/release-1.1.rst)). The figures below
-are run 21's. Run table and records are in [runs/README.rst](runs/README.rst),
-[runs/closure.rst](runs/closure.rst) and the release records; the worst paths by mode and corner are in
-[runs/worst-paths.rst](runs/worst-paths.rst). Two earlier release commits of 1.1 also signed off: 5ed9404 (run 19),
-with its register skew risen to 0.653 ns, and 2496aa5 (run 20), with hold at the slow corner fallen to +0.094 ns
-and `pix_clk`'s insertion risen to 2.416 ns; the clock routing changes below replaced them.
+Release 1.1 (commit d0c4c72, run 21) is the signed-off release, and release 1.0 (commit 46f93be) stays
+buildable from its own commit. Release 1.2 is in progress on main. Its candidate, commit 90f7dd1, was built
+from a clean checkout beside the locked limits as run 28 (`make signoff SIGNOFF_ARGS=--release`), which ended
+**SIGNOFF PASS** at the level `chenille` with 31 checks passed, the locked limits and testbench, the committed
+hand-off views rebuilt and every recorded figure matched among them, and every own check of the project
+passed (clock tree, TopMetal2 spacing, current density, outline, scan balance, scan flush, BIST sequence on
+the final netlist, four-state reset check and the hand-off views' checks). Run 28's GDS equals that of run 27,
+the trial build whose views and figures the candidate holds, apart from dates (`make gds-same`). On that
+layout the scan flush with the signed-off delays passed at the slow and fast corners and the kit's extra DRC
+rules (`make drc-extra`) found no marker in 292 rules, but the strict antenna probe (`make antenna-strict`)
+failed: one `sg13g2_o21ai_1` input reaches a ratio of 200.5 against 200, since a diode placed for another load
+of its net 18.5 um away joins it only on Metal4 ([runs/antenna.rst](runs/antenna.rst)). The candidate is
+therefore not released, and the diode rule is being changed. The figures below are run 28's. Run table and
+records are in [runs/README.rst](runs/README.rst), [runs/power.rst](runs/power.rst),
+[runs/clock-tree.rst](runs/clock-tree.rst) and the release records; the worst paths by mode and corner are in
+[runs/worst-paths.rst](runs/worst-paths.rst).
 
-Release 1.2, in progress on main, is release 1.1 with its power on the workload brought to at most 110 mW at the
-same clock, outline, macros, pads, modes and constraints ([runs/power.rst](runs/power.rst)). Main has its two
-measures: the clock tree's leaf buffers are `sg13g2_buf_4` in place of `sg13g2_buf_16`, and 17 register-bank
-clock gates stop 3,259 flops that hold their value for most of a frame, each changed module proved equivalent to
-release 1.1 by `make formal`. Run 26, a trial build of main's flow and RTL, takes 82.4 mW on the workload
-(clock 23.4 mW against 51.4) and passed every sign-off check but `rebuilt` and `record`, which a trial fails
-by design. It is not released: the project's clock-tree check fails on it, with a register skew of 0.790 ns at
-the slow corner against the limit of 0.7 ns (the gated units' registers come up to 0.28 ns later than in
-release 1.1), and hold at the fast corner in shift fell to +0.025 ns. Its release run, `make drc-extra` and
-`make antenna-strict` are still to come. The table below is release 1.1's, run 21.
+Release 1.2 is release 1.1 with its power on the workload brought from 125.0 to 82.6 mW at the same clock,
+outline, macros, pads, modes and constraints, and with the function unchanged:
+
+* The clock tree's leaf buffers are `sg13g2_buf_4` in place of `sg13g2_buf_16` (`-sink_clustering_buffer`),
+  whose own power was 25.6 mW of release 1.1's total.
+* 17 register-bank clock gates on the free clock stop 3,259 flops that hold their value for most of a frame
+  (labeler merge tables, bundle words and label return buffers, the result FIFO, the accumulator's queue,
+  terms FIFO tail, output word and frame slots, the fitter's operands and three register-file banks). Each
+  gate is an `sg13g2_slgcp_1` with `scan_en` as its test enable, and each changed module is proved
+  equivalent to release 1.1 by `make formal` (26 proofs).
+* The four unit gates keep a gate branch of their own and the 17 bank gates take a second one, and the tree's
+  balance raises the free tree to the latest gated group. On one branch over all 21 gates (run 26) the
+  register skew was 0.790 ns at the slow corner; it is now 0.497 ns ([runs/clock-tree.rst](runs/clock-tree.rst)).
+* Trunk buffers keep 6 sites of padding in every legalisation after the tree, and the rows beside them are
+  cleared before it, so the trunk's wide wires reach their pins past no other cell.
+* `make power-breakdown` splits sign-off's power by cell class, clock network, unit, SRAM and register bank,
+  with each bank's load share from the RTL workload (`make bank-activity`); `make sram-access` counts each
+  SRAM's reads and writes, and `make clock-stages` lists each clock path stage by stage.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock, slow corner with OCV | 8.333 ns, setup slack >= 0 in func, bist | +0.209 ns (`u_accum.u_record_path.forward_data[183]_reg`; +0.127 ns in release 1.1) | run 28 |
+| core clock, typical and fast corners | setup slack >= 0 | +1.639 ns (typical), +2.233 ns (fast) | run 28 |
+| hold, every mode and corner | slack >= 0 | worst +0.077 ns (fast corner, every mode, an SRAM data input; +0.096 ns in release 1.1); +0.258 ns at the slow corner | run 28 |
+| scan shift and capture timing | 25 MHz, tester budgets 40% in, 50% out | setup +10.30 ns, hold as above | run 28 |
+| slice throughput, densest 1,024 x 1,024 slice | at most 1,100,000 core cycles | 1,054,888 | bench `+test=workload`, run 28 |
+| BIST run on all 11 macros | at most 6,000 cycles | 5,134 from the SPI start to the interrupt as the bench polls it (5,133 at the pin) | bench `+test=bist` and `bist-sequence-netlist`, run 28 |
+| label latency | 4 lines plus 20 core cycles | probe-ball record 96 cycles after the 4 lines (bound 200) | bench `+test=geometry`, run 28 |
+| insertion delay from the clock pad | at most 3.5 ns | 2.701 ns (slow), 1.765 ns (typical), 1.227 ns (fast) in func and bist; 2.701, 1.765, 1.240 ns in shift | `make check-clock-tree`, run 28 |
+| clock skew | at most 0.7 ns | 0.497 ns (slow), 0.346 ns (typical), 0.242 ns (fast) in func and bist; 0.497, 0.346, 0.256 ns in shift (0.447 ns at the slow corner in release 1.1) | `make check-clock-tree`, run 28 |
+| static IR drop per rail | at most 3% | 0.54% (6.49 mV) | run 28 |
+| supply current density | within the technology LEF's DC limits | every solver segment matched and within its limit, worst 58.0% (a Metal1 rail) | `make check-current-density`, run 28 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no violation | `make check-tm2`, run 28 |
+| DRC, LVS, antennas, routing | clean | 0 markers (the kit's main rules and density, nothing set aside), LVS clean, no antenna or router violation | run 28 |
+| kit's extra DRC rules | clean | no marker in 292 rules | `make drc-extra`, run 27's GDS, equal to run 28's |
+| antenna ratio, strict reading (probe outside sign-off) | Ant.b cumulative ratio at most 200 | **fails**: 200.5 at one `sg13g2_o21ai_1` input (`_236564_/A1`, two gate shapes, 10 markers) | `make antenna-strict`, run 27's GDS, equal to run 28's |
+| electrical | Liberty limits | pass in every mode and corner | run 28 |
+| crossings | every crossing listed with its scheme | pass | run 28 |
+| scan chain balance | within 5% | 8 chains of 1,160 flops, 603 lockup latches | `make check-scan-balance`, run 28 |
+| scan shift | every chain flushes at 25 MHz | 8 of 8 chains on the final netlist, run as `handoff/scan_sequence.txt` gives it, without delays and with the signed-off delays at the slow and fast corners | `make scan-flush`, run 28; `make scan-flush-sdf` on run 27 |
+| four-state reset | no control output unknown after reset | 5,128 samples, none unknown | `make xcheck`, run 28 |
+| hand-off views | each checked against what it stands for | LEF against GDS, Liberty against flat timing, netlists against the database: pass | `make handoff-check`, run 28 |
+| square core at 53% starting utilization, die at most 8,433,216 um² | 53% | 2,116.80 um square core, 52.70% at the start; die 2,904 um square | `make check-outline`, run 28 |
+| cells | about 31,000 planned | 85,913 placed (1.314 mm²), 5,178 of them antenna diodes | run 28 |
+| power | at most 110 mW on the workload (release 1.2) | 82.6 mW at the typical corner on the workload (clock 23.7 mW; 125.0 mW in release 1.1) | run 28 |
+| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | run 28 |
+| RTL coverage by all bench runs | 90% of lines and of branches | 98.18% of lines, 97.25% of branches | run 28 |
 
 Release 1.1 changed the pad ring and the antenna protection of release 1.0, and the clock routing that those
 changes disturbed, and nothing else:
@@ -69,34 +109,7 @@ changes disturbed, and nothing else:
   pads to their trees are routed on TopMetal1 and TopMetal2 alone (`flow/clock_pads.tcl`). The buffers of the
   tree are where release 1.0 placed them.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock, slow corner with OCV | 8.333 ns, setup slack >= 0 in func, bist | +0.127 ns (`u_thresh.u_window.c_column_sum[14]_reg`; +0.191 ns in release 1.0) | run 21 |
-| core clock, typical and fast corners | setup slack >= 0 | +1.626 ns (typical), +2.207 ns (fast) | run 21 |
-| hold, every mode and corner | slack >= 0 | worst +0.096 ns (fast corner, shift; +0.101 ns in func and bist); +0.293 ns at the slow corner (+0.297 ns in release 1.0) | run 21 |
-| scan shift and capture timing | 25 MHz, tester budgets 40% in, 50% out | setup +10.54 ns, hold as above | run 21 |
-| slice throughput, densest 1,024 x 1,024 slice | at most 1,100,000 core cycles | 1,054,888 | bench `+test=workload`, run 21 |
-| BIST run on all 11 macros | at most 6,000 cycles | 5,134 from the SPI start to the interrupt as the bench polls it (5,133 at the pin) | bench `+test=bist` and `bist-sequence-netlist`, run 21 |
-| label latency | 4 lines plus 20 core cycles | probe-ball record 96 cycles after the 4 lines (bound 200) | bench `+test=geometry`, run 21 |
-| insertion delay from the clock pad | at most 3.5 ns | 2.491 ns (slow), 1.639 ns (typical), 1.147 ns (fast) in func and bist; 2.555, 1.655, 1.167 ns in shift | `make check-clock-tree`, run 21 |
-| clock skew | at most 0.7 ns | 0.447 ns (slow), 0.324 ns (typical), 0.242 ns (fast) in func and bist; 0.511, 0.339, 0.262 ns in shift (0.562 ns at the slow corner in release 1.0) | `make check-clock-tree`, run 21 |
-| static IR drop per rail | at most 3% | 0.78% (9.3 mV) | run 21 |
-| supply current density | within the technology LEF's DC limits | every solver segment matched and within its limit, worst 82.2% (a Metal1 rail) | `make check-current-density`, run 21 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no violation | `make check-tm2`, run 21 |
-| DRC, LVS, antennas, routing | clean | 0 markers (the kit's main rules and density, nothing set aside), LVS clean, no antenna or router violation | run 21 |
-| kit's extra DRC rules | clean | no marker in 292 rules (release 1.0: 576 `Pad.kR`, 136 `Pad.d1R`) | `make drc-extra`, release GDS (runs/drc_extra.rst) |
-| antenna ratio, strict reading (probe outside sign-off) | Ant.b cumulative ratio at most 200 | no marker (highest ratio 188.0 on run 19's layout, with the limit set to 100; not repeated) | `make antenna-strict`, release GDS |
-| electrical | Liberty limits | pass in every mode and corner | run 21 |
-| crossings | every crossing listed with its scheme | pass | run 21 |
-| scan chain balance | within 5% | 8 chains of 1,159 and 1,160 flops | `make check-scan-balance`, run 21 |
-| scan shift | every chain flushes at 25 MHz | 8 of 8 chains on the final netlist, run as `handoff/scan_sequence.txt` gives it, without delays and with the signed-off delays at the slow and fast corners | `make scan-flush`, run 21; `make scan-flush-sdf` on the trial build whose GDS equals run 21's |
-| four-state reset | no control output unknown after reset | 5,128 samples, none unknown | `make xcheck`, run 21 |
-| hand-off views | each checked against what it stands for | LEF against GDS, Liberty against flat timing, netlists against the database: pass | `make handoff-check`, run 21 |
-| square core at 53% starting utilization, die at most 8,433,216 um² | 53% | 2,116.80 um square core, 52.81% at the start, 58.9% routed with macros; die 2,904 um square | `make check-outline`, run 21 |
-| cells | about 31,000 planned | 62,207 logic cells at synthesis, 85,483 placed (1.338 mm²), 4,997 of them antenna diodes | run 21 |
-| power | not specified | 125.0 mW at the typical corner on the workload (clock 51.4 mW) | run 21 |
-| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | run 21 |
-| RTL coverage by all bench runs | 90% of lines and of branches | 98.15% of lines, 97.40% of branches | run 21 |
+Release 1.1's figures, from run 21, are in [runs/release-1.1.rst](runs/release-1.1.rst).
 
 RTL freeze is declared from commit 2e1d191, with the outline in [signoff/outline.txt](signoff/outline.txt)
 (die 0, 0 to 2,904, 2,904 um, core 393.12, 393.12 to 2,509.92, 2,509.92 um), which the floorplan reads. Two
@@ -113,38 +126,40 @@ with the flush simulation and the scan sequence, the flush with the signed-off d
 releases 1.0 and 1.1 ([runs/scan-flush-sdf.rst](runs/scan-flush-sdf.rst)), the BIST sequence run on RTL and on the final
 netlist with planted macro faults, the bond pad without TopVia2 under its opening and clear of the I/O cells'
 Activ, the antenna diodes that the strict antenna probe asks for, the clock routing that keeps the upper clock nets
-off detours and on TopMetal1 and the clock pads' nets on the top metals, the hand-off views committed from run 21
-and held to every build by `[[rebuilt]]`, the pad list from run 21, the release builds and release runs of 1.0
-and 1.1, and the project's own checks.
+off detours and on TopMetal1 and the clock pads' nets on the top metals, the power measures of release 1.2 with
+their proofs, the two gate branches and the balance that raises the free tree, the power breakdown with the
+bank monitor on the gated RTL, a bench of the merge table that kills the slot 5 mutant which the locked bench
+does not reach, the hand-off views committed from run 27 under run 28's name and held to every build by
+`[[rebuilt]]`, the pad list from run 28, the release builds and release runs of 1.0 and 1.1 and the release
+run of the 1.2 candidate, and the project's own checks.
 
-Open for release 1.2: the register skew of the gated tree (0.790 ns at the slow corner in run 26, limit 0.7),
-the hold slack in shift (+0.025 ns, cause not read), `make power-breakdown` on the gated RTL (the bank monitor
-stops on the bundle FIFO's four word clocks), a new mutant survivor in the void merge table that the locked
-bench does not reach, the hand-off views, the pad list and `runs/signoff.csv` of the release build, and the
-release run with the extra DRC rules and the strict antenna probe on its GDS. The scan sequence in handoff/ is
-written from main's chains (8 of 1,160 flops), so release 1.1's is in its own commit.
-
-Open: against release 1.0, setup slack at the slow corner is 0.064 ns lower (+0.127 against +0.191 ns, on the
-same threshold-window path), within the record's 2% of the period; its cause was not read. The design review's
-open rows are listed in [doc/integration.rst](doc/integration.rst) under known limits.
+Open: sign-off's mutant run uses the locked top-level bench alone, so its figure (27 of 30 and 18 of 20) still
+lists the survivor at `labeler_merges.sv:128` (`insert_slot[5]` inverted in the void merge table's
+`into_label` load), which the bench does not reach and `make labeler-merges-cases` kills. The scan stitch
+places 603 lockup latches against 284 in release 1.1, since the bank gates' registers lie among those of
+other branches; ordering each chain by branch would leave about 72 ([doc/scan.rst](doc/scan.rst)), and it was
+not changed. On the workload the accumulator's terms FIFO tail gate opens on 9% of cycles while its three
+gated words never load. The design review's open rows are listed in [doc/integration.rst](doc/integration.rst)
+under known limits.
 
 ## Hand-off files
 
 `make handoff` builds every view from the final database, and `make handoff-check` checks each one against what it
 stands for. The LEF abstract, the SDC of each mode and the Liberty models of each mode and corner are committed
-in [handoff/](handoff/) from run 21. The GDS, the netlists and the parasitics are built, not committed; these are
-run 21's, in `build/flow/handoff/`. The GDS differs from other builds of the same commit only in the dates that
-its writer stamps (`make gds-same` compares two builds without them), the netlists in their first line and the
-parasitics in their date line.
+in [handoff/](handoff/), named for run 28, the build of the release 1.2 candidate, which rebuilt them from its own
+database and matched them. The GDS, the netlists and the parasitics are built, not committed; these are run 28's,
+in `build/flow/handoff/`. The GDS differs from other builds of the same commit only in the dates that its writer
+stamps (`make gds-same` compares two builds without them), the netlists in their first line and the parasitics in
+their date line.
 
 | file | bytes | SHA-256 |
 |---|---|---|
-| chenille_chip.gds (sealed and filled) | 156,519,306 | 148e60453a22416b8deb65991e38e043c246378f162f2fa5887e708e4e3e58ca |
-| chenille_chip.v | 11,133,170 | 95eabff5cef162a1248baa1ce664cf0c9f69a3fcc5b3479d68e7473356231c58 |
-| chenille_chip_pg.v (with supply pins) | 13,702,905 | cdfb864075da71f285c05968d39dcfaae799b4169837f26142e47cecda327d97 |
-| chenille_chip_slow_1p08V_125C.spef | 84,702,882 | 42af0db0f6f64535e28dddf5bb9b3d166d57afe8fd41b2d3cdfc5fb2b5d0c3d0 |
-| chenille_chip_typ_1p20V_25C.spef | 84,724,714 | 7f73fbfd1a9de521aabb8ed8724e231ced56cbd75ebd4df0270f7417520fb71c |
-| chenille_chip_fast_1p32V_m40C.spef | 84,753,156 | 2c0a043cc4acaf6861ffab51658d85fbd3038b356a6fe392a154f38ed46a4c92 |
+| chenille_chip.gds (sealed and filled) | 157,490,766 | 64dc648368f09848a707a21623010405ce81b955dc6121e41c65c982edda10aa |
+| chenille_chip.v | 11,342,311 | a963bf50b1e0283451b3ba5533caefe9f6d3288988d845f2177b827acfaeca56 |
+| chenille_chip_pg.v (with supply pins) | 13,914,536 | 3fc291a98cdf108de034af8ee91f5e9ecf2c25ac3355f31063d191881f366bfb |
+| chenille_chip_slow_1p08V_125C.spef | 85,272,749 | 36a79c5ab4a3e8e1b0e74b9727a9d99e531375cb0613d4fd42915c81f56c1ae7 |
+| chenille_chip_typ_1p20V_25C.spef | 85,294,052 | 0f356a830cfb6029147a555286c6ae7b68228380b05b3c527f0ef628ccfe77ba |
+| chenille_chip_fast_1p32V_m40C.spef | 85,323,430 | 68aa60eb84c45fc1bc161a84aace252f829490c6952defefc863f2e5f2df4114 |
 
 ## Tools
 
@@ -173,6 +188,11 @@ place), and the sign-off command `signoff`, which is the project's sign-off. Onl
     make gds-same         # two GDS files compared without their dates, GDS_SAME_A= and GDS_SAME_B=
     make flow-picture     # the small picture above, from the final database
     make own-checks       # the project's own checks on the final layout and sign-off's parasitics and IR files
+    make formal           # the clock-gated modules proved equivalent to release 1.1 (26 proofs, under a minute)
+    make power-breakdown  # sign-off's power by cell class, clock network, unit, SRAM and register bank
+    make bank-activity    # each register bank's load share on the RTL workload
+    make sram-access      # each SRAM's reads, writes and unused reads on the workload
+    make clock-stages     # every clock path stage by stage and the latency behind each clock gate
 
 `make signoff` took 1 hour 34 minutes on 15 cores in run 15, with the machine to itself: the flow 45 minutes,
 the flush, the BIST sequence, the four-state check and the hand-off views with their checks 15, the sign-off
@@ -180,4 +200,5 @@ run 30 and the own checks 4. Runs 18 and 19 took 2 hours 0 minutes and 2 hours 4
 shared the machine (run 19 beside its release run and the extra DRC rules). Run 20 took 1 hour 20 minutes beside
 the extra DRC rules and the strict antenna probe: the flow 34 minutes, since the first global route, with
 Metal4 open to the clock nets, took 3 minutes instead of 21. Run 21 took 1 hour 54 minutes beside two
-extra-rule runs: the flow 45 minutes, the sign-off run 45.
+extra-rule runs: the flow 45 minutes, the sign-off run 45. Run 28 took 1 hour 50 minutes beside the extra
+rules and a trial build.
