@@ -9,10 +9,10 @@ on a 16-bit result port. The core runs at 120 MHz inside a 64-pad ring.
 
 ![Chenille-BVM: pad ring, SRAM macros (dark), register regions by unit and the clock trunk with its branches (red)](runs/chip.png)
 
-The picture is `make flow-picture` of run 21: the pad ring with its fillers, the eleven SRAM macros, and the
+The picture is `make flow-picture` of run 28: the pad ring with its fillers, the eleven SRAM macros, and the
 placed cells, coloured by the unit of the registers among them (pixel input orange, threshold blue, labeler
 green, accumulator vermilion, fitter pink, result port yellow, host and test grey), with the clock trunk, its
-gate branch and the two test-clock branches drawn in red from their routed wires.
+two gate branches and the two test-clock branches drawn in red from their routed wires.
 
 The specification is [doc/spec.rst](doc/spec.rst), the pins and registers are in
 [doc/interface.rst](doc/interface.rst), the design review table is [doc/design_review.rst](doc/design_review.rst),
