@@ -345,8 +345,10 @@ keeps detailed routing to about 20 minutes on 12 threads. Setup and hold are rep
 routes. After ``repair_design`` and before timing repair, ``flow/antenna_diodes.tcl`` puts an antenna diode
 (``sg13g2_antennanp``) beside every input whose gate would pass a ratio of 150 if the whole direct wire to its
 driver were charged to it, because the strict reading of the kit's ``Ant.b`` rule (``make antenna-strict``)
-credits no driver that only a higher metal joins (``runs/antenna.rst``). A macro input's diode stands just
-outside the halo, and the stage runs again for the repeaters that timing repair adds. Last,
+credits no driver that only a higher metal joins (``runs/antenna.rst``). A diode already on the net counts for
+the gate it was placed for, for gates within 5 um of it and for gates farther from the driver than it is,
+since a gate nearer the driver can take the route from the driver before the diode does. A macro input's diode
+stands just outside the halo, and the stage runs again for the repeaters that timing repair adds. Last,
 ``repair_antennas`` adds diodes with a 30% margin on the ratio where OpenROAD's own check still finds a
 violation. ``flow/shift_hold.tcl`` then reads the shift constraints and repairs hold alone: the scan inputs
 are budgeted from the ``clk`` pin, while the first flop of each chain sees ``clk`` about 2 ns later.

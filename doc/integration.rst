@@ -276,7 +276,8 @@ and of the checks that were run:
 * The kit's extra DRC rules, which the sign-off leaves out at this size, ran on the layout of run 27, whose GDS
   equals run 28's apart from dates, and found no marker in 292 rules.
 * The strict antenna probe (``make antenna-strict``), a probe outside sign-off, fails on the same layout at one
-  cell input (ratio 200.5 against 200, ``runs/antenna.rst``). Release 1.1's layout passes it.
+  cell input (ratio 200.5 against 200, ``runs/antenna.rst``). Release 1.1's layout passes it, and so does a
+  trial layout of main's new diode rule (run 29).
 * The chip takes 82.6 mW at the typical corner on the workload, against 125.0 mW in release 1.1. The 21 clock
   gates take their enables from registers or from one gate after them, and ``scan_en`` opens all of them in
   scan test, so shift and capture clock every flop as before.

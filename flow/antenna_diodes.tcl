@@ -34,14 +34,43 @@ foreach lef $lef_files {
 # The ten gates come to 281 to 856 on run 17's cts.odb, and their routed ratios were 0.27 to 0.72 of that. A
 # diode goes beside every input above 150, 1.9 times under the lowest of the ten (an A_DIN pin 274 um from its
 # driver), which leaves a quarter of the limit for detours on the gate's side.
+#
+# A diode counts for the gate it was placed for, for any gate within 5 um of it, and for a gate farther from
+# the driver than the diode is. The route from the driver then meets the diode first. In run 27 a diode placed
+# for one load of a cluster was counted for a neighbour 18.5 um away and nearer the driver, and the router
+# brought 278 um of Metal3 to that neighbour first and joined the diode only on Metal4 (ratio 200.5).
 set antenna_ratio_threshold 150.0
 set antenna_wire_width_um 0.2
+set antenna_diode_reach_um 5.0
 # Diode names continue after those that an earlier stage placed
 set antenna_diode_count 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[regexp {^antenna_input_(\d+)$} [$inst getName] -> number] && $number >= $antenna_diode_count} {
     set antenna_diode_count [expr {$number + 1}]
   }
+}
+
+# Manhattan distance from a gate to the diffusion that protects it. Each source is x, y and the gate that a
+# diode was placed for; the driver comes first.
+proc antenna_source_distance {gate x y sources} {
+  lassign [lindex $sources 0] driver_x driver_y
+  set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+  set reach [ord::microns_to_dbu $::antenna_diode_reach_um]
+  foreach source [lrange $sources 1 end] {
+    lassign $source diode_x diode_y owner
+    set to_diode [expr {abs($x - $diode_x) + abs($y - $diode_y)}]
+    set diode_to_driver [expr {abs($diode_x - $driver_x) + abs($diode_y - $driver_y)}]
+    if {$owner eq $gate || $to_diode <= $reach || $diode_to_driver < $distance} {
+      set distance [expr {min($distance, $to_diode)}]
+    }
+  }
+  return $distance
+}
+
+# Gate that a diode was placed for, kept on the diode as a property
+proc antenna_diode_owner {diode} {
+  set property [odb::dbStringProperty_find $diode antenna_gate]
+  return [expr {$property eq "NULL" ? "" : [$property getValue]}]
 }
 
 proc antenna_pin_xy {iterm} {
@@ -76,7 +105,7 @@ proc antenna_diode_pass {place groups_name cells_name} {
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
       if {[$master getName] eq "sg13g2_antennanp"} {
-        lappend sources [antenna_pin_xy $iterm]
+        lappend sources [list {*}[antenna_pin_xy $iterm] [antenna_diode_owner [$iterm getInst]]]
       } elseif {[$iterm isOutputSignal]} {
         lappend drivers $iterm
       } elseif {[$iterm isInputSignal]} {
@@ -86,7 +115,7 @@ proc antenna_diode_pass {place groups_name cells_name} {
     if {[llength $drivers] != 1 || $loads eq ""} continue
     set driver [lindex $drivers 0]
     if {[string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
-    lappend sources [antenna_pin_xy $driver]
+    set sources [linsert $sources 0 [antenna_pin_xy $driver]]
 
     # Loads above the threshold, worst first
     set candidates {}
@@ -100,17 +129,13 @@ proc antenna_diode_pass {place groups_name cells_name} {
     set ranked {}
     foreach candidate $candidates {
       lassign $candidate load key x y metal
-      set distance [tcl::mathfunc::min {*}[lmap source $sources {
-        expr {abs($x - [lindex $source 0]) + abs($y - [lindex $source 1])}
-      }]]
+      set distance [antenna_source_distance [$load getName] $x $y $sources]
       lappend ranked [list [expr {($metal + $area_scale * $distance) / $::antenna_gate_area($key)}] {*}$candidate]
     }
 
     foreach entry [lsort -real -decreasing -index 0 $ranked] {
       lassign $entry - load key x y metal
-      set distance [tcl::mathfunc::min {*}[lmap source $sources {
-        expr {abs($x - [lindex $source 0]) + abs($y - [lindex $source 1])}
-      }]]
+      set distance [antenna_source_distance [$load getName] $x $y $sources]
       set ratio [expr {($metal + $area_scale * $distance) / $::antenna_gate_area($key)}]
       if {$ratio <= $::antenna_ratio_threshold} continue
       if {!$place} {
@@ -144,7 +169,8 @@ proc antenna_diode_pass {place groups_name cells_name} {
       $diode setLocation [expr {$x - $diode_width / 2}] $y
       $diode setPlacementStatus PLACED
       [$diode findITerm A] connect $net
-      lappend sources [antenna_pin_xy [$diode findITerm A]]
+      odb::dbStringProperty_create $diode antenna_gate [$load getName]
+      lappend sources [list {*}[antenna_pin_xy [$diode findITerm A]] [$load getName]]
       incr placed
     }
   }

@@ -370,3 +370,24 @@ A diode can therefore be counted for a gate only where the gate's own wire is li
 it only for gates within 5 um gave 5,411 loads above 150 on run 27's routed database; on a trial from run 27's
 tree stage the pass did not settle (8,276, 3,393 and 3,331 diodes in its three rounds), since legalization moved
 each new diode out of its own gate's reach.
+
+The stage now counts a diode for the gate it was placed for (kept as a property on the diode, so that
+legalization cannot take it away), for any gate within 5 um of it, and for a gate farther from the driver
+than the diode is, since the route from the driver then meets the diode first. The failing gate lies 862.1 um
+from its driver and the diode 881.8 um, so it now gets a diode of its own. On run 27's routed database the
+rule left at most 3,614 loads above 150 (an upper bound, since that database's diodes carry no owner).
+
+Run 29 is a trial from run 27's tree stage with the new rule. The pass settled in three rounds (7,470, 242
+and 6 diodes after ``repair_design``, 26 and 2 after timing repair, 13 after hold repair in shift), and the
+final layout holds 7,762 diodes against 5,178. Detailed routing took 21 passes and its stubborn-tile
+iterations to reach no marker, and the strict probe then passed on its GDS in 28.5 minutes::
+
+   make antenna-strict
+   check_antenna_strict: PASS (no marker in 31 rules)
+
+Sign-off's timing and layout checks passed on it (``--only timing,layout``, 15 passed): setup +0.186 ns and hold
++0.070 ns, power 82.61 mW, cell area 1.327 mm² (1.314 mm² in run 27), and ``make check-clock-tree`` read a
+register skew of 0.410, 0.267 and 0.184 ns at the slow, typical and fast corners (0.458 ns in ``shift``) with
+2.609 ns of insertion. The worst setup path is now an SRAM read into ``u_acc1.read_data[13]`` and the worst hold
+an SRAM input of ``u_eq_void``. Run 29 is not a release build: its lock, function, LVS, DRC, rebuilt and record
+checks were not run.

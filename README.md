@@ -36,7 +36,12 @@ layout the scan flush with the signed-off delays passed at the slow and fast cor
 rules (`make drc-extra`) found no marker in 292 rules, but the strict antenna probe (`make antenna-strict`)
 failed: one `sg13g2_o21ai_1` input reaches a ratio of 200.5 against 200, since a diode placed for another load
 of its net 18.5 um away joins it only on Metal4 ([runs/antenna.rst](runs/antenna.rst)). The candidate is
-therefore not released, and the diode rule is being changed. The figures below are run 28's. Run table and
+therefore not released. Main now credits a diode only to its own gate, to gates within 5 um and to gates
+farther from the driver than the diode, and run 29, a trial from run 27's tree with that rule, passes the
+strict probe with 7,762 diodes against 5,178 and sign-off's timing and layout checks (setup +0.186 ns, hold
++0.070 ns, register skew 0.410 ns at the slow corner). The hand-off views and `runs/signoff.csv` on main are
+still the candidate's, so a build of main fails `rebuilt` and `record` until the next release commit takes
+them from a trial of the new rule. The figures below are run 28's. Run table and
 records are in [runs/README.rst](runs/README.rst), [runs/power.rst](runs/power.rst),
 [runs/clock-tree.rst](runs/clock-tree.rst) and the release records; the worst paths by mode and corner are in
 [runs/worst-paths.rst](runs/worst-paths.rst).
@@ -56,6 +61,8 @@ outline, macros, pads, modes and constraints, and with the function unchanged:
   register skew was 0.790 ns at the slow corner; it is now 0.497 ns ([runs/clock-tree.rst](runs/clock-tree.rst)).
 * Trunk buffers keep 6 sites of padding in every legalisation after the tree, and the rows beside them are
   cleared before it, so the trunk's wide wires reach their pins past no other cell.
+* The antenna diode stage counts a diode only for its own gate, for gates within 5 um and for gates farther
+  from the driver than the diode (on main after run 28, not yet in a release build).
 * `make power-breakdown` splits sign-off's power by cell class, clock network, unit, SRAM and register bank,
   with each bank's load share from the RTL workload (`make bank-activity`); `make sram-access` counts each
   SRAM's reads and writes, and `make clock-stages` lists each clock path stage by stage.
