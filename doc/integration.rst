@@ -39,10 +39,12 @@ pads sit at the same four positions of all four sides.
      - 12 on every side
      - Ground of ``iovdd``
 
-Every supply pad must be bonded. The core ring joins the four ``vdd`` and four ``vss`` pads, and the static
-IR drop at the workload's activity was 0.54% (6.5 mV) with the core fed from those eight pads alone, for a
-chip power of 82.6 mW at the typical corner (run 28, the release 1.2 candidate). The output pads drive the board's 10 pF from ``iovdd``, so
-the result port's switching current is drawn there and returns on ``iovss``, not on the core rail.
+Every supply pad must be bonded. The core ring joins the four ``vdd`` and four ``vss`` pads, and the static IR
+drop at the workload's activity was 0.54% (6.5 mV) with the core fed from those eight pads alone, for a chip
+power of 82.6 mW at the typical corner (run 28, the release 1.2 candidate). The output pads drive the board's
+10 pF from ``iovdd``, so the result port's switching current is drawn there and returns on ``iovss``, not on
+the core rail.
+
 
 Power-up and resets
 -------------------

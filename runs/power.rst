@@ -572,9 +572,9 @@ Sign-off's report lines for run 28::
 Setup at the slow corner moved from the ``u_ls1`` read path (+0.169 ns in run 26) to the accumulator's record
 path (``u_void_path.capture_flags[0]`` to ``u_record_path.forward_data[183]``, +0.189 ns in run 26 and +0.209
 ns now). The free tree's registers now see their clock 0.23 ns later, which the SRAM read paths into them
-gained (``u_ls1`` +0.422 ns), while the SRAM clock pins stayed where they were (2.349 ns at ``u_ls1``). Hold in
-shift rose from +0.025 to +0.077 ns (release 1.1: +0.096 ns), on the same SRAM input as in ``func``. The ``scan_en`` path to
-``u_thresh.u_window.history_sum[68]`` that gave run 26's +0.025 ns is no longer the worst: in run 26 that
-register's clock came at 1.180 ns at the fast corner behind the threshold unit's late gate branch, against
-1.139 ns of data on ``scan_en`` through one delay cell and four fanout buffers, and the unit's gate now comes
-a level earlier. The same pin now holds by +0.161 ns.
+gained (``u_ls1`` +0.422 ns), while the SRAM clock pins stayed where they were (2.349 ns at ``u_ls1``). Hold
+in shift rose from +0.025 to +0.077 ns (release 1.1: +0.096 ns), on the same SRAM input as in ``func``. The
+``scan_en`` path to ``u_thresh.u_window.history_sum[68]`` that gave run 26's +0.025 ns is no longer the worst:
+in run 26 that register's clock came at 1.180 ns at the fast corner behind the threshold unit's late gate
+branch, against 1.139 ns of data on ``scan_en`` through one delay cell and four fanout buffers, and the unit's
+gate now comes a level earlier. The same pin now holds by +0.161 ns.

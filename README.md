@@ -36,12 +36,14 @@ layout the scan flush with the signed-off delays passed at the slow and fast cor
 rules (`make drc-extra`) found no marker in 292 rules, but the strict antenna probe (`make antenna-strict`)
 failed: one `sg13g2_o21ai_1` input reaches a ratio of 200.5 against 200, since a diode placed for another load
 of its net 18.5 um away joins it only on Metal4 ([runs/antenna.rst](runs/antenna.rst)). The candidate is
-therefore not released. Main now credits a diode only to its own gate, to gates within 5 um and to gates
+therefore not released.
+
+Main now credits a diode only to its own gate, to gates within 5 um and to gates
 farther from the driver than the diode, and run 29, a trial from run 27's tree with that rule, passes the
 strict probe with 7,762 diodes against 5,178 and sign-off's timing and layout checks (setup +0.186 ns, hold
 +0.070 ns, register skew 0.410 ns at the slow corner). The hand-off views and `runs/signoff.csv` on main are
 still the candidate's, so a build of main fails `rebuilt` and `record` until the next release commit takes
-them from a trial of the new rule. The figures below are run 28's. Run table and
+them from a trial of the new rule. The figures below are run 28's, the build of commit 90f7dd1. Run table and
 records are in [runs/README.rst](runs/README.rst), [runs/power.rst](runs/power.rst),
 [runs/clock-tree.rst](runs/clock-tree.rst) and the release records; the worst paths by mode and corner are in
 [runs/worst-paths.rst](runs/worst-paths.rst).
@@ -139,6 +141,11 @@ bank monitor on the gated RTL, a bench of the merge table that kills the slot 5 
 does not reach, the hand-off views committed from run 27 under run 28's name and held to every build by
 `[[rebuilt]]`, the pad list from run 28, the release builds and release runs of 1.0 and 1.1 and the release
 run of the 1.2 candidate, and the project's own checks.
+
+Open for release 1.2: a full sign-off of a trial build with the new diode rule, whose views and recorded figures
+go into the release commit; `make signoff SIGNOFF_ARGS=--release` in a clean checkout of that commit; `make
+drc-extra` and `make antenna-strict` on its GDS; and the records from that run (power table, pad list,
+hand-off checksums, picture).
 
 Open: sign-off's mutant run uses the locked top-level bench alone, so its figure (27 of 30 and 18 of 20) still
 lists the survivor at `labeler_merges.sv:128` (`insert_slot[5]` inverted in the void merge table's
