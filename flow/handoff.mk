@@ -5,8 +5,8 @@ FLOW_BUILD ?= build/flow
 HANDOFF_DB := $(FLOW_BUILD)/final/chenille_chip.odb
 HANDOFF_OUT := $(FLOW_BUILD)/handoff
 # The run whose database the views come from, named in the first line of each view. The committed views in
-# handoff/ come from run 28, the clean build of release 1.2, and [[rebuilt]] holds every later build to them.
-HANDOFF_RUN ?= run 28
+# handoff/ come from run 30, the clean build of release 1.2, and [[rebuilt]] holds every later build to them.
+HANDOFF_RUN ?= run 30
 HANDOFF_MODES := func shift bist
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_ENV = env FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) FLOW_HOME=$(FLOW_HOME) TMPDIR=/tmp \
