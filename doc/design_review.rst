@@ -333,8 +333,8 @@ requirements, the specification and the plan.
        have one branch and the 17 bank gates the other. Its own tree is built below it, and the tree
        script's balance pads its clock input while its registers are early and raises the free tree when
        that is early. No gate is placed on an upper tree net.
-     - ``make check-clock-tree`` in func, bist and shift at every corner (run 28: 0.497 ns at the slow
-       corner).
+     - ``make check-clock-tree`` in func, bist and shift at every corner (run 30: 0.410 ns at the slow
+       corner in func and bist, 0.458 ns in shift).
    * - 20.3
      - The tree script builds trees only for the nets it lists. A gate under a unit gate would get none,
        and the fanout split would hang about 1.1 pF of buffers on a 0.3 pF output.
@@ -351,7 +351,7 @@ requirements, the specification and the plan.
        is measured with every gate in place.
      - ``make check-clock-tree`` in every mode and corner. Run 26, with all 21 gates on one branch,
        measured 0.790 ns at the slow corner. With the unit gates on a branch of their own and the free tree
-       raised, run 28 measured 0.497 ns (``runs/clock-tree.rst``).
+       raised, run 28 measured 0.497 ns and run 30, the release run, 0.410 ns (``runs/clock-tree.rst``).
    * - 20.5
      - Dropping the D-side hold bank by bank would overwrite all four result entries on a push, or reload
        the fitter's void ratio with the centroid quotient.
@@ -412,7 +412,7 @@ requirements, the specification and the plan.
      - Every gate adds a clock branch, and each branch change in a chain adds a lockup latch that toggles
        on every cycle.
      - minor
-     - Counted in the chain report (603 lockup latches in run 28, against 284) and in the power figure.
+     - Counted in the chain report (603 lockup latches in runs 28 and 30, against 284) and in the power figure.
        ``doc/scan.rst`` gives them by the branches they join.
      - ``make check-scan-balance``. Sign-off ``power``.
    * - 20.15

@@ -41,7 +41,7 @@ pads sit at the same four positions of all four sides.
 
 Every supply pad must be bonded. The core ring joins the four ``vdd`` and four ``vss`` pads, and the static IR
 drop at the workload's activity was 0.54% (6.5 mV) with the core fed from those eight pads alone, for a chip
-power of 82.6 mW at the typical corner (run 28, the release 1.2 candidate). The output pads drive the board's
+power of 82.6 mW at the typical corner (run 30, the release run of release 1.2). The output pads drive the board's
 10 pF from ``iovdd``, so the result port's switching current is drawn there and returns on ``iovss``, not on
 the core rail.
 
@@ -207,10 +207,10 @@ Hand-off files
 ``make handoff`` builds every view from the final database into ``build/flow/handoff``, and
 ``make handoff-check`` holds them to the GDS and the database. The small text views (LEF, SDC and Liberty)
 are committed under ``handoff/`` by ``make handoff-commit-views``, which runs the checks first, and each
-carries a first line naming its generator and run. The committed views come from run 28, the clean build of
-the release 1.2 candidate, and every ``make signoff`` builds them again and compares them (``[[rebuilt]]`` in
-``signoff/chenille.toml``). The hand-off checks passed on the final database of run 28. The README gives the
-sizes and checksums of run 28's GDS, netlists and parasitics, which are built and not committed. In the LEF,
+carries a first line naming its generator and run. The committed views come from run 29, the trial build of
+release 1.2, under the name of run 30, its release run, and every ``make signoff`` builds them again and compares them (``[[rebuilt]]`` in
+``signoff/chenille.toml``). The hand-off checks passed on the final database of run 30. The README gives the
+sizes and checksums of run 30's GDS, netlists and parasitics, which are built and not committed. In the LEF,
 each signal port's pin is the whole bond pad cell, the 70 um pad and its 7 um bridge.
 
 .. list-table::
@@ -271,15 +271,13 @@ antenna diode dropped and a missing file for the netlist check.
 Known limits
 ------------
 
-Release 1.1 (run 21) is signed off. The release 1.2 candidate on main (run 28, ``runs/power.rst``) passes the
-sign-off with nothing on its pending list, but is not released. What remains are limits of the design itself
-and of the checks that were run:
+Release 1.2 (commit f4e1150, run 30, ``runs/power.rst``) is signed off with nothing on its pending list.
+What remains are limits of the design itself and of the checks that were run:
 
-* The kit's extra DRC rules, which the sign-off leaves out at this size, ran on the layout of run 27, whose GDS
-  equals run 28's apart from dates, and found no marker in 292 rules.
-* The strict antenna probe (``make antenna-strict``), a probe outside sign-off, fails on the same layout at one
-  cell input (ratio 200.5 against 200, ``runs/antenna.rst``). Release 1.1's layout passes it, and so does a
-  trial layout of main's new diode rule (run 29).
+* The kit's extra DRC rules, which the sign-off leaves out at this size, ran by hand on the layout of run 29,
+  whose GDS equals run 30's apart from dates, and found no marker in 292 rules.
+* The strict antenna probe (``make antenna-strict``), a probe outside sign-off, passed on the same layout
+  (``runs/antenna.rst``). Its margin under the limit was not measured on this layout.
 * The chip takes 82.6 mW at the typical corner on the workload, against 125.0 mW in release 1.1. The 21 clock
   gates take their enables from registers or from one gate after them, and ``scan_en`` opens all of them in
   scan test, so shift and capture clock every flop as before.

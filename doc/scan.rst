@@ -262,8 +262,8 @@ The wire is the Manhattan length through the flop centres, from the scan-in pad 
 their hold repair and routed wire are not known.
 
 The stitch is the same in release 1.2. The clock tree's skew and the hold margin in shift came right without
-it (run 28: register skew 0.497 ns in ``shift`` at the slow corner, hold +0.077 ns at the fast corner), and
-the latches cost 1.4 mW of the 82.6 mW on the workload.
+it (run 30, the release run: register skew 0.458 ns in ``shift`` at the slow corner, hold +0.070 ns at the fast
+corner), and the latches cost 1.4 mW of the 82.6 mW on the workload.
 
 Shift sequence
 --------------

@@ -255,14 +255,23 @@ deck's markers without the bond pad markers that sign-off set aside up to run 17
      - 0
      - 85,913 cells, 1.314 mm²
    * - 29, `antenna <antenna.rst>`_: run 27 from its tree stage with the new diode rule (7,762 diodes); the
-       strict antenna probe passes
-     - GDS, sign-off timing and layout (PASS)
+       strict antenna probe passes; its views and figures are release 1.2's (commit f4e1150)
+     - GDS, sign-off with ``--record`` (PASS, 30 passed)
      - +0.186
      - 0
      - +0.070
      - 0
-     - not run
-     - 1.327 mm² of cells
+     - 0
+     - 88,127 cells, 1.327 mm²
+   * - 30, `power <power.rst>`_: release 1.2, commit f4e1150, clean checkout; GDS equal to run 29's; extra DRC
+       rules and strict antenna probe pass on it
+     - GDS, sign-off (PASS, 31 passed)
+     - +0.186
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 88,127 cells, 1.327 mm²
 
 Runs 16 and 17 rebuilt run 15's layout from the same flow inputs, with the same figures. The release run of
 release 1.0, on run 17's build, is recorded in `release <release.rst>`_, the run of the kit's extra DRC rules on
@@ -270,8 +279,8 @@ the release layout in `drc_extra <drc_extra.rst>`_, the scan flush with its sign
 `scan-flush-sdf <scan-flush-sdf.rst>`_, and the strict antenna probe of the release layout in
 `antenna <antenna.rst>`_. Release 1.1 (runs 18 to 21, the trial builds of the clock routing, the release
 run, the extra DRC rules and the strict antenna probe on its layout) is recorded in `release-1.1 <release-1.1.rst>`_.
-Release 1.2 (runs 22 to 29: the power measures, the clock tree for the bank gates, the candidate's release
-run and the diode rule's trial) is recorded in `power <power.rst>`_ and `clock-tree <clock-tree.rst>`_, and its extra DRC rules, scan
+Release 1.2 (runs 22 to 30: the power measures, the clock tree for the bank gates, the candidate's release
+run, the diode rule's trial and the release run) is recorded in `power <power.rst>`_ and `clock-tree <clock-tree.rst>`_, and its extra DRC rules, scan
 flush with signed-off delays and strict antenna probe in the records named above.
 
 Area is the placed cells' count and area (macros aside) and the utilization of the 2,116.80 um core with the

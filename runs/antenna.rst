@@ -391,3 +391,17 @@ register skew of 0.410, 0.267 and 0.184 ns at the slow, typical and fast corners
 2.609 ns of insertion. The worst setup path is now an SRAM read into ``u_acc1.read_data[13]`` and the worst hold
 an SRAM input of ``u_eq_void``. Run 29 is not a release build: its lock, function, LVS, DRC, rebuilt and record
 checks were not run.
+
+Release 1.2
+-----------
+
+Run 29 then took the full sign-off with ``--record`` and became the release commit's trial build; run 30, the
+release run in a clean checkout of that commit, gave a GDS equal to run 29's apart from dates::
+
+   make gds-same GDS_SAME_A=<run 29>/chenille_chip.gds GDS_SAME_B=<run 30>/chenille_chip.gds
+   3b243343425a913ae376e716f3401f652007d7cb9b059c614a07e3ef68692a31  158369350 bytes, 546 dates left out
+   gds_same: PASS (equal apart from time stamps)
+
+So the probe's pass above (no marker in 31 rules, 28.5 minutes) is the release layout's. Sign-off's own
+antenna check passed in run 30 as well. The run with ``Ant_b`` set to 100 was not repeated on this layout, so
+its worst ratio under 200 is not known.

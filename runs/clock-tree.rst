@@ -218,6 +218,11 @@ gates' registers now end at 2.505 to 2.515 ns.
      - 0.478
      - 0.497
      - 2.701
+   * - 29 and 30 (release 1.2), run 27's tree with the new diode rule
+     - 0.303
+     - 0.478
+     - 0.410
+     - 2.609
 
 The flow's estimate (clock nets as Metal5) is what the balance works on, and the clock-tree check's estimate
 prices clock nets at a wire fitted to all routed clock nets. Neither follows the routed figure closely at this
@@ -225,3 +230,27 @@ stage. The flow's estimate was 0.19 to 0.29 ns short in these three runs, and in
 from the far ends of two trees, the free tree's latest register (2.236 ns estimated, 2.579 ns routed) and the
 operand gate's (2.335 and 2.701 ns). Run 27 read 0.497, 0.346 and 0.242 ns at the slow, typical and fast
 corners in every mode, and the clock-tree check passed in all nine scenes.
+
+Release 1.2 build
+~~~~~~~~~~~~~~~~~
+
+Run 29 rebuilt run 27 from its tree stage with the diode rule of ``runs/antenna.rst``, so its tree, buffers
+and tree-stage figures are run 27's; only global routing, the diodes and everything after them differ. Run
+30, the release run in a clean checkout of release 1.2, rebuilt the whole flow and gave a GDS equal to run
+29's. ``make check-clock-tree`` on run 30 (inside ``make signoff``)::
+
+    PASS  func slow_1p08V_125C clk: insertion 2.609 ns at u_core.u_labeler.u_output.u_bundles.entries[350]_reg/CLK (limit 3.5), register skew 0.410 ns over 9221 registers (limit 0.7)
+          macros: 11 clock pins from 2.293 to 2.403 ns (skew 0.110); registers from 2.199 to 2.609 ns
+          pix_clk: insertion 1.935 ns, skew 0.428 ns over 587 registers
+          spi_sclk: insertion 1.072 ns, skew 0.022 ns over 75 registers
+    PASS  shift slow_1p08V_125C clk: insertion 2.657 ns at u_core.u_pix_in.u_write.capture_line_start_reg/CLK (limit 3.5), register skew 0.458 ns over 9883 registers (limit 0.7)
+
+The skew was 0.410, 0.267 and 0.184 ns at the slow, typical and fast corners in ``func`` and ``bist``, and
+0.458, 0.331 and 0.250 ns in ``shift``; insertion 2.609, 1.684 and 1.167 ns (2.657, 1.747 and 1.234 ns in
+``shift``), within the 0.63 ns aim and the 3.5 ns limit in all nine scenes. The earliest register is at 2.199
+ns as in run 27 (2.204 ns); the latest moved from the fitter's operand gate (2.701 ns in run 27) to a bundle
+word behind its bank gate (2.609 ns), so the far end of the operand gate's tree routed shorter with the same
+buffers. Which clock wires changed between runs 27 and 29 was not read stage by stage. The spread of 0.09 ns
+between two routings of one tree is the reason for the 0.63 ns aim, and the release has 0.29 ns below the
+limit.
+

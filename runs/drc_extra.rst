@@ -245,3 +245,17 @@ release 1.2 candidate, on three processes with no other long run beside them for
 
 It took 3 hours 8 minutes at a peak of 14.4 GiB. The candidate is not released (``runs/antenna.rst``), and
 the layout that replaces it needs its own run.
+
+Release 1.2
+-----------
+
+The extra rules ran on run 29's GDS, the trial build whose views and figures release 1.2 holds, which ``make
+gds-same`` shows equal to run 30's, the release run (``runs/antenna.rst`` gives the check's lines). They ran
+beside the trial's sign-off with ``--record`` and then beside run 30::
+
+   make drc-extra DRC_EXTRA_THREADS=4 DRC_EXTRA_GDS=<run 29>/chenille_chip.gds
+   <run 29>/chenille_chip.gds (chenille_chip), 3 tables: forbidden pin sg13g2_maximal
+   0  total over 292 rules in 1 databases, 0 set apart
+   check_drc_extra: PASS (no marker in 292 rules)
+
+It took 2 hours 22 minutes at a peak of 15.7 GiB, with the kit's runner reporting 8,527 s.

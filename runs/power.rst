@@ -494,70 +494,98 @@ candidate is not released, since the strict antenna probe fails on its layout at
 `power-run28 <power-run28.rst>`_, from ``make power-breakdown``, now with every bank's load share from the
 RTL workload.
 
+The diode rule that passes the probe came next (``runs/antenna.rst``). Run 29, a trial from run 27's tree
+stage with it, took the full sign-off with ``--record``, and its views and figures went into the release
+commit f4e1150. Run 30 is ``make signoff SIGNOFF_ARGS=--release`` in a clean checkout of f4e1150: SIGNOFF PASS
+with 31 checks passed (lock, rebuilt and record among them) and every own check passing, in 1 h 40 min. Its
+GDS equals run 29's apart from dates (``make gds-same``), and on that GDS the extra DRC rules, the strict
+antenna probe and the scan flush with signed-off delays ran (``runs/drc_extra.rst``, ``runs/antenna.rst``,
+``runs/scan-flush-sdf.rst``). Run 30's tables are in `power-run30 <power-run30.rst>`_.
+
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Figure
      - Run 21 (release 1.1)
      - Run 28 (release 1.2 candidate)
+     - Run 30 (release 1.2)
    * - ``power_mw``
      - 125.02
      - 82.65
+     - 82.61
    * - ``clock_power_mw``
      - 51.42
      - 23.66
+     - 23.63
    * - ``sequential_power_mw``
      - 44.98
+     - 30.65
      - 30.65
    * - ``combinational_power_mw``
      - 8.03
      - 7.75
+     - 7.75
    * - ``macro_power_mw``
      - 15.31
      - 15.30
+     - 15.30
    * - ``pad_power_mw``
+     - 5.28
      - 5.28
      - 5.28
    * - Labeler, accumulator, threshold unit (cells and tree share)
      - 32.08, 26.60, 26.39 mW
      - 16.79, 14.27, 23.65 mW
+     - 16.78, 14.25, 23.65 mW
    * - Fitter, result FIFO, register file, pixel input
      - 7.08, 5.49, 4.99, 5.27 mW
      - 3.86, 0.40, 2.89, 4.09 mW
+     - 3.86, 0.40, 2.88, 4.09 mW
    * - SRAM macros (line stores, label line, accumulators and tables)
      - 15.31 mW
+     - 15.30 mW
      - 15.30 mW
    * - Clock gates, registers of ``clk`` behind them
      - 4, 4,993 of 8,910
      - 21, 6,979 of 9,221
+     - 21, 6,979 of 9,221
    * - Clock buffers, lockup latches
      - 2,228, 284
+     - 2,583, 603
      - 2,583, 603
    * - Cell area
      - 1.338 mm²
      - 1.314 mm²
+     - 1.327 mm² (7,762 antenna diodes against 5,178)
    * - Setup at the slow, typical and fast corners
      - +0.127, +1.626, +2.207 ns
      - +0.209, +1.639, +2.233 ns
+     - +0.186, +1.566, +2.186 ns
    * - Hold at the fast and slow corners
      - +0.096 ns (shift), +0.293 ns
      - +0.077 ns (every mode), +0.258 ns
+     - +0.070 ns (every mode), +0.288 ns
    * - Register skew, ``func`` and ``bist``, slow, typical and fast
      - 0.447, 0.324, 0.242 ns
      - 0.497, 0.346, 0.242 ns
+     - 0.410, 0.267, 0.184 ns
    * - Register skew, ``shift``
      - 0.511, 0.339, 0.262 ns
      - 0.497, 0.346, 0.256 ns
+     - 0.458, 0.331, 0.250 ns
    * - Insertion, ``func`` and ``bist`` (``shift``), slow, typical and fast
      - 2.491, 1.639, 1.147 ns (2.555, 1.655, 1.167)
      - 2.701, 1.765, 1.227 ns (2.701, 1.765, 1.240)
+     - 2.609, 1.684, 1.167 ns (2.657, 1.747, 1.234)
    * - ``pix_clk`` insertion, slow
      - 1.925 ns
      - 1.934 ns
+     - 1.935 ns
    * - IR drop
      - 0.78% (9.3 mV)
      - 0.54% (6.49 mV)
+     - 0.54% (6.48 mV)
 
 Of the 42.4 mW saved, 27.8 mW are the clock tree's (the leaves' own power and the 17 bank gates' smaller
 trees) and 14.3 mW the flip-flops' clock pins behind the bank gates. The skew fix itself cost little: run 27
@@ -578,3 +606,22 @@ in shift rose from +0.025 to +0.077 ns (release 1.1: +0.096 ns), on the same SRA
 in run 26 that register's clock came at 1.180 ns at the fast corner behind the threshold unit's late gate
 branch, against 1.139 ns of data on ``scan_en`` through one delay cell and four fanout buffers, and the unit's
 gate now comes a level earlier. The same pin now holds by +0.161 ns.
+
+Run 30 against run 28: the 2,584 added diodes cost nothing measurable in power (82.61 against 82.65 mW; their
+pins add 0.046 mW of switching power to their drivers, against 0.029 mW for the candidate's 5,178) and 0.013
+mm² of cell area. The routed clock tree came out tighter with the same buffers (0.410 against 0.497 ns of
+register skew at the slow corner), from routing alone (``runs/clock-tree.rst``). Setup at the slow corner is
+now the read of ``u_acc1`` into ``read_data[13]`` (+0.186 ns): the macro's clock pin at 2.363 ns and the
+register's at 2.144 ns, 6.788 ns from ``A_CLK`` to ``A_DOUT[13]``, and 0.443 ns in an ``sg13g2_nand2_1``
+that drives 52.5 fF (a long wire, one diode and one gate). The candidate's worst path, into
+``u_record_path.forward_data[183]``, no longer leads the list. Hold at the fast corner is +0.070 ns at the
+``A_DIN[0]`` input of ``u_eq_void`` in every mode. Both stay above run 26's (+0.169 and +0.025 ns).
+
+Sign-off's report lines for run 30::
+
+    SIGNOFF PASS chenille: 31 passed; not applicable: frozen, levels, faults
+    PASS  func slow_1p08V_125C clk: insertion 2.609 ns at u_core.u_labeler.u_output.u_bundles.entries[350]_reg/CLK (limit 3.5), register skew 0.410 ns over 9221 registers (limit 0.7)
+    PASS  shift slow_1p08V_125C clk: insertion 2.657 ns at u_core.u_pix_in.u_write.capture_line_start_reg/CLK (limit 3.5), register skew 0.458 ns over 9883 registers (limit 0.7)
+
+Not measured: glitch power (sign-off's activity comes from a run without cell delays), and power in scan shift
+or BIST, which the workload does not exercise.

@@ -140,3 +140,22 @@ and the chains of release 1.2 (8 of 1,160 flops, 603 lockup latches)::
     scan_flush_sdf: PASS, 8 chains as scan_sequence.txt gives them, slow corner
 
 The fast corner gave the same counts and passed (8 minutes for each corner).
+
+Release 1.2
+-----------
+
+The flush ran on run 29, the trial build whose views and figures release 1.2 holds and whose GDS ``make
+gds-same`` shows equal to run 30's, the release run, with the parasitics of its full sign-off run and the same
+chains (8 of 1,160 flops, 603 lockup latches)::
+
+    make scan-flush-sdf SCAN_FLUSH_SDF_CORNER=slow
+
+    8 passed, 0 failed
+    scan_flush_sdf: slow corner (-Tmax), SDF 76323 cells, 241243 IOPATH (83334 COND), 194958 INTERCONNECT;
+      annotated 157376 IOPATH and 194862 INTERCONNECT; times sdf 16 s, rewrite 18 s, build 14 s, annotate 56 s,
+      shift 227 s
+    scan_flush_sdf: PASS, 8 chains as scan_sequence.txt gives them, slow corner
+
+The fast corner gave the same counts and passed (shift 210 s; 5.8 and 5.5 minutes for the two corners). The
+SDF has 2,561 more INTERCONNECT entries than the candidate's, close to the 2,584 diodes that the stage added;
+which entries are new was not compared.

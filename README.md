@@ -9,7 +9,7 @@ on a 16-bit result port. The core runs at 120 MHz inside a 64-pad ring.
 
 ![Chenille-BVM: pad ring, SRAM macros (dark), register regions by unit and the clock trunk with its branches (red)](runs/chip.png)
 
-The picture is `make flow-picture` of run 28: the pad ring with its fillers, the eleven SRAM macros, and the
+The picture is `make flow-picture` of run 30: the pad ring with its fillers, the eleven SRAM macros, and the
 placed cells, coloured by the unit of the registers among them (pixel input orange, threshold blue, labeler
 green, accumulator vermilion, fitter pink, result port yellow, host and test grey), with the clock trunk, its
 two gate branches and the two test-clock branches drawn in red from their routed wires.
@@ -24,29 +24,24 @@ and the scan sequence ([handoff/scan_sequence.txt](handoff/scan_sequence.txt)).
 
 ## Status
 
-Release 1.1 (commit d0c4c72, run 21) is the signed-off release, and release 1.0 (commit 46f93be) stays
-buildable from its own commit. Release 1.2 is in progress on main. Its candidate, commit 90f7dd1, was built
-from a clean checkout beside the locked limits as run 28 (`make signoff SIGNOFF_ARGS=--release`), which ended
-**SIGNOFF PASS** at the level `chenille` with 31 checks passed, the locked limits and testbench, the committed
-hand-off views rebuilt and every recorded figure matched among them, and every own check of the project
-passed (clock tree, TopMetal2 spacing, current density, outline, scan balance, scan flush, BIST sequence on
-the final netlist, four-state reset check and the hand-off views' checks). Run 28's GDS equals that of run 27,
-the trial build whose views and figures the candidate holds, apart from dates (`make gds-same`). On that
-layout the scan flush with the signed-off delays passed at the slow and fast corners and the kit's extra DRC
-rules (`make drc-extra`) found no marker in 292 rules, but the strict antenna probe (`make antenna-strict`)
-failed: one `sg13g2_o21ai_1` input reaches a ratio of 200.5 against 200, since a diode placed for another load
-of its net 18.5 um away joins it only on Metal4 ([runs/antenna.rst](runs/antenna.rst)). The candidate is
-therefore not released.
-
-Main now credits a diode only to its own gate, to gates within 5 um and to gates
-farther from the driver than the diode, and run 29, a trial from run 27's tree with that rule, passes the
-strict probe with 7,762 diodes against 5,178 and sign-off's timing and layout checks (setup +0.186 ns, hold
-+0.070 ns, register skew 0.410 ns at the slow corner). The hand-off views and `runs/signoff.csv` on main are
-still the candidate's, so a build of main fails `rebuilt` and `record` until the next release commit takes
-them from a trial of the new rule. The figures below are run 28's, the build of commit 90f7dd1. Run table and
-records are in [runs/README.rst](runs/README.rst), [runs/power.rst](runs/power.rst),
-[runs/clock-tree.rst](runs/clock-tree.rst) and the release records; the worst paths by mode and corner are in
+Release 1.2 (commit f4e1150, run 30) is the signed-off release; releases 1.1 (commit d0c4c72, run 21) and
+1.0 (commit 46f93be) stay buildable from their own commits. Run 30 is `make signoff SIGNOFF_ARGS=--release` in a
+clean checkout of f4e1150 beside the locked limits. It ended **SIGNOFF PASS** at the level `chenille` with 31
+checks passed, the locked limits and testbench, the committed hand-off views rebuilt and every recorded figure
+matched among them, and every own check of the project passed (clock tree, TopMetal2 spacing, current density,
+outline, scan balance, scan flush, BIST sequence on the final netlist, four-state reset check and the hand-off
+views' checks), in 1 hour 40 minutes. Run 30's GDS equals that of run 29, the trial build whose views and
+figures the release commit holds, apart from dates (`make gds-same`). On that layout the kit's extra DRC rules
+(`make drc-extra`) found no marker in 292 rules, the strict antenna probe (`make antenna-strict`) passed, and
+the scan flush with the signed-off delays passed at the slow and fast corners. The figures below are run 30's.
+Run table and records are in [runs/README.rst](runs/README.rst), [runs/power.rst](runs/power.rst),
+[runs/clock-tree.rst](runs/clock-tree.rst), [runs/antenna.rst](runs/antenna.rst),
+[runs/drc_extra.rst](runs/drc_extra.rst) and the release records; the worst paths by mode and corner are in
 [runs/worst-paths.rst](runs/worst-paths.rst).
+
+An earlier candidate of release 1.2, commit 90f7dd1 (run 28), signed off but failed the strict antenna probe at
+one `sg13g2_o21ai_1` input (ratio 200.5 against 200), where a diode placed for another load of its net 18.5 um
+away joined it only on Metal4. It was not released; the diode rule below replaced it.
 
 Release 1.2 is release 1.1 with its power on the workload brought from 125.0 to 82.6 mW at the same clock,
 outline, macros, pads, modes and constraints, and with the function unchanged:
@@ -60,43 +55,44 @@ outline, macros, pads, modes and constraints, and with the function unchanged:
   equivalent to release 1.1 by `make formal` (26 proofs).
 * The four unit gates keep a gate branch of their own and the 17 bank gates take a second one, and the tree's
   balance raises the free tree to the latest gated group. On one branch over all 21 gates (run 26) the
-  register skew was 0.790 ns at the slow corner; it is now 0.497 ns ([runs/clock-tree.rst](runs/clock-tree.rst)).
+  register skew was 0.790 ns at the slow corner; it is now 0.410 ns ([runs/clock-tree.rst](runs/clock-tree.rst)).
 * Trunk buffers keep 6 sites of padding in every legalisation after the tree, and the rows beside them are
   cleared before it, so the trunk's wide wires reach their pins past no other cell.
 * The antenna diode stage counts a diode only for its own gate, for gates within 5 um and for gates farther
-  from the driver than the diode (on main after run 28, not yet in a release build).
+  from the driver than the diode: 7,762 diodes against the candidate's 5,178, and the strict antenna probe
+  passes.
 * `make power-breakdown` splits sign-off's power by cell class, clock network, unit, SRAM and register bank,
   with each bank's load share from the RTL workload (`make bank-activity`); `make sram-access` counts each
   SRAM's reads and writes, and `make clock-stages` lists each clock path stage by stage.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner with OCV | 8.333 ns, setup slack >= 0 in func, bist | +0.209 ns (`u_accum.u_record_path.forward_data[183]_reg`; +0.127 ns in release 1.1) | run 28 |
-| core clock, typical and fast corners | setup slack >= 0 | +1.639 ns (typical), +2.233 ns (fast) | run 28 |
-| hold, every mode and corner | slack >= 0 | worst +0.077 ns (fast corner, every mode, an SRAM data input; +0.096 ns in release 1.1); +0.258 ns at the slow corner | run 28 |
-| scan shift and capture timing | 25 MHz, tester budgets 40% in, 50% out | setup +10.30 ns, hold as above | run 28 |
-| slice throughput, densest 1,024 x 1,024 slice | at most 1,100,000 core cycles | 1,054,888 | bench `+test=workload`, run 28 |
-| BIST run on all 11 macros | at most 6,000 cycles | 5,134 from the SPI start to the interrupt as the bench polls it (5,133 at the pin) | bench `+test=bist` and `bist-sequence-netlist`, run 28 |
-| label latency | 4 lines plus 20 core cycles | probe-ball record 96 cycles after the 4 lines (bound 200) | bench `+test=geometry`, run 28 |
-| insertion delay from the clock pad | at most 3.5 ns | 2.701 ns (slow), 1.765 ns (typical), 1.227 ns (fast) in func and bist; 2.701, 1.765, 1.240 ns in shift | `make check-clock-tree`, run 28 |
-| clock skew | at most 0.7 ns | 0.497 ns (slow), 0.346 ns (typical), 0.242 ns (fast) in func and bist; 0.497, 0.346, 0.256 ns in shift (0.447 ns at the slow corner in release 1.1) | `make check-clock-tree`, run 28 |
-| static IR drop per rail | at most 3% | 0.54% (6.49 mV) | run 28 |
-| supply current density | within the technology LEF's DC limits | every solver segment matched and within its limit, worst 58.0% (a Metal1 rail) | `make check-current-density`, run 28 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no violation | `make check-tm2`, run 28 |
-| DRC, LVS, antennas, routing | clean | 0 markers (the kit's main rules and density, nothing set aside), LVS clean, no antenna or router violation | run 28 |
-| kit's extra DRC rules | clean | no marker in 292 rules | `make drc-extra`, run 27's GDS, equal to run 28's |
-| antenna ratio, strict reading (probe outside sign-off) | Ant.b cumulative ratio at most 200 | **fails**: 200.5 at one `sg13g2_o21ai_1` input (`_236564_/A1`, two gate shapes, 10 markers) | `make antenna-strict`, run 27's GDS, equal to run 28's |
-| electrical | Liberty limits | pass in every mode and corner | run 28 |
-| crossings | every crossing listed with its scheme | pass | run 28 |
-| scan chain balance | within 5% | 8 chains of 1,160 flops, 603 lockup latches | `make check-scan-balance`, run 28 |
-| scan shift | every chain flushes at 25 MHz | 8 of 8 chains on the final netlist, run as `handoff/scan_sequence.txt` gives it, without delays and with the signed-off delays at the slow and fast corners | `make scan-flush`, run 28; `make scan-flush-sdf` on run 27 |
-| four-state reset | no control output unknown after reset | 5,128 samples, none unknown | `make xcheck`, run 28 |
-| hand-off views | each checked against what it stands for | LEF against GDS, Liberty against flat timing, netlists against the database: pass | `make handoff-check`, run 28 |
-| square core at 53% starting utilization, die at most 8,433,216 um² | 53% | 2,116.80 um square core, 52.70% at the start; die 2,904 um square | `make check-outline`, run 28 |
-| cells | about 31,000 planned | 85,913 placed (1.314 mm²), 5,178 of them antenna diodes | run 28 |
-| power | at most 110 mW on the workload (release 1.2) | 82.6 mW at the typical corner on the workload (clock 23.7 mW; 125.0 mW in release 1.1) | run 28 |
-| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | run 28 |
-| RTL coverage by all bench runs | 90% of lines and of branches | 98.18% of lines, 97.25% of branches | run 28 |
+| core clock, slow corner with OCV | 8.333 ns, setup slack >= 0 in func, bist | +0.186 ns (`u_core.u_accum.u_acc1.read_data[13]_reg`, an SRAM read; +0.127 ns in release 1.1) | run 30 |
+| core clock, typical and fast corners | setup slack >= 0 | +1.566 ns (typical), +2.186 ns (fast) | run 30 |
+| hold, every mode and corner | slack >= 0 | worst +0.070 ns (fast corner, every mode, an SRAM data input; +0.096 ns in release 1.1); +0.288 ns at the slow corner | run 30 |
+| scan shift and capture timing | 25 MHz, tester budgets 40% in, 50% out | setup +10.39 ns, hold as above | run 30 |
+| slice throughput, densest 1,024 x 1,024 slice | at most 1,100,000 core cycles | 1,054,888 | bench `+test=workload`, run 30 |
+| BIST run on all 11 macros | at most 6,000 cycles | 5,134 from the SPI start to the interrupt as the bench polls it (5,133 at the pin) | bench `+test=bist` and `bist-sequence-netlist`, run 30 |
+| label latency | 4 lines plus 20 core cycles | probe-ball record 96 cycles after the 4 lines (bound 200) | bench `+test=geometry`, run 30 |
+| insertion delay from the clock pad | at most 3.5 ns | 2.609 ns (slow), 1.684 ns (typical), 1.167 ns (fast) in func and bist; 2.657, 1.747, 1.234 ns in shift | `make check-clock-tree`, run 30 |
+| clock skew | at most 0.7 ns | 0.410 ns (slow), 0.267 ns (typical), 0.184 ns (fast) in func and bist; 0.458, 0.331, 0.250 ns in shift (0.447 ns at the slow corner in release 1.1) | `make check-clock-tree`, run 30 |
+| static IR drop per rail | at most 3% | 0.54% (6.48 mV) | run 30 |
+| supply current density | within the technology LEF's DC limits | every solver segment matched and within its limit, worst 58.2% (a Metal1 rail) | `make check-current-density`, run 30 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no violation | `make check-tm2`, run 30 |
+| DRC, LVS, antennas, routing | clean | 0 markers (the kit's main rules and density, nothing set aside), LVS clean, no antenna or router violation | run 30 |
+| kit's extra DRC rules | clean | no marker in 292 rules | `make drc-extra`, run 29's GDS, equal to run 30's |
+| antenna ratio, strict reading (probe outside sign-off) | Ant.b cumulative ratio at most 200 | no marker in 31 rules | `make antenna-strict`, run 29's GDS, equal to run 30's |
+| electrical | Liberty limits | pass in every mode and corner | run 30 |
+| crossings | every crossing listed with its scheme | pass | run 30 |
+| scan chain balance | within 5% | 8 chains of 1,160 flops, 603 lockup latches | `make check-scan-balance`, run 30 |
+| scan shift | every chain flushes at 25 MHz | 8 of 8 chains on the final netlist, run as `handoff/scan_sequence.txt` gives it, without delays and with the signed-off delays at the slow and fast corners | `make scan-flush`, run 30; `make scan-flush-sdf` on run 29 |
+| four-state reset | no control output unknown after reset | 5,128 samples, none unknown | `make xcheck`, run 30 |
+| hand-off views | each checked against what it stands for | LEF against GDS, Liberty against flat timing, netlists against the database: pass | `make handoff-check`, run 30 |
+| square core at 53% starting utilization, die at most 8,433,216 um² | 53% | 2,116.80 um square core, 52.70% at the start; die 2,904 um square | `make check-outline`, run 30 |
+| cells | about 31,000 planned | 88,127 placed (1.327 mm²), 7,762 of them antenna diodes | run 30 |
+| power | at most 110 mW on the workload (release 1.2) | 82.6 mW at the typical corner on the workload (clock 23.6 mW; 125.0 mW in release 1.1) | run 30 |
+| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | run 30 |
+| RTL coverage by all bench runs | 90% of lines and of branches | 98.18% of lines, 97.25% of branches | run 30 |
 
 Release 1.1 changed the pad ring and the antenna protection of release 1.0, and the clock routing that those
 changes disturbed, and nothing else:
@@ -138,14 +134,10 @@ Activ, the antenna diodes that the strict antenna probe asks for, the clock rout
 off detours and on TopMetal1 and the clock pads' nets on the top metals, the power measures of release 1.2 with
 their proofs, the two gate branches and the balance that raises the free tree, the power breakdown with the
 bank monitor on the gated RTL, a bench of the merge table that kills the slot 5 mutant which the locked bench
-does not reach, the hand-off views committed from run 27 under run 28's name and held to every build by
-`[[rebuilt]]`, the pad list from run 28, the release builds and release runs of 1.0 and 1.1 and the release
-run of the 1.2 candidate, and the project's own checks.
-
-Open for release 1.2: a full sign-off of a trial build with the new diode rule, whose views and recorded figures
-go into the release commit; `make signoff SIGNOFF_ARGS=--release` in a clean checkout of that commit; `make
-drc-extra` and `make antenna-strict` on its GDS; and the records from that run (power table, pad list,
-hand-off checksums, picture).
+does not reach, the diode rule that credits a diode only where a gate's own wire meets it, the hand-off views
+committed from run 29 under run 30's name and held to every build by `[[rebuilt]]`, the pad list from run 30,
+the release builds and release runs of 1.0, 1.1 and 1.2 (the extra DRC rules and the strict antenna probe pass
+on the layouts of 1.1 and 1.2) and the release run of the 1.2 candidate, and the project's own checks.
 
 Open: sign-off's mutant run uses the locked top-level bench alone, so its figure (27 of 30 and 18 of 20) still
 lists the survivor at `labeler_merges.sv:128` (`insert_slot[5]` inverted in the void merge table's
@@ -153,27 +145,29 @@ lists the survivor at `labeler_merges.sv:128` (`insert_slot[5]` inverted in the 
 places 603 lockup latches against 284 in release 1.1, since the bank gates' registers lie among those of
 other branches; ordering each chain by branch would leave about 72 ([doc/scan.rst](doc/scan.rst)), and it was
 not changed. On the workload the accumulator's terms FIFO tail gate opens on 9% of cycles while its three
-gated words never load. The design review's open rows are listed in [doc/integration.rst](doc/integration.rst)
+gated words never load. Sign-off counts 14,776 excepted endpoints in release 1.2 against 14,648 in the
+candidate (timed endpoints 91,768 against 91,704); which endpoints were added
+was not read. The design review's open rows are listed in [doc/integration.rst](doc/integration.rst)
 under known limits.
 
 ## Hand-off files
 
 `make handoff` builds every view from the final database, and `make handoff-check` checks each one against what it
 stands for. The LEF abstract, the SDC of each mode and the Liberty models of each mode and corner are committed
-in [handoff/](handoff/), named for run 28, the build of the release 1.2 candidate, which rebuilt them from its own
-database and matched them. The GDS, the netlists and the parasitics are built, not committed; these are run 28's,
+in [handoff/](handoff/), named for run 30, the release run of release 1.2, which rebuilt them from its own
+database and matched them. The GDS, the netlists and the parasitics are built, not committed; these are run 30's,
 in `build/flow/handoff/`. The GDS differs from other builds of the same commit only in the dates that its writer
 stamps (`make gds-same` compares two builds without them), the netlists in their first line and the parasitics in
 their date line.
 
 | file | bytes | SHA-256 |
 |---|---|---|
-| chenille_chip.gds (sealed and filled) | 157,490,766 | 64dc648368f09848a707a21623010405ce81b955dc6121e41c65c982edda10aa |
-| chenille_chip.v | 11,342,311 | a963bf50b1e0283451b3ba5533caefe9f6d3288988d845f2177b827acfaeca56 |
-| chenille_chip_pg.v (with supply pins) | 13,914,536 | 3fc291a98cdf108de034af8ee91f5e9ecf2c25ac3355f31063d191881f366bfb |
-| chenille_chip_slow_1p08V_125C.spef | 85,272,749 | 36a79c5ab4a3e8e1b0e74b9727a9d99e531375cb0613d4fd42915c81f56c1ae7 |
-| chenille_chip_typ_1p20V_25C.spef | 85,294,052 | 0f356a830cfb6029147a555286c6ae7b68228380b05b3c527f0ef628ccfe77ba |
-| chenille_chip_fast_1p32V_m40C.spef | 85,323,430 | 68aa60eb84c45fc1bc161a84aace252f829490c6952defefc863f2e5f2df4114 |
+| chenille_chip.gds (sealed and filled) | 158,369,350 | 0d9ccb7aadc551a4ad0c0b721473373cf24fde44a6378118873fe68433804f8d |
+| chenille_chip.v | 11,486,219 | 0302d4c61599e36b0b26d6326be80ed07cfe3e443db879feae1d3b41843f87d5 |
+| chenille_chip_pg.v (with supply pins) | 14,135,274 | e54e59b350c6bdfae155abf4910e163e0f731740ac6f1e9f2d023f40104b3473 |
+| chenille_chip_slow_1p08V_125C.spef | 86,085,900 | 97f602e4fe884b03423e483b0434e0e12963e0d1fbcd9c6638e13e04e1d6d172 |
+| chenille_chip_typ_1p20V_25C.spef | 86,106,089 | 48b72762eeab02fdbbef98c6842f8aee8774f1e406bdca06dadba7801bde2761 |
+| chenille_chip_fast_1p32V_m40C.spef | 86,136,842 | f554579a817b96f3261d3aef538e18be6785b349dad57b6c1ddd6bb763a5ab92 |
 
 ## Tools
 
@@ -215,4 +209,4 @@ shared the machine (run 19 beside its release run and the extra DRC rules). Run 
 the extra DRC rules and the strict antenna probe: the flow 34 minutes, since the first global route, with
 Metal4 open to the clock nets, took 3 minutes instead of 21. Run 21 took 1 hour 54 minutes beside two
 extra-rule runs: the flow 45 minutes, the sign-off run 45. Run 28 took 1 hour 50 minutes beside the extra
-rules and a trial build.
+rules and a trial build, and run 30 1 hour 40 minutes beside the extra rules (peak memory 10.1 GiB).
