@@ -403,5 +403,20 @@ release run in a clean checkout of that commit, gave a GDS equal to run 29's apa
    gds_same: PASS (equal apart from time stamps)
 
 So the probe's pass above (no marker in 31 rules, 28.5 minutes) is the release layout's. Sign-off's own
-antenna check passed in run 30 as well. The run with ``Ant_b`` set to 100 was not repeated on this layout, so
-its worst ratio under 200 is not known.
+antenna check passed in run 30 as well.
+
+To see the margin, the strict deck ran once more by hand on run 30's GDS with ``Ant_b`` set to 100 in copies
+of the kit's two rule value files, passed to KLayout as ``drc_json_default`` and ``drc_json`` (26 minutes,
+3.6 GiB). It flagged 218 gate shapes, and the highest cumulative ratios lie just under the limit::
+
+   198.9  polygon: (1975.22,888.8;1975.22,889.92;1975.37,889.92;1975.37,888.8)  Ant.b_Metal2 ... Ant.b_TopMetal2
+   198.7  polygon: (1994.09,888.885;1994.09,890.005;1994.22,890.005;1994.22,888.885)  Ant.b_Metal2 ... Ant.b_TopMetal2
+   177.4  polygon: (1628.61,1289.48;1628.61,1290.6;1628.76,1290.6;1628.76,1289.48)  Ant.b_Metal3 ... Ant.b_TopMetal2
+   172.6  polygon: (2184.69,852.93;2184.69,853.67;2184.82,853.67;2184.82,852.93)  Ant.b_Metal3 ... Ant.b_TopMetal2
+   check_antenna_strict: FAIL (1124 markers on 218 gate shapes)
+
+The two highest lie in an ``sg13g2_o21ai_1`` (``_231178_``, inputs from ``place24003`` with no diode and
+``place24091`` with three) and an ``sg13g2_inv_1`` (``_144812_``, on a labeler line-write register's output with
+one diode), 19 um apart. Release 1.1's layout read 188.0 at most (run 19). So the release passes the strict
+reading by 0.55%. How the stage estimated these two gates, against its target of 150, was not read, nor which
+input of the ``o21ai_1`` the shape belongs to; a gate above 200 in a later layout would fail the probe.

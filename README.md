@@ -81,7 +81,7 @@ outline, macros, pads, modes and constraints, and with the function unchanged:
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no violation | `make check-tm2`, run 30 |
 | DRC, LVS, antennas, routing | clean | 0 markers (the kit's main rules and density, nothing set aside), LVS clean, no antenna or router violation | run 30 |
 | kit's extra DRC rules | clean | no marker in 292 rules | `make drc-extra`, run 29's GDS, equal to run 30's |
-| antenna ratio, strict reading (probe outside sign-off) | Ant.b cumulative ratio at most 200 | no marker in 31 rules | `make antenna-strict`, run 29's GDS, equal to run 30's |
+| antenna ratio, strict reading (probe outside sign-off) | Ant.b cumulative ratio at most 200 | no marker in 31 rules; highest ratio 198.9 (by a run with the limit set to 100) | `make antenna-strict`, run 29's GDS, equal to run 30's; the margin run by hand on run 30's |
 | electrical | Liberty limits | pass in every mode and corner | run 30 |
 | crossings | every crossing listed with its scheme | pass | run 30 |
 | scan chain balance | within 5% | 8 chains of 1,160 flops, 603 lockup latches | `make check-scan-balance`, run 30 |
@@ -140,15 +140,16 @@ the release builds and release runs of 1.0, 1.1 and 1.2 (the extra DRC rules and
 on the layouts of 1.1 and 1.2) and the release run of the 1.2 candidate, and the project's own checks.
 
 Open: sign-off's mutant run uses the locked top-level bench alone, so its figure (27 of 30 and 18 of 20) still
-lists the survivor at `labeler_merges.sv:128` (`insert_slot[5]` inverted in the void merge table's
-`into_label` load), which the bench does not reach and `make labeler-merges-cases` kills. The scan stitch
-places 603 lockup latches against 284 in release 1.1, since the bank gates' registers lie among those of
-other branches; ordering each chain by branch would leave about 72 ([doc/scan.rst](doc/scan.rst)), and it was
-not changed. On the workload the accumulator's terms FIFO tail gate opens on 9% of cycles while its three
-gated words never load. Sign-off counts 14,776 excepted endpoints in release 1.2 against 14,648 in the
-candidate (timed endpoints 91,768 against 91,704); which endpoints were added
-was not read. The design review's open rows are listed in [doc/integration.rst](doc/integration.rst)
-under known limits.
+lists the survivor at `labeler_merges.sv:128` (`insert_slot[5]` inverted in the void merge table's `into_label`
+load), which the bench does not reach and `make labeler-merges-cases` kills. The scan stitch places 603 lockup
+latches against 284 in release 1.1, since the bank gates' registers lie among those of other branches; ordering
+each chain by branch would leave about 72 ([doc/scan.rst](doc/scan.rst)), and it was not changed. On the workload
+the accumulator's terms FIFO tail gate opens on 9% of cycles while its three gated words never load. Sign-off
+counts 14,776 excepted endpoints in release 1.2 against 14,648 in the candidate (timed endpoints 91,768 against
+91,704); which endpoints were added was not read. The strict antenna reading passes by 0.55% (highest ratio 198.9
+at an `sg13g2_o21ai_1` input, [runs/antenna.rst](runs/antenna.rst)); how the diode stage estimated that gate was
+not read. The design review's open rows are listed in [doc/integration.rst](doc/integration.rst) under known
+limits.
 
 ## Hand-off files
 
