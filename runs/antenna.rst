@@ -420,3 +420,22 @@ The two highest lie in an ``sg13g2_o21ai_1`` (``_231178_``, inputs from ``place2
 one diode), 19 um apart. Release 1.1's layout read 188.0 at most (run 19). So the release passes the strict
 reading by 0.55%. How the stage estimated these two gates, against its target of 150, was not read, nor which
 input of the ``o21ai_1`` the shape belongs to; a gate above 200 in a later layout would fail the probe.
+
+The margin as a make target
+---------------------------
+
+Release 1.3 asks for 10% under ``Ant.b``, a highest strict ratio of 180. ``make antenna-margin`` now runs the
+hand run above as a target. It writes the strict deck as ``make antenna-strict`` does, copies the kit's two
+rule value files with ``Ant_b`` at 100 (and stops unless exactly one line changed in each), and runs the deck
+on four threads. ``scripts/check_antenna_strict.py --probe 100 --margin 180`` then reads every gate over 100
+with its cumulative ratio. It fails on any gate over 180, on a marker of a rule that the probe does not lower,
+on a marker without a ratio, and on a database whose ``Ant.b`` rules state another limit than 100, which is
+how a copy of the rule values that the deck did not read would show. ``make antenna-strict-cases`` holds the
+last three to small databases (a gate at 185 fails, one at 175 passes, a deck run at 200 fails).
+
+On release 1.2's layout (run 30's GDS) the target fails, as it must on a layout over 180, in 28 minutes::
+
+   make antenna-margin ANTENNA_MARGIN_GDS=<run 30>/chenille_chip.gds
+   check_antenna_margin: FAIL (highest ratio 198.9 against 180, 218 gate shapes over 100, 4 over 180)
+
+It found the same 218 gate shapes and the same highest ratios as the hand run.

@@ -225,25 +225,59 @@ ANTENNA_STRICT_DIR ?= build/antenna_strict
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_STRICT_CHECK := python3 scripts/check_antenna_strict.py
 
-.PHONY: antenna-strict antenna-strict-cases
+.PHONY: antenna-strict antenna-strict-deck antenna-strict-cases
+
+antenna-strict-deck:
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_STRICT_DIR)/strict.drc
+	@test $$(diff $(ANTENNA_DECKS)/antenna.drc $(ANTENNA_STRICT_DIR)/strict.drc | grep -c '^>') -eq 4 || \
+	  { echo "FAIL  the kit's antenna deck changed, the strict copy has not 4 edited lines"; exit 1; }
 
 # KLayout opens a relative report path beside the layout, so both paths are made absolute
 antenna-strict:
 	@test -f $(ANTENNA_STRICT_GDS) || { echo "FAIL  no GDS at $(ANTENNA_STRICT_GDS)"; echo "antenna-strict: FAIL"; exit 1; }
 	rm -rf $(ANTENNA_STRICT_DIR)
 	mkdir -p $(ANTENNA_STRICT_DIR)
-	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
-	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_STRICT_DIR)/strict.drc
-	@test $$(diff $(ANTENNA_DECKS)/antenna.drc $(ANTENNA_STRICT_DIR)/strict.drc | grep -c '^>') -eq 4 || \
-	  { echo "FAIL  the kit's antenna deck changed, the strict copy has not 4 edited lines"; exit 1; }
+	$(CHECKS_MAKE) antenna-strict-deck
 	/usr/bin/time -v -o $(ANTENNA_STRICT_DIR)/time.txt klayout -b -r $(ANTENNA_STRICT_DIR)/strict.drc \
 	  -rd input=$(abspath $(ANTENNA_STRICT_GDS)) -rd topcell=chenille_chip -rd report=$(abspath $(ANTENNA_STRICT_DIR))/antenna.lyrdb \
 	  -rd threads=4 > $(ANTENNA_STRICT_DIR)/console.log 2>&1; \
 	$(ANTENNA_STRICT_CHECK) $(ANTENNA_STRICT_DIR)/antenna.lyrdb --status $$? | tee $(ANTENNA_STRICT_DIR)/markers.txt; \
 	exit $${PIPESTATUS[0]}
 
+# The strict copy again with Ant.b lowered to 100 in copies of the kit's rule values, so that every gate over
+# 100 gets a marker with its cumulative ratio; the highest must stay at 180, 10% under Ant.b. The deck takes
+# a rule from its default file over the technology file, and both are edited so that neither can hide the other.
+ANTENNA_MARGIN_GDS ?= $(ANTENNA_STRICT_GDS)
+ANTENNA_MARGIN_DIR ?= build/antenna_margin
+ANTENNA_MARGIN_PROBE := 100
+ANTENNA_MARGIN_LIMIT := 180
+ANTENNA_RULES_DEFAULT := $(ANTENNA_DECKS)/sg13g2_tech_default.json
+ANTENNA_RULES_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json
+
+.PHONY: antenna-margin
+antenna-margin:
+	@test -f $(ANTENNA_MARGIN_GDS) || { echo "FAIL  no GDS at $(ANTENNA_MARGIN_GDS)"; echo "check_antenna_margin: FAIL"; exit 1; }
+	rm -rf $(ANTENNA_MARGIN_DIR)
+	mkdir -p $(ANTENNA_MARGIN_DIR)
+	$(CHECKS_MAKE) antenna-strict-deck ANTENNA_STRICT_DIR=$(ANTENNA_MARGIN_DIR)
+	sed -e 's/"Ant_b": 200.0,/"Ant_b": $(ANTENNA_MARGIN_PROBE).0,/' $(ANTENNA_RULES_DEFAULT) > $(ANTENNA_MARGIN_DIR)/default.json
+	sed -e 's/"Ant_b": 200.0,/"Ant_b": $(ANTENNA_MARGIN_PROBE).0,/' $(ANTENNA_RULES_TECH) > $(ANTENNA_MARGIN_DIR)/tech.json
+	@for file in default tech; do \
+	  test $$(grep -c '"Ant_b": $(ANTENNA_MARGIN_PROBE).0,' $(ANTENNA_MARGIN_DIR)/$$file.json) -eq 1 || \
+	    { echo "FAIL  the kit's $$file rule values have no single Ant_b of 200.0"; echo "check_antenna_margin: FAIL"; exit 1; }; \
+	done
+	/usr/bin/time -v -o $(ANTENNA_MARGIN_DIR)/time.txt klayout -b -r $(ANTENNA_MARGIN_DIR)/strict.drc \
+	  -rd input=$(abspath $(ANTENNA_MARGIN_GDS)) -rd topcell=chenille_chip -rd report=$(abspath $(ANTENNA_MARGIN_DIR))/antenna.lyrdb \
+	  -rd threads=4 -rd drc_json_default=$(abspath $(ANTENNA_MARGIN_DIR))/default.json \
+	  -rd drc_json=$(abspath $(ANTENNA_MARGIN_DIR))/tech.json > $(ANTENNA_MARGIN_DIR)/console.log 2>&1; \
+	$(ANTENNA_STRICT_CHECK) $(ANTENNA_MARGIN_DIR)/antenna.lyrdb --status $$? --probe $(ANTENNA_MARGIN_PROBE) \
+	  --margin $(ANTENNA_MARGIN_LIMIT) | tee $(ANTENNA_MARGIN_DIR)/markers.txt; \
+	exit $${PIPESTATUS[0]}
+
 # One gate over the ratio fails, the same database without its marker passes, and a missing database or a
-# failed KLayout run fails
+# failed KLayout run fails. For the margin, a gate over 180 fails, one under it passes, and a deck that ran
+# at the kit's 200 instead of the probe's 100 fails.
 ANTENNA_CASE := $(CHECKS_CASES)/antenna
 ANTENNA_CASES := $(CHECKS_BUILD)/cases/antenna
 
@@ -255,6 +289,11 @@ antenna-strict-cases:
 	$(call expect_pass,antenna_clean,$(ANTENNA_STRICT_CHECK) $(ANTENNA_CASES)/clean.lyrdb)
 	$(call expect_failure,antenna_no_database,$(ANTENNA_STRICT_CHECK) $(ANTENNA_CASES)/none.lyrdb,^FAIL  cannot read)
 	$(call expect_failure,antenna_klayout_failed,$(ANTENNA_STRICT_CHECK) $(ANTENNA_CASES)/clean.lyrdb --status 1,^FAIL  KLayout exited with 1)
+	@sed -e 's/float: 210.5/float: 185.0/; s/= 200</= 100</' $(ANTENNA_CASE)/one_marker.lyrdb > $(ANTENNA_CASES)/margin_over.lyrdb
+	@sed -e 's/float: 210.5/float: 175.0/; s/= 200</= 100</' $(ANTENNA_CASE)/one_marker.lyrdb > $(ANTENNA_CASES)/margin_under.lyrdb
+	$(call expect_failure,antenna_margin_over,$(ANTENNA_STRICT_CHECK) $(ANTENNA_CASES)/margin_over.lyrdb --probe 100 --margin 180,^check_antenna_margin: FAIL .highest ratio 185.0 against 180)
+	$(call expect_pass,antenna_margin_under,$(ANTENNA_STRICT_CHECK) $(ANTENNA_CASES)/margin_under.lyrdb --probe 100 --margin 180)
+	$(call expect_failure,antenna_margin_kit_limit,$(ANTENNA_STRICT_CHECK) $(ANTENNA_CASE)/one_marker.lyrdb --probe 100 --margin 180,^FAIL  Ant.b_Metal3 ran with Ant.b 200)
 
 # The worst endpoints of each mode and corner of the last sign-off run, for runs/
 WORST_PATHS_RUN ?= the last sign-off run
@@ -290,3 +329,38 @@ clock-stages:
 	  $(CHECKS_OPENROAD) -threads $(CHECKS_THREADS) scripts/clock_stages.tcl
 	python3 scripts/clock_stages.py $(CHECKS_BUILD)/clock_stages/stages.tsv \
 	  $(foreach sink,$(CLOCK_STAGES_PATHS),--path '$(sink)') | tee $(CHECKS_BUILD)/clock_stages/summary.md
+
+# Cells and area of a build by the flow step that added them, with their power on the workload, for runs/area.rst.
+# AREA_BUILD is the build folder, whose sign-off output must be that of its final database.
+AREA_BUILD ?= build
+AREA_RUN ?= the last sign-off run
+AREA_OUT := $(CHECKS_BUILD)/area
+AREA_SIGNOFF = $(AREA_BUILD)/signoff/chenille
+AREA_TABLES = $(CHECKS_OPENROAD) -threads $(CHECKS_THREADS) scripts/area_inventory.tcl
+AREA_CHECK = python3 scripts/area_inventory.py --flow $(AREA_BUILD)/flow --signoff $(AREA_SIGNOFF) --run "$(AREA_RUN)"
+
+.PHONY: area-inventory area-inventory-cases
+
+area-inventory:
+	rm -rf $(AREA_OUT)
+	mkdir -p $(AREA_OUT)
+	env $(CHECKS_ENV) AREA_FLOW=$(AREA_BUILD)/flow AREA_SPEF=$(AREA_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	  AREA_OUT=$(AREA_OUT)/tables $(AREA_TABLES) > $(AREA_OUT)/tables.log 2>&1 || \
+	  { grep -E '^FAIL|Error' $(AREA_OUT)/tables.log || tail -5 $(AREA_OUT)/tables.log; echo "area-inventory: FAIL"; exit 1; }
+	$(AREA_CHECK) --tables $(AREA_OUT)/tables --out $(AREA_OUT)/inventory.rst --groups-out $(AREA_OUT)/groups.tsv
+
+# A build with no stage databases, a table with a cut line or a cell of no flow step, and a sign-off report with
+# one cell or 1 um2 more must fail; the cases start from the inventory of AREA_BUILD
+AREA_CASES := $(CHECKS_BUILD)/cases/area
+
+area-inventory-cases: area-inventory
+	@rm -rf $(AREA_CASES) && mkdir -p $(AREA_CASES)
+	python3 $(CHECKS_CASES)/area_case.py $(AREA_OUT)/tables $(AREA_SIGNOFF)/report.json $(AREA_CASES)
+	$(call expect_failure,area_no_database,env $(CHECKS_ENV) AREA_FLOW=$(AREA_CASES)/none AREA_SPEF=none \
+	  AREA_OUT=$(AREA_CASES)/none_tables $(AREA_TABLES),^FAIL  missing .*none/floorplan.odb)
+	$(call expect_failure,area_unparsed,$(AREA_CHECK) --tables $(AREA_CASES)/unparsed --out $(AREA_CASES)/unparsed.rst,^FAIL  .*cells.tsv:2: unparsed line)
+	$(call expect_failure,area_unattributed,$(AREA_CHECK) --tables $(AREA_CASES)/unattributed --out $(AREA_CASES)/unattributed.rst,^FAIL  1 cells of no known step)
+	$(call expect_failure,area_count,$(AREA_CHECK) --tables $(AREA_OUT)/tables --report $(AREA_CASES)/count.json \
+	  --out $(AREA_CASES)/count.rst,^FAIL  [0-9]+ cells of [0-9.]+ um2 against sign-off.s [0-9]+ cells)
+	$(call expect_failure,area_area,$(AREA_CHECK) --tables $(AREA_OUT)/tables --report $(AREA_CASES)/area.json \
+	  --out $(AREA_CASES)/area.rst,^FAIL  [0-9]+ cells of [0-9.]+ um2 against sign-off.s [0-9]+ cells of [0-9.]+ um2)

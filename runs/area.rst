@@ -1,0 +1,317 @@
+Area inventory of release 1.2 (run 30)
+======================================
+
+Release 1.2 places 88,127 cells of 1,327,353 um² (sign-off's ``placed_cells`` and ``cell_area_um2`` on run 30).
+Synthesis gave 61,167 of them, the flip-flops and the logic. The rest were added by the flow on the way to the
+routed chip: tie cells, lockup latches, the clock tree, repair buffers, hold cells and antenna diodes. This
+record counts them by the step that added them, on run 30's own databases, before any of them is taken out.
+
+``make area-inventory AREA_RUN="run 30"`` (scripts/area_inventory.tcl, scripts/area_inventory.py) wrote every
+table below on a copy of run 30's build tree (``AREA_BUILD`` names it). The Tcl script reads the 13 stage
+databases in flow order (``floorplan.odb`` to ``eco.odb``) and the final database, which it times in the
+functional mode at the slow corner on sign-off's extraction. The Python script gives each cell of the final
+database the first stage that holds it, and reads the synthesized netlist, the stage logs and sign-off's
+per-instance power of the workload. It fails unless the final database is the one that sign-off judged
+(its checksum in ``report.json``), every counted cell has a known step, and the cells add up to sign-off's
+count and area. Run 30 reconciles exactly::
+
+   run 30: 88127 cells of 1327353.35 um2, 82.61 mW; sign-off 88127 cells of 1327353.35 um2
+   area_inventory: PASS
+   func slow setup worst slack 0.186 ns            (tables.log; sign-off: 0.186143 ns)
+
+Sign-off counts row cells with a signal pin, so fill cells (167,735) are out and tie cells and diodes are in.
+IHP needs no tap cells, and the layout has none. The power column is the cells' own power on the workload at
+the typical corner, from ``power/instances.tsv``, the table that ``make power-breakdown`` reads. Its counted
+cells take 62.02 mW and the macros and pads the other 20.58 mW of 82.61. A cell toggles when one of its
+outputs has a non-zero transition rate in the workload's activity, which runs in the functional mode.
+
+How the names are read
+----------------------
+
+The flow's own cells carry the names its scripts give them (``u_scan_lockup_*``, ``u_clk_trunk_*``,
+``clk_delay_*``, ``antenna_input_*``, ``scan_in_split_*``). The resizer names an inserted cell after its
+reason, and the stage that first holds the cell says which command inserted it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Name
+     - Step
+   * - ``place*``
+     - ``repair_design`` inside timing-driven global placement, whose changes are kept (``GPL-0101 ... keep
+       resizer changes at: 1``). One name covers every cause: the first iteration found 575 slew, 1,214
+       fanout, 9 capacitance and 13 long-wire violations and inserted 8,025 buffers.
+   * - ``fanout*``, ``wire*``, ``load_slew*``, ``max_cap*``
+     - ``repair_design`` for fanout, a long wire (a repeater along one wire for its length, slew or
+       capacitance), slew at a load and capacitance. In place.tcl both ``repair_design`` calls use these
+       names; the second inserted one buffer. In cts.tcl one ``wire*`` comes from the tree builder's
+       ``-repair_clock_nets``.
+   * - ``rebuffer*``, ``split*``, ``clone*``
+     - Setup repair. Placement's ``rebuffer*`` cells are removed by place.tcl, and no ``split*`` or
+       ``clone*`` cell remains.
+   * - ``hold*``
+     - Hold repair. In post_cts.tcl and grt.tcl it runs in the functional mode with ``scan_en`` free, so it
+       repairs scan paths too. A hold cell counts as a scan-path cell when every load that it reaches
+       through buffers is a scan input or a lockup latch's ``D``.
+   * - ``ANTENNA_*``
+     - ``repair_antennas`` of detailed routing. These diodes record no gate.
+
+Two counts differ from the logs. ``cts.log`` reports ``Inserted 1122 hold buffers`` and ``cts.odb`` holds
+1,512 new ``hold*`` cells, and we take the database's figure. The diode counts by pass come from the log lines
+of flow/antenna_diodes.tcl (7,718, 28 and 13), whose sum the script holds to the 7,759 ``antenna_input_*``
+cells of the database.
+
+Inventory
+---------
+
+Cells by the step that added them, in flow order (run 30, ``make area-inventory``):
+
+===================================================  =====  ========  ==============  ========  ==============
+group                                                cells  area um2  % of cell area  power mW  cells toggling
+===================================================  =====  ========  ==============  ========  ==============
+synthesis: flip-flops                                9280   589,362   44.40           29.24     5255
+synthesis: logic                                     51887  471,760   35.54           3.51      32661
+floorplan: tie cells                                 3499   25,394    1.91            0.00      0
+placement: repair_design in timing-driven placement  7943   63,744    4.80            3.68      6016
+scan: lockup latches                                 603    17,505    1.32            1.41      354
+placement: repair_design: fanout                     1757   12,782    0.96            0.05      71
+scan: lockup latch tie cells                         603    4,376     0.33            0.00      0
+placement: repair_design: long wire                  71     1,294     0.10            0.07      28
+placement: repair_design: slew                       44     591       0.04            0.01      33
+placement: repair_design: capacitance                5      118       0.01            0.00      4
+clock tree: upper levels                             766    34,746    2.62            11.95     723
+clock tree: leaf buffers                             1473   21,381    1.61            9.46      1370
+clock tree: isolated loads                           220    5,189     0.39            1.06      217
+clock tree: root splits                              34     1,542     0.12            0.21      30
+clock tree: balance delay                            74     1,136     0.09            0.45      74
+clock tree: trunk                                    6      272       0.02            0.20      6
+clock tree: test clock branches                      5      227       0.02            0.16      5
+clock tree: test clock delay                         4      58        0.00            0.02      4
+clock tree: long wire repair                         1      45        0.00            0.04      1
+post-CTS repair: hold repair, functional paths       971    15,863    1.20            0.16      577
+post-CTS repair: hold repair, scan paths             541    8,834     0.67            0.05      331
+post-CTS repair: repair_design: slew                 97     1,363     0.10            0.01      9
+post-CTS repair: repair_design: long wire            40     689       0.05            0.02      21
+post-CTS repair: setup repair                        16     176       0.01            0.01      11
+antenna diodes after repair_design                   7718   42,011    3.16            0.00      0
+global route: repair_design: long wire               95     1,960     0.15            0.11      61
+global route: setup repair                           112    1,205     0.09            0.03      68
+global route: hold repair, functional paths          47     767       0.06            0.01      29
+global route: hold repair, scan paths                46     751       0.06            0.02      38
+global route: repair_design: slew                    11     169       0.01            0.01      10
+antenna diodes after timing repair                   28     152       0.01            0.00      0
+global route: repair_design: capacitance             3      62        0.00            0.00      2
+shift hold: hold repair, functional paths            90     1,470     0.11            0.06      78
+shift hold: hold repair, scan paths                  13     212       0.02            0.00      9
+antenna diodes after shift hold repair               13     71        0.01            0.00      0
+shift hold: scan input splits                        8      58        0.00            0.00      8
+detailed route: repair_antennas diodes               3      16        0.00            0.00      0
+===================================================  =====  ========  ==============  ========  ==============
+
+The same cells by cause (run 30, ``make area-inventory``):
+
+=====================================================  =====  =========  ==============  ========  ==============
+group                                                  cells  area um2   % of cell area  power mW  cells toggling
+=====================================================  =====  =========  ==============  ========  ==============
+synthesis: flip-flops                                  9280   589,362    44.40           29.24     5255
+synthesis: logic                                       51887  471,760    35.54           3.51      32661
+repair_design (slew, capacitance, fanout, long wires)  10066  82,771     6.24            3.97      6255
+clock tree                                             2583   64,596     4.87            23.55     2430
+antenna diodes                                         7762   42,250     3.18            0.00      0
+floorplan: tie cells                                   3499   25,394     1.91            0.00      0
+hold repair, functional paths                          1108   18,100     1.36            0.23      684
+scan: lockup latches                                   603    17,505     1.32            1.41      354
+hold repair, scan paths                                608    9,856      0.74            0.08      386
+scan: lockup latch tie cells                           603    4,376      0.33            0.00      0
+setup repair                                           128    1,381      0.10            0.04      79
+total                                                  88127  1,327,353  100.00          62.02
+=====================================================  =====  =========  ==============  ========  ==============
+
+A few lines from the stage logs of run 30::
+
+   floorplan.log   [INFO RSZ-0026] Removed 67584 buffers.
+   place.log       [INFO GPL-0100] Timing-driven iteration 1/2, virtual: false.
+   place.log       [INFO RSZ-0038] Inserted 8025 buffers in 1583 nets.
+   place.log       Scan chains: lengths 1160 1160 1160 1160 1160 1160 1160 1160, 603 lockup latches, ...
+   cts.log         [INFO RSZ-0046] Found 1528 endpoints with hold violations.
+   cts.log         [INFO RSZ-0032] Inserted 1122 hold buffers.
+   grt.log         Antenna diodes after repair_design: 7718 at a ratio above 150 (by round: 7470 242 6)
+   shift_hold.log  [INFO RSZ-0032] Inserted 103 hold buffers.
+
+Synthesis leaves no buffer: floorplan.tcl removes all 67,584 of the mapper's buffers, and the resizer puts back
+what the layout needs. The flip-flops' area includes 134,701 um² that the scan stage adds by swapping each
+flop for its scan twin (14.5 um² a flop, table of resized cells below). floorplan.tcl's
+``repair_tie_fanout -separation 5`` gives every tied pin a tie cell of its own: 3,483 ``sg13g2_tiehi`` and 16
+``sg13g2_tielo``, 25,394 um². 3,386 of them hold the ``RESET_B`` of a flop without a reset.
+
+Of the 10,066 ``repair_design`` buffers, 7,943 come from timing-driven placement. By the driver of the net
+they buffer (run 30, ``make area-inventory``):
+
+===============  ===========  =====  ========  ========  ==============
+stage            driver       cells  area um2  power mW  cells toggling
+===============  ===========  =====  ========  ========  ==============
+placement        logic        6316   51,094    2.74      4955
+placement        flip-flops   1828   15,183    1.07      1196
+placement        scan_en pad  1671   12,180    0.00      0
+post-CTS repair  flip-flops   103    1,618     0.03      7
+global route     logic        67     1,344     0.09      60
+global route     flip-flops   41     822       0.03      13
+post-CTS repair  logic        34     434       0.01      23
+placement        other pads   5      73        0.00      1
+global route     scan_en pad  1      24        0.00      0
+===============  ===========  =====  ========  ========  ==============
+
+The 1,672 buffers on ``scan_en`` carry the scan enable to 9,280 scan flops and never toggle in functional
+operation.
+
+Hold cells by the path they sit on (run 30, ``make area-inventory``):
+
+===============  =============================  =====  ========  ========  ==============
+stage            path                           cells  area um2  power mW  cells toggling
+===============  =============================  =====  ========  ========  ==============
+global route     functional, from a cell        47     767       0.010     29
+global route     scan, flop to flop             44     719       0.020     36
+global route     scan, flop to lockup latch     2      33        0.001     2
+post-CTS repair  functional, from a cell        933    15,243    0.134     539
+post-CTS repair  functional, from an input pad  38     621       0.024     38
+post-CTS repair  scan, flop to flop             199    3,250     0.030     135
+post-CTS repair  scan, flop to lockup latch     342    5,585     0.023     196
+shift hold       functional, from a cell        62     1,012     0.018     51
+shift hold       functional, from an input pad  28     457       0.043     27
+shift hold       scan, flop to flop             11     180       0.002     8
+shift hold       scan, flop to lockup latch     1      16        0.000     0
+shift hold       scan, from a scan input pad    1      16        0.001     1
+===============  =============================  =====  ========  ========  ==============
+
+Diodes by the pin that they were placed for (run 30, ``make area-inventory``):
+
+======================================  =========  ===========  ================  ========
+diodes                                  SRAM pins  cell inputs  no recorded gate  area um2
+======================================  =========  ===========  ================  ========
+antenna diodes after shift hold repair  0          13           0                 71
+antenna diodes after timing repair      3          25           0                 152
+antenna diodes after repair_design      586        7132         0                 42,011
+detailed route: repair_antennas diodes  0          0            3                 16
+======================================  =========  ===========  ================  ========
+
+Cells resized between stages, among the cells of both (run 30, ``make area-inventory``):
+
+===========================  ===============  =============  ==============  ===============
+stages                       script           cells resized  of them larger  area change um2
+===========================  ===============  =============  ==============  ===============
+synthesis to floorplan       floorplan.tcl    0              0               +0
+floorplan to scan            scan.tcl         9280           9280            +134,701
+scan to pdn                  pdn.tcl          0              0               +0
+pdn to place                 place.tcl        63             63              +290
+place to cts_tree            cts.tcl          0              0               +0
+cts_tree to cts              post_cts.tcl     15             15              +58
+cts to grt                   grt.tcl          168            168             +552
+grt to grt_clock             clock_route.tcl  0              0               +0
+grt_clock to grt_clock_pads  clock_pads.tcl   0              0               +0
+grt_clock_pads to grt_shift  shift_hold.tcl   0              0               +0
+grt_shift to route           drt.tcl          0              0               +0
+route to eco_shift           eco.tcl shift    0              0               +0
+eco_shift to eco             eco.tcl func     8              8               +29
+eco to final                 final.tcl        0              0               +0
+===========================  ===============  =============  ==============  ===============
+
+The ECO stage resized 8 drivers for capacitance and slew (``eco_func.txt``) and added no cell.
+
+Sizing of the logic
+-------------------
+
+The last table of the inventory takes every cell above the smallest drive of its function (``sg13g2_nand2_2``
+against ``sg13g2_nand2_1``) and gives the area that the smallest drive would save, by the worst setup slack
+through the cell in the functional mode at the slow corner on sign-off's extraction. Clock tree cells, ties,
+latches and diodes are left out. It is an estimate of what downsizing could recover at most, not a result: a
+smaller drive slows the cell and its driver's load changes. Cells on scan paths alone have no timed path in
+the functional mode (run 30, ``make area-inventory``):
+
+=====================================================  =============================================  =====  ======================
+group                                                  worst setup slack through the cell, func slow  cells  area over smallest um2
+=====================================================  =============================================  =====  ======================
+hold repair, functional paths                          slack above 1 ns                               1      16
+repair_design (slew, capacitance, fanout, long wires)  no timed path                                  14     138
+repair_design (slew, capacitance, fanout, long wires)  slack above 1 ns                               1117   7,261
+repair_design (slew, capacitance, fanout, long wires)  slack 0.3 to 1 ns                              378    2,277
+repair_design (slew, capacitance, fanout, long wires)  slack below 0.3 ns                             6      40
+setup repair                                           slack above 1 ns                               15     160
+setup repair                                           slack 0.3 to 1 ns                              29     292
+synthesis: flip-flops                                  slack above 1 ns                               12     22
+synthesis: flip-flops                                  slack 0.3 to 1 ns                              13     24
+synthesis: logic                                       no timed path                                  1      2
+synthesis: logic                                       slack above 1 ns                               2199   7,488
+synthesis: logic                                       slack 0.3 to 1 ns                              1625   6,176
+synthesis: logic                                       slack below 0.3 ns                             11     44
+total                                                                                                 5421   23,939
+=====================================================  =============================================  =====  ======================
+
+Power and functional operation
+------------------------------
+
+Every group of added cells toggles in functional operation except the ties and the diodes, although the
+repair buffers on ``scan_en`` never do. The 603 lockup
+latches take 1.41 mW. Their ``GATE_N`` pins hang on the launching flop's clock net, so 354 of them follow the
+functional data on their flop's ``Q``. The hold cells on scan paths are driven by a flop's ``Q`` (or a lockup
+latch's), and 386 of the 608 toggle with the functional data although only the shift needs them. The scan
+enable's 1,672 buffers, the 4,102 tie cells and the 7,762 diodes never toggle. A diode's pin adds 0.046 mW to
+its driver's switching power in all (runs/power-run30.rst).
+
+``make power-breakdown`` gives 10.55 mW to the cells of no unit (runs/power-run30.rst). That row takes every
+instance whose name does not begin with a unit's instance, and it holds 3.43 mW of synthesized logic, whose
+Yosys names carry no unit, and 1.40 mW of the clock tree shared out to the 603 lockup latches as registers.
+The cells that the flow adds outside the clock tree take 5.72 mW of their own: 3.97 mW of ``repair_design``
+buffers, 1.41 mW of lockup latches, 0.31 mW of hold cells and 0.04 mW of setup repair buffers.
+
+What each recovery can gain
+---------------------------
+
+Release 1.3 aims at 1.29 mm², 37,353 um² under run 30. Each figure below is derived from the tables above
+(run 30, ``make area-inventory``) and is an estimate until a build measures it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 12 44
+
+   * - Recovery
+     - Area um²
+     - Power mW
+     - Basis
+   * - Diodes from the routed layout
+     - up to 41,700
+     - 0.05
+     - The 7,762 diodes take 42,250 um² (5.44 um² each). Release 1.0's routed layout without them had ten
+       gates over the strict limit, so we count on at most 100 diodes staying.
+   * - Chains ordered by clock branch (603 to 72 lockup latches)
+     - about 24,000
+     - about 1.26
+     - 531 latches (29.0 um² each) and their ties (7.3 um²) are 19,268 um². 345 hold cells (5,634 um²) sit
+       between a flop and its lockup latch, 0.57 a latch hop, against 254 on the 8,669 plain hops (0.029 a
+       hop). 88% of them go with the latches (4,961 um²), less about 16 cells for the new plain hops.
+   * - Downsizing cells with over 1 ns of setup slack
+     - at most 14,947
+     - not estimated
+     - 3,344 cells above the smallest drive of their function. The 0.3 to 1 ns band adds at most 8,769 um².
+   * - Hold cells and repair buffers
+     - not estimated
+     - 0.31 and 3.97
+     - 1,716 hold cells take 27,956 um² and 10,066 repair buffers 82,771 um². Their need depends on the
+       repair margins (0.15 ns of hold at post-CTS and global routing) and on the loads, and is not read here.
+
+The diodes alone nearly reach the area target, and together with the branch-ordered chains they would bring
+the cell area to about 1.261 mm².
+
+What was not measured
+---------------------
+
+* No cell was removed or resized; every gain above is an estimate from run 30's tables.
+* Which of the 1,716 hold cells the signed-off timing still needs: the inventory reads setup slack only, and
+  a hold cell's need shows only when it is taken out and the chip is timed again.
+* Which buffers served loads that the diodes added: global routing's ``repair_design`` runs before the
+  diodes, but setup repair, after them, gives its 112 ``rebuffer*`` cells no reason in their names.
+* The 90 hold cells that the shift hold stage put on functional paths (their loads include pins other than
+  scan inputs) were not traced to the shift-mode endpoints that they repaired.
+* Sharing tie cells between nearby loads, which could take back part of the 25,394 um² of ties.
+* The clock-pin load that the lockup latches put on the tree, and the power of a chip without them.
+* ``make area-inventory-cases`` ran (each case failed as it must); the inventory ran on run 30 alone.

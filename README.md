@@ -24,46 +24,20 @@ and the scan sequence ([handoff/scan_sequence.txt](handoff/scan_sequence.txt)).
 
 ## Status
 
-Release 1.2 (commit f4e1150, run 30) is the signed-off release; releases 1.1 (commit d0c4c72, run 21) and
-1.0 (commit 46f93be) stay buildable from their own commits. Run 30 is `make signoff SIGNOFF_ARGS=--release` in a
-clean checkout of f4e1150 beside the locked limits. It ended **SIGNOFF PASS** at the level `chenille` with 31
-checks passed, the locked limits and testbench, the committed hand-off views rebuilt and every recorded figure
-matched among them, and every own check of the project passed (clock tree, TopMetal2 spacing, current density,
-outline, scan balance, scan flush, BIST sequence on the final netlist, four-state reset check and the hand-off
-views' checks), in 1 hour 40 minutes. Run 30's GDS equals that of run 29, the trial build whose views and
-figures the release commit holds, apart from dates (`make gds-same`). On that layout the kit's extra DRC rules
-(`make drc-extra`) found no marker in 292 rules, the strict antenna probe (`make antenna-strict`) passed, and
-the scan flush with the signed-off delays passed at the slow and fast corners. The figures below are run 30's.
-Run table and records are in [runs/README.rst](runs/README.rst), [runs/power.rst](runs/power.rst),
-[runs/clock-tree.rst](runs/clock-tree.rst), [runs/antenna.rst](runs/antenna.rst),
-[runs/drc_extra.rst](runs/drc_extra.rst) and the release records; the worst paths by mode and corner are in
+Release 1.2 (commit f4e1150, run 30) is the signed-off release. Run 30 is `make signoff SIGNOFF_ARGS=--release`
+in a clean checkout of f4e1150 beside the locked limits: **SIGNOFF PASS** at the level `chenille` with 31 checks
+passed, and every own check of the project passed. On its layout the kit's extra DRC rules (`make drc-extra`)
+found no marker in 292 rules and the strict antenna probe (`make antenna-strict`) passed. The figures below are
+run 30's, and its record is [runs/release-1.2.rst](runs/release-1.2.rst). Releases 1.1 (commit d0c4c72, run 21,
+[runs/release-1.1.rst](runs/release-1.1.rst)) and 1.0 (commit 46f93be, run 17,
+[runs/release.rst](runs/release.rst)) stay buildable from their own commits. The run table is
+[runs/README.rst](runs/README.rst), and the worst paths by mode and corner are in
 [runs/worst-paths.rst](runs/worst-paths.rst).
 
-An earlier candidate of release 1.2, commit 90f7dd1 (run 28), signed off but failed the strict antenna probe at
-one `sg13g2_o21ai_1` input (ratio 200.5 against 200), where a diode placed for another load of its net 18.5 um
-away joined it only on Metal4. It was not released; the diode rule below replaced it.
-
-Release 1.2 is release 1.1 with its power on the workload brought from 125.0 to 82.6 mW at the same clock,
-outline, macros, pads, modes and constraints, and with the function unchanged:
-
-* The clock tree's leaf buffers are `sg13g2_buf_4` in place of `sg13g2_buf_16` (`-sink_clustering_buffer`),
-  whose own power was 25.6 mW of release 1.1's total.
-* 17 register-bank clock gates on the free clock stop 3,259 flops that hold their value for most of a frame
-  (labeler merge tables, bundle words and label return buffers, the result FIFO, the accumulator's queue,
-  terms FIFO tail, output word and frame slots, the fitter's operands and three register-file banks). Each
-  gate is an `sg13g2_slgcp_1` with `scan_en` as its test enable, and each changed module is proved
-  equivalent to release 1.1 by `make formal` (26 proofs).
-* The four unit gates keep a gate branch of their own and the 17 bank gates take a second one, and the tree's
-  balance raises the free tree to the latest gated group. On one branch over all 21 gates (run 26) the
-  register skew was 0.790 ns at the slow corner; it is now 0.410 ns ([runs/clock-tree.rst](runs/clock-tree.rst)).
-* Trunk buffers keep 6 sites of padding in every legalisation after the tree, and the rows beside them are
-  cleared before it, so the trunk's wide wires reach their pins past no other cell.
-* The antenna diode stage counts a diode only for its own gate, for gates within 5 um and for gates farther
-  from the driver than the diode: 7,762 diodes against the candidate's 5,178, and the strict antenna probe
-  passes.
-* `make power-breakdown` splits sign-off's power by cell class, clock network, unit, SRAM and register bank,
-  with each bank's load share from the RTL workload (`make bank-activity`); `make sram-access` counts each
-  SRAM's reads and writes, and `make clock-stages` lists each clock path stage by stage.
+Release 1.2 brought the power on the workload from 125.0 to 82.6 mW at the same clock, outline, macros, pads,
+modes and constraints: smaller leaf buffers in the clock tree, 17 register-bank clock gates proved equivalent
+by `make formal`, a second gate branch with a balance that raises the free tree, and an antenna diode rule that
+credits a diode only where a gate's own wire meets it.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -94,28 +68,6 @@ outline, macros, pads, modes and constraints, and with the function unchanged:
 | mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | run 30 |
 | RTL coverage by all bench runs | 90% of lines and of branches | 98.18% of lines, 97.25% of branches | run 30 |
 
-Release 1.1 changed the pad ring and the antenna protection of release 1.0, and the clock routing that those
-changes disturbed, and nothing else:
-
-* Each bond pad is drawn by the kit's bond pad generator at build time (`flow/bondpad.py`) with TopMetal2
-  alone, so no TopVia2 lies under its opening, and stands 7 um off its I/O cell, joined to the cell's pad pin
-  by a 70 um TopMetal2 bridge. Metal1 to Metal5 fill now runs under the pads, to keep Metal2 above its global
-  35%.
-* A flow stage at global routing (`flow/antenna_diodes.tcl`) places an antenna diode beside every input
-  that a long wire could charge before its driver joins it, and hold repair in scan shift runs it again on the
-  nets it makes: 4,975 and 14 diodes in run 21, beside 8 from the router's own antenna repair.
-* The ECO stage sizes up the driver of any pin over its slew limit, as it did for capacitance misses, and every
-  driver within 3% of its capacitance limit.
-* The clock tree's upper nets are routed again after global routing (`flow/clock_route.tcl`) with the signal
-  nets left out, as clocks go ahead of signals: first on Metal5 and TopMetal1, and the few that then go round
-  one another (12 of 521) again with Metal4 among their layers. With TopMetal1 as their only vertical layer the
-  threshold unit's upper clock nets went around the line-store SRAMs (run 19's skew 0.653 ns); with Metal4 for
-  every net the vertical clock wire left TopMetal1 for Metal4 (run 20). The nets from the pix_clk and spi_sclk
-  pads to their trees are routed on TopMetal1 and TopMetal2 alone (`flow/clock_pads.tcl`). The buffers of the
-  tree are where release 1.0 placed them.
-
-Release 1.1's figures, from run 21, are in [runs/release-1.1.rst](runs/release-1.1.rst).
-
 RTL freeze is declared from commit 2e1d191, with the outline in [signoff/outline.txt](signoff/outline.txt)
 (die 0, 0 to 2,904, 2,904 um, core 393.12, 393.12 to 2,509.92, 2,509.92 um), which the floorplan reads. Two
 RTL changes followed, each with its reason: the labeler no longer waits for a label that only later pixels
@@ -139,17 +91,26 @@ committed from run 29 under run 30's name and held to every build by `[[rebuilt]
 the release builds and release runs of 1.0, 1.1 and 1.2 (the extra DRC rules and the strict antenna probe pass
 on the layouts of 1.1 and 1.2) and the release run of the 1.2 candidate, and the project's own checks.
 
-Open: sign-off's mutant run uses the locked top-level bench alone, so its figure (27 of 30 and 18 of 20) still
-lists the survivor at `labeler_merges.sv:128` (`insert_slot[5]` inverted in the void merge table's `into_label`
-load), which the bench does not reach and `make labeler-merges-cases` kills. The scan stitch places 603 lockup
-latches against 284 in release 1.1, since the bank gates' registers lie among those of other branches; ordering
-each chain by branch would leave about 72 ([doc/scan.rst](doc/scan.rst)), and it was not changed. On the workload
-the accumulator's terms FIFO tail gate opens on 9% of cycles while its three gated words never load. Sign-off
-counts 14,776 excepted endpoints in release 1.2 against 14,648 in the candidate (timed endpoints 91,768 against
-91,704); which endpoints were added was not read. The strict antenna reading passes by 0.55% (highest ratio 198.9
-at an `sg13g2_o21ai_1` input, [runs/antenna.rst](runs/antenna.rst)); how the diode stage estimated that gate was
-not read. The design review's open rows are listed in [doc/integration.rst](doc/integration.rst) under known
-limits.
+Open: release 1.3 takes back the area of the cells that the flow adds without a function and gives the strict
+antenna reading a 10% margin, against 1.29 mm² of cell area, at most 150 lockup latches, a highest strict ratio
+of 180 and no more than 82.6 mW. The inventory of release 1.2 by the step that added each cell is
+[runs/area.rst](runs/area.rst) (`make area-inventory`): 7,762 antenna diodes take 42,250 um², the 603 lockup
+latches and their ties 21,881 um², and the two together would bring the cell area to about 1.261 mm². The scan
+stitch on main now orders each chain by clock branch: on its placement (the trial of the branch order in
+[doc/scan.rst](doc/scan.rst)) the chains hold 51 lockup latches with 1.1% more estimated wire, and it has not
+been routed yet. `make antenna-margin` runs the strict deck with Ant.b lowered to 100 and fails over 180; on
+release 1.2's layout it fails at 198.9, as it must ([runs/antenna.rst](runs/antenna.rst)). The diodes are
+still placed by the pre-route estimate. The hand-off views and the figures above stay those of release 1.2
+until the release commit of 1.3, while `handoff/scan_sequence.txt` already follows main's stitch (release 1.2's
+is in its own commit).
+
+Also open: sign-off's mutant run uses the locked top-level bench alone, so its figure (27 of 30 and 18 of 20)
+still lists the survivor at `labeler_merges.sv:128` (`insert_slot[5]` inverted in the void merge table's
+`into_label` load), which the bench does not reach and `make labeler-merges-cases` kills. On the workload the
+accumulator's terms FIFO tail gate opens on 9% of cycles while its three gated words never load. Sign-off counts
+14,776 excepted endpoints in release 1.2 against 14,648 in the candidate (timed endpoints 91,768 against
+91,704); which endpoints were added was not read. The design review's open rows are listed in
+[doc/integration.rst](doc/integration.rst) under known limits.
 
 ## Hand-off files
 
@@ -194,6 +155,7 @@ place), and the sign-off command `signoff`, which is the project's sign-off. Onl
     make drc-extra        # the kit's extra DRC rules on the final GDS (hours, see runs/drc_extra.rst)
     make scan-flush-sdf   # the scan flush with the signed-off delays, SCAN_FLUSH_SDF_CORNER=slow or fast (6 minutes)
     make antenna-strict   # the kit's antenna deck made strict, on the final GDS (30 minutes, runs/antenna.rst)
+    make antenna-margin   # the same deck with Ant.b lowered to 100: the highest ratio, at most 180 (30 minutes)
     make gds-same         # two GDS files compared without their dates, GDS_SAME_A= and GDS_SAME_B=
     make flow-picture     # the small picture above, from the final database
     make own-checks       # the project's own checks on the final layout and sign-off's parasitics and IR files
@@ -203,11 +165,5 @@ place), and the sign-off command `signoff`, which is the project's sign-off. Onl
     make sram-access      # each SRAM's reads, writes and unused reads on the workload
     make clock-stages     # every clock path stage by stage and the latency behind each clock gate
 
-`make signoff` took 1 hour 34 minutes on 15 cores in run 15, with the machine to itself: the flow 45 minutes,
-the flush, the BIST sequence, the four-state check and the hand-off views with their checks 15, the sign-off
-run 30 and the own checks 4. Runs 18 and 19 took 2 hours 0 minutes and 2 hours 40 minutes while other runs
-shared the machine (run 19 beside its release run and the extra DRC rules). Run 20 took 1 hour 20 minutes beside
-the extra DRC rules and the strict antenna probe: the flow 34 minutes, since the first global route, with
-Metal4 open to the clock nets, took 3 minutes instead of 21. Run 21 took 1 hour 54 minutes beside two
-extra-rule runs: the flow 45 minutes, the sign-off run 45. Run 28 took 1 hour 50 minutes beside the extra
-rules and a trial build, and run 30 1 hour 40 minutes beside the extra rules (peak memory 10.1 GiB).
+`make signoff` takes about 1 hour 40 minutes on 15 cores beside other runs (run 30; earlier runs in
+[runs/release-1.2.rst](runs/release-1.2.rst)).
