@@ -4,8 +4,9 @@ Scan
 Every flip-flop in Chenille-BVM is a scan flip-flop, and all of them sit on eight chains that shift at
 25 MHz on ``clk``. Chain *i* enters on ``pix_data[i]`` and leaves on ``res_data[i]``, for *i* from 0 to 7,
 so the tester needs sixteen data pads and the three control pads ``clk``, ``test_mode`` and ``scan_en``.
-The chains are balanced within 5% of one another and are stitched by location from west to east, which
-is the direction from the scan-in pads to the scan-out pads.
+The chains are balanced within 5% of one another. They are stitched by location from west to east, which
+is the direction from the scan-in pads to the scan-out pads, and each chain takes the flops of one clock
+branch together, so that it needs few lockup latches.
 
 Test mode in the RTL
 --------------------
@@ -54,18 +55,27 @@ placed database. It stitches the whole chip in one pass.
 3. The flops are sorted by height and cut into eight bands of equal count, from south to north. Band *i*
    becomes chain *i*, because ``pix_data[i]`` and ``res_data[i]`` sit at the same height on the west
    and east sides, in the same south-to-north order.
-4. Each band is cut into columns and run through from west to east, up one column and down the next.
-   For *n* flops spread over a band *W* wide and *H* high, a serpentine's wire is about
-   *H* *W* / *w* + *n* *w* / 3 for a column width *w*, which is smallest at *w* = sqrt(3 *H* *W* / *n*).
-   For 1,160 flops in a band of 2,100 by 265 um, that is about 38 um.
-5. Inside a column the flops of one clock branch go together. The column starts with the branch on
-   which the previous column ended and finishes with the branch that has the most flops in the next
-   column, so a chain changes branch about once a column where branches mix, and never otherwise.
-6. Scan inputs are connected in order. The first flop of chain *i* takes the net from the ``p2c`` pin
+4. A branch with at most 40 flops in a band moves to a neighbouring band that also holds it, the one
+   with more of it. As many flops come back the other way, taken from the near edge of a branch that both
+   bands already hold, so the bands keep their counts and a chain sheds the branches that only touch its
+   band.
+5. Inside a band the flops of each branch form one group, and the chain runs through every group in one
+   piece. A group is run either as a serpentine of columns from one side to the other, or out along its
+   southern or northern half and back along the other half, which leaves the chain on the side where it
+   came in. For *n* flops spread over *W* by *H*, a serpentine's wire is about *H* *W* / *w* + *n* *w* / 3
+   for a column width *w*, which is smallest at *w* = sqrt(3 *H* *W* / *n*). For 800 flops over 2,100 by
+   265 um, that is about 46 um.
+6. The order of the groups and the way through each are chosen for the shortest estimated wire from the
+   scan-in pad to the scan-out mux. The groups start in the order of their middles from west to east,
+   and one group at a time moves to any place in the order where the chain gets shorter, until no move
+   helps. For each order, every way through a group is weighed against every way through the group
+   before it, which gives the shortest combination. A chain thus changes branch once between two groups
+   and has one lockup latch fewer than it has branches.
+7. Scan inputs are connected in order. The first flop of chain *i* takes the net from the ``p2c`` pin
    of the ``pix_data[i]`` pad, and the last flop's ``Q`` replaces the tie on the ``A1`` input of
    ``u_core.g_scan_out[i].u_scan_mux.u_cell``. A tie cell left without a load is removed.
-7. A lockup latch goes between two flops on different branches, as described below.
-8. The new cells are legalized with ``detailed_placement``, with the flow's padding.
+8. A lockup latch goes between two flops on different branches, as described below.
+9. The new cells are legalized with ``detailed_placement``, with the flow's padding.
 
 The script writes ``chains.txt`` (one line per chain with its length, lockup count, estimated wire,
 pads and end flops, then one line per lockup latch) and ``chain_order.txt`` (every flop of every chain
@@ -264,6 +274,113 @@ their hold repair and routed wire are not known.
 The stitch is the same in release 1.2. The clock tree's skew and the hold margin in shift came right without
 it (run 30, the release run: register skew 0.458 ns in ``shift`` at the slow corner, hold +0.070 ns at the fast
 corner), and the latches cost 1.4 mW of the 82.6 mW on the workload.
+
+Chains ordered by branch
+------------------------
+
+The stitch now orders each chain by branch, as steps 4 to 6 of the stitching describe. The trial of the
+branch order is release 1.2's flow with only ``flow/scan_stitch.tcl`` changed, run with ``make flow-place``
+and then ``make build/flow/grt_shift.odb`` through the clock tree, global routing and the hold repair in
+shift. It was neither routed nor signed off. Its place log agrees with run 30's line for line up to the
+stitch, apart from run times, so both stitches start from the same global placement.
+
+The chains keep 1,160 flops each and have 51 lockup latches against 603. The estimated wire grows by 1.1%,
+not by the 13% of the serpentine per branch computed above. A branch can be run from east to west, or out
+along one half and back along the other, so the chain need not cross the band empty to start the next
+branch from the west, and the branches are put in the order that gives the shortest wire. Chains 0, 3 and 4 grow by about 16%, and chains 2 and 6 get shorter by
+21% and 10%.
+
+.. list-table:: Chains of run 30 and of the trial of the branch order, from ``chains.txt``
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Chain
+     - Run 30 lockups
+     - Trial lockups
+     - Run 30 wire (mm)
+     - Trial wire (mm)
+   * - 0
+     - 39
+     - 5
+     - 27.1
+     - 31.4
+   * - 1
+     - 68
+     - 7
+     - 30.9
+     - 32.0
+   * - 2
+     - 106
+     - 9
+     - 50.5
+     - 40.0
+   * - 3
+     - 103
+     - 5
+     - 33.7
+     - 39.5
+   * - 4
+     - 96
+     - 5
+     - 29.6
+     - 34.2
+   * - 5
+     - 111
+     - 11
+     - 34.5
+     - 35.1
+   * - 6
+     - 49
+     - 5
+     - 34.2
+     - 31.0
+   * - 7
+     - 31
+     - 4
+     - 29.7
+     - 30.0
+   * - Total
+     - 603
+     - 51
+     - 270.3
+     - 273.2
+
+Fewer latches also need fewer hold cells. Run 30 has 381 delay cells in front of latch inputs, for the
+latch's hold check at its closing edge, and the trial has 37. We counted the cells named ``hold*`` in each
+database and followed each one's output, through further delay cells and latches, to the pins that it
+feeds. The hold repair in shift adds 40 cells more than in run 30, 28 on scan inputs against 12 and 114
+on capture paths against 90, so the saving comes from the repair after the clock tree.
+
+.. list-table:: Hold delay cells of run 30 and of the trial of the branch order
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Cells
+     - Run 30
+     - Trial
+   * - After the clock tree (``cts.odb``)
+     - 1,513
+     - 1,183
+   * - Added in the hold repair in shift (``shift_hold.log``)
+     - 103
+     - 143
+   * - After the hold repair in shift (``grt_shift.odb``)
+     - 1,708
+     - 1,431
+   * - Of these, feeding a lockup latch
+     - 381
+     - 37
+   * - Of these, feeding a scan input
+     - 271
+     - 313
+
+The standard cells of ``grt_shift.odb`` cover 1,298,829 um² against 1,327,308 um² in run 30, of which
+the lockup latches and their tie cells take 1,851 um² against 21,882 um² and the hold cells 23,359 um²
+against 27,898 um². The worst setup slack of the placement's last repair is +0.051 ns against +0.050 ns
+(``place.log``). ``scripts/check_floorplan.tcl`` and ``scripts/check_scan_balance`` pass on the trial's
+placed database, and ``make scan-flush`` passes all eight chains on it, with a sequence file written from its
+``chains.txt`` by ``scripts/scan_sequence``. The routed wire, the shift hold slack after routing, the
+register skew and the power are not known until the trial is routed and signed off.
 
 Shift sequence
 --------------

@@ -1,4 +1,4 @@
-# Scan chain stitching by location, on a globally placed or placed database.
+# Scan chain stitching by location and clock branch, on a globally placed or placed database.
 # Runs inside flow/place.tcl after global placement (FLOW_PLACE_HOOKS = flow/scan_stitch.tcl), or alone:
 #   SCAN_STITCH_DB=place.odb SCAN_STITCH_OUT=build/flow/scan openroad -exit flow/scan_stitch.tcl
 
@@ -7,6 +7,9 @@ namespace eval scan_stitch {
   variable first_stage_pattern {*.stage1_reg}
   variable lockup_master sg13g2_dllrq_1
   variable tie_master sg13g2_tiehi
+  # A branch with at most this many flops in a band (3.5% of a chain) moves to a neighbouring band
+  variable fragment_limit 40
+  variable dbu
 }
 
 # Driver of a net as {instance pin} or {port name}, NULL when nothing drives it
@@ -109,6 +112,288 @@ proc scan_stitch::source_net {net} {
   }
 }
 
+# Serpentine through elements {x y members branch}, in columns from west to east or east to west, the first
+# column upward or downward
+proc scan_stitch::serpentine {elements eastward upward} {
+  variable dbu
+  if {[llength $elements] < 2} {
+    return $elements
+  }
+  set xs [lmap element $elements {lindex $element 0}]
+  set ys [lmap element $elements {lindex $element 1}]
+  set x_min [tcl::mathfunc::min {*}$xs]
+  set x_max [tcl::mathfunc::max {*}$xs]
+  set width [expr {max(1.0, $x_max - $x_min)}]
+  set height [expr {max(1.0, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+
+  # Column width that minimizes the wire of a serpentine through evenly spread points
+  set column [expr {sqrt(3.0 * $width * $height / [llength $elements])}]
+  set column [expr {min(max($column, 10.0 * $dbu), 400.0 * $dbu)}]
+  set columns [dict create]
+  foreach element $elements {
+    set offset [expr {$eastward ? [lindex $element 0] - $x_min : $x_max - [lindex $element 0]}]
+    dict lappend columns [expr {int($offset / $column)}] $element
+  }
+  set order {}
+  foreach index [lsort -integer [dict keys $columns]] {
+    set direction [expr {$upward ? "-increasing" : "-decreasing"}]
+    lappend order {*}[lsort -real $direction -index 1 [dict get $columns $index]]
+    set upward [expr {!$upward}]
+  }
+  return $order
+}
+
+proc scan_stitch::centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+
+proc scan_stitch::distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc scan_stitch::path_length {elements} {
+  set length 0.0
+  set previous [lindex $elements 0]
+  foreach element [lrange $elements 1 end] {
+    set length [expr {$length + [distance $previous $element]}]
+    set previous $element
+  }
+  return $length
+}
+
+# Ways through the flops of one branch, as {first last length order}: a serpentine from either side, and
+# a loop out along one half of the group and back along the other, which leaves the chain on the side
+# where it came in
+proc scan_stitch::routes {elements} {
+  set orders {}
+  foreach eastward {1 0} {
+    foreach upward {1 0} {
+      lappend orders [serpentine $elements $eastward $upward]
+    }
+  }
+  if {[llength $elements] >= 8} {
+    set sorted [lsort -real -index 1 $elements]
+    set middle [expr {[llength $sorted] / 2}]
+    set south [lrange $sorted 0 [expr {$middle - 1}]]
+    set north [lrange $sorted $middle end]
+    foreach eastward {1 0} {
+      foreach {out back upward} [list $south $north 1 $south $north 0 $north $south 1 $north $south 0] {
+        set first [serpentine $out $eastward $upward]
+        set best ""
+        foreach return_upward {1 0} {
+          set second [serpentine $back [expr {!$eastward}] $return_upward]
+          set gap [distance [lindex $first end] [lindex $second 0]]
+          if {$best eq "" || $gap < $best} {
+            set best $gap
+            set order [concat $first $second]
+          }
+        }
+        lappend orders $order
+      }
+    }
+  }
+  return [lmap order $orders {
+    list [lindex $order 0] [lindex $order end] [path_length $order] $order
+  }]
+}
+
+# Shortest chain through the branch groups in the given order, choosing each group's route, from the point
+# start to the point end; returns {length route_indices}
+proc scan_stitch::chain_length {group_routes sequence start end} {
+  set costs [list 0.0]
+  set ends [list $start]
+  set paths [list {}]
+  foreach group $sequence {
+    set routes [lindex $group_routes $group]
+    set new_costs {}
+    set new_ends {}
+    set new_paths {}
+    set index 0
+    foreach route $routes {
+      lassign $route first last length
+      set best ""
+      foreach cost $costs point $ends path $paths {
+        set total [expr {$cost + [distance $point $first] + $length}]
+        if {$best eq "" || $total < $best} {
+          set best $total
+          set best_path $path
+        }
+      }
+      lappend new_costs $best
+      lappend new_ends $last
+      lappend new_paths [concat $best_path $index]
+      incr index
+    }
+    set costs $new_costs
+    set ends $new_ends
+    set paths $new_paths
+  }
+  set best ""
+  foreach cost $costs point $ends path $paths {
+    set total [expr {$cost + [distance $point $end]}]
+    if {$best eq "" || $total < $best} {
+      set best $total
+      set best_path $path
+    }
+  }
+  return [list $best $best_path]
+}
+
+# Order of one band: the flops of each clock branch together, the branches in the order and with the
+# routes that give the shortest wire from the scan-in pad to the scan-out mux
+proc scan_stitch::order_band {elements start end} {
+  set groups [dict create]
+  foreach element $elements {
+    dict lappend groups [lindex $element 3] $element
+  }
+  set group_routes [lmap key [dict keys $groups] {routes [dict get $groups $key]}]
+  set count [llength $group_routes]
+
+  # Start from the branches sorted by their middle from west to east, then move one branch at a time to
+  # any place in the order where the chain gets shorter, until no move helps
+  set middles {}
+  set index 0
+  foreach key [dict keys $groups] {
+    set xs [lmap element [dict get $groups $key] {lindex $element 0}]
+    lappend middles [list $index [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]]
+    incr index
+  }
+  set sequence [lmap item [lsort -real -index 1 $middles] {lindex $item 0}]
+  lassign [chain_length $group_routes $sequence $start $end] best choice
+  set improved 1
+  while {$improved} {
+    set improved 0
+    for {set from 0} {$from < $count} {incr from} {
+      for {set to 0} {$to < $count} {incr to} {
+        if {$to == $from} continue
+        set group [lindex $sequence $from]
+        set trial [linsert [lreplace $sequence $from $from] $to $group]
+        lassign [chain_length $group_routes $trial $start $end] length trial_choice
+        if {$length < $best - 1.0} {
+          set best $length
+          set sequence $trial
+          set choice $trial_choice
+          set improved 1
+        }
+      }
+    }
+  }
+  set order {}
+  foreach group $sequence route $choice {
+    lappend order {*}[lindex $group_routes $group $route 3]
+  }
+  return $order
+}
+
+# Eight bands from south to north with equal flop counts, then each small group of a branch in a band
+# moves to the neighbouring band that has more of that branch, against as many flops of a branch that both
+# bands hold, taken from the edge of the neighbour
+proc scan_stitch::bands {elements count fragment_limit} {
+  set elements [lsort -real -index 1 $elements]
+  set total 0
+  foreach element $elements {
+    incr total [llength [lindex $element 2]]
+  }
+  set bands {}
+  set band {}
+  set taken 0
+  foreach element $elements {
+    lappend band $element
+    incr taken [llength [lindex $element 2]]
+    if {[llength $bands] < $count - 1 && $taken >= $total * ([llength $bands] + 1) / $count} {
+      lappend bands $band
+      set band {}
+    }
+  }
+  lappend bands $band
+
+  set moved 1
+  while {$moved} {
+    set moved 0
+    set candidates {}
+    for {set index 0} {$index < $count} {incr index} {
+      foreach {key flops} [branch_counts [lindex $bands $index]] {
+        if {$flops <= $fragment_limit} {
+          lappend candidates [list $flops $index $key]
+        }
+      }
+    }
+    foreach candidate [lsort -integer -index 0 $candidates] {
+      lassign $candidate flops index key
+      set here [branch_counts [lindex $bands $index]]
+      if {![dict exists $here $key] || [dict get $here $key] > $fragment_limit} continue
+      set flops [dict get $here $key]
+      set target ""
+      foreach neighbour [list [expr {$index - 1}] [expr {$index + 1}]] {
+        if {$neighbour < 0 || $neighbour >= $count} continue
+        set there [branch_counts [lindex $bands $neighbour]]
+        if {![dict exists $there $key]} continue
+        if {$target eq "" || [dict get $there $key] > [dict get $target_counts $key]} {
+          set target $neighbour
+          set target_counts $there
+        }
+      }
+      if {$target eq ""} continue
+
+      # Flops that go back: the branch shared by both bands whose flops nearest the border lie closest to it
+      set northward [expr {$target > $index}]
+      set border [expr {$northward ? [tcl::mathfunc::max {*}[lmap element [lindex $bands $index] {lindex $element 1}]] :
+        [tcl::mathfunc::min {*}[lmap element [lindex $bands $index] {lindex $element 1}]]}]
+      set best ""
+      foreach {shared shared_flops} $target_counts {
+        if {$shared eq $key || ![dict exists $here $shared] || $shared_flops <= $flops} continue
+        set members {}
+        foreach element [lindex $bands $target] {
+          if {[lindex $element 3] eq $shared} {
+            lappend members $element
+          }
+        }
+        set members [lsort -real [expr {$northward ? "-increasing" : "-decreasing"}] -index 1 $members]
+        set back {}
+        set back_flops 0
+        foreach element $members {
+          if {$back_flops >= $flops} break
+          lappend back $element
+          incr back_flops [llength [lindex $element 2]]
+        }
+        set reach [expr {abs([lindex $back end 1] - $border)}]
+        if {$best eq "" || $reach < $best} {
+          set best $reach
+          set returned $back
+        }
+      }
+      if {$best eq ""} continue
+      set leaving {}
+      set staying {}
+      foreach element [lindex $bands $index] {
+        if {[lindex $element 3] eq $key} {
+          lappend leaving $element
+        } else {
+          lappend staying $element
+        }
+      }
+      set target_elements {}
+      foreach element [lindex $bands $target] {
+        if {$element ni $returned} {
+          lappend target_elements $element
+        }
+      }
+      lset bands $index [concat $staying $returned]
+      lset bands $target [concat $target_elements $leaving]
+      set moved 1
+    }
+  }
+  return $bands
+}
+
+proc scan_stitch::branch_counts {elements} {
+  set counts [dict create]
+  foreach element $elements {
+    dict incr counts [lindex $element 3] [llength [lindex $element 2]]
+  }
+  return $counts
+}
+
 # Database: the one in memory inside the flow, or the one named in SCAN_STITCH_DB
 set scan_stitch::standalone [expr {[[ord::get_db] getChip] eq "NULL"}]
 if {$scan_stitch::standalone} {
@@ -121,7 +406,8 @@ if {$scan_stitch::standalone} {
 # Local variables throughout, because the script is also sourced by place.tcl at its top level
 apply {{} {
   namespace upvar scan_stitch chain_count chain_count first_stage_pattern first_stage_pattern \
-    lockup_master lockup_master tie_master tie_master standalone standalone
+    lockup_master lockup_master tie_master tie_master standalone standalone fragment_limit fragment_limit \
+    dbu dbu
   set start_time [clock milliseconds]
   if {[info exists ::env(SCAN_STITCH_OUT)]} {
     set out_dir [file normalize $::env(SCAN_STITCH_OUT)]
@@ -195,7 +481,6 @@ apply {{} {
     set pad [$block findInst [lindex $pad 0]]
     set scan_in_pad($chain) $pad
     set scan_in_net($chain) [[$pad findITerm p2c] getNet]
-    set pad_y($chain) [lindex [$pad getLocation] 1]
     set pad [lsearch -all -inline -glob $names "u_pad_*_res_data_$chain"]
     if {[llength $pad] != 1} {
       error "scan: pad query for res_data\[$chain\] found [llength $pad] instances"
@@ -243,98 +528,19 @@ apply {{} {
       set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $members]}]
       set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $members]}]
     }
-    lappend elements [list $x $y $members]
+    lappend elements [list $x $y $members $branch($inst)]
   }
 
-  # Eight bands from south to north with equal flop counts; chain i is band i, which lies nearest the
-  # heights of its own pix_data and res_data pads
-  set elements [lsort -real -index 1 $elements]
-  set total [llength $flops]
-  set band_elements {}
-  set band {}
-  set taken 0
-  set chain 0
-  foreach element $elements {
-    lappend band $element
-    incr taken [llength [lindex $element 2]]
-    if {$chain < $chain_count - 1 && $taken >= $total * ($chain + 1) / $chain_count} {
-      lappend band_elements $band
-      set band {}
-      incr chain
-    }
-  }
-  lappend band_elements $band
-
-  # Each band from west to east in columns, up and down in turn. Within a column the flops of one
-  # clock branch go together, starting with the branch the previous column ended on, so that a chain
-  # changes branch (and needs a lockup latch) as seldom as the placement allows.
+  # Eight bands from south to north, chain i in band i, which lies nearest the heights of its own
+  # pix_data and res_data pads. Each chain runs through its band one clock branch at a time.
+  set band_elements [scan_stitch::bands $elements $chain_count $fragment_limit]
   for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set band [lindex $band_elements $chain]
-    set xs [lmap element $band {lindex $element 0}]
-    set ys [lmap element $band {lindex $element 1}]
-    set width [expr {max(1.0, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
-    set height [expr {max(1.0, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
-    set x_start [tcl::mathfunc::min {*}$xs]
-
-    # Column width that minimizes the wire of a serpentine through evenly spread points
-    set column [expr {sqrt(3.0 * $width * $height / [llength $band])}]
-    set column [expr {min(max($column, 10.0 * $dbu), 400.0 * $dbu)}]
-    set columns [dict create]
-    foreach element $band {
-      dict lappend columns [expr {int(([lindex $element 0] - $x_start) / $column)}] $element
+    set start [scan_stitch::centre [$scan_in_pad($chain) getBBox]]
+    set end [scan_stitch::centre [[$scan_out_pin($chain) getInst] getBBox]]
+    set chain_order($chain) {}
+    foreach element [scan_stitch::order_band [lindex $band_elements $chain] $start $end] {
+      lappend chain_order($chain) {*}[lindex $element 2]
     }
-
-    set upward [expr {$pad_y($chain) < [tcl::mathfunc::min {*}$ys] + $height / 2}]
-    set order {}
-    set last_branch ""
-    set indices [lsort -integer [dict keys $columns]]
-    foreach index $indices {
-      set groups [dict create]
-      foreach element [dict get $columns $index] {
-        dict lappend groups $branch([lindex $element 2 0]) $element
-      }
-
-      # Branch order: the previous column's last branch first, and last the branch with the most
-      # flops in the next column
-      set next_count [dict create]
-      set next_index [lindex $indices [expr {[lsearch -exact $indices $index] + 1}]]
-      if {$next_index ne ""} {
-        foreach element [dict get $columns $next_index] {
-          dict incr next_count $branch([lindex $element 2 0])
-        }
-      }
-      set keys [lsort [dict keys $groups]]
-      set first [expr {$last_branch in $keys ? $last_branch : ""}]
-      set last ""
-      foreach key $keys {
-        if {$key eq $first && [llength $keys] > 1} continue
-        if {[dict exists $next_count $key] && ($last eq "" || [dict get $next_count $key] > [dict get $next_count $last])} {
-          set last $key
-        }
-      }
-      set ordered [expr {$first eq "" ? {} : [list $first]}]
-      foreach key $keys {
-        if {$key ne $first && $key ne $last} {
-          lappend ordered $key
-        }
-      }
-      if {$last ne "" && $last ne $first} {
-        lappend ordered $last
-      }
-      foreach key $ordered {
-        if {$upward} {
-          set sorted [lsort -real -increasing -index 1 [dict get $groups $key]]
-        } else {
-          set sorted [lsort -real -decreasing -index 1 [dict get $groups $key]]
-        }
-        foreach element $sorted {
-          lappend order {*}[lindex $element 2]
-        }
-        set upward [expr {!$upward}]
-        set last_branch $key
-      }
-    }
-    set chain_order($chain) $order
   }
 
   # Stitching: scan inputs from the previous flop, through a lockup latch where the clock branch
