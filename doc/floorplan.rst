@@ -343,18 +343,23 @@ corner at a time.
 Global routing (``flow/grt.tcl``) holds back 65% of Metal2, 50% of Metal3 and 15% of the layers above, which
 keeps detailed routing to about 20 minutes on 12 threads. Setup and hold are repaired again on the global
 routes. After ``repair_design`` and before timing repair, ``flow/antenna_diodes.tcl`` puts an antenna diode
-(``sg13g2_antennanp``) beside every input whose gate would pass a ratio of 150 if the whole direct wire to its
-driver were charged to it, because the strict reading of the kit's ``Ant.b`` rule (``make antenna-strict``)
-credits no driver that only a higher metal joins (``runs/antenna.rst``). A diode already on the net counts for
-the gate it was placed for, for gates within 5 um of it and for gates farther from the driver than it is,
-since a gate nearer the driver can take the route from the driver before the diode does. A macro input's diode
-stands just outside the halo, and the stage runs again for the repeaters that timing repair adds. Last,
-``repair_antennas`` adds diodes with a 30% margin on the ratio where OpenROAD's own check still finds a
-violation. ``flow/shift_hold.tcl`` then reads the shift constraints and repairs hold alone: the scan inputs
-are budgeted from the ``clk`` pin, while the first flop of each chain sees ``clk`` about 2 ns later.
+(``sg13g2_antennanp``) beside every input whose gate would pass a ratio of 300 if the whole direct wire to its
+driver were charged to it. The estimate is coarse, so it only takes the worst gates ahead of routing, and the
+antenna stage after the ECO takes the rest from the routed wires. A diode already on the net counts for the
+gate it was placed for, for gates within 5 um of it and for gates farther from the driver than it is. A macro
+input's diode stands just outside the halo, and the query runs again for the repeaters that timing repair and
+hold repair in scan shift add. Last, ``repair_antennas`` adds diodes with a 30% margin on the ratio where
+OpenROAD's own check still finds a violation. ``flow/shift_hold.tcl`` then reads the shift constraints and
+repairs hold alone: the scan inputs are budgeted from the ``clk`` pin, while the first flop of each chain sees
+``clk`` about 2 ns later.
 ``flow/drt.tcl`` places the fill cells (``sg13g2_fill_*``, no decap cells, because those break M1.b), routes,
-and repeats antenna repair and routing up to three times. ``flow/final.tcl`` extracts the routed chip with the
-platform's rules, reports its timing and writes the final database and netlist.
+and repeats antenna repair and routing up to three times. After the ECO stage, ``flow/antenna.tcl`` reads
+every gate's cumulative antenna ratio from the routed wires as the strict reading of the kit's ``Ant.b`` rule
+does (``make antenna-strict``), which credits a driver or diode only from the layer that joins it
+(``runs/antenna.rst``). It puts an antenna diode (``sg13g2_antennanp``) beside every gate above 170, a macro
+input's just outside the halo, routes those nets again and reads the ratios once more, for up to three rounds,
+and stops the flow if a gate stays above 177. ``flow/final.tcl`` extracts the routed chip with the platform's
+rules, reports its timing and writes the final database and netlist.
 
 The GDS (``flow/gds.mk``) is streamed from the final database with the kit's cell, pad and SRAM layouts and
 the bond pad drawn by ``flow/bondpad.py``, and every port is labelled on its bond pad. The kit's seal ring

@@ -31,15 +31,16 @@ foreach lef $lef_files {
 # global route we judge each input by the ratio it would reach if the whole direct wire to the nearest
 # diffusion on its net (driver or diode) lay on its side, at the 0.2 um width of Metal2 to Metal5:
 #   (partial metal area + 0.2 um * Manhattan distance) / gate area
-# The ten gates come to 281 to 856 on run 17's cts.odb, and their routed ratios were 0.27 to 0.72 of that. A
-# diode goes beside every input above 150, 1.9 times under the lowest of the ten (an A_DIN pin 274 um from its
-# driver), which leaves a quarter of the limit for detours on the gate's side.
+# The estimate is coarse: at 150 it asked for 7,762 diodes in release 1.2, where that layout's own wires, read
+# with the diodes set aside, put 498 gates over 150 (runs/antenna.rst). A diode goes beside every input above
+# 300, which on release 1.2's clock tree database covers 414 of those 498 gates with 3,304 diodes in place of
+# 8,592. The antenna stage after the ECO (flow/antenna.tcl) reads the routed wires and takes the rest.
 #
 # A diode counts for the gate it was placed for, for any gate within 5 um of it, and for a gate farther from
 # the driver than the diode is. The route from the driver then meets the diode first. In run 27 a diode placed
 # for one load of a cluster was counted for a neighbour 18.5 um away and nearer the driver, and the router
 # brought 278 um of Metal3 to that neighbour first and joined the diode only on Metal4 (ratio 200.5).
-set antenna_ratio_threshold 150.0
+set antenna_ratio_threshold 300.0
 set antenna_wire_width_um 0.2
 set antenna_diode_reach_um 5.0
 # Diode names continue after those that an earlier stage placed

@@ -39,6 +39,30 @@ set route_args [list -output_drc [file join $report_dir route_drc.rpt] -droute_e
   -or_seed 1]
 detailed_route {*}$route_args
 
+# Diodes where the routed wires put a gate over the strict ratio; each round routes their nets again
+set antenna_report_stem route
+source [file join $flow_root flow antenna_routed.tcl]
+foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+flow_placement_padding
+set diodes 0
+for {set round 1} {$round <= 3} {incr round} {
+  set needed [antenna_above [antenna_estimate route_$round] $antenna_diode_threshold]
+  if {![llength $needed]} break
+  remove_fillers
+  global_route -start_incremental
+  set placed [antenna_place_diodes $needed route_$round]
+  antenna_legalize $placed
+  global_connect
+  global_route -end_incremental
+  incr diodes [llength $placed]
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route {*}$route_args
+}
+antenna_note "diodes placed from the routed wires: $diodes"
+
 # Antenna repair on the routed wires; each round routes the changed nets again
 for {set round 1} {$round <= 3} {incr round} {
   if {![check_antennas -report_file [file join $report_dir drt_antennas_$round.rpt]]} break

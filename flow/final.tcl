@@ -4,7 +4,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $flow_threads
 
-read_db [file join $flow_build eco.odb]
+read_db [file join $flow_build antenna.odb]
 define_corners slow fast
 flow_read_libraries {slow fast}
 set ::clock_tree_built 1

@@ -24,6 +24,7 @@ FLOW_CLOCK_PADS := $(FLOW_BUILD)/grt_clock_pads.odb
 FLOW_SHIFT_HOLD := $(FLOW_BUILD)/grt_shift.odb
 FLOW_ROUTED := $(FLOW_BUILD)/route.odb
 FLOW_ECO := $(FLOW_BUILD)/eco.odb
+FLOW_ANTENNA := $(FLOW_BUILD)/antenna.odb
 FLOW_FINAL := $(FLOW_BUILD)/final/chenille_chip.odb
 
 FLOW_ENV := FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) FLOW_ROUTE_THREADS=$(FLOW_ROUTE_THREADS) FLOW_HOME=$(FLOW_HOME) TMPDIR=/tmp
@@ -48,8 +49,8 @@ define flow_run
 	echo "$(1) $$(( $$(date +%s) - start ))" > $(FLOW_LOGS)/$(1).seconds
 endef
 
-.PHONY: flow-synth flow-units flow-floorplan flow-scan flow-pdn flow-place flow-report flow-cts flow-grt flow-eco flow-route \
-  check-floorplan flow-correlate flow-picture FORCE
+.PHONY: flow-synth flow-units flow-floorplan flow-scan flow-pdn flow-place flow-report flow-cts flow-grt flow-eco \
+  flow-antenna flow-route check-floorplan flow-correlate flow-picture FORCE
 
 flow-synth: $(FLOW_NETLIST)
 flow-floorplan: $(FLOW_FLOORPLAN)
@@ -60,6 +61,7 @@ flow-report: $(FLOW_REPORT)
 flow-cts: $(FLOW_CTS)
 flow-grt: $(FLOW_GRT)
 flow-eco: $(FLOW_ECO)
+flow-antenna: $(FLOW_ANTENNA)
 flow-route: $(FLOW_FINAL)
 
 # Synthesis
@@ -177,7 +179,7 @@ $(FLOW_SHIFT_HOLD): $(FLOW_STAMPS)/shift_hold
 
 # Fill cells and detailed routing
 $(FLOW_STAMPS)/route: $(FLOW_SHIFT_HOLD) FORCE
-	$(call flow_stamp,$(FLOW_SETTINGS) flow/drt.tcl $(FLOW_SHIFT_HOLD),$(FLOW_ROUTE_THREADS))
+	$(call flow_stamp,$(FLOW_SETTINGS) flow/drt.tcl flow/antenna_routed.tcl flow/antenna_ratios.py $(FLOW_SHIFT_HOLD),$(FLOW_ROUTE_THREADS))
 
 $(FLOW_ROUTED): $(FLOW_STAMPS)/route
 	$(call flow_run,route,env $(FLOW_ENV) openroad -no_init -no_splash -threads $(FLOW_ROUTE_THREADS) -exit flow/drt.tcl)
@@ -186,7 +188,7 @@ $(FLOW_ROUTED): $(FLOW_STAMPS)/route
 # can spare, hold repair in scan shift, then
 # setup, capacitance and hold in the functional mode with the routing of the changed nets
 $(FLOW_STAMPS)/eco: $(FLOW_ROUTED) FORCE
-	$(call flow_stamp,$(FLOW_SETTINGS) flow/eco.tcl $(FLOW_CONSTRAINTS) $(FLOW_ROUTED),$(FLOW_THREADS) $(FLOW_ROUTE_THREADS))
+	$(call flow_stamp,$(FLOW_SETTINGS) flow/eco.tcl flow/eco_route.tcl $(FLOW_CONSTRAINTS) $(FLOW_ROUTED),$(FLOW_THREADS) $(FLOW_ROUTE_THREADS))
 
 $(FLOW_ECO): $(FLOW_STAMPS)/eco
 	$(call flow_run,eco_parasitics,env $(FLOW_ENV) FLOW_ECO_STEP=parasitics $(FLOW_OPENROAD) flow/eco.tcl)
@@ -194,9 +196,16 @@ $(FLOW_ECO): $(FLOW_STAMPS)/eco
 	$(call flow_run,eco_shift,env $(FLOW_ENV) FLOW_ECO_STEP=shift $(FLOW_OPENROAD) flow/eco.tcl)
 	$(call flow_run,eco_func,env $(FLOW_ENV) FLOW_ECO_STEP=func openroad -no_init -no_splash -threads $(FLOW_ROUTE_THREADS) -exit flow/eco.tcl)
 
+# Antenna diodes where the routed layout needs them, with the routing of their nets
+$(FLOW_STAMPS)/antenna: $(FLOW_ECO) FORCE
+	$(call flow_stamp,$(FLOW_SETTINGS) flow/antenna.tcl flow/antenna_routed.tcl flow/antenna_ratios.py flow/eco_route.tcl $(FLOW_ECO),$(FLOW_ROUTE_THREADS))
+
+$(FLOW_ANTENNA): $(FLOW_STAMPS)/antenna
+	$(call flow_run,antenna,env $(FLOW_ENV) openroad -no_init -no_splash -threads $(FLOW_ROUTE_THREADS) -exit flow/antenna.tcl)
+
 # The final database and netlist, with the routed timing from extraction
-$(FLOW_STAMPS)/final: $(FLOW_ECO) FORCE
-	$(call flow_stamp,$(FLOW_SETTINGS) flow/final.tcl $(FLOW_CONSTRAINTS) $(FLOW_ECO),$(FLOW_THREADS))
+$(FLOW_STAMPS)/final: $(FLOW_ANTENNA) FORCE
+	$(call flow_stamp,$(FLOW_SETTINGS) flow/final.tcl $(FLOW_CONSTRAINTS) $(FLOW_ANTENNA),$(FLOW_THREADS))
 
 $(FLOW_FINAL): $(FLOW_STAMPS)/final
 	$(call flow_run,final,env $(FLOW_ENV) $(FLOW_OPENROAD) flow/final.tcl)

@@ -272,8 +272,25 @@ deck's markers without the bond pad markers that sign-off set aside up to run 17
      - 0
      - 0
      - 88,127 cells, 1.327 mm²
-
-Runs 16 and 17 rebuilt run 15's layout from the same flow inputs, with the same figures. The release run of
+   * - 31, `antenna <antenna.rst>`_: release 1.3 trial, chains ordered by branch, no pre-route diodes; the
+       router's own antenna repair takes four routes and leaves a short, and the ECO stage fails (DRT-1231)
+     - ECO stage (failed)
+     - not run
+     - not run
+     - not run
+     - 0
+     - 1 short
+     - not read
+   * - 32, `antenna <antenna.rst>`_: pre-route diodes only above 300 (3,037), strict diodes after the ECO;
+       their ECO routing leaves two shorts and open nets, and the stage stops
+     - antenna stage after the ECO (failed)
+     - +0.122 (ECO's own extraction)
+     - 0
+     - +0.033
+     - 0
+     - 0 after detailed routing
+     - not read
+ from the same flow inputs, with the same figures. The release run of
 release 1.0, on run 17's build, is recorded in `release <release.rst>`_, the run of the kit's extra DRC rules on
 the release layout in `drc_extra <drc_extra.rst>`_, the scan flush with its signed-off delays in
 `scan-flush-sdf <scan-flush-sdf.rst>`_, and the strict antenna probe of the release layout in

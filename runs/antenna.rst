@@ -439,3 +439,199 @@ On release 1.2's layout (run 30's GDS) the target fails, as it must on a layout 
    check_antenna_margin: FAIL (highest ratio 198.9 against 180, 218 gate shapes over 100, 4 over 180)
 
 It found the same 218 gate shapes and the same highest ratios as the hand run.
+
+Ratios from the routed layout
+-----------------------------
+
+The diodes of release 1.2 come from a pre-route guess at which inputs a long wire could charge, so it takes
+7,762 of them (7,170 beside cell inputs, 589 beside SRAM inputs and 3 from ``repair_antennas``, 42,250 um² in
+all) and still leaves the strict reading 0.55% under the limit. For release 1.3 the flow reads each gate's
+ratio from the routed wires instead and places a diode only where that reading is high.
+
+``flow/antenna_ratios.py`` (``openroad -python``) reads a routed database as the strict deck reads the GDS. For
+each signal net it joins the wire's segments, vias and pin shapes one layer at a time from Metal1 up, as the
+deck connects its layers. On each layer, every part of the net that holds a gate and no diffusion adds that
+layer's metal in it (shapes merged) over the gate area of all inputs in that part, and a part that has
+reached a driver, a diode or any pin with over 0.16 um² of diffusion in its LEF adds nothing. An SRAM input
+adds its pin's ``ANTENNAPARTIALMETALAREA`` on Metal2. The cumulative ratio is the sum over the layers. One
+pass over run 30's final database (187,080 gates) takes 33 seconds.
+
+On run 30's final database the estimate was held against the strict deck run by hand with ``Ant_b`` at 100
+on the release GDS (218 gate shapes, 96 gates). A marker was matched to the input of the cell that holds it,
+or for a gate inside an SRAM to the pin of that macro within 60 um whose estimate comes closest. The ratios
+by layer then agree within 0.5 for cell inputs and within 1.7 for SRAM inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 18 18 18
+
+   * - Gates the deck puts over 100
+     - Gates
+     - Estimate minus deck, least
+     - Mean
+     - Most
+   * - Cell inputs over 150
+     - 8
+     - -0.7
+     - -0.3
+     - 0.0
+   * - Cell inputs 100 to 150
+     - 56
+     - -0.8
+     - -0.1
+     - 0.0
+   * - SRAM inputs over 150
+     - 1
+     - -1.1
+     - -1.1
+     - -1.1
+   * - SRAM inputs 100 to 150
+     - 31
+     - -2.3
+     - -1.1
+     - +0.8
+   * - All
+     - 96
+     - -2.3
+     - -0.5
+     - +0.8
+
+No gate of the deck's list is missing from the estimate, and both gates at 198.9 and 198.7 read 198.6 and
+198.7. The SRAM inputs read about 1 low because the deck finds 0.9 of the macro's own Metal1 at each of them,
+which the LEF does not give. The estimate also puts 15 SRAM inputs at 100.7 to 121.8 where the deck lists
+nothing over 100, so it reads high there, which can only cost a diode.
+
+The stage that uses it, ``flow/antenna.tcl``, runs after the ECO stage, as the last routing change before the
+final database. It places an ``sg13g2_antennanp`` beside every gate that the estimate puts above 170, a cell input's
+in the cell's row and an SRAM input's just outside the halo, legalizes the diodes alone, fills again and
+routes the diodes' nets from scratch with the ECO stage's routing of changed nets (``flow/eco_route.tcl``). It
+then reads the ratios again, for up to three rounds, and stops the flow if any gate stays above 177. The
+threshold of 170 lies 10 under the 180 of release 1.3's target, four times the largest shortfall of the
+estimate, and 177 keeps the deck under 180 with that shortfall.
+
+Release 1.3 trials
+------------------
+
+The stage first ran by hand on a copy of run 30's ``eco.odb``, with its 7,762 diodes in place, on three
+threads in about 10 minutes. It found 2 gates over 180, placed 4 diodes beside cell inputs, routed their 5
+nets again with no marker and no other net changed, and read the ratios once more::
+
+   round 1: 111 gates above 100, 9 above 150, 2 above 180, 0 above 200, highest 198.7
+   round 2: 106 gates above 100, 4 above 150, 0 above 180, 0 above 200, highest 169.0
+
+The final stage and the GDS made from that database read at most 170.1 on the strict deck with ``Ant_b`` at
+100 (input ``A_DIN[26]`` of ``u_thresh.u_store.u_ls2``, estimate 169.0), on 208 gate shapes against 218, and
+``make antenna-strict`` passed on it (27 minutes, 3.9 GiB).
+
+Read with its diodes set aside (their stubs of wire still counted), run 30's own routed wires put 498 gates
+over 150, 373 over 180 and 311 over 200, 92 of those over 180 at SRAM inputs. The worst is input ``A0`` of the
+``pix_clk`` clock mux at 7,976, whose 1,097 um TopMetal1 run from the pad meets the pad's driver only on
+TopMetal2. So the routed layout needs a diode at a few hundred gates, not at 7,762.
+
+Run 31 took every pre-route diode out and left the diodes to OpenROAD's own repair and the new stage. It ran
+from global routing on the chains ordered by branch (``doc/scan.rst``). OpenROAD's check then found 263 nets
+over its limit at global routing, where ``repair_antennas`` inserted 317 jumpers on 245 nets and 116 diodes
+(run 30: 23 jumpers on 18 nets). Detailed routing found 75, 12 and 4 nets over the limit after its first three
+routes and inserted 243, 83 and 22 diodes, and every round of routing around the new diodes started again
+from 800 to 2,000 markers::
+
+   [INFO ANT-0002] Found 75 net violations.
+   [INFO GRT-0015] Inserted 243 diodes.
+   ...
+   [INFO ANT-0002] Found 1 net violations.
+
+The stage took 91 minutes beside other runs and ended with one net over OpenROAD's limit and one short
+(``net26310`` against ``vdd`` on Metal5). The ECO stage then failed in the routing of its four resized
+buffers' nets::
+
+   [ERROR DRT-1231] Pin u_core.u_thresh.u_store.u_ls0.u_macro/A_ADDR[7] does not have access point
+
+The net of that pin carries four of the router's diodes. The ECO stage of release 1.2, run by hand on the same
+database, failed in the same way, so the failure comes from the routed database and not from the new ECO
+routing procedure. The stage after the ECO never ran. Diodes that the router adds round by round cost a
+whole route each and leave the layout harder to change, so the next trial keeps a coarse pre-route query for
+the worst gates.
+
+The pre-route estimate of ``flow/antenna_diodes.tcl``, taken on run 30's clock tree database without
+placing anything, gives each gate a ratio. Held against the gates that run 30's routed wires put over 150
+and 170 without diodes, a threshold of 300 in place of 150 leaves out 84 of the gates over 170 and asks for
+3,304 diodes in place of 8,592:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Pre-route threshold
+     - Gates above it
+     - Routed over 170, not above it
+     - Routed over 150, not above it
+   * - 150
+     - 8,592
+     - 16
+     - 21
+   * - 200
+     - 5,816
+     - 29
+     - 46
+   * - 250
+     - 4,352
+     - 48
+     - 69
+   * - 300
+     - 3,304
+     - 84
+     - 114
+   * - 400
+     - 1,962
+     - 144
+     - 192
+
+The gates above each threshold are counted before the query's own diodes protect their neighbours, which
+is why 150 gives 8,592 here against the 7,762 diodes that run 30 placed.
+
+Run 32 kept the pre-route query at 300 and put the new stage after the ECO. The query placed 3,020 diodes
+after ``repair_design``, 3 after timing repair and 14 after hold repair in scan shift (run 30: 7,718, 28 and
+13). OpenROAD's check then found 42 nets over its limit at global routing (44 jumpers on 38 nets and 4
+diodes) and 16 after detailed routing (19 diodes), and detailed routing took 11 minutes with no marker left.
+The ECO stage ended at +0.122 ns of setup and +0.033 ns of hold on its own extraction. The stage after it read
+the routed wires and placed 25 diodes::
+
+   antenna_ratios: 184997 gates, 298 above 100, highest 198.7
+   round 1: 298 gates above 100, 57 above 150, 19 above 180, 0 above 200, highest 198.7
+   round 1: 25 diodes placed
+
+The ECO routing of those 25 nets, each taken up whole, ended its 17 passes with two Metal2 shorts between
+other signal nets (``net29483`` and ``_079523_``, ``net26709`` and ``_062807_``) and nets left unrouted, and
+the stage stopped (``unrouted nets remain``). Run 33 therefore reads the strict ratios right after the first
+detailed route, in the routing stage itself, and places those diodes there, where the router routes their
+nets again in the same session as it does for its own antenna repair. The stage after the ECO then only has
+to take the few gates that the ECO's changes raise.
+
+Run 33 reads the strict ratios in the routing stage. It ran from detailed routing on run 32's global routing
+(the same 3,037 pre-route diodes). After the first route the estimate put 34 gates over 180, the worst an
+``sg13g2_dlygate4sd3_1`` input on the ``pix_data[3]`` pad net at 1,121 with 1,117 of it on Metal2. The stage
+placed 40 diodes, routed again, and read 2 gates over 180, then placed 2 more twice; those two stayed at 1,121
+and 254.5, because their diodes were joined to the net only above Metal2::
+
+   round route_1: 311 gates above 100, 71 above 150, 34 above 180, 15 above 200, highest 1121.0
+   round route_2: 271 gates above 100, 33 above 150, 2 above 180, 2 above 200, highest 1121.0
+   round route_3: 271 gates above 100, 33 above 150, 2 above 180, 2 above 200, highest 1121.0
+   diodes placed from the routed wires: 44
+
+OpenROAD's own repair then added 4 diodes and left one net over its limit, and the ECO stage's repair added one
+more. After the ECO the stage read no gate over 170, so it placed nothing::
+
+   round eco_1: 271 gates above 100, 32 above 150, 0 above 180, 0 above 200, highest 168.3
+   diodes placed after the ECO: 0
+
+The chip holds 3,090 diodes against 7,762. On its GDS, ``make antenna-strict`` passed in 26 minutes, and
+``make antenna-margin`` read a highest ratio of 168.8 in 27 minutes (3.7 GiB), under the 180 of the target and
+0.5 above the estimate::
+
+   check_antenna_strict: PASS (no marker in 31 rules)
+   check_antenna_margin: PASS (highest ratio 168.8 against 180, 557 gate shapes over 100)
+
+Sign-off's own antenna check (OpenROAD's, on the routed database) passed. What the two gates of the route
+stage show is that a diode beside a gate protects it only when the router joins it on the gate's own layer,
+which the router does not promise. After the ECO both read under 170. How the ECO changed their nets was not
+read. A layout where they stay over 177 will stop at the stage after the ECO.

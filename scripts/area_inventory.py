@@ -29,8 +29,10 @@ STAGES = [
     ("eco_shift", "eco.tcl shift"),
     ("eco", "eco.tcl func"),
 ]
+ANTENNA_STAGE = ("antenna", "antenna.tcl")
 STAGE_TITLE = {"place": "placement", "cts_tree": "clock tree", "cts": "post-CTS repair", "grt": "global route",
-               "grt_shift": "shift hold", "route": "detailed route", "eco_shift": "ECO shift", "eco": "ECO func"}
+               "grt_shift": "shift hold", "route": "detailed route", "eco_shift": "ECO shift", "eco": "ECO func",
+               "antenna": "antenna stage"}
 
 # Names that the resizer gives the cells it inserts, by the step behind each
 RESIZER_STEPS = [
@@ -114,8 +116,6 @@ def read_diode_passes(logs):
             match = re.match(r"Antenna diodes (.+): (\d+) at a ratio above", line)
             if match:
                 passes.append((log, match.group(1), int(match.group(2))))
-    if not passes:
-        fail(f"no antenna diode report in {logs}/grt.log or shift_hold.log")
     return passes
 
 
@@ -138,7 +138,8 @@ def main():
 
     # Inputs
     stages = {}
-    for stage, script in STAGES:
+    stage_list = STAGES + ([ANTENNA_STAGE] if os.path.isfile(os.path.join(arguments.flow, "antenna.odb")) else [])
+    for stage, script in stage_list:
         stages[stage] = dict(read_rows(os.path.join(arguments.tables, f"stage_{stage}.tsv"), 2))
     masters = {name: (kind, float(area)) for name, kind, area in
                read_rows(os.path.join(arguments.tables, "masters.tsv"), 3)}
@@ -193,7 +194,7 @@ def main():
     left_out = collections.Counter(cell["kind"] for name, cell in cells.items() if name not in counted)
 
     # The stage that first holds each cell
-    order = [stage for stage, script in STAGES]
+    order = [stage for stage, script in stage_list]
 
     def first_stage(name):
         if name in synthesized:
@@ -212,6 +213,9 @@ def main():
     placed_diodes = [name for name in counted if re.match(r"antenna_input_\d+$", name)]
     if len(placed_diodes) != start:
         fail(f"the logs report {start} diodes placed by the flow's query, the database holds {len(placed_diodes)}")
+    routed_diodes = [name for name in counted if re.match(r"antenna_routed_\d+$", name)]
+    if routed_diodes and "antenna" not in stages:
+        fail(f"{len(routed_diodes)} diodes of the antenna stage, and no antenna.odb in {arguments.flow}")
 
     # Scan paths: a hold cell whose loads, through buffers, are scan inputs and lockup latches alone
     def is_buffer(instance):
@@ -291,6 +295,8 @@ def main():
             number = int(name.rpartition("_")[2])
             log, label = next((log, label) for low, high, log, label in diode_ranges if low <= number < high)
             group = f"antenna diodes {label}"
+        elif stage == "antenna" and re.match(r"antenna_routed_\d+$", name):
+            group = "antenna diodes from the routed layout"
         elif re.match(r"ANTENNA_\d+$", name) and stage in STAGE_TITLE:
             group = f"{STAGE_TITLE[stage]}: repair_antennas diodes"
         elif stage == "grt_shift" and re.match(r"scan_in_split_\d+$", name):

@@ -21,6 +21,10 @@ set stages {
   eco_shift eco/shift.odb
   eco eco.odb
 }
+# Builds from release 1.3 on place their diodes after the ECO, in a stage of their own
+if {[file isfile [file join $flow_dir antenna.odb]]} {
+  lappend stages antenna antenna.odb
+}
 set final_db [file join $flow_dir final chenille_chip.odb]
 
 foreach file [concat [lmap {stage name} $stages {file join $flow_dir $name}] [list $final_db $spef]] {
