@@ -290,15 +290,27 @@ deck's markers without the bond pad markers that sign-off set aside up to run 17
      - 0
      - 0 after detailed routing
      - not read
- from the same flow inputs, with the same figures. The release run of
+   * - 33, `area <area.rst>`_: release 1.3 trial, strict diodes read in the routing stage (3,090 diodes, 51
+       lockup latches); strict probe passes, highest strict ratio 168.8; one pin over its capacitance limit
+     - GDS, sign-off with ``--record`` (FAIL: electrical, 29 passed)
+     - +0.144
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 81,924 cells, 1.273 mm²
+
+Runs 16 and 17 rebuilt run 15's layout from the same flow inputs, with the same figures. The release run of
 release 1.0, on run 17's build, is recorded in `release <release.rst>`_, the run of the kit's extra DRC rules on
 the release layout in `drc_extra <drc_extra.rst>`_, the scan flush with its signed-off delays in
 `scan-flush-sdf <scan-flush-sdf.rst>`_, and the strict antenna probe of the release layout in
 `antenna <antenna.rst>`_. Release 1.1 (runs 18 to 21, the trial builds of the clock routing, the release
 run, the extra DRC rules and the strict antenna probe on its layout) is recorded in `release-1.1 <release-1.1.rst>`_.
 Release 1.2 (runs 22 to 30: the power measures, the clock tree for the bank gates, the candidate's release
-run, the diode rule's trial and the release run) is recorded in `power <power.rst>`_ and `clock-tree <clock-tree.rst>`_, and its extra DRC rules, scan
-flush with signed-off delays and strict antenna probe in the records named above.
+run, the diode rule's trial and the release run) is recorded in `release-1.2 <release-1.2.rst>`_,
+`power <power.rst>`_ and `clock-tree <clock-tree.rst>`_, and its extra DRC rules, scan flush with signed-off
+delays and strict antenna probe in the records named above. The trials of release 1.3 (runs 31 to 33) are
+recorded in `area <area.rst>`_, `antenna <antenna.rst>`_ and ``doc/scan.rst``.
 
 Area is the placed cells' count and area (macros aside) and the utilization of the 2,116.80 um core with the
 macros counted.

@@ -315,3 +315,157 @@ What was not measured
 * Sharing tie cells between nearby loads, which could take back part of the 25,394 um² of ties.
 * The clock-pin load that the lockup latches put on the tree, and the power of a chip without them.
 * ``make area-inventory-cases`` ran (each case failed as it must); the inventory ran on run 30 alone.
+
+Run 33, the first full trial of release 1.3
+-------------------------------------------
+
+Run 33 is main's flow with the chains ordered by clock branch (``doc/scan.rst``) and the antenna diodes taken
+mostly from the routed wires (``runs/antenna.rst``), run through ``make signoff SIGNOFF_ARGS=--record``. It
+signed off on every check but one: sign-off's electrical check found one pin over its capacitance limit, at
+the slow corner in each mode::
+
+   FAIL  electrical   25 of 28 items passed, 129 s
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst place29694/X 310 fF (at most 300)
+   SIGNOFF FAIL chenille (not signed off): 29 passed; failed: electrical; not applicable: frozen, levels, faults, record
+
+The net of that ``sg13g2_buf_1`` had 0.264 pF of wire in the ECO's extraction before its changes and 0.305 pF
+after them, so the ECO's routing of the nets around its changed cells lengthened it past the 3% margin at
+which the ECO sizes a driver up. A second sizing pass on the ECO's own extraction was tried by hand on run 33's
+database and stopped at ``DRT-0626 Guide loading failed``, because the ECO's database no longer holds the
+global routes that the incremental router needs. It is not in the flow.
+
+``make area-inventory AREA_RUN="run 33"`` reconciles with sign-off (81,924 cells of 1,272,880 um²). By cause,
+against run 30:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 11 11 11 11 11
+
+   * - Group
+     - Run 30 cells
+     - Run 33 cells
+     - Run 30 um²
+     - Run 33 um²
+     - Run 30 mW
+     - Run 33 mW
+   * - Antenna diodes
+     - 7,762
+     - 3,090
+     - 42,250
+     - 16,819
+     - 0.00
+     - 0.00
+   * - Lockup latches and their ties
+     - 1,206
+     - 102
+     - 21,881
+     - 1,851
+     - 1.41
+     - 0.11
+   * - Hold cells, scan paths
+     - 608
+     - 313
+     - 9,856
+     - 5,039
+     - 0.08
+     - 0.05
+   * - Hold cells, functional paths
+     - 1,108
+     - 1,100
+     - 18,100
+     - 17,953
+     - 0.23
+     - 0.22
+   * - Clock tree
+     - 2,583
+     - 2,430
+     - 64,596
+     - 60,057
+     - 23.55
+     - 21.84
+   * - repair_design buffers
+     - 10,066
+     - 10,097
+     - 82,771
+     - 83,413
+     - 3.97
+     - 4.04
+   * - Setup repair
+     - 128
+     - 126
+     - 1,381
+     - 1,270
+     - 0.04
+     - 0.04
+   * - Synthesis and tie cells
+     - 64,666
+     - 64,666
+     - 1,086,516
+     - 1,086,477
+     - 32.75
+     - 32.75
+   * - Total
+     - 88,127
+     - 81,924
+     - 1,327,353
+     - 1,272,880
+     - 62.02
+     - 59.04
+
+The diodes fall from 7,762 to 3,090: 3,037 from the pre-route query at 300 (331 of them at SRAM inputs), 44
+from the strict reading of the routed wires (4 at SRAM inputs), and 9 from OpenROAD's own repair. The branch
+order leaves 51 lockup latches, and the hold repair after the clock tree puts 263 cells on scan paths against
+541 (34 before a lockup latch against 342). The clock tree has 153 fewer cells, with 552 fewer latch clock pins
+on it. Macros and pads take 20.59 mW, as before.
+
+.. list-table:: Sign-off figures, run 30 against run 33
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 30 (release 1.2)
+     - Run 33
+   * - Cell area (``cell_area_um2``)
+     - 1.327 mm²
+     - 1.273 mm² (target 1.29)
+   * - Power on the workload (``power_mw``)
+     - 82.61 mW
+     - 79.63 mW
+   * - Setup, slow corner
+     - +0.186 ns
+     - +0.144 ns
+   * - Hold, every mode and corner
+     - +0.070 ns
+     - +0.033 ns
+   * - Register skew, slow corner, func and bist / shift
+     - 0.410 / 0.458 ns
+     - 0.502 / 0.502 ns (aim 0.63)
+   * - Insertion, slow / typical / fast, func
+     - 2.609 / 1.684 / 1.167 ns
+     - 2.598 / 1.679 / 1.155 ns
+   * - ``pix_clk`` and ``spi_sclk`` insertion, slow
+     - 1.935 and 1.072 ns
+     - 1.810 and 1.072 ns
+   * - Static IR drop
+     - 0.54% (6.48 mV)
+     - 0.53% (6.31 mV)
+   * - Highest strict antenna ratio
+     - 198.9
+     - 168.8 (``make antenna-margin``)
+   * - Lockup latches
+     - 603
+     - 51
+   * - Timed and excepted endpoints
+     - 91,768 and 14,776
+     - 90,017 and 14,426
+
+Setup fell by 0.042 ns, hold by 0.037 ns and the register skew rose by 0.092 ns at the slow corner. The
+placement after the stitch and the clock tree are new, since the tree no longer reaches 552 latch clock pins,
+and the ECO repairs hold to a 0.03 ns margin of its own, which is where run 33 ended. Which paths and clock
+branches moved was not read stage by stage. The timed endpoints fell by 1,751 and the excepted ones by 350,
+and which endpoints went was not read.
+
+Not run on run 33: ``make drc-extra``, ``make scan-flush-sdf`` at either corner, and the power breakdown by
+unit (``make power-breakdown``). The scan flush without delays (``make scan-flush``), the BIST sequence on the
+final netlist, the four-state check, the hand-off views' checks and every own check passed inside ``make
+signoff``.

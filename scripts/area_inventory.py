@@ -215,7 +215,7 @@ def main():
         fail(f"the logs report {start} diodes placed by the flow's query, the database holds {len(placed_diodes)}")
     routed_diodes = [name for name in counted if re.match(r"antenna_routed_\d+$", name)]
     if routed_diodes and "antenna" not in stages:
-        fail(f"{len(routed_diodes)} diodes of the antenna stage, and no antenna.odb in {arguments.flow}")
+        fail(f"{len(routed_diodes)} diodes from the routed wires, and no antenna.odb in {arguments.flow}")
 
     # Scan paths: a hold cell whose loads, through buffers, are scan inputs and lockup latches alone
     def is_buffer(instance):
@@ -295,8 +295,8 @@ def main():
             number = int(name.rpartition("_")[2])
             log, label = next((log, label) for low, high, log, label in diode_ranges if low <= number < high)
             group = f"antenna diodes {label}"
-        elif stage == "antenna" and re.match(r"antenna_routed_\d+$", name):
-            group = "antenna diodes from the routed layout"
+        elif stage in ("route", "antenna") and re.match(r"antenna_routed_\d+$", name):
+            group = f"antenna diodes from the routed wires, {STAGE_TITLE[stage]}"
         elif re.match(r"ANTENNA_\d+$", name) and stage in STAGE_TITLE:
             group = f"{STAGE_TITLE[stage]}: repair_antennas diodes"
         elif stage == "grt_shift" and re.match(r"scan_in_split_\d+$", name):

@@ -93,16 +93,24 @@ on the layouts of 1.1 and 1.2) and the release run of the 1.2 candidate, and the
 
 Open: release 1.3 takes back the area of the cells that the flow adds without a function and gives the strict
 antenna reading a 10% margin, against 1.29 mm² of cell area, at most 150 lockup latches, a highest strict ratio
-of 180 and no more than 82.6 mW. The inventory of release 1.2 by the step that added each cell is
-[runs/area.rst](runs/area.rst) (`make area-inventory`): 7,762 antenna diodes take 42,250 um², the 603 lockup
-latches and their ties 21,881 um², and the two together would bring the cell area to about 1.261 mm². The scan
-stitch on main now orders each chain by clock branch: on its placement (the trial of the branch order in
-[doc/scan.rst](doc/scan.rst)) the chains hold 51 lockup latches with 1.1% more estimated wire, and it has not
-been routed yet. `make antenna-margin` runs the strict deck with Ant.b lowered to 100 and fails over 180; on
-release 1.2's layout it fails at 198.9, as it must ([runs/antenna.rst](runs/antenna.rst)). The diodes are
-still placed by the pre-route estimate. The hand-off views and the figures above stay those of release 1.2
-until the release commit of 1.3, while `handoff/scan_sequence.txt` already follows main's stitch (release 1.2's
-is in its own commit).
+of 180 and no more than 82.6 mW. [runs/area.rst](runs/area.rst) (`make area-inventory`) counts release 1.2's cells
+by the step that added each: 7,762 antenna diodes take 42,250 um², and the 603 lockup latches with their ties
+21,881 um². Main's flow now orders each scan chain by clock branch ([doc/scan.rst](doc/scan.rst)), places
+antenna diodes before routing only where the coarse estimate passes 300, and reads every gate's strict ratio from
+the routed wires in the routing stage and again after the ECO ([runs/antenna.rst](runs/antenna.rst)).
+`make antenna-margin` runs the strict deck with Ant.b lowered to 100 and fails over 180 (198.9 on release 1.2).
+
+Run 33, main's flow at commit 641595b run through `make signoff SIGNOFF_ARGS=--record`, has 81,924 cells of
+1.273 mm², 3,090 diodes, 51 lockup latches and 79.63 mW on the workload, and its highest strict ratio is 168.8
+(`make antenna-margin`, with `make antenna-strict` passing). Every sign-off check passed except electrical:
+`place29694/X` (`sg13g2_buf_1`) carries 310 fF against 300 at the slow corner, after the ECO's routing of
+nearby changed nets lengthened its wire. Setup is +0.144 ns, hold +0.033 ns and the register skew 0.502 ns at the
+slow corner (release 1.2: +0.186, +0.070 and 0.410 ns), and why each moved was not read. So run 33 is not signed
+off, and release 1.3 still needs a repair of capacitance after the ECO's routing, the release commit with its
+clean release run, `make drc-extra` and `make scan-flush-sdf` on its layout, and the causes of the moved
+figures. The hand-off views and `runs/signoff.csv` on main are run 33's; release 1.2's are in its own commit.
+Runs 31 and 32, which took out every pre-route diode or placed the strict diodes only after the ECO, failed
+in routing and are recorded in [runs/antenna.rst](runs/antenna.rst).
 
 Also open: sign-off's mutant run uses the locked top-level bench alone, so its figure (27 of 30 and 18 of 20)
 still lists the survivor at `labeler_merges.sv:128` (`insert_slot[5]` inverted in the void merge table's
@@ -116,8 +124,9 @@ accumulator's terms FIFO tail gate opens on 9% of cycles while its three gated w
 
 `make handoff` builds every view from the final database, and `make handoff-check` checks each one against what it
 stands for. The LEF abstract, the SDC of each mode and the Liberty models of each mode and corner are committed
-in [handoff/](handoff/), named for run 30, the release run of release 1.2, which rebuilt them from its own
-database and matched them. The GDS, the netlists and the parasitics are built, not committed; these are run 30's,
+in [handoff/](handoff/). On main they are those of run 33, the trial of release 1.3, which is not signed off;
+release 1.2's, named for its release run 30, which rebuilt them from its own database and matched them, are in
+commit f4e1150. The GDS, the netlists and the parasitics are built, not committed; these are run 30's,
 in `build/flow/handoff/`. The GDS differs from other builds of the same commit only in the dates that its writer
 stamps (`make gds-same` compares two builds without them), the netlists in their first line and the parasitics in
 their date line.
@@ -161,6 +170,7 @@ place), and the sign-off command `signoff`, which is the project's sign-off. Onl
     make own-checks       # the project's own checks on the final layout and sign-off's parasitics and IR files
     make formal           # the clock-gated modules proved equivalent to release 1.1 (26 proofs, under a minute)
     make power-breakdown  # sign-off's power by cell class, clock network, unit, SRAM and register bank
+    make area-inventory   # cells, area and power of a build by the flow step that added them (runs/area.rst)
     make bank-activity    # each register bank's load share on the RTL workload
     make sram-access      # each SRAM's reads, writes and unused reads on the workload
     make clock-stages     # every clock path stage by stage and the latency behind each clock gate
