@@ -330,9 +330,12 @@ the slow corner in each mode::
 
 The net of that ``sg13g2_buf_1`` had 0.264 pF of wire in the ECO's extraction before its changes and 0.305 pF
 after them, so the ECO's routing of the nets around its changed cells lengthened it past the 3% margin at
-which the ECO sizes a driver up. A second sizing pass on the ECO's own extraction was tried by hand on run 33's
-database and stopped at ``DRT-0626 Guide loading failed``, because the ECO's database no longer holds the
-global routes that the incremental router needs. It is not in the flow.
+which the ECO sizes a driver up. A second sizing pass on the ECO's own extraction, as a further step of
+``flow/eco.tcl`` run by hand on a copy of run 33's database, sized the driver to ``sg13g2_buf_2`` and then
+stopped at ``DRT-0626 Guide loading failed`` in the routing of the changed nets, both with the driver's nets
+kept and with their wires taken up. The ECO's routing keeps the wires of the nets it does not route and gives
+up their guides, and the likely cause is that the saved ECO database then lacks what the incremental router
+loads, which was not confirmed. The step is not in the flow.
 
 ``make area-inventory AREA_RUN="run 33"`` reconciles with sign-off (81,924 cells of 1,272,880 um²). By cause,
 against run 30:
