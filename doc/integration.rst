@@ -207,9 +207,10 @@ Hand-off files
 ``make handoff`` builds every view from the final database into ``build/flow/handoff``, and
 ``make handoff-check`` holds them to the GDS and the database. The small text views (LEF, SDC and Liberty)
 are committed under ``handoff/`` by ``make handoff-commit-views``, which runs the checks first, and each
-carries a first line naming its generator and run. The committed views come from run 29, the trial build of
-release 1.2, under the name of run 30, its release run, and every ``make signoff`` builds them again and compares them (``[[rebuilt]]`` in
-``signoff/chenille.toml``). The hand-off checks passed on the final database of run 30. The README gives the
+carries a first line naming its generator and run. The committed views come from run 34, the trial build of
+release 1.3, under the name of run 35, its release run, and every ``make signoff`` builds them again and
+compares them (``[[rebuilt]]`` in ``signoff/chenille.toml``). The hand-off checks passed on the final database
+of run 34. The README gives the
 sizes and checksums of run 30's GDS, netlists and parasitics, which are built and not committed. In the LEF,
 each signal port's pin is the whole bond pad cell, the 70 um pad and its 7 um bridge.
 

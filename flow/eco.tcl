@@ -379,13 +379,16 @@ foreach line [split $slew_report \n] {
     note "func: slew [lrange $line 1 2] at $name"
   }
 }
-# Drivers within 3% of their capacitance limit are sized up too, by the net's largest total capacitance over
-# the corners and edges. The check above takes the figure that the timing uses, and a net that this step routes
-# again, or that moves over a changed cell, can come back longer: on the trial build of 1e7d20c, place27096
-# (sg13g2_buf_1), 600 um from its loads, had 0.3000 to 0.3002 pF before the ECO and passed the check, came out
-# at 0.3025 pF against its 0.3 pF limit, and sign-off's electrical check failed it. The limits are the standard
-# cells' own, read from their Liberty.
-set cap_margin 0.03
+# Drivers within 15% of their capacitance limit are sized up too, by the net's largest total capacitance over
+# the corners and edges. The check above takes the figure that the timing uses, and a net can come back larger
+# after this step's routing: a net that is routed again or moves over a changed cell can take a longer path,
+# and a kept net takes coupling from a changed net routed beside it. On the trial build of 1e7d20c, place27096
+# (sg13g2_buf_1), 600 um from its loads, had 0.3000 to 0.3002 pF before the ECO and came out at 0.3025 pF. On
+# run 33, with a 3% margin, net29693 of place29694 (sg13g2_buf_1) kept its wire but took 0.041 pF of coupling
+# from a net routed beside it, 15.5% of its 0.264 pF, and came out at 0.305 pF against its 0.3 pF limit;
+# sign-off's electrical check failed both. On run 33's routed extraction 13 drivers stood within 15% of their
+# limit, all sg13g2_buf_1 long-wire buffers. The limits are the standard cells' own, read from their Liberty.
+set cap_margin 0.15
 array set cap_limit {}
 foreach lib $lib_files(slow) {
   if {![string match *sg13g2_stdcell* [file tail $lib]]} continue

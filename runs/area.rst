@@ -333,9 +333,8 @@ after them, so the ECO's routing of the nets around its changed cells lengthened
 which the ECO sizes a driver up. A second sizing pass on the ECO's own extraction, as a further step of
 ``flow/eco.tcl`` run by hand on a copy of run 33's database, sized the driver to ``sg13g2_buf_2`` and then
 stopped at ``DRT-0626 Guide loading failed`` in the routing of the changed nets, both with the driver's nets
-kept and with their wires taken up. The ECO's routing keeps the wires of the nets it does not route and gives
-up their guides, and the likely cause is that the saved ECO database then lacks what the incremental router
-loads, which was not confirmed. The step is not in the flow.
+kept and with their wires taken up. The step is not in the flow, and the next section gives the cause of
+the failure and the change that replaced the step.
 
 ``make area-inventory AREA_RUN="run 33"`` reconciles with sign-off (81,924 cells of 1,272,880 um²). By cause,
 against run 30:
@@ -463,12 +462,94 @@ on it. Macros and pads take 20.59 mW, as before.
      - 90,017 and 14,426
 
 Setup fell by 0.042 ns, hold by 0.037 ns and the register skew rose by 0.092 ns at the slow corner. The
-placement after the stitch and the clock tree are new, since the tree no longer reaches 552 latch clock pins,
-and the ECO repairs hold to a 0.03 ns margin of its own, which is where run 33 ended. Which paths and clock
-branches moved was not read stage by stage. The timed endpoints fell by 1,751 and the excepted ones by 350,
-and which endpoints went was not read.
+causes, read from the reports of runs 30 and 33, are in the section on run 34 below. The timed endpoints fell
+by 1,751 and the excepted ones by 350, and which endpoints went was not read.
 
 Not run on run 33: ``make drc-extra``, ``make scan-flush-sdf`` at either corner, and the power breakdown by
 unit (``make power-breakdown``). The scan flush without delays (``make scan-flush``), the BIST sequence on the
 final netlist, the four-state check, the hand-off views' checks and every own check passed inside ``make
 signoff``.
+
+Run 34, the capacitance margin of the ECO
+-----------------------------------------
+
+Run 34 takes run 33's routed database through the ECO again with one change, and then through ``make signoff
+SIGNOFF_ARGS=--record`` with the hand-off views named for run 35. Every stage before the ECO has the same inputs
+as run 33's and was not run again.
+
+Why place29694 went over its limit. Its net, ``net29693``, kept its wire through the ECO, as the ECO's routing
+report says of every kept net (``route: 0 other kept nets changed``). In the ECO's own extraction of the net,
+before and after its changes, the wire is the same and one coupling capacitor is new: 0.0411 pF to a net that
+the ECO routed beside it, against the net's 0.2359 pF before (both at the extraction's unit, which the slow corner
+scales by 1.12). Coupling that a changed net brings to a kept neighbour is thus a cause of its own, besides a
+net that is routed again or moves.
+
+Why the second sizing pass failed. A test on run 33's ECO database read the guides in a fresh OpenROAD session.
+60 nets held 897 guides, both before and after ``global_route -start_incremental``, a resize of place29694 to
+``sg13g2_buf_2`` and ``global_route -end_incremental``, and ``net29693`` was left with neither guides nor wire.
+``estimate_parasitics -global_routing`` stops there with ``EST-0005 Run global_route before estimating
+parasitics for global routing``. The ECO's routing takes the guides off every net that it keeps, so that the
+detailed router leaves them alone. The database that it writes then holds guides for the nets that it routed
+alone, and a later session's incremental global router has no routes to start from and routes nothing. The
+stage after the ECO, ``flow/antenna.tcl``, reads the same database in the same way. It placed no diode in runs
+33 and 34, so its routing has not run on these layouts; in run 32, where it placed 25, that routing left two
+Metal2 shorts and unrouted nets.
+
+The change. ``flow/eco.tcl`` sizes up every driver within 15% of its capacitance limit, in place of 3%, by the
+net's largest total over the corners and edges on the routed extraction. This covers the 15.5% that net29693
+took, and it runs in the ECO's own session, before its routing. On run 34 it found 17 drivers: 14
+``sg13g2_buf_1`` long-wire buffers, an inverter, an ``sg13g2_a21o_1`` and a scan flop, each sized to the next
+drive. With the five drivers sized for slew as in run 33, the ECO resized 22 cells and changed 30 in all
+(``eco_func.txt``). The ECO then routed 76 nets
+again, against 42 in run 33, with no violation. Of the 36 kept nets free to move over changed cells 4 moved, and
+no other kept net changed. On the ECO's extraction after routing, no core pin is over its limit. The nearest is
+place29344 (``sg13g2_buf_1``), whose wire alone takes 87% of its 0.3 pF in the ECO's slow extraction (read by
+a one-off script that the project does not keep). The stage after the ECO placed no diode (``antenna_eco.txt``: 271 gates over
+100, highest 168.3 by the estimate).
+
+Sign-off of run 34::
+
+   PASS  electrical   28 of 28 items passed, 134 s
+   SIGNOFF PASS chenille: 30 passed; not applicable: frozen, levels, faults, record
+
+and ``make own-checks`` passed, as did the scan flush, the BIST sequence on the final netlist, the four-state
+check and the hand-off views' checks inside ``make signoff``. ``runs/signoff.csv`` holds its figures: cell area
+1,272,905 um² (81,924 cells; 25 um² over run 33, from the drivers sized up), 79.64 mW on the workload, setup +0.122 ns, hold
++0.044 ns, IR drop 0.53% (6.31 mV). ``make antenna-margin`` on its GDS passed with a highest ratio of 168.8 and
+557 gate shapes over 100 (27 min), and ``make antenna-strict`` ran on the same GDS.
+
+The causes of the figures that moved against run 30, read from the sign-off reports of runs 30, 33 and 34
+(``timing/<mode>/<corner>/setup.rpt`` and ``hold.rpt``) and from the clock-tree check's sink lists
+(``make check-clock-tree``):
+
+* Setup, +0.186 ns in run 30, +0.144 ns in run 33 and +0.122 ns in run 34. The worst path is new: from
+  ``u_core.u_accum.u_control.record_forward_body[2]_reg`` to ``u_core.u_accum.u_record_path.forward_data[171]_reg``.
+  Right after the launching flop it carries ``hold35750`` (``sg13g2_dlygate4sd3_1``, 0.639 ns at the slow
+  corner), which the shift hold stage put on a functional path (``make area-inventory``, group "shift hold:
+  hold repair, functional paths"), and further on ``_129313_`` (``sg13g2_o21ai_1``) drives 87 to 89 fF at a
+  slew of 1.3 ns (1.14 to 1.16 ns of delay). The ECO's trim found the path 0.189 ns short of its 0.15 ns
+  margin before any change, and could remove neither of its two delay cells within the hold budget
+  (``eco_trim.txt``, ``eco_shift.txt``); the ECO's sizing brought it from -0.039 ns on the routed extraction to
+  +0.144 ns in run 33. In run 34 the o21ai's load grew by 1.9 fF with the new routing around the sized drivers
+  (+0.022 ns of delay), to +0.122 ns. In run 30 the worst path was an SRAM read at +0.186 ns, which is +0.180
+  ns in runs 33 and 34. Which shift-mode endpoint needed ``hold35750`` was not traced.
+* Hold, +0.070 ns in run 30, +0.033 ns in run 33, +0.044 ns in run 34, at the fast corner in every mode, at an
+  SRAM input (``u_acc1`` in run 33, ``u_acc0`` in run 34). After routing, the worst hold slack on the ECO's
+  extraction was +0.004 ns in runs 33 and 34, under the ECO's margin of 0.03 ns, so its hold repair added four
+  delay cells and the figure ends near that margin. Run 30 came out of routing above the margin, and its ECO
+  repaired no hold.
+* Register skew at the slow corner, 0.410 ns in run 30 and 0.502 ns in runs 33 and 34 (func and bist; shift
+  0.458 and 0.502). The latest registers arrive as before (2.609 and 2.598 ns); the earliest arrive 0.10 ns
+  sooner (2.199 and 2.096 ns), and the whole accumulator and fitter moved with them. Those registers hang on
+  the free tree, which the tree's balance step (``flow/cts.tcl``) delays with a ``sg13g2_buf_16`` between the
+  tap and its root while its median latency lies more than 0.1 ns under the latest group's. In run 30 the
+  target was 2.282 ns and the median reached 2.039, 2.166 and 2.219 ns over the rounds: two buffers. In run 33
+  the target was 2.245 ns and the median 2.036 and then 2.157 ns, 0.088 ns under the target, within the 0.1 ns
+  band: one buffer (``cts_tree.log``). One buffer step is about 0.12 ns, a little more than the band, so
+  which side of the band the free tree ends on depends on the placement.
+* ``pix_clk`` insertion at the slow corner, 1.935 ns in run 30 and 1.810 ns in runs 33 and 34 (typical 1.254
+  and 1.163 ns). The tree has 568 sinks against 587, 19 lockup latches fewer. In run 30 the latest sinks were
+  ``capture_line_start_reg`` and ``u_scan_lockup_0_4`` at 1.935 ns; in run 33 they are the capture data flops
+  at 1.810 ns.
+* The clock sinks counted by the clock-tree check fell by 552 in all, the lockup latches taken out (``clk``
+  9,232 to 8,708, ``pix_clk`` 587 to 568 and ``spi_sclk`` 75 to 66 in func).
