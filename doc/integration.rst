@@ -40,8 +40,8 @@ pads sit at the same four positions of all four sides.
      - Ground of ``iovdd``
 
 Every supply pad must be bonded. The core ring joins the four ``vdd`` and four ``vss`` pads, and the static IR
-drop at the workload's activity was 0.54% (6.5 mV) with the core fed from those eight pads alone, for a chip
-power of 82.6 mW at the typical corner (run 30, the release run of release 1.2). The output pads drive the board's
+drop at the workload's activity was 0.53% (6.3 mV) with the core fed from those eight pads alone, for a chip
+power of 79.6 mW at the typical corner (run 35, the release run of release 1.3). The output pads drive the board's
 10 pF from ``iovdd``, so the result port's switching current is drawn there and returns on ``iovss``, not on
 the core rail.
 
@@ -272,17 +272,19 @@ antenna diode dropped and a missing file for the netlist check.
 Known limits
 ------------
 
-Release 1.2 (commit f4e1150, run 30, ``runs/power.rst``) is signed off with nothing on its pending list.
+Release 1.3 (commit cdfb81d, run 35, ``runs/release-1.3.rst``) is signed off with nothing on its pending list.
 What remains are limits of the design itself and of the checks that were run:
 
-* The kit's extra DRC rules, which the sign-off leaves out at this size, ran by hand on the layout of run 29,
-  whose GDS equals run 30's apart from dates, and found no marker in 292 rules.
-* The strict antenna probe (``make antenna-strict``), a probe outside sign-off, passed on the same layout
-  (``runs/antenna.rst``). With the limit set to 100 by hand, its highest ratio is 198.9, 0.55% under the
-  limit of 200.
-* The chip takes 82.6 mW at the typical corner on the workload, against 125.0 mW in release 1.1. The 21 clock
-  gates take their enables from registers or from one gate after them, and ``scan_en`` opens all of them in
-  scan test, so shift and capture clock every flop as before.
+* The kit's extra DRC rules, which the sign-off leaves out at this size, ran by hand on the layout of run 34,
+  whose GDS equals run 35's apart from dates: their result was not yet read when this was written.
+* The strict antenna probe (``make antenna-strict``), a probe outside sign-off, passed on run 35's layout
+  (``runs/antenna.rst``). With the limit set to 100 (``make antenna-margin``), its highest ratio is 168.8, 16%
+  under the limit of 200.
+* The chip takes 79.6 mW at the typical corner on the workload, against 82.6 mW in release 1.2 and 125.0 mW
+  in release 1.1. The 21 clock gates take their enables from registers or from one gate after them, and
+  ``scan_en`` opens all of them in scan test, so shift and capture clock every flop as before.
+* The scan chains are ordered by clock branch and hold 51 lockup latches (``doc/scan.rst``); the tester's
+  sequence is ``handoff/scan_sequence.txt``.
 * The scan flush with the signed-off delays (``make scan-flush-sdf``) runs by hand at the slow and fast
   corners, outside sign-off, and Icarus simulates no timing checks. Shift margins rest on the sign-off's
   static timing in the ``shift`` mode.

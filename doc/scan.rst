@@ -382,6 +382,14 @@ placed database, and ``make scan-flush`` passes all eight chains on it, with a s
 ``chains.txt`` by ``scripts/scan_sequence``. The routed wire, the shift hold slack after routing, the
 register skew and the power are not known until the trial is routed and signed off.
 
+Release 1.3 is built with these chains (run 35, ``runs/area.rst``). ``make scan-wire`` on its final database
+traces every scan input back to the flop, latch or pad that launches its bit. The nets that serve the chains
+alone carry 18.6 mm of routed wire against 82.2 mm in release 1.2 (run 30), and the flop outputs that feed a
+scan input and functional loads 823.6 mm against 792.0 mm, 4.0% more. The chains pass through 367 delay cells
+against 691. Hold in the shift mode is +0.044 ns at the fast corner, at the SRAM input that is also the
+functional worst; the register skew in shift is 0.502 ns at the slow corner against 0.458 ns; and the 51 lockup
+latches take 0.11 mW against 1.41 mW on the workload.
+
 Shift sequence
 --------------
 

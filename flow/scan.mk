@@ -12,7 +12,7 @@ SCAN_THREADS := 4
 SCAN_ENV := FLOW_HOME=$(or $(FLOW_HOME),/opt/orfs/flow) FLOW_THREADS=$(SCAN_THREADS) TMPDIR=/tmp
 
 .PHONY: scan-stitch check-scan-balance scan-flush scan-flush-cases scan-sequence scan-flush-sdf \
-  scan-flush-sdf-cases
+  scan-flush-sdf-cases scan-wire
 
 scan-stitch: $(SCAN_BUILD)/chenille_chip.odb
 
@@ -100,3 +100,14 @@ scan-flush-sdf-cases:
 	$(call expect_failure,scan_flush_sdf_no_sdf,$(call SCAN_SDF_CASE_RUN,none,$(SCAN_SDF_CASE_SDF)/none.sdf),^scan_flush_sdf: FAIL: cannot read)
 	$(call expect_failure,scan_flush_sdf_timeout,$(call SCAN_SDF_CASE_RUN,chip,$(SCAN_SDF_CASE)/chip.sdf) --timeout 0 \
 	  --out $(SCAN_CASES)/sdf_timeout,^scan_flush_sdf: FAIL: the flush did not end within 0 s)
+
+# Routed wire of the chains on a final database (scripts/scan_wire.tcl): the nets from each launching flop,
+# latch or pad to the next scan input, through the buffers and delay cells between, split into nets that serve
+# the chains alone and flop outputs that also feed functional loads. It stops on a missing database or one
+# without scan inputs, and on a chain net without wire.
+SCAN_WIRE_DB ?= build/flow/final/chenille_chip.odb
+SCAN_WIRE_OUT ?= $(SCAN_BUILD)/wire.txt
+scan-wire:
+	@mkdir -p $(dir $(SCAN_WIRE_OUT))
+	env SCAN_WIRE_DB=$(SCAN_WIRE_DB) SCAN_WIRE_OUT=$(SCAN_WIRE_OUT) openroad -no_init -no_splash -exit \
+	  scripts/scan_wire.tcl

@@ -309,6 +309,15 @@ deck's markers without the bond pad markers that sign-off set aside up to run 17
      - 0
      - 0
      - 81,924 cells, 1.273 mm²
+   * - 35, `release-1.3 <release-1.3.rst>`_: release 1.3, commit cdfb81d, clean checkout; GDS equal to run 34's;
+       strict antenna probe and margin target pass on it
+     - GDS, sign-off (PASS, 31 passed)
+     - +0.122
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 81,924 cells, 1.273 mm²
 
 Runs 16 and 17 rebuilt run 15's layout from the same flow inputs, with the same figures. The release run of
 release 1.0, on run 17's build, is recorded in `release <release.rst>`_, the run of the kit's extra DRC rules on
@@ -319,8 +328,10 @@ run, the extra DRC rules and the strict antenna probe on its layout) is recorded
 Release 1.2 (runs 22 to 30: the power measures, the clock tree for the bank gates, the candidate's release
 run, the diode rule's trial and the release run) is recorded in `release-1.2 <release-1.2.rst>`_,
 `power <power.rst>`_ and `clock-tree <clock-tree.rst>`_, and its extra DRC rules, scan flush with signed-off
-delays and strict antenna probe in the records named above. The trials of release 1.3 (runs 31 to 34) are
-recorded in `area <area.rst>`_, `antenna <antenna.rst>`_ and ``doc/scan.rst``.
+delays and strict antenna probe in the records named above. Release 1.3 (runs 31 to 35: the trials of the
+routed-layout diodes and the branch-ordered chains, the trial of the release commit and the release run) is
+recorded in `release-1.3 <release-1.3.rst>`_, `area <area.rst>`_, `antenna <antenna.rst>`_ and
+``doc/scan.rst``.
 
 Area is the placed cells' count and area (macros aside) and the utilization of the 2,116.80 um core with the
 macros counted.

@@ -635,3 +635,20 @@ Sign-off's own antenna check (OpenROAD's, on the routed database) passed. What t
 stage show is that a diode beside a gate protects it only when the router joins it on the gate's own layer,
 which the router does not promise. After the ECO both read under 170. How the ECO changed their nets was not
 read. A layout where they stay over 177 will stop at the stage after the ECO.
+
+Runs 34 and 35 (release 1.3) take run 33's routing. The ECO's wider capacitance margin changed 30 cells and
+routed 76 nets again, and the stage after the ECO read the same figures as in run 33 and placed nothing::
+
+   round eco_1: 271 gates above 100, 32 above 150, 0 above 180, 0 above 200, highest 168.3
+   diodes placed after the ECO: 0
+
+``make antenna-strict`` and ``make antenna-margin`` passed on run 34's GDS (27 minutes each) and again on run
+35's own GDS, which equals it apart from dates (26 minutes each)::
+
+   check_antenna_strict: PASS (no marker in 31 rules)
+   check_antenna_margin: PASS (highest ratio 168.8 against 180, 557 gate shapes over 100)
+
+Sign-off's antenna check passed on both. The stage after the ECO reads the ECO's database, which keeps
+guides only on the nets that the ECO routed (``runs/area.rst``, run 34), so the routing of any diode that it
+places would find no global route to follow. Neither run needed one.
+

@@ -547,9 +547,250 @@ The causes of the figures that moved against run 30, read from the sign-off repo
   the target was 2.245 ns and the median 2.036 and then 2.157 ns, 0.088 ns under the target, within the 0.1 ns
   band: one buffer (``cts_tree.log``). One buffer step is about 0.12 ns, a little more than the band, so
   which side of the band the free tree ends on depends on the placement.
-* ``pix_clk`` insertion at the slow corner, 1.935 ns in run 30 and 1.810 ns in runs 33 and 34 (typical 1.254
-  and 1.163 ns). The tree has 568 sinks against 587, 19 lockup latches fewer. In run 30 the latest sinks were
+* ``pix_clk`` insertion at the slow corner, 1.935 ns in run 30, 1.810 ns in run 33 and 1.814 ns in run 34
+  (typical 1.254, 1.163 and 1.165 ns), by the clock-tree check. The tree has 568 sinks against 587, 19 lockup latches fewer. In run 30 the latest sinks were
   ``capture_line_start_reg`` and ``u_scan_lockup_0_4`` at 1.935 ns; in run 33 they are the capture data flops
   at 1.810 ns.
 * The clock sinks counted by the clock-tree check fell by 552 in all, the lockup latches taken out (``clk``
   9,232 to 8,708, ``pix_clk`` 587 to 568 and ``spi_sclk`` 75 to 66 in func).
+
+Release 1.3 against release 1.2
+-------------------------------
+
+Run 35 is the release run of release 1.3: ``make signoff SIGNOFF_ARGS=--release`` in a clean checkout of
+commit cdfb81d (``runs/release-1.3.rst``). Its figures below come from its own sign-off output, from ``make
+area-inventory AREA_RUN="run 35"`` and ``make power-breakdown POWER_RUN="run 35"`` on its build
+(``runs/power-run35.rst``), and from ``make scan-wire`` on its final database. Run 30, the release run of
+release 1.2, gives the other column. Run 35's GDS equals run 34's apart from the dates that its writer stamps
+(``make gds-same``), every figure of its sign-off report equals run 34's but the RTL simulation's time, and
+``make area-inventory`` and ``make power-breakdown`` give the same tables on both.
+
+.. list-table:: Cells, area and power by cause (``make area-inventory``, workload power at the typical corner)
+   :header-rows: 1
+   :widths: 34 11 11 11 11 11 11
+
+   * - Group
+     - Run 30 cells
+     - Run 35 cells
+     - Run 30 um²
+     - Run 35 um²
+     - Run 30 mW
+     - Run 35 mW
+   * - Antenna diodes
+     - 7,762
+     - 3,090
+     - 42,250
+     - 16,819
+     - 0.00
+     - 0.00
+   * - Lockup latches and their ties
+     - 1,206
+     - 102
+     - 21,881
+     - 1,851
+     - 1.41
+     - 0.11
+   * - Hold cells, scan paths
+     - 608
+     - 313
+     - 9,856
+     - 5,039
+     - 0.08
+     - 0.05
+   * - Hold cells, functional paths
+     - 1,108
+     - 1,100
+     - 18,100
+     - 17,953
+     - 0.23
+     - 0.22
+   * - Clock tree
+     - 2,583
+     - 2,430
+     - 64,596
+     - 60,057
+     - 23.55
+     - 21.85
+   * - repair_design buffers
+     - 10,066
+     - 10,097
+     - 82,771
+     - 83,433
+     - 3.97
+     - 4.03
+   * - Setup repair
+     - 128
+     - 126
+     - 1,381
+     - 1,270
+     - 0.04
+     - 0.04
+   * - Synthesis: flip-flops, logic and tie cells
+     - 64,666
+     - 64,666
+     - 1,086,516
+     - 1,086,482
+     - 32.75
+     - 32.75
+   * - Total (``cell_area_um2``, ``power_mw`` less macros and pads)
+     - 88,127
+     - 81,924
+     - 1,327,353
+     - 1,272,905
+     - 62.02
+     - 59.05
+
+Macros and pads take 20.59 mW in both, so ``power_mw`` is 82.61 mW in run 30 and 79.64 mW in run 35. Of the
+2.97 mW taken out, the clock tree gives 1.70 mW (153 fewer cells, and 552 fewer latch clock pins on it) and
+the lockup latches 1.30 mW. By unit (``make power-breakdown``), the cells of no unit fall from 10.55 to 7.96
+mW, the accumulator from 14.25 to 13.51 mW (its share of the clock tree, 6.27 to 5.54 mW), and the other units
+move by 0.17 mW or less.
+
+The drivers that the ECO sized add 25 um² against run 33. No recovery step of its own was built for hold
+cells, repair buffers or cell sizes: the hold cells on scan paths fell from 608 to 313 through the flow's
+existing hold repair on the branch-ordered chains, the ``repair_design`` buffers stayed at 10,097 against
+10,066, and no cell was downsized. The cells above the smallest drive of their function, an estimate of what
+downsizing could take back at most, are 5,421 cells and 23,939 um² over the smallest in run 30 and 5,435 cells
+and 24,229 um² in run 35 (``make area-inventory``).
+
+.. list-table:: Antenna diodes by the stage that placed them and the pin they protect
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Stage
+     - Run 30
+     - Run 35
+     - Run 35 at SRAM pins / cell inputs
+   * - Before global routing, from the coarse estimate (threshold 300 in run 35)
+     - 7,718 (586 at SRAM pins)
+     - 3,020
+     - 331 / 2,689
+   * - After timing repair and after the shift hold repair (same estimate)
+     - 41 (3 at SRAM pins)
+     - 17
+     - 0 / 17
+   * - Detailed routing, from the routed wires (strict ratio over 170)
+     - none
+     - 44
+     - 4 / 40
+   * - OpenROAD's ``repair_antennas``, global route, detailed route and ECO
+     - 3
+     - 9
+     - no gate recorded
+   * - Total, and area
+     - 7,762, 42,250 um²
+     - 3,090, 16,819 um²
+     -
+
+.. list-table:: Scan chains (8 chains of 1,160 flops in both, balance 0.00%)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Run 30
+     - Run 35
+   * - Lockup latches
+     - 603
+     - 51
+   * - Estimated chain wire, placement (``doc/scan.rst``)
+     - 270.3 mm
+     - 273.2 mm
+   * - Routed wire of nets that serve the chains alone (``make scan-wire``)
+     - 82.2 mm
+     - 18.6 mm
+   * - Routed wire of flop outputs that feed a scan input and functional loads
+     - 792.0 mm
+     - 823.6 mm
+   * - Hold cells on scan paths (``make area-inventory``)
+     - 608
+     - 313
+   * - Buffers and delay cells traced on the chains (``make scan-wire``)
+     - 734 (691 delay cells)
+     - 417 (367 delay cells)
+
+The flop outputs carry 31.6 mm (4.0%) more wire, since a branch-ordered chain takes its next flop farther away,
+and the wire that serves the chains alone falls by 63.6 mm with the latches and their delay cells. The two
+measures of ``make scan-wire`` count a shared net whole and do not split its wire between its loads.
+
+.. list-table:: Timing, clock tree and supply (sign-off and ``make check-clock-tree``)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Run 30
+     - Run 35
+   * - Setup, slow corner, func and bist
+     - +0.186 ns (an SRAM read)
+     - +0.122 ns (``forward_data[171]_reg``)
+   * - Setup, fast corner
+     - +2.186 ns
+     - +2.452 ns
+   * - Setup, shift, slow corner
+     - +10.392 ns
+     - +10.720 ns
+   * - Hold, slow corner
+     - +0.288 ns
+     - +0.257 ns
+   * - Hold, fast corner, every mode
+     - +0.070 ns
+     - +0.044 ns
+   * - Register skew, func and bist: slow / typical / fast
+     - 0.410 / 0.267 / 0.184 ns
+     - 0.502 / 0.326 / 0.216 ns
+   * - Register skew, shift: slow / typical / fast
+     - 0.458 / 0.331 / 0.250 ns
+     - 0.502 / 0.345 / 0.255 ns
+   * - Insertion, func and bist: slow / typical / fast
+     - 2.609 / 1.684 / 1.167 ns
+     - 2.598 / 1.679 / 1.155 ns
+   * - Insertion, shift: slow / typical / fast
+     - 2.657 / 1.747 / 1.234 ns
+     - 2.598 / 1.697 / 1.194 ns
+   * - ``pix_clk`` and ``spi_sclk`` insertion, slow corner
+     - 1.935 and 1.072 ns
+     - 1.814 and 1.072 ns
+   * - Static IR drop
+     - 0.54% (6.48 mV)
+     - 0.53% (6.31 mV)
+   * - Supply current density, worst
+     - 58.2% (a Metal1 rail)
+     - 50.7% (a Metal1 rail)
+   * - Highest strict antenna ratio (``make antenna-margin``)
+     - 198.9
+     - 168.8
+   * - Wire length
+     - 4,976.8 mm
+     - 4,929.9 mm
+
+The causes of the moved timing figures are given in the section on run 34 above. Every target of release 1.3
+is met: cell area 1.273 mm² (at most 1.29), 51 lockup latches (at most 150), highest strict ratio 168.8 (at most
+180) with the strict probe passing, and 79.64 mW (at most 82.6).
+
+The report lines of run 35::
+
+   PASS  rebuilt      13 of 13 items passed, 0 s
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  antenna      1 of 1 items passed, 70 s
+   PASS  electrical   28 of 28 items passed, 141 s
+   PASS  slack        60 of 60 items passed, 151 s
+   PASS  power        5 of 5 items passed, 1445 s
+   PASS  ir           2 of 2 items passed, 1544 s
+   PASS  lvs          25 of 25 items passed, 1738 s
+   PASS  drc          3 of 3 items passed, 1818 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS chenille: 31 passed; not applicable: frozen, levels, faults
+   PASS  func slow_1p08V_125C clk: insertion 2.598 ns at u_core.u_mbist.u_sequencer.state[3]_reg/CLK (limit 3.5), register skew 0.502 ns over 8697 registers (limit 0.7)
+   PASS  shift slow_1p08V_125C clk: insertion 2.598 ns at u_core.u_mbist.u_sequencer.state[3]_reg/CLK (limit 3.5), register skew 0.502 ns over 9331 registers (limit 0.7)
+   check_current_density: PASS
+   check_scan_balance: PASS: 8 chains of 1160 to 1160 flops (0.00%, limit 5%), 51 lockup latches
+   check_tm2_spacing: PASS (no wide TopMetal2 line within 5 um of a neighbour over more than 50 um)
+   handoff-check: PASS
+   own-checks: PASS
+   scan_flush: PASS, 8 chains as scan_sequence.txt gives them
+
+``make antenna-strict`` (no marker in 31 rules, 26 min) and ``make antenna-margin`` (highest 168.8, 557 gate
+shapes over 100, 26 min) ran on run 35's own GDS, and ``make scan-flush-sdf`` passed at the slow and fast corners
+on its build (6 min each). ``make drc-extra`` ran on run 34's GDS, equal to run 35's (``runs/release-1.3.rst``).
+
+Not measured: the shift-mode endpoint that ``hold35750`` serves, the endpoints behind the changes in the timed
+and excepted counts, and what downsizing or shared tie cells could take back; no cell was downsized.

@@ -159,3 +159,21 @@ chains (8 of 1,160 flops, 603 lockup latches)::
 The fast corner gave the same counts and passed (shift 210 s; 5.8 and 5.5 minutes for the two corners). The
 SDF has 2,561 more INTERCONNECT entries than the candidate's, close to the 2,584 diodes that the stage added;
 which entries are new was not compared.
+
+Release 1.3
+-----------
+
+The flush ran on run 35, the release run of release 1.3, with the parasitics of its sign-off run and the
+branch-ordered chains (8 of 1,160 flops, 51 lockup latches), and before that on run 34, whose GDS equals run
+35's, with the same result::
+
+    make scan-flush-sdf SCAN_FLUSH_SDF_CORNER=slow
+
+    scan_flush_sdf: slow corner (-Tmax), SDF 75344 cells, 238608 IOPATH (83334 COND), 188203 INTERCONNECT;
+      annotated 154741 IOPATH and 188107 INTERCONNECT; times sdf 18 s, rewrite 19 s, build 14 s, annotate 54 s,
+      shift 230 s
+    scan_flush_sdf: PASS, 8 chains as scan_sequence.txt gives them, slow corner
+
+The fast corner gave the same counts and passed (shift 246 s on run 34). The chains now run through 367
+delay cells and 51 latches, against 691 and 603 in release 1.2 (``make scan-wire``).
+
