@@ -310,7 +310,7 @@ deck's markers without the bond pad markers that sign-off set aside up to run 17
      - 0
      - 81,924 cells, 1.273 mm²
    * - 35, `release-1.3 <release-1.3.rst>`_: release 1.3, commit cdfb81d, clean checkout; GDS equal to run 34's;
-       strict antenna probe and margin target pass on it
+       extra DRC rules, strict antenna probe and margin target pass on it
      - GDS, sign-off (PASS, 31 passed)
      - +0.122
      - 0

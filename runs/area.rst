@@ -532,7 +532,11 @@ The causes of the figures that moved against run 30, read from the sign-off repo
   (``eco_trim.txt``, ``eco_shift.txt``); the ECO's sizing brought it from -0.039 ns on the routed extraction to
   +0.144 ns in run 33. In run 34 the o21ai's load grew by 1.9 fF with the new routing around the sized drivers
   (+0.022 ns of delay), to +0.122 ns. In run 30 the worst path was an SRAM read at +0.186 ns, which is +0.180
-  ns in runs 33 and 34. Which shift-mode endpoint needed ``hold35750`` was not traced.
+  ns in runs 33 and 34. The hold path through ``hold35750`` ends at ``u_core.u_accum.u_acc2.u_macro/A_DIN[1]``:
+  on run 35's sign-off extraction at the fast corner it has +0.431 ns of hold slack in both the shift and the
+  functional mode, 0.247 ns of it from the delay cell (read with OpenSTA under sign-off's effective SDC of each
+  mode, by a one-off script). Why the shift hold stage, on global-route estimates with its 0.15 ns margin, read
+  that SRAM input as short when the functional repairs before it did not was not read.
 * Hold, +0.070 ns in run 30, +0.033 ns in run 33, +0.044 ns in run 34, at the fast corner in every mode, at an
   SRAM input (``u_acc1`` in run 33, ``u_acc0`` in run 34). After routing, the worst hold slack on the ECO's
   extraction was +0.004 ns in runs 33 and 34, under the ECO's margin of 0.03 ns, so its hold repair added four
@@ -790,7 +794,8 @@ The report lines of run 35::
 
 ``make antenna-strict`` (no marker in 31 rules, 26 min) and ``make antenna-margin`` (highest 168.8, 557 gate
 shapes over 100, 26 min) ran on run 35's own GDS, and ``make scan-flush-sdf`` passed at the slow and fast corners
-on its build (6 min each). ``make drc-extra`` ran on run 34's GDS, equal to run 35's (``runs/release-1.3.rst``).
+on its build (6 min each). ``make drc-extra`` found no marker in 292 rules on run 34's GDS, equal to run 35's
+(``runs/drc_extra.rst``).
 
-Not measured: the shift-mode endpoint that ``hold35750`` serves, the endpoints behind the changes in the timed
-and excepted counts, and what downsizing or shared tie cells could take back; no cell was downsized.
+Not measured: why the shift hold stage put ``hold35750`` on the SRAM input that it serves, the endpoints behind
+the changes in the timed and excepted counts, and what downsizing or shared tie cells could take back; no cell was downsized.

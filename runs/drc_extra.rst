@@ -259,3 +259,18 @@ beside the trial's sign-off with ``--record`` and then beside run 30::
    check_drc_extra: PASS (no marker in 292 rules)
 
 It took 2 hours 22 minutes at a peak of 15.7 GiB, with the kit's runner reporting 8,527 s.
+
+Release 1.3
+-----------
+
+The extra rules ran on run 34's GDS, the trial build whose views and figures release 1.3 holds, which ``make
+gds-same`` shows equal to run 35's, the release run. They ran beside the trial's sign-off with ``--record``, the
+antenna probes and then run 35::
+
+   make drc-extra DRC_EXTRA_THREADS=4 DRC_EXTRA_GDS=<run 34>/chenille_chip.gds
+   <run 34>/chenille_chip.gds (chenille_chip), 3 tables: forbidden pin sg13g2_maximal
+   0  total over 292 rules in 1 databases, 0 set apart
+   check_drc_extra: PASS (no marker in 292 rules)
+
+It took 2 hours 25 minutes at a peak of 14.8 GiB (15,478,748 kB).
+

@@ -14,8 +14,8 @@ final netlist, four-state reset check and the hand-off views' checks), in 1 hour
 The views and recorded figures of cdfb81d come from run 34, the trial build of the same flow, which took run
 33's routed database through the changed ECO. Run 35's GDS equals run 34's apart from the dates that its writer
 stamps (``make gds-same``), and every figure of its sign-off report equals run 34's but the RTL simulation's
-time. On that layout the kit's extra DRC rules (``make drc-extra``) were running when this record was written,
-and their result is not part of it. On run 35's own GDS the strict antenna probe (``make antenna-strict``)
+time. On that layout the kit's extra DRC rules (``make drc-extra``) found no marker in 292 rules
+(``runs/drc_extra.rst``). On run 35's own GDS the strict antenna probe (``make antenna-strict``)
 passed and the margin target (``make antenna-margin``) passed with a highest ratio of 168.8 against 180, and on
 its build the scan flush with the signed-off delays (``make scan-flush-sdf``) passed at the slow and fast
 corners.
@@ -64,7 +64,9 @@ What stayed open
 ----------------
 
 * The worst setup path carries ``hold35750`` (0.639 ns at the slow corner), a delay cell that the shift-mode
-  hold repair put on a functional path, and which shift endpoint needed it was not traced.
+  hold repair put on a functional path for the hold of ``u_core.u_accum.u_acc2.u_macro/A_DIN[1]``, which has
+  +0.431 ns at the fast corner on sign-off's extraction, 0.247 ns of it from the cell. Why the stage read that
+  input as short was not read.
 * The stage after the ECO routes new diodes from the ECO's database, which keeps guides only on the nets that the
   ECO routed, so that its routing cannot work as written; it placed no diode in runs 33 to 35. Whether the
   routing stage's later diode rounds join their gates on the gate's own metal was not read.

@@ -28,7 +28,7 @@ Release 1.3 (commit cdfb81d, run 35) is the signed-off release. Run 35 is `make 
 in a clean checkout of cdfb81d beside the locked limits: **SIGNOFF PASS** at the level `chenille` with 31 checks
 passed, and every own check of the project passed. On its GDS the strict antenna probe (`make antenna-strict`)
 passed, and its highest ratio is 168.8 (`make antenna-margin`, limit 180). The kit's extra DRC rules (`make
-drc-extra`) were running on run 34's GDS, which equals run 35's apart from dates, when this was written. The
+drc-extra`) found no marker in 292 rules on run 34's GDS, which equals run 35's apart from dates. The
 figures below are run 35's, and its record is [runs/release-1.3.rst](runs/release-1.3.rst), with the area, power
 and timing against release 1.2 in [runs/area.rst](runs/area.rst). Releases 1.2 (commit f4e1150, run 30, [runs/release-1.2.rst](runs/release-1.2.rst)),
 1.1 (commit d0c4c72, run 21, [runs/release-1.1.rst](runs/release-1.1.rst)) and 1.0 (commit 46f93be, run 17,
@@ -65,7 +65,7 @@ modes and constraints of release 1.2:
 | supply current density | within the technology LEF's DC limits | every solver segment matched and within its limit, worst 50.7% (a Metal1 rail) |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no violation |
 | DRC, LVS, antennas, routing | clean | 0 markers (the kit's main rules and density), LVS clean, no antenna or router violation |
-| kit's extra DRC rules | clean | not yet read: `make drc-extra` was running on run 34's GDS (equal to run 35's) |
+| kit's extra DRC rules | clean | no marker in 292 rules (`make drc-extra`, run 34's GDS, equal to run 35's) |
 | electrical, crossings | Liberty limits; every crossing listed with its scheme | pass in every mode and corner |
 | scan shift | every chain flushes at 25 MHz | 8 of 8 chains on the final netlist as `handoff/scan_sequence.txt` gives them, without delays and with the signed-off delays at the slow and fast corners |
 | four-state reset | no control output unknown after reset | 5,128 samples, none unknown |
@@ -85,7 +85,9 @@ registered before its adder (a 0.985 ns miss at the first placement).
 Open:
 
 * The worst setup path carries a delay cell that the shift-mode hold repair put on a functional path
-  (`hold35750`, 0.639 ns at the slow corner), and which shift endpoint needed it was not traced.
+  (`hold35750`, 0.639 ns at the slow corner), for the hold of an SRAM data input (`u_acc2` `A_DIN[1]`, +0.431
+  ns at the fast corner on sign-off's extraction, 0.247 ns of it from the cell). Why that stage read the input
+  as short was not read.
 * The stage after the ECO (`flow/antenna.tcl`) would route new diodes from the ECO's database, which keeps
   guides only on the nets that the ECO routed, so that routing cannot work as written. It placed no diode in
   release 1.3's build. Whether the routing stage's later diode rounds reach their gates on the gate's own
