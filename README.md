@@ -33,7 +33,8 @@ figures below are run 35's, and its record is [runs/release-1.3.rst](runs/releas
 and timing against release 1.2 in [runs/area.rst](runs/area.rst). Releases 1.2 (commit f4e1150, run 30, [runs/release-1.2.rst](runs/release-1.2.rst)),
 1.1 (commit d0c4c72, run 21, [runs/release-1.1.rst](runs/release-1.1.rst)) and 1.0 (commit 46f93be, run 17,
 [runs/release.rst](runs/release.rst)) stay buildable from their own commits. The run table is
-[runs/README.rst](runs/README.rst).
+[runs/README.rst](runs/README.rst), and the worst paths by mode and corner are in
+[runs/worst-paths.rst](runs/worst-paths.rst).
 
 Release 1.3 takes back area that the flow added without a function, at the RTL, outline, macros, pads, clock,
 modes and constraints of release 1.2:
