@@ -46,7 +46,7 @@ def main():
 
     with open(PROOFS, "rb") as file:
         proofs = tomllib.load(file)
-    modules = sorted({proof["module"] for name, proof in proofs.items() if name != "case"})
+    modules = sorted({proof["module"] for name, proof in proofs.items() if name not in ("case", "unread")})
 
     os.makedirs(args.output, exist_ok=True)
     for name in os.listdir(args.output):

@@ -53,6 +53,7 @@ def load_proofs(path):
     with open(path, "rb") as file:
         table = tomllib.load(file)
     cases = table.pop("case", {})
+    unread = table.pop("unread", {}).get("files", [])
     proofs = {}
     for name, entry in table.items():
         unknown = set(entry) - set(DEFAULTS) - {"module"}
@@ -62,7 +63,7 @@ def load_proofs(path):
         # Yices can pass a false property on wide sums
         if not re.fullmatch(r"smtbmc( .*)? z3|abc pdr", proofs[name]["engine"]):
             raise ProofError(f"{path}: [{name}] engine must be smtbmc with z3 or abc pdr")
-    return proofs, cases
+    return proofs, cases, unread
 
 
 def module_names(path):
@@ -122,7 +123,7 @@ def run_yosys(script_path, log_path):
         raise ProofError(f"yosys failed, see {log_path}")
 
 
-def side_script(side, proof, top, files, libraries, parameters, out):
+def side_script(side, proof, top, files, libraries, parameters, out, unread_modules=()):
     """Yosys commands that build one side as module `side`, with its ports and registers recorded."""
     lines = []
     lines_after = []
@@ -173,9 +174,11 @@ def side_script(side, proof, top, files, libraries, parameters, out):
             lines += lines_after
             lines.append(f"expose -evert {top}/c:* {top}/t:$* %d")
     else:
-        # The kit's gate cell must come in through clock_gate, and so through the model
-        lines.append(read_command(top, files, libraries, parameters, blackboxes=[KIT_GATE]))
-        lines.append(f"select -assert-none t:{KIT_GATE}")
+        # The kit's gate cell must come in through clock_gate, and so through the model. A module that no
+        # proof may read is held as a black box, which must not be instantiated either.
+        lines.append(read_command(top, files, libraries, parameters, blackboxes=[KIT_GATE, *unread_modules]))
+        for name in [KIT_GATE, *unread_modules]:
+            lines.append(f"select -assert-none t:{name}")
         lines.append(f"hierarchy -top {top}")
         lines.append("flatten")
     lines.append("proc")
@@ -434,7 +437,7 @@ def failed_checks(checks, log_path):
     return sorted(set(found))
 
 
-def prove(proof, build, replacements=None, label=None):
+def prove(proof, build, replacements=None, label=None, unread=()):
     """Runs one proof; returns (passed, message)."""
     label = label or proof["name"]
     out = os.path.join(build, label)
@@ -454,9 +457,11 @@ def prove(proof, build, replacements=None, label=None):
         if reference not in gold_files:
             raise ProofError(f"missing file {reference}")
 
-        script = side_script("gold", proof, gold_top, gold_files, libraries, proof["parameters"], out)
+        unread_modules = sorted({name for path in unread for name in module_names(require(path))})
+        script = side_script("gold", proof, gold_top, gold_files, libraries, proof["parameters"], out,
+                             unread_modules)
         script += side_script("gate", proof, gate_top, files, libraries,
-                              {**proof["parameters"], **proof["gate_parameters"]}, out)
+                              {**proof["parameters"], **proof["gate_parameters"]}, out, unread_modules)
         script += ["design -copy-from gold -as gold gold", "design -copy-from gate -as gate gate",
                    f"write_rtlil {out}/design.il"]
         with open(f"{out}/prepare.ys", "w") as file:
@@ -490,9 +495,9 @@ def prove(proof, build, replacements=None, label=None):
         return False, f"formal {label}: FAIL ({error})"
 
 
-def check_files(proofs, replacements):
-    """Every design file that differs from release 1.1 must be the file of a proved module, because the
-    proofs read the other files as they are on both sides."""
+def check_files(proofs, replacements, unread):
+    """Every design file that differs from release 1.1 must be the file of a proved module, or one that no
+    proof reads, because the proofs read the other files as they are on both sides."""
     try:
         with open(require(RELEASE_HASHES)) as file:
             release = dict(reversed(line.split()) for line in file if not line.startswith("#"))
@@ -507,7 +512,7 @@ def check_files(proofs, replacements):
             if release.get(name) == digest:
                 continue
             changed.append(name)
-            if name not in proved:
+            if name not in proved and name not in unread:
                 problems.append(f"{name} {'differs from' if name in release else 'is not in'} release 1.1 "
                                 "and has no proof")
     except (ProofError, OSError, ValueError) as error:
@@ -531,7 +536,7 @@ def main():
     args = parser.parse_args()
 
     try:
-        proofs, cases = load_proofs(args.proofs)
+        proofs, cases, unread = load_proofs(args.proofs)
     except (ProofError, OSError, tomllib.TOMLDecodeError) as error:
         print(f"formal: FAIL ({error})")
         return 1
@@ -541,7 +546,7 @@ def main():
             if args.names not in ([], ["all"]) and name not in args.names:
                 continue
             if "replace" in case:
-                passed, message = check_files(proofs, case["replace"])
+                passed, message = check_files(proofs, case["replace"], unread)
                 found = "has no proof" in message
             else:
                 proof = proofs[case["proof"]]
@@ -562,7 +567,8 @@ def main():
                 if source is None:
                     passed, message = False, f"formal case_{name}: FAIL (its edit is not found once in {module_file})"
                 else:
-                    passed, message = prove(proof, args.build, {module_file: source}, label=f"case_{name}")
+                    passed, message = prove(proof, args.build, {module_file: source}, label=f"case_{name}",
+                                            unread=unread)
                 found = "differs at" in message
             print(message)
             if passed or not found:
@@ -599,11 +605,11 @@ def main():
 
     results = []
     if "all" in args.names:
-        passed, message = check_files(proofs, replacements)
+        passed, message = check_files(proofs, replacements, unread)
         print(message, flush=True)
         results.append(passed)
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
-        futures = [pool.submit(prove, proof, args.build, replacements) for proof in selected]
+        futures = [pool.submit(prove, proof, args.build, replacements, unread=unread) for proof in selected]
         for future in futures:
             passed, message = future.result()
             print(message, flush=True)
