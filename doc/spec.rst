@@ -753,6 +753,11 @@ comes from a scan flop and would otherwise reset the chains while they shift.
      - none
      - The SPI bit counter only, not the holding register or the request toggles
 
+The SRAM wrappers in the units under ``rst_unit_n`` keep their read data registers out of reset, because
+a BIST run goes on through a ``SOFT_RESET`` and reads every macro through those registers. While the BIST
+hold is high the wrappers keep every functional enable low, so nothing that a unit drives in its reset
+reaches a macro.
+
 ``result_out`` gets a one-cycle ``flush`` pulse from ``regs`` at the start of a soft reset instead of a
 reset. It drops every queued record that has not started, and a record whose first beat is already on the
 port finishes all eight beats, so a receiver counting beats stays aligned.

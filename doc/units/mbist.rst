@@ -141,6 +141,10 @@ bit. A mismatch sets the collar's fail flag. The flags form ``fail_map`` in the 
 ``u_ls2``, ``u_lbl_line``, ``u_eq_ball``, ``u_eq_void``, ``u_acc0`` to ``u_acc3``, ``u_void_tab`` (bit 0
 first).
 
+While the BIST port is enabled, the wrapper's read register loads in every cycle, and it has no reset. A
+``SOFT_RESET`` during a run clears the units that hold the wrappers but cannot change what the collars
+compare.
+
 The command registers of the 11 collars are identical, and Yosys merges them into one set when it
 synthesizes ``mbist``, which leaves 71 flops. Each port net then runs from one flop to all 11 macros, a
 one-cycle path that the placer buffers. The compare logic and the fail flags stay separate for each macro.

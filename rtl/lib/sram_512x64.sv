@@ -44,18 +44,18 @@ module sram_512x64
   );
 
   // Read register
+  // The data has no reset, and it loads in every cycle while the BIST port is enabled, because a BIST run
+  // goes on through a SOFT_RESET of the unit around the wrapper and reads through this register.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
     end else begin
-      read_pending <= bist.enable ? (bist.memory_enable & bist.read_enable & ~bist.write_enable) : read;
+      read_pending <= read;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_data <= '0;
-    end else if (read_pending) begin
+  always_ff @(posedge clk) begin
+    if (read_pending || bist.enable) begin
       read_data <= macro_out;
     end
   end
