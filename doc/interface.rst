@@ -330,7 +330,7 @@ a row below it with single pixels in columns 5, 9, ... 1,017, and a third row of
      - The missing columns of the line read as background. The row four lines up is still classified over
        the whole width, which takes ``FRAME_WIDTH`` - *L* + 4 core cycles without reading input, against
        4 for a full line, so the input FIFO can overflow after a much shortened line. The new line then
-       starts.
+       starts. A line start after a short last line ends the frame and counts as a late frame start.
      - Balls whose last row is *r* - 5 or later are invalid.
      - ``GEOMETRY_ERROR``
    * - Long line (a pixel after ``FRAME_WIDTH`` pixels without a line start)
@@ -350,7 +350,7 @@ a row below it with single pixels in columns 5, 9, ... 1,017, and a third row of
    * - Overflow (the input FIFO is full)
      - The word and all that follow are discarded until the next frame start that finds room. The damaged
        frame ends when that frame start is read, exactly as for an early frame start.
-     - As for an early frame start, with *r* the line in which the first word was lost. None when the
+     - As for an early frame start, with *r* the first line that did not arrive complete. None when the
        frame was already complete.
      - ``OVERFLOW``, and frame starts lost meanwhile add to ``DROPPED_FRAMES``
    * - Label shortage (all 512 labels of one kind held by the frame's open objects)
@@ -384,7 +384,7 @@ starts at 0 for the first frame start after ``rst_n`` or ``SOFT_RESET``, and wra
 with the frame-start word, so every record carries the number of the frame on the pins that it came from.
 When the core reads a kept frame start, the frame starts discarded since the previous kept one are added
 to ``DROPPED_FRAMES``. A discarded frame is therefore counted when the next kept frame start is read, and a
-run of more than 255 discarded frames in a row is counted modulo 256.
+run of more than 255 discarded frames in a row adds 255.
 
 For any sequence of frames, each frame start sent while the pixel side is out of reset is either counted
 in ``DROPPED_FRAMES`` or completes once, setting ``FRAME_DONE`` with its number in ``FRAME_NUMBER``. The
@@ -693,7 +693,8 @@ be even.
 reads the frame's first pixel from the input FIFO to the cycle in which the frame's last record enters the
 record queue (or the frame ends, if it has no ball), less the cycles in which the core waited on an empty
 FIFO before it had read the frame's last word. Waiting for a slow source is therefore not counted, while
-waiting for the result receiver is. The count saturates at 2\ :sup:`32` - 1. The core counts up to six
+waiting for the result receiver is. For a frame ended by an early frame start, the wait for that frame
+start is not counted. The count saturates at 2\ :sup:`32` - 1. The core counts up to six
 frames in flight at once, and a seventh, which only a receiver that holds ``res_ready`` low for long can
 cause, reads 0xFFFFFFFF. ``FRAME_CYCLES``,
 ``FRAME_NUMBER``, ``BALL_COUNT`` and ``STATUS.FRAME_DONE`` change together, in the cycle in which the frame

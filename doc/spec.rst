@@ -126,7 +126,8 @@ The examples below use solder 800, void 1,400 or 1,100, board 3,000, ``BG_LEVEL`
      - solder
 
 Rows 0 to 3 and *H* - 4 to *H* - 1, and columns 0 to 3 and *W* - 4 to *W* - 1, are border and always
-background, so every window of a classed pixel lies inside the frame. *W* and *H* are the frame's
+background, so every window of a classed pixel lies inside the frame. Border pixels below ``BG_LEVEL``
+still count in *N* and *S*. *W* and *H* are the frame's
 ``FRAME_WIDTH`` and ``FRAME_HEIGHT``, and the threshold takes them, with ``BG_LEVEL`` and ``OFFSET``, when
 it reads the frame-start word. A column that a short line did not deliver reads as background in the
 window sums and in the class. The line store keeps each line's length for that and writes no padding.
@@ -299,11 +300,13 @@ check, a release or a returned label of that cycle. A close decided at column *c
 label for a run that starts at column *c* + 1.
 
 At most 84 balls are open on the densest slice of the design conditions, so a shortage needs an image far
-outside them, with one-pixel runs and gaps over most of the width together with merges. Take a row of
-single pixels on the 32 odd columns from 5 to 67 and on every even column from 70 to 1,018, a row that
-joins the 16 pairs of odd pixels and continues the even ones, and a row that continues the joined pairs
-and starts 17 single pixels on columns 4, 8 and so on to 68. When the new pixels ask for labels, 507 are
-held, 16 of them merged away, so the pixels from column 24 on get none and 12 runs go without a label.
+outside them, with one-pixel runs and gaps over most of the width together with merges. Take a
+1,024-pixel row of single pixels on the 32 odd columns from 5 to 67 and on every even column from 70 to
+1,018. The next row continues the even ones and joins each pair of odd pixels (5 and 7, 9 and 11, and so
+on) with one pixel between them, on columns 6, 10 and so on to 66. The row after it has a pixel on every
+even column from 4 to 1,018, so the 17 pixels on columns 4, 8 and so on to 68 start new balls and the
+others continue. When the new pixels ask for labels, 507 are held, 16 of them merged away, so the pixels
+on columns 4 to 20 take the last five labels and the 12 runs from column 24 on go without a label.
 
 The reference model replays both pools run by run with the same rules. A label is held from the first
 column of the run that takes it until the close of its object (the column after the end of its rightmost
