@@ -100,6 +100,7 @@ module labeler_run #(
   logic [8:0] left_root;
   logic right_new;
   logic start;
+  logic left_taken;
   logic connected_next;
   logic [8:0] stored_label_next;
   logic stored_provisional_next;
@@ -125,6 +126,7 @@ module labeler_run #(
   assign unlabeled_start = (fresh & label_short) | (mask & suppress & ~mask_before);
   assign kept = present & ~unlabeled;
   assign start = kept & ~run_active;
+  assign left_taken = start & left_valid;
 
   // Left-neighbour decision
   always_comb begin
@@ -190,13 +192,15 @@ module labeler_run #(
 
   // Upper run end: checked for a close when nothing touched it. An upper run whose merge was dropped is
   // checked too, since the run that touched it did not take it along; when that column already has a run
-  // end or a merge, the check waits for a cycle of its own right after the column.
+  // end or a merge, the check waits for a cycle of its own right after the column. A run that starts on
+  // the dropped upper run, or in the column after its end, takes its label and clears dropped, because the
+  // check would read the root entry before that run writes it and close a label still in use.
   assign upper_end = upper_left & ~upper_center;
   assign touched = touch | kept;
-  assign forced = upper_end & dropped & touched;
+  assign forced = upper_end & dropped & touched & ~left_taken;
   assign deferred = forced & (run_valid | merge_wanted);
   assign held_check_valid = held_valid;
-  assign check_valid = held_valid | (upper_end & (~touched | (dropped & ~run_valid & ~merge_wanted)));
+  assign check_valid = held_valid | (upper_end & ~touched) | (forced & ~deferred);
   assign edge_valid = VOID & ~held_valid & upper_end & (contact | background);
   assign upper_root = held_valid ? ((held_fix_valid && held_label == held_fix_from) ? held_fix_into : held_label)
                                  : root_left;
@@ -235,7 +239,7 @@ module labeler_run #(
         dropped <= 1'b0;
       end else if (advance && merge_dropped) begin
         dropped <= 1'b1;
-      end else if (advance && upper_end) begin
+      end else if (advance && (upper_end || left_taken)) begin
         dropped <= 1'b0;
       end
       if (advance) begin

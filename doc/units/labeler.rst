@@ -212,9 +212,11 @@ When a merge finds every slot taken (more than 16 merges of one mask within two 
 conditions), the labeler drops it rather than wait for a row end that only further pixels can bring. It
 raises ``label_stall_pulse`` and flags every later close of the frame invalid. Both labels stay open and
 close on their own, and a later run that joins them merges them as usual, so no pixel is lost and no label
-leaks. The upper run whose merge was dropped is checked for a close at its end like an untouched one; when
+leaks. The upper run whose merge was dropped is checked for a close at its end like an untouched one. When
 that column already has a run end or a merge of the same mask, the check takes one cycle of its own after
-the column.
+the column. A run of the row that starts on that upper run, or in the column after its end, takes its label
+and keeps the object open, so the check is left out. It would read the root entry before that run writes it
+and close a label that is still in use.
 
 Closes
 ------
