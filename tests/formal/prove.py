@@ -53,6 +53,7 @@ def load_proofs(path):
     with open(path, "rb") as file:
         table = tomllib.load(file)
     cases = table.pop("case", {})
+    table.pop("mend", None)
     proofs = {}
     for name, entry in table.items():
         unknown = set(entry) - set(DEFAULTS) - {"module"}
