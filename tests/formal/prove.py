@@ -54,6 +54,7 @@ def load_proofs(path):
         table = tomllib.load(file)
     cases = table.pop("case", {})
     unread = table.pop("unread", {}).get("files", [])
+    table.pop("mend", None)
     proofs = {}
     for name, entry in table.items():
         unknown = set(entry) - set(DEFAULTS) - {"module"}
