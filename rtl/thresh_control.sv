@@ -1,8 +1,10 @@
 // Frame, line and column control of the threshold. It takes words from the input FIFO and
 // turns them into one position token a cycle for the window pipeline: input pixels, fill
-// positions that complete a row without input, and FRAME_END. Geometry errors, early and late
-// frame starts and the per-line lengths of the line store are handled here. The token is held
-// in the stage A registers, which also carry the line-store actions it triggers.
+// positions that complete a row without input, and FRAME_END. The border columns at the end of
+// an output row that no position of the row reaches ride on the next line's first positions,
+// which send no class of their own, or go out alone when no line start waits. Geometry errors,
+// early and late frame starts and the per-line lengths of the line store are handled here. The
+// token is held in the stage A registers, which also carry the line-store actions it triggers.
 module thresh_control (
   input  logic clk,
   input  logic rst_n,
@@ -79,6 +81,11 @@ module thresh_control (
   // flag and the labeler marks each close from there on
   logic rows_invalid;
   logic end_invalid;
+  // Border columns of the previous output row still to be sent (column W - 4 + tail_index), and
+  // that row's invalid flag
+  logic tail_pending;
+  logic [1:0] tail_index;
+  logic tail_invalid;
 
   logic [10:0] column_next;
   logic [10:0] row_next;
@@ -88,12 +95,14 @@ module thresh_control (
   logic rows_invalid_next;
   logic end_invalid_next;
   logic commit_length;
+  logic tail_start;
 
   logic candidate_valid;
   logic candidate_input;
   logic candidate_frame_end;
   logic candidate_frame_start;
   logic [10:0] candidate_x;
+  logic tail_alone;
   logic consume;
   logic emit;
   logic geometry_error;
@@ -104,7 +113,7 @@ module thresh_control (
   logic [10:0] candidate_row;
   logic [10:0] row_plus_one;
   logic [10:0] x_plus_two;
-  logic [10:0] width_plus_four;
+  logic [10:0] width_even;
   logic [8:0] present;
 
   // The row register still holds the old frame's row when a frame-start word arrives
@@ -112,7 +121,7 @@ module thresh_control (
   assign row_plus_one = row + 11'd1;
   assign last_row = (row_plus_one == frame_height);
   assign output_row = (candidate_row >= 11'd8);
-  assign width_plus_four = frame_width + 11'd4;
+  assign width_even = frame_width + 11'(frame_width[0]);
 
   // Next position and state
   always_comb begin
@@ -125,6 +134,7 @@ module thresh_control (
     rows_invalid_next = rows_invalid;
     end_invalid_next = end_invalid;
     commit_length = 1'b0;
+    tail_start = 1'b0;
     candidate_valid = 1'b0;
     candidate_input = 1'b0;
     candidate_frame_end = 1'b0;
@@ -199,7 +209,7 @@ module thresh_control (
             row_length_next = column;
             if (output_row) begin
               state_next = STATE_RUN_FILL;
-              fill_limit_next = width_plus_four;
+              fill_limit_next = width_even;
             end else if (column[0]) begin
               state_next = STATE_RUN_FILL;
               fill_limit_next = column + 11'd1;
@@ -217,17 +227,20 @@ module thresh_control (
               column_next = column + 11'd1;
               if (column_next == frame_width) begin
                 row_length_next = frame_width;
-                if (output_row) begin
+                if (frame_width[0]) begin
                   state_next = STATE_RUN_FILL;
-                  fill_limit_next = width_plus_four;
-                end else if (frame_width[0]) begin
-                  state_next = STATE_RUN_FILL;
-                  fill_limit_next = frame_width + 11'd1;
+                  fill_limit_next = width_even;
                 end else begin
-                  state_next = STATE_WAIT_LINE;
                   commit_length = 1'b1;
+                  tail_start = output_row;
                   row_next = row_plus_one;
-                  rows_invalid_next = frame_invalid;
+                  if (last_row) begin
+                    state_next = STATE_END_FRAME;
+                    end_invalid_next = frame_invalid;
+                  end else begin
+                    state_next = STATE_WAIT_LINE;
+                    rows_invalid_next = frame_invalid;
+                  end
                 end
               end
             end
@@ -241,12 +254,13 @@ module thresh_control (
           column_next = column + 11'd1;
           if (column_next == fill_limit) begin
             commit_length = 1'b1;
+            tail_start = output_row;
+            row_next = row_plus_one;
             if (last_row) begin
               state_next = STATE_END_FRAME;
               end_invalid_next = frame_invalid;
             end else begin
               state_next = STATE_WAIT_LINE;
-              row_next = row_plus_one;
               rows_invalid_next = frame_invalid;
             end
           end
@@ -256,7 +270,7 @@ module thresh_control (
       STATE_END_FRAME: begin
         candidate_valid = 1'b1;
         candidate_frame_end = 1'b1;
-        if (advance) begin
+        if (advance && !tail_pending) begin
           state_next = STATE_IDLE;
         end
       end
@@ -267,8 +281,15 @@ module thresh_control (
     endcase
   end
 
+  // Border columns on positions of their own, while no word waits for the next line and before
+  // FRAME_END. The candidate is then a FRAME_END or none, so the position touches nothing in the
+  // line store, and in WAIT_LINE its column is the width rounded up to even.
+  assign tail_alone = tail_pending &
+                      ((state == STATE_END_FRAME) | ((state == STATE_WAIT_LINE) & ~in_valid));
+
   assign in_ready = clock_enable & consume;
-  assign emit = candidate_valid & advance & (candidate_frame_end | candidate_frame_start | fetch_ready);
+  assign emit = (candidate_valid | tail_alone) & advance &
+                (candidate_frame_end | candidate_frame_start | fetch_ready);
   assign frame_restart = emit & candidate_frame_start;
 
   // An even position of an output row inside the width needs its pair from the line store
@@ -297,7 +318,7 @@ module thresh_control (
 
   always_ff @(posedge clk) begin
     if (advance && emit) begin
-      a_frame_end <= candidate_frame_end;
+      a_frame_end <= candidate_frame_end & ~tail_pending;
       a_pixel <= in_data;
       a_present <= present;
       a_centre_slot <= 3'(candidate_row + 11'd4);
@@ -310,13 +331,18 @@ module thresh_control (
       a_slot <= 3'(candidate_row);
       a_first_column <= (candidate_x == 11'd0);
       a_subtract <= (candidate_x >= 11'd9);
-      a_emit <= output_row & (candidate_x >= 11'd4);
+      a_emit <= tail_pending | (output_row & (candidate_x >= 11'd4));
       a_border <= (candidate_x < 11'd8) | (candidate_x >= frame_width);
-      a_row_end <= (candidate_x == (frame_width + 11'd3));
-      a_x <= 10'(candidate_x - 11'd4);
-      a_y <= 10'(candidate_row - 11'd4);
+      a_row_end <= tail_pending & (tail_index == 2'd3);
+      if (tail_pending) begin
+        a_x <= 10'(frame_width + {9'h1FF, tail_index});
+        a_y <= 10'(candidate_row - 11'd5);
+      end else begin
+        a_x <= 10'(candidate_x - 11'd4);
+        a_y <= 10'(candidate_row - 11'd4);
+      end
       a_frame_number <= candidate_frame_start ? in_frame_number : frame_number;
-      a_invalid <= candidate_frame_end ? end_invalid : rows_invalid;
+      a_invalid <= tail_pending ? tail_invalid : candidate_frame_end ? end_invalid : rows_invalid;
     end
   end
 
@@ -331,6 +357,9 @@ module thresh_control (
       frame_invalid <= 1'b0;
       rows_invalid <= 1'b0;
       end_invalid <= 1'b0;
+      tail_pending <= 1'b0;
+      tail_index <= 2'd0;
+      tail_invalid <= 1'b0;
       frame_number <= 8'd0;
       lengths <= '0;
     end else begin
@@ -342,6 +371,14 @@ module thresh_control (
       frame_invalid <= frame_invalid_next;
       rows_invalid <= rows_invalid_next;
       end_invalid <= end_invalid_next;
+      if (tail_start) begin
+        tail_pending <= 1'b1;
+        tail_index <= {1'b0, frame_width[0]};
+        tail_invalid <= rows_invalid;
+      end else if (emit && tail_pending) begin
+        tail_pending <= (tail_index != 2'd3);
+        tail_index <= tail_index + 2'd1;
+      end
       if (frame_restart) begin
         frame_number <= in_frame_number;
       end
@@ -366,7 +403,7 @@ module thresh_control (
       if (frame_restart) begin
         frame_gap <= in_frame_gap;
       end
-      input_wait <= needs_input & ~in_valid & advance;
+      input_wait <= needs_input & ~in_valid & ~tail_alone & advance;
     end
   end
 

@@ -16,6 +16,7 @@ FORMAL = "tests/formal"
 PROOFS = f"{FORMAL}/proofs.toml"
 REFERENCE = f"{FORMAL}/reference"
 RELEASE_HASHES = f"{REFERENCE}/release_1_1.sha256"
+MENDED_HASHES = f"{REFERENCE}/mended.sha256"
 CLOCK_GATE_MODEL = f"{FORMAL}/clock_gate_model.sv"
 CLOCK_GATE = "rtl/lib/clock_gate.sv"
 KIT_CELLS = "tb/models/kit_cells.sv"
@@ -490,12 +491,17 @@ def prove(proof, build, replacements=None, label=None):
         return False, f"formal {label}: FAIL ({error})"
 
 
+def read_hashes(path):
+    with open(require(path)) as file:
+        return dict(reversed(line.split()) for line in file if not line.startswith("#"))
+
+
 def check_files(proofs, replacements):
     """Every design file that differs from release 1.1 must be the file of a proved module, because the
-    proofs read the other files as they are on both sides."""
+    proofs read the other files as they are on both sides, or a functional mend pinned at its hash."""
     try:
-        with open(require(RELEASE_HASHES)) as file:
-            release = dict(reversed(line.split()) for line in file if not line.startswith("#"))
+        release = read_hashes(RELEASE_HASHES)
+        mended = read_hashes(MENDED_HASHES)
         with open(require(DESIGN)) as file:
             files = json.load(file)["files"]
         proved = {f"rtl/{proof['module']}.sv" for proof in proofs.values()}
@@ -507,7 +513,7 @@ def check_files(proofs, replacements):
             if release.get(name) == digest:
                 continue
             changed.append(name)
-            if name not in proved:
+            if name not in proved and mended.get(name) != digest:
                 problems.append(f"{name} {'differs from' if name in release else 'is not in'} release 1.1 "
                                 "and has no proof")
     except (ProofError, OSError, ValueError) as error:

@@ -124,6 +124,7 @@ module thresh_tb
   int latency_min;
   int latency_max;
   bit measure_latency;
+  bit measure_rows;
   bit corrupt_expectation;
   bit corrupt_marking;
   int marked_words;
@@ -375,7 +376,7 @@ module thresh_tb
       in_valid <= 1'b0;
     end else begin
       if (in_valid && in_ready) begin
-        if (measure_latency) begin
+        if (measure_latency || measure_rows) begin
           accept_cycle[input_queue[0].row][input_queue[0].column] = cycle;
         end
         void'(input_queue.pop_front());
@@ -903,6 +904,35 @@ module thresh_tb
     end_scenario("latency");
   endtask
 
+  // Back-to-back lines with the output always ready. Each row from row 8 on takes W positions, or
+  // W + 1 for an odd width, since the row's last border columns ride on the next line's first
+  // positions. Row 7's length is not checked, because row 8 waits for its first line-store read.
+  task automatic scenario_row_timing();
+    int widths [3] = '{16, 17, 1024};
+    begin_scenario("row timing: back-to-back lines of width 16, 17 and 1,024");
+    input_percent = 100;
+    output_percent = 100;
+    measure_rows = 1'b1;
+    foreach (widths[index]) begin
+      int width;
+      width = widths[index];
+      configure(width, 20, 2000, -100);
+      fill_frame(1, 20, width);
+      queue_frame(1'b0, 8'd0, 1'b0);
+      run_until_done(100000);
+      for (int row = 9; row < 20; row++) begin
+        int cycles;
+        cycles = accept_cycle[row][0] - accept_cycle[row - 1][0];
+        if (cycles != width + (width % 2)) begin
+          error($sformatf("width %0d: row %0d took %0d cycles, expected %0d", width, row - 1, cycles,
+                          width + (width % 2)));
+        end
+      end
+    end
+    measure_rows = 1'b0;
+    end_scenario("row timing");
+  endtask
+
   // Reset in mid-frame: nothing of the old frame may come out afterwards
   task automatic scenario_reset();
     begin_scenario("reset in mid-frame, then a clean frame");
@@ -963,6 +993,7 @@ module thresh_tb
     cycle = 0;
     next_number = 0;
     measure_latency = 1'b0;
+    measure_rows = 1'b0;
     corrupt_expectation = $test$plusargs("corrupt");
     corrupt_marking = $test$plusargs("shift_marking");
     begin
@@ -979,6 +1010,7 @@ module thresh_tb
     scenario_worked_example();
     scenario_small_ball();
     scenario_latency();
+    scenario_row_timing();
     scenario_random("random slices, no stalls", 6, 0);
     scenario_random("random slices, 30% stalls", 6, 30);
     for (int variant = 0; variant < 18; variant++) begin
