@@ -135,8 +135,8 @@ selected with ``+test=``, and sign-off items are checks of ``make signoff``.
      - serious
      - An early frame start never pads. It restarts the threshold at row 0, column 0 at once, and the
        labeler ends the old frame before the new frame's first classified row. Missing columns of a short
-       line read as background through the stored line length, and the short line costs W - L + 4
-       cycles without input once, to classify the row four lines up over the whole width.
+       line read as background through the stored line length, and the short line costs W - L cycles
+       without input more than a full line, once, to classify the row four lines up over the whole width.
      - ``+test=geometry``: an early frame start in mid-line followed by back-to-back frames, which are
        measured exactly. ``+test=errors``: an overflow in mid-line, and the next frame measured exactly.
    * - 15

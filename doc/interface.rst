@@ -328,8 +328,8 @@ a row below it with single pixels in columns 5, 9, ... 1,017, and a third row of
      - Status
    * - Short line (a line start after *L* < ``FRAME_WIDTH`` pixels)
      - The missing columns of the line read as background. The row four lines up is still classified over
-       the whole width, which takes ``FRAME_WIDTH`` - *L* + 4 core cycles without reading input, against
-       4 for a full line, so the input FIFO can overflow after a much shortened line. The new line then
+       the whole width, which takes ``FRAME_WIDTH`` - *L* core cycles more without reading input than a
+       full line, so the input FIFO can overflow after a much shortened line. The new line then
        starts.
      - Balls whose last row is *r* - 5 or later are invalid.
      - ``GEOMETRY_ERROR``
@@ -371,8 +371,11 @@ frame-start word. An ordinary word that finds 15 entries in use overflows, while
 written as long as any entry is free. A frame start that finds no free entry while ``ENABLE`` is 1 is lost
 too: it overflows, and it counts as a discarded frame. An overflow sets ``STATUS.OVERFLOW`` within 4 core
 cycles of the lost word, not when the core reaches it. The core reads the FIFO at one word per core cycle when it is not
-stalled, except for 4 cycles at the end of every line from line 8 on, and ``FRAME_WIDTH`` - *L* + 4 cycles
-after a short line of *L* pixels. The FIFO therefore overflows only after a much shortened line, when the
+stalled, except for one cycle at the end of every line from line 8 on (of every line for an odd
+``FRAME_WIDTH``), a few cycles at line 8 and at each frame's end, and ``FRAME_WIDTH`` - *L* more cycles after
+a short line of *L* pixels. A line of ``FRAME_WIDTH`` pixels, which a 100 MHz source sends in
+1.2 ``FRAME_WIDTH`` core cycles, thus takes the core ``FRAME_WIDTH`` + 1 when nothing stalls, for every
+width from 16 to 1,024. The FIFO therefore overflows only after a much shortened line, when the
 labeler waits for a free label (``LABEL_STALL``), or when the measurement pipeline is otherwise held up,
 for instance by a receiver that keeps ``res_ready`` low. An image outside the design conditions of the
 specification can also hold it up. With a new ball every 4 pixels of a row, for example, the labeler takes

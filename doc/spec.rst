@@ -317,19 +317,29 @@ the count, and which records are invalid.
 Frames
 ~~~~~~
 
-Each row of 8 or more ends with 4 positions that take no input and complete the windows of the row's last
-four columns, so a full row takes *W* + 4 cycles. A short line of *L* pixels still has the row four lines
-up classified over the whole width, and takes *W* - *L* + 4 cycles without input. A short line can
-therefore cost up to *W* cycles, and the FIFO may overflow meanwhile, in which case the overflow rules
-apply to the rest of the frame. Nothing is written into the line store for the missing pixels, and the
-stored line length hides whatever the fill positions wrote there.
+The threshold classes pixel (*x*, *y*) when it takes pixel (*x* + 4, *y* + 4). The last four columns of a
+row have no such pixel, but they are border columns and always background. Their words ride on the first
+four pixels of the next line, which complete no window of their own, and go out on positions without
+input only while that line's start is not yet in the FIFO, and after the frame's last line. With the next
+line waiting, a row takes the threshold *W* cycles, or *W* + 1 for an odd width, whose last column pair
+needs one position without input. The labeler spends one more cycle at each row end, which for an odd
+width falls on that position, so a row takes the core *W* + 1 cycles against the 1.2 *W* in which a
+100 MHz source sends it. At the narrowest width of 16 that leaves 2.2 cycles a row for the labeler's
+further commands. From a continuous source the carrying pixel arrives 4 pixel periods after
+(*x*, *y* + 4) for these columns too, so the look-ahead in the latency table below holds for every column.
+
+A short line of *L* pixels still has the row four lines up classified over the whole width, and takes
+*W* - *L* cycles more without input than a full line. A short line can therefore cost up to *W* cycles,
+and the FIFO may overflow meanwhile, in which case the overflow rules apply to the rest of the frame.
+Nothing is written into the line store for the missing pixels, and the stored line length hides whatever
+the fill positions wrote there.
 
 At a frame's normal end the threshold sends ``FRAME_END`` as soon as row *H* - 5 has been classified,
 which happens when row *H* - 1 is complete. An early frame start never pads. At an early frame start or
-after an overflow the threshold stops the old frame at once, sends ``FRAME_END`` with the invalid flag,
-and starts the new frame at row 0, column 0. The labeler closes every open ball and void of the old frame
-before the new frame's first classified row (row 4) arrives, which normally leaves it four rows of time.
-If it needs more, the threshold waits.
+after an overflow the threshold stops the old frame at once, sends the border columns still due and
+``FRAME_END`` with the invalid flag, and starts the new frame at row 0, column 0. The labeler closes every
+open ball and void of the old frame before the new frame's first classified row (row 4) arrives, which
+normally leaves it four rows of time. If it needs more, the threshold waits.
 
 A frame with an error has an error row *r*, as given in the interface specification. For a short or a
 long line at input line *k* it is *k* + 1, and for an early frame start or an overflow it is the first
@@ -838,14 +848,14 @@ Frame budget
      - Core cycles
    * - Reading 1,048,576 pixels at one a cycle (border rows are read and stored too)
      - 1,048,576
-   * - Four positions without input at the end of each of rows 8 to 1,023, which complete the windows
-       of the last four columns
+   * - Positions without input for the last four columns of each of rows 8 to 1,023, at most, since
+       none are needed where the next line start is already waiting
      - 4,064
    * - Waiting for the 100 MHz source
      - 0 (not counted)
-   * - Fitting the last ball row: 84 balls x 114 cycles, less the 8 rows (8 x 1,028 = 8,224 cycles)
-       between its closing row and the frame end
-     - 1,352
+   * - Fitting the last ball row: 84 balls x 114 cycles, less the 8 rows (at least 8 x 1,024 = 8,192
+       cycles) between its closing row and the frame end
+     - 1,384
    * - Last record into the record queue, frame-done pulse
      - about 10
    * - Total
@@ -854,9 +864,9 @@ Frame budget
 The fitter figure of 114 cycles a ball is the designed figure of the RTL. The margin of about 46,000
 cycles (4.2%) is for accumulator slot conflicts, short waits in the run queue, and the labeler's extra
 cycles (one at each row end and one for each further command of a column), which mostly fall within the
-4 cycles a row in which the threshold sends nothing. The fitter needs 7,056 x 114 = 804,384 cycles for the
+cycles in which the core waits for the source. The fitter needs 7,056 x 114 = 804,384 cycles for the
 slice, which overlaps the frame, and a ball row of 84 closes in one row and takes 9,576 cycles, less than
-the 12,336 cycles of its 12-row pitch. At most 84 balls are open and at most about 84 closed balls wait
+the 12,288 or more of its 12-row pitch. At most 84 balls are open and at most about 84 closed balls wait
 for the fitter, well below 512 labels. The record port takes a record in 32 core cycles, more than three
 times faster than the fitter produces them. Frames may arrive back to back, and the closing work of one
 frame overlaps the first rows of the next.

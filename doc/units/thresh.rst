@@ -70,11 +70,20 @@ Pipeline
 
 The control turns input words into *positions*, one per cycle, each with its row *r* and column
 *x*. A position is an input pixel, a *fill* position that does not take a word, or a FRAME_END.
-The classes for centre (*x* - 4, *r* - 4) are formed when position (*x*, *r*) passes, so a
-row *r* of 8 or more is run over positions 0 to W+3. The last four positions are fill positions
-that complete the row's border columns. Rows 0 to 7 produce no output. They run only over their
-input pixels, plus one fill position when the line has an odd length, so that the last pair of
-columns is written.
+The classes for centre (*x* - 4, *r* - 4) are formed when position (*x*, *r*) passes. Every row
+runs over its input pixels, plus one fill position (*x* = W) when the line has an odd length, so
+that the last pair of columns is written. Rows 0 to 7 produce no output.
+
+In a row *r* of 8 or more, positions 4 to W-1 send columns 0 to W-5 of row *r* - 4, and the fill
+position of an odd width sends column W-4. The remaining border columns, up to W-1 with
+``row_end``, ride on positions 0 to 3 of row *r* + 1, which send no class of their own. While the
+next line start is not yet waiting in the FIFO, and always after the frame's last row, they go out
+on *tail* positions of their own instead, which take no word and read and write nothing in the
+line store. With input waiting, a row therefore takes W cycles, or W+1 for an odd width. A gap in
+the input within the first four pixels of the next line holds them back, as a gap in the
+look-ahead holds back any class. A border column is background whatever the window holds, and the
+word carries the coordinates and the invalid flag of row *r* - 4. At W = 16, for example, column
+12 of row *r* - 4 rides on position (0, *r* + 1).
 
 All stages move together while the output queue has room (``advance``).
 
@@ -187,11 +196,13 @@ The control has five states: idle (no frame), wait for a line start, input, fill
    * - frame start while idle
      - frame opened at row 0, column 0; ``frame_start_pulse`` and ``frame_gap_valid``
    * - row complete (W pixels) or fill done
-     - row length stored; next row waits for a line start; after row H-1, FRAME_END with the
-       frame's invalid flag
+     - row length stored; next row waits for a line start while the row's border columns go out
+       (see Pipeline); after row H-1, its border columns and then FRAME_END with the frame's invalid
+       flag
    * - line start before W pixels (short line)
-     - geometry error, frame invalid; the row is filled without input up to W+3 (rows of 8 or
-       more), so the output row four lines up is sent whole; the missing pixels are background
+     - geometry error, frame invalid; the row is filled without input up to W-1, or W for an odd
+       width (rows of 8 or more), so the output row four lines up is sent whole; the missing pixels
+       are background
    * - pixel where a line start is due (long line)
      - word discarded, geometry error, frame invalid
    * - frame start before the frame is complete (early)
@@ -201,13 +212,14 @@ The control has five states: idle (no frame), wait for a line start, input, fill
    * - any word other than a frame start while idle (late lines)
      - word discarded, geometry error; the previous frame is already closed and keeps its flag
 
-After an early frame start, output rows whose window was complete have been sent whole. The row
+After an early frame start, output rows whose window was complete have been sent whole, because
+tail positions send the border columns still due before FRAME_END. The row
 in progress is sent up to column *x* - 5 when *x* pixels of its bottom line had arrived, without
 ``row_end``. Rows after it are not sent. ``in_damaged`` always comes with the start of the frame
 after the damaged one, which is by then an early start, so the damaged frame's FRAME_END carries
 ``invalid``.
 
-A short line in a row of 8 or more costs W - L + 4 cycles of fill without input, against 4 for a
+A short line of L pixels in a row of 8 or more costs W - L more cycles of fill without input than a
 full row. These cycles are needed because the four lines above still have to be classed at
 those columns. The FIFO may overflow during them, and then the normal overflow rules apply to
 the rest of the frame, which is already invalid. A frame start never causes fill.
@@ -237,6 +249,12 @@ centre compare at stage A add about 60 flops, and a generic Yosys synthesis (not
 library) goes from 4,863 to 4,939 cells. The stage A to B path now also holds the 8-to-1 centre
 multiplexer, a 12-bit compare and a 14-bit add, which has not been timed yet.
 
+Sending the border columns on the next line's positions adds 8 flops to the control: the tail count,
+its pending and invalid flags, and four stage A bits of ``a_x``, ``a_y`` and ``a_centre_slot`` that
+synthesis no longer shares with other fields. Mapped alone on the slow library (Yosys and ABC),
+``thresh_control`` grows from 1,368 cells and 23,249 um² to 1,390 cells and 23,701 um². The new selects
+come from registers, and the logic from the FIFO word to the line-store fetch check is unchanged.
+
 Verification
 ------------
 
@@ -245,14 +263,14 @@ runs it, and runs it again with a corrupted expectation (``+corrupt``), which mu
 first run also writes every frame it sent and every word it received. ``tests/unit/thresh_check.py``
 then replays each frame through the reference model (``model/chenille_model.py``, ``run_stream``)
 and checks that every class sent matches the model, that every pixel the model classes as solder
-or void was sent, and that FRAME_END carries the model's invalid flag. All 69 frames agree, and
+or void was sent, and that FRAME_END carries the model's invalid flag. All 72 frames agree, and
 the same check fails on a copy with one class changed. The
 bench drives words as the FIFO would, with random gaps and random ``out_ready`` stalls. It
 compares every output word with a direct reference in the bench, which sums each 9x9 window
 from the frame image and the rules above, including presence for short and cut lines. It also
 checks the frame-start and gap pulses, that geometry pulses occur exactly when an event was sent,
 ``input_wait`` against the input, and that ``frame_open`` is low at the end. The run prints
-``32 passed, 0 failed``. The scenarios are:
+``33 passed, 0 failed``. The scenarios are:
 
 - the clock gate stays stopped while idle and starts on a word;
 - the worked example (solder 800, void 1,400, board 3,000, BG_LEVEL 2,000, OFFSET -100), where
@@ -260,6 +278,9 @@ checks the frame-start and gap pulses, that geometry pulses occur exactly when a
 - an 8x8 solder ball of 800 with a 2x2 void of 1,100 at its centre, which must be void (for the
   void pixel at (11, 11), *N* = 64, *S* = 52,400 and 64 x 1,000 > *S*);
 - the latency, 6 cycles without stalls;
+- the row timing at widths 16, 17 and 1,024 with back-to-back input and no stalls, where every row
+  from row 8 on takes exactly W cycles, or W+1 for an odd width, between its line start and the
+  next (the RTL that filled four positions after each such row takes W+4 and fails);
 - random slices of 16 to 48 by 16 to 40 pixels (a third of them with an odd width), with random
   BG_LEVEL and OFFSET, both of random pixels and of balls on a 12-pixel pitch, with and without
   30% stalls;
