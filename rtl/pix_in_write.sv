@@ -94,14 +94,15 @@ module pix_in_write (
   assign keep_start = start_word & enable_synced & room_for_start;
   assign drop_start = start_word & ~keep_start;
   assign keep_pixel = pixel_word & accepting & enable_synced & room_for_pixel;
-  assign lose_pixel = pixel_word & accepting & ~keep_pixel;
+  assign lose_pixel = pixel_word & accepting & enable_synced & ~room_for_pixel;
   assign write_word = keep_start | keep_pixel;
 
-  assign overflow_event = (start_word & enable_synced & ~room_for_start) |
-                          (pixel_word & accepting & enable_synced & ~room_for_pixel);
+  assign overflow_event = (start_word & enable_synced & ~room_for_start) | lose_pixel;
   assign high_bits_event = capture_valid & enable_synced & (capture_data[15:12] != 4'd0);
 
   // Frame state
+  // A pixel discarded with the enable low is not lost to an overflow, so it leaves damaged alone. An
+  // edge with the enable low ends the accepted frame even when no word arrives.
   always_ff @(posedge pix_clk or negedge pix_rst_n) begin
     if (!pix_rst_n) begin
       accepting <= 1'b0;
@@ -111,7 +112,7 @@ module pix_in_write (
     end else begin
       if (keep_start) begin
         accepting <= 1'b1;
-      end else if (drop_start || lose_pixel) begin
+      end else if (drop_start || lose_pixel || !enable_synced) begin
         accepting <= 1'b0;
       end
 

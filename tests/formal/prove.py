@@ -490,32 +490,68 @@ def prove(proof, build, replacements=None, label=None):
         return False, f"formal {label}: FAIL ({error})"
 
 
+def elaborated_files(proofs, files):
+    """Design files that some proof elaborates on both sides: below a proof that is not cut, the files of
+    every module it instantiates, in its new version and in its release 1.1 copy. A cut proof reads the
+    files of its submodules only for their ports."""
+    owner = {}
+    bodies = {}
+    sources = list(files) + [os.path.join(REFERENCE, name) for name in sorted(os.listdir(REFERENCE))
+                             if name.endswith("_ref.sv")]
+    for path in sources:
+        with open(require(path)) as file:
+            text = file.read()
+        for match in re.finditer(r"^\s*module\s+(\w+)(.*?)^\s*endmodule", text, flags=re.MULTILINE | re.DOTALL):
+            name = match.group(1).removesuffix("_ref")
+            if path in files:
+                owner[name] = path
+            bodies.setdefault(name, []).append(match.group(2))
+    found = set()
+    pending = [proof["module"] for proof in proofs.values() if not proof["cut"]]
+    while pending:
+        module = pending.pop()
+        if module in found:
+            continue
+        found.add(module)
+        for body in bodies.get(module, []):
+            for other in owner:
+                if re.search(rf"^\s*{other}(_ref)?\s+(#|\w+\s*\()", body, flags=re.MULTILINE):
+                    pending.append(other)
+    return {owner[module] for module in found if module in owner}
+
+
 def check_files(proofs, replacements):
-    """Every design file that differs from release 1.1 must be the file of a proved module, because the
-    proofs read the other files as they are on both sides."""
+    """Every design file that differs from release 1.1 and that a proof elaborates must be the file of a
+    proved module, because the proofs read the other files as they are on both sides."""
     try:
         with open(require(RELEASE_HASHES)) as file:
             release = dict(reversed(line.split()) for line in file if not line.startswith("#"))
         with open(require(DESIGN)) as file:
             files = json.load(file)["files"]
         proved = {f"rtl/{proof['module']}.sv" for proof in proofs.values()}
+        elaborated = elaborated_files(proofs, files)
         changed = []
+        outside = []
         problems = [f"{name} is gone" for name in sorted(set(release) - set(files))]
         for name in files:
             with open(require(replacements.get(name, name)), "rb") as file:
                 digest = hashlib.sha256(file.read()).hexdigest()
             if release.get(name) == digest:
                 continue
-            changed.append(name)
-            if name not in proved:
-                problems.append(f"{name} {'differs from' if name in release else 'is not in'} release 1.1 "
-                                "and has no proof")
+            if name in proved:
+                changed.append(name)
+            elif name in elaborated:
+                problems.append(f"{name} {'differs from' if name in release else 'is not in'} release 1.1, "
+                                "has no proof and is read by a proof")
+            else:
+                outside.append(name)
     except (ProofError, OSError, ValueError) as error:
         return False, f"formal files: FAIL ({error})"
     if problems:
         return False, f"formal files: FAIL ({'; '.join(problems)})"
-    return True, (f"formal files: PASS ({len(files) - len(changed)} files as in release 1.1, "
-                  f"{len(changed)} changed)")
+    return True, (f"formal files: PASS ({len(files) - len(changed) - len(outside)} files as in release 1.1, "
+                  f"{len(changed)} proved modules changed, {len(outside)} files changed that no proof "
+                  f"elaborates{': ' + ', '.join(outside) if outside else ''})")
 
 
 def main():

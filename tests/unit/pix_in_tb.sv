@@ -1,5 +1,5 @@
-// Unit testbench for pix_in: ordering, frame numbering, overflow, enable and soft reset across
-// unrelated pixel and core clock periods
+// Unit testbench for pix_in: ordering, frame numbering, overflow, enable in mid-frame and soft
+// reset across unrelated pixel and core clock periods
 `timescale 1ns / 1ps
 
 module pix_in_tb;
@@ -83,6 +83,7 @@ module pix_in_tb;
   int current_index;
   int received_count [MAX_FRAMES];
   bit received_frame [MAX_FRAMES];
+  bit cut_by_enable [MAX_FRAMES];
   bit previous_lost;
   int overflow_pulses;
   int high_bits_pulses;
@@ -110,6 +111,7 @@ module pix_in_tb;
       sent_count[index] = 0;
       received_count[index] = 0;
       received_frame[index] = 1'b0;
+      cut_by_enable[index] = 1'b0;
     end
   endtask
 
@@ -164,8 +166,9 @@ module pix_in_tb;
       if (out_frame_gap != 8'(expected_gap)) begin
         error($sformatf("frame %0d: gap %0d, expected %0d", index, out_frame_gap, expected_gap));
       end
+      // Words discarded with the enable low are not lost to an overflow
       if (current_index >= 0) begin
-        previous_lost = (received_count[current_index] < sent_count[current_index]);
+        previous_lost = (received_count[current_index] < sent_count[current_index]) && !cut_by_enable[current_index];
       end
       if (out_damaged != previous_lost) begin
         error($sformatf("frame %0d: damaged %0d, expected %0d", index, out_damaged, previous_lost));
@@ -399,6 +402,68 @@ module pix_in_tb;
     end_phase(name);
   endtask
 
+  // ENABLE cleared in mid-frame while words arrive: the rest of the frame is discarded, the words
+  // that follow once ENABLE is back too, and the next frame start carries damaged clear. Then
+  // ENABLE low and high again with no word between, first after a complete frame and then in
+  // the middle of one, and the lines that follow without a frame start must be discarded.
+  task automatic phase_enable_cut(input string name);
+    int cut_frame;
+    begin_phase(name);
+    reset_all(16);
+    ready_mode = 0;
+    send_frame(2, 10, 10, 1'b0);
+    cut_frame = sent_frames;
+    fork
+      send_frame(6, 10, 10, 1'b0);
+      begin
+        repeat (15) @(posedge pix_clk);
+        enable = 1'b0;
+        cut_by_enable[cut_frame] = 1'b1;
+        repeat (12) @(posedge pix_clk);
+        source_in_frame = 1'b0;
+        enable = 1'b1;
+      end
+    join
+    idle(10);
+    send_frame(2, 10, 10, 1'b0);
+    idle(10);
+    enable = 1'b0;
+    idle(12);
+    enable = 1'b1;
+    idle(12);
+    source_in_frame = 1'b0;
+    for (int column = 0; column < 8; column++) begin
+      drive(1'b1, {4'h0, 12'($urandom())}, column == 0, 1'b0);
+    end
+    idle(4);
+    cut_frame = sent_frames;
+    send_frame(2, 10, 0, 1'b0);
+    enable = 1'b0;
+    idle(12);
+    enable = 1'b1;
+    idle(12);
+    cut_by_enable[cut_frame] = 1'b1;
+    source_in_frame = 1'b0;
+    for (int word = 0; word < 20; word++) begin
+      drive(1'b1, {4'h0, 12'($urandom())}, (word % 10) == 0, 1'b0);
+    end
+    idle(4);
+    send_frame(2, 10, 10, 1'b0);
+    idle(4);
+    wait_drained();
+    for (int index = 0; index < sent_frames; index++) begin
+      if (!received_frame[index]) begin
+        error($sformatf("frame %0d was not delivered", index));
+      end else if (!cut_by_enable[index] && (received_count[index] != sent_count[index])) begin
+        error($sformatf("frame %0d: %0d of %0d words delivered", index, received_count[index], sent_count[index]));
+      end
+    end
+    if (overflow_pulses != 0) begin
+      error("overflow pulse without an overflow");
+    end
+    end_phase(name);
+  endtask
+
   // Reset asserted at a sweep of instants across one word's crossing, in mid-traffic; the old
   // frame then continues and must be dropped until the next frame start
   task automatic phase_reset_sweep(input string name, input int steps);
@@ -415,6 +480,8 @@ module pix_in_tb;
           repeat (10) @(posedge pix_clk);
           #(0.61 * step);
           reset_request_n = 1'b0;
+          // A word taken at the edge of the assertion is still checked against the old frame
+          #(0.01);
           clear_records();
           repeat (16) @(posedge clk);
           reset_request_n = 1'b1;
@@ -493,6 +560,7 @@ module pix_in_tb;
       phase_stream("stream, random sink stalls", 85, 30);
       phase_overflow("overflow, frame start kept");
       phase_enable("enable low drops frames, high bits");
+      phase_enable_cut("enable cleared in mid-frame and with no word");
     end
     set_clocks(10.0, 8.333);
     phase_numbering("frame numbering across 300 frames with dropped ones");
