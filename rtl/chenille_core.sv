@@ -75,6 +75,7 @@ module chenille_core
     .pix_frame_start(pix_frame_start),
     .clk(clk),
     .rst_n(rst_unit_n),
+    .rst_core_n(rst_core_n),
     .enable(enable & ~bist_busy),
     .out_valid(fifo_valid),
     .out_ready(fifo_ready),

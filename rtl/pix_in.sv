@@ -1,5 +1,5 @@
-// Pixel input: capture at pix_clk, a 16-word asynchronous FIFO with Gray pointers into clk,
-// and the overflow and high-bits events carried across as pulses. The write side also numbers
+// Pixel input: words taken at pix_clk into a 16-word asynchronous FIFO with Gray pointers into
+// clk, and the overflow and high-bits events carried across as pulses. The write side also numbers
 // frames and discards words outside an accepted frame.
 module pix_in (
   input  logic pix_clk,
@@ -10,6 +10,7 @@ module pix_in (
   input  logic pix_frame_start,
   input  logic clk,
   input  logic rst_n,
+  input  logic rst_core_n,
   input  logic enable,
   output logic out_valid,
   input  logic out_ready,
@@ -33,8 +34,9 @@ module pix_in (
 
   // The enable arrives as a gate of two clk registers (enable and BIST busy). It is registered before it
   // crosses, so the synchronizer's first stage never samples the gate's glitch when both change together.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Only the chip reset clears it, so that it keeps ENABLE through a soft reset.
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
       enable_registered <= 1'b0;
     end else begin
       enable_registered <= enable;

@@ -1,8 +1,9 @@
-// Pixel-clock side of the input FIFO. Pixels are captured at the pins, then a word is written
-// when a frame is being accepted and there is room; one slot is kept for a frame-start word.
-// Frame starts are numbered here, dropped ones included, and the number, the count of frames
-// dropped since the last kept start and the damaged flag of the previous frame travel with
-// the start word.
+// Pixel-clock side of the input FIFO. Each word is decided and written at the pix_clk edge that
+// captures it at the pins, so the last word of a frame reaches the FIFO without a further edge.
+// A word is kept when a frame is being accepted and there is room; one slot is kept for a
+// frame-start word. Frame starts are numbered here, dropped ones included, and the number, the
+// count of frames dropped since the last kept start and the damaged flag of the previous frame
+// travel with the start word.
 module pix_in_write (
   input  logic pix_clk,
   input  logic pix_rst_n,
@@ -20,11 +21,9 @@ module pix_in_write (
 
   localparam int DEPTH = 16;
 
-  logic capture_valid;
-  logic [15:0] capture_data;
-  logic capture_line_start;
-  logic capture_frame_start;
   logic enable_synced;
+  logic started;
+  logic enabled;
   logic [4:0] read_pointer_gray_synced;
   logic [4:0] read_pointer_synced;
   logic [4:0] write_pointer;
@@ -45,25 +44,12 @@ module pix_in_write (
   logic [7:0] gap_count;
   logic [30:0] word;
 
-  // Capture at the pins
-  always_ff @(posedge pix_clk or negedge pix_rst_n) begin
-    if (!pix_rst_n) begin
-      capture_valid <= 1'b0;
-    end else begin
-      capture_valid <= pix_valid;
-    end
-  end
-
-  always_ff @(posedge pix_clk) begin
-    capture_data <= pix_data;
-    capture_line_start <= pix_line_start;
-    capture_frame_start <= pix_frame_start;
-  end
-
   // Synchronizers
+  // The enable's synchronizer has no reset, so a soft reset with ENABLE at 1 leaves it at 1. The two
+  // pix_clk edges of a reset release flush it before the write side takes a word.
   sync_bit u_sync_enable (
     .clk(pix_clk),
-    .rst_n(pix_rst_n),
+    .rst_n(1'b1),
     .data_in(enable),
     .data_out(enable_synced)
   );
@@ -83,22 +69,33 @@ module pix_in_write (
     end
   end
 
+  // First edge after a reset, at which every word is handled as with the enable low
+  always_ff @(posedge pix_clk or negedge pix_rst_n) begin
+    if (!pix_rst_n) begin
+      started <= 1'b0;
+    end else begin
+      started <= 1'b1;
+    end
+  end
+
+  assign enabled = started & enable_synced;
+
   // Room left; the last slot is only for a frame start
   assign used = write_pointer - read_pointer_synced;
   assign room_for_pixel = (used < 5'(DEPTH - 1));
   assign room_for_start = ~used[4];
 
-  // Word decision
-  assign start_word = capture_valid & capture_frame_start;
-  assign pixel_word = capture_valid & ~capture_frame_start;
-  assign keep_start = start_word & enable_synced & room_for_start;
+  // Word decision, from the pins and registers
+  assign start_word = pix_valid & pix_frame_start;
+  assign pixel_word = pix_valid & ~pix_frame_start;
+  assign keep_start = start_word & enabled & room_for_start;
   assign drop_start = start_word & ~keep_start;
-  assign keep_pixel = pixel_word & accepting & enable_synced & room_for_pixel;
-  assign lose_pixel = pixel_word & accepting & enable_synced & ~room_for_pixel;
+  assign keep_pixel = pixel_word & accepting & enabled & room_for_pixel;
+  assign lose_pixel = pixel_word & accepting & enabled & ~room_for_pixel;
   assign write_word = keep_start | keep_pixel;
 
-  assign overflow_event = (start_word & enable_synced & ~room_for_start) | lose_pixel;
-  assign high_bits_event = capture_valid & enable_synced & (capture_data[15:12] != 4'd0);
+  assign overflow_event = (start_word & enabled & ~room_for_start) | lose_pixel;
+  assign high_bits_event = pix_valid & enabled & (pix_data[15:12] != 4'd0);
 
   // Frame state
   // A pixel discarded with the enable low is not lost to an overflow, so it leaves damaged alone. An
@@ -112,7 +109,7 @@ module pix_in_write (
     end else begin
       if (keep_start) begin
         accepting <= 1'b1;
-      end else if (drop_start || lose_pixel || !enable_synced) begin
+      end else if (drop_start || lose_pixel || !enabled) begin
         accepting <= 1'b0;
       end
 
@@ -148,11 +145,14 @@ module pix_in_write (
   end
 
   // Storage
-  assign word = {damaged, gap_count, frame_count, capture_frame_start, capture_line_start | capture_frame_start,
-                 capture_data[11:0]};
+  // The entry at the write pointer is not yet visible to the read side, so it takes the pins at every
+  // edge while an entry is free, and the pointer moves past it when the word is kept. Its enable then
+  // comes from registers alone, and no pin drives the 496 storage enables.
+  assign word = {damaged, gap_count, frame_count, pix_frame_start, pix_line_start | pix_frame_start,
+                 pix_data[11:0]};
 
   always_ff @(posedge pix_clk) begin
-    if (write_word) begin
+    if (room_for_start) begin
       entries[write_pointer[3:0]] <= word;
     end
   end

@@ -1,5 +1,5 @@
-// Unit testbench for pix_in: ordering, frame numbering, overflow, enable in mid-frame and soft
-// reset across unrelated pixel and core clock periods
+// Unit testbench for pix_in: ordering, frame numbering, overflow, enable in mid-frame, a stopped
+// pixel clock and soft reset across unrelated pixel and core clock periods
 `timescale 1ns / 1ps
 
 module pix_in_tb;
@@ -12,23 +12,41 @@ module pix_in_tb;
   real clk_half_ns = 4.1665;
   logic pix_clk = 1'b0;
   logic clk = 1'b0;
+  logic chip_reset_request_n = 1'b1;
   logic reset_request_n = 1'b1;
   logic pix_rst_n;
   logic rst_n;
+  logic rst_core_n;
+  bit pix_clock_stopped = 1'b0;
 
-  always #(pix_half_ns) pix_clk = ~pix_clk;
+  // The pixel clock stops low
+  always begin
+    #(pix_half_ns);
+    if (!pix_clock_stopped || pix_clk) begin
+      pix_clk = ~pix_clk;
+    end
+  end
+
   always #(clk_half_ns) clk = ~clk;
+
+  // The chip reset clears everything; the soft reset, like reset_request_n alone, all but rst_core_n
+  reset_sync u_chip_reset (
+    .clk(clk),
+    .rst_in_n(chip_reset_request_n),
+    .test_mode(1'b0),
+    .rst_out_n(rst_core_n)
+  );
 
   reset_sync u_pix_reset (
     .clk(pix_clk),
-    .rst_in_n(reset_request_n),
+    .rst_in_n(reset_request_n & chip_reset_request_n),
     .test_mode(1'b0),
     .rst_out_n(pix_rst_n)
   );
 
   reset_sync u_core_reset (
     .clk(clk),
-    .rst_in_n(reset_request_n),
+    .rst_in_n(reset_request_n & chip_reset_request_n),
     .test_mode(1'b0),
     .rst_out_n(rst_n)
   );
@@ -59,6 +77,7 @@ module pix_in_tb;
     .pix_frame_start(pix_frame_start),
     .clk(clk),
     .rst_n(rst_n),
+    .rst_core_n(rst_core_n),
     .enable(enable),
     .out_valid(out_valid),
     .out_ready(out_ready),
@@ -464,6 +483,31 @@ module pix_in_tb;
     end_phase(name);
   endtask
 
+  // pix_clk stops low after the edge that captures a frame's last word, which must still arrive
+  task automatic phase_clock_stop(input string name);
+    begin_phase(name);
+    reset_all(16);
+    ready_mode = 0;
+    for (int trial = 0; trial < 4; trial++) begin
+      send_frame(2, 9, 0, 1'b0);
+      @(posedge pix_clk);
+      pix_clock_stopped = 1'b1;
+      @(negedge pix_clk);
+      pix_valid = 1'b0;
+      repeat (40) @(posedge clk);
+      if (received_count[sent_frames - 1] != sent_count[sent_frames - 1]) begin
+        error($sformatf("trial %0d: %0d of %0d words arrived with pix_clk stopped", trial,
+                        received_count[sent_frames - 1], sent_count[sent_frames - 1]));
+      end
+      #(1.3 * trial);
+      pix_clock_stopped = 1'b0;
+      idle(4);
+    end
+    wait_drained();
+    expect_all_delivered();
+    end_phase(name);
+  endtask
+
   // Reset asserted at a sweep of instants across one word's crossing, in mid-traffic; the old
   // frame then continues and must be dropped until the next frame start
   task automatic phase_reset_sweep(input string name, input int steps);
@@ -504,25 +548,36 @@ module pix_in_tb;
     end_phase(name);
   endtask
 
-  // The enable synchronizer restarts with the reset, so a frame start driven in the first
-  // pixel cycle after the reset ends is dropped and counted; one in the second cycle is kept
+  // The write side takes every word at its first edge after a reset as with the enable low, so a
+  // frame start driven in the first pixel cycle after the reset ends is dropped and counted. The
+  // enable keeps its value through a soft reset, so one in the second cycle is kept. Odd trials
+  // send their start in the second cycle; the chip reset trials send theirs in the first only,
+  // since the enable comes back with the core side.
   task automatic phase_first_cycle(input string name);
+    bit chip_reset;
     begin_phase(name);
     ready_mode = 0;
-    for (int trial = 0; trial < 8; trial++) begin
-      reset_request_n = 1'b0;
+    for (int trial = 0; trial < 24; trial++) begin
+      chip_reset = (trial >= 20);
+      if (chip_reset) begin
+        chip_reset_request_n = 1'b0;
+      end else begin
+        reset_request_n = 1'b0;
+      end
       clear_records();
-      repeat (16 + trial) @(posedge clk);
+      repeat (16 + trial % 4) @(posedge clk);
+      #(0.59 * trial);
+      chip_reset_request_n = 1'b1;
       reset_request_n = 1'b1;
       @(posedge pix_rst_n);
-      if (trial % 2 == 1) begin
+      if ((trial % 2 == 1) && !chip_reset) begin
         idle(1);
       end
       send_frame(1, 6, 0, 1'b0);
       send_frame(1, 6, 0, 1'b0);
       idle(4);
       wait_drained();
-      if (received_frame[0] != (trial % 2 == 1)) begin
+      if (received_frame[0] != ((trial % 2 == 1) && !chip_reset)) begin
         error($sformatf("trial %0d: frame start after the reset delivered %0d", trial, received_frame[0]));
       end
       if (!received_frame[1] || (received_count[1] != sent_count[1])) begin
@@ -548,6 +603,9 @@ module pix_in_tb;
     clear_records();
     #1;
     reset_request_n = 1'b0;
+    chip_reset_request_n = 1'b0;
+    repeat (8) @(posedge clk);
+    chip_reset_request_n = 1'b1;
     for (int config_index = 0; config_index < 5; config_index++) begin
       case (config_index)
         0: set_clocks(10.0, 8.333);
@@ -561,11 +619,12 @@ module pix_in_tb;
       phase_overflow("overflow, frame start kept");
       phase_enable("enable low drops frames, high bits");
       phase_enable_cut("enable cleared in mid-frame and with no word");
+      phase_clock_stop("pix_clk stopped after a frame's last word");
+      phase_first_cycle("frame start in the first and second cycles after reset");
     end
     set_clocks(10.0, 8.333);
     phase_numbering("frame numbering across 300 frames with dropped ones");
     phase_reset_sweep("soft reset swept across a transfer", 60);
-    phase_first_cycle("frame start in the first and second cycles after reset");
     set_clocks(10.0, 13.1);
     phase_reset_sweep("soft reset swept, slow core clock", 40);
     $display("%0d passed, %0d failed", passed, failed);
