@@ -77,6 +77,7 @@ module chenille_core
     .rst_n(rst_unit_n),
     .rst_core_n(rst_core_n),
     .enable(enable & ~bist_busy),
+    .bist_busy(bist_busy),
     .out_valid(fifo_valid),
     .out_ready(fifo_ready),
     .out_data(fifo_data),

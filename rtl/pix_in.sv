@@ -1,6 +1,7 @@
 // Pixel input: words taken at pix_clk into a 16-word asynchronous FIFO with Gray pointers into
 // clk, and the overflow and high-bits events carried across as pulses. The write side also numbers
-// frames and discards words outside an accepted frame.
+// frames and discards words outside an accepted frame, and the read side drops the words that
+// reach it during a BIST run.
 module pix_in (
   input  logic pix_clk,
   input  logic pix_rst_n,
@@ -12,6 +13,7 @@ module pix_in (
   input  logic rst_n,
   input  logic rst_core_n,
   input  logic enable,
+  input  logic bist_busy,
   output logic out_valid,
   input  logic out_ready,
   output logic [11:0] out_data,
@@ -27,7 +29,6 @@ module pix_in (
   logic [4:0] write_pointer_gray;
   logic [4:0] read_pointer_gray;
   logic [15:0][30:0] entries;
-  logic [30:0] out_word;
   logic overflow_event;
   logic high_bits_event;
   logic enable_registered;
@@ -63,13 +64,17 @@ module pix_in (
     .rst_n(rst_n),
     .write_pointer_gray(write_pointer_gray),
     .entries(entries),
+    .bist_busy(bist_busy),
     .read_pointer_gray(read_pointer_gray),
     .out_valid(out_valid),
     .out_ready(out_ready),
-    .out_word(out_word)
+    .out_data(out_data),
+    .out_line_start(out_line_start),
+    .out_frame_start(out_frame_start),
+    .out_frame_number(out_frame_number),
+    .out_frame_gap(out_frame_gap),
+    .out_damaged(out_damaged)
   );
-
-  assign {out_damaged, out_frame_gap, out_frame_number, out_frame_start, out_line_start, out_data} = out_word;
 
   // Status events
   pix_in_event u_overflow (

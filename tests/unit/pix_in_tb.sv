@@ -1,4 +1,4 @@
-// Unit testbench for pix_in: ordering, frame numbering, overflow, enable in mid-frame, a stopped
+// Unit testbench for pix_in: ordering, frame numbering, overflow, enable, BIST runs, a stopped
 // pixel clock and soft reset across unrelated pixel and core clock periods
 `timescale 1ns / 1ps
 
@@ -57,6 +57,7 @@ module pix_in_tb;
   logic pix_line_start = 1'b0;
   logic pix_frame_start = 1'b0;
   logic enable = 1'b1;
+  logic bist_busy = 1'b0;
   logic out_valid;
   logic out_ready = 1'b1;
   logic [11:0] out_data;
@@ -78,7 +79,8 @@ module pix_in_tb;
     .clk(clk),
     .rst_n(rst_n),
     .rst_core_n(rst_core_n),
-    .enable(enable),
+    .enable(enable & ~bist_busy),
+    .bist_busy(bist_busy),
     .out_valid(out_valid),
     .out_ready(out_ready),
     .out_data(out_data),
@@ -483,6 +485,57 @@ module pix_in_tb;
     end_phase(name);
   endtask
 
+  // A BIST run accepted, as the core does, only when no word is visible and the frame has not been
+  // opened, at a sweep of instants against a frame start on its way through the FIFO. The frame is either delivered whole (the
+  // run refused) or not at all, and then counted in the next frame start's gap.
+  task automatic phase_bist_race(input string name, input int steps);
+    int accepted_runs;
+    begin_phase(name);
+    reset_all(16);
+    ready_mode = 0;
+    accepted_runs = 0;
+    for (int step = 0; step < steps; step++) begin
+      int race_frame;
+      bit accepted;
+      race_frame = sent_frames;
+      accepted = 1'b0;
+      fork
+        send_frame(3, 12, 0, 1'b0);
+        begin
+          #(0.61 * step);
+          @(negedge clk);
+          accepted = !out_valid && !received_frame[race_frame];
+          if (accepted) begin
+            @(posedge clk);
+            bist_busy <= 1'b1;
+          end
+        end
+      join
+      idle(4);
+      @(posedge clk);
+      bist_busy <= 1'b0;
+      idle(10);
+      send_frame(2, 8, 0, 1'b0);
+      idle(4);
+      wait_drained();
+      if (accepted) begin
+        accepted_runs++;
+        if (received_frame[race_frame]) begin
+          error($sformatf("step %0d: a frame started during an accepted run was delivered", step));
+        end
+      end else if (!received_frame[race_frame] || (received_count[race_frame] != sent_count[race_frame])) begin
+        error($sformatf("step %0d: the frame of a refused run was not delivered whole", step));
+      end
+      if (!received_frame[race_frame + 1] || (received_count[race_frame + 1] != sent_count[race_frame + 1])) begin
+        error($sformatf("step %0d: the frame after the run was not delivered whole", step));
+      end
+    end
+    if ((accepted_runs == 0) || (accepted_runs == steps)) begin
+      error($sformatf("the sweep accepted %0d of %0d runs, so it missed the race", accepted_runs, steps));
+    end
+    end_phase(name);
+  endtask
+
   // pix_clk stops low after the edge that captures a frame's last word, which must still arrive
   task automatic phase_clock_stop(input string name);
     begin_phase(name);
@@ -619,6 +672,7 @@ module pix_in_tb;
       phase_overflow("overflow, frame start kept");
       phase_enable("enable low drops frames, high bits");
       phase_enable_cut("enable cleared in mid-frame and with no word");
+      phase_bist_race("BIST run against a frame start", 64);
       phase_clock_stop("pix_clk stopped after a frame's last word");
       phase_first_cycle("frame start in the first and second cycles after reset");
     end
