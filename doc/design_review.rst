@@ -102,7 +102,7 @@ selected with ``+test=``, and sign-off items are checks of ``make signoff``.
        about 68 cycles after the 4-line point.
      - serious
      - The latency runs from the pins to the beat carrying the pixel entering the accumulator's run-sum
-       stage. The stage count is 9 (look-ahead and input FIFO) + 6 (threshold) + 3 (labeler) = 18 core
+       stage. The stage count is 8 (look-ahead and input FIFO) + 6 (threshold) + 3 (labeler) = 17 core
        cycles after the 4 lines, against 20.
      - The stage count in the specification, and ``+test=geometry`` with the record delay of a one-pixel probe
        ball against its bound of 4 lines plus 200 core cycles.

@@ -252,7 +252,9 @@ touching them is cut at the border. Each record's coordinates are frame coordina
 The core accepts frames only while ``CONTROL.ENABLE`` is 1 and no BIST run is busy. A word that arrives
 before the first frame start after a reset, after an overflow, after ``ENABLE`` was 0, or during a BIST
 run, is discarded until the next frame start is kept. Such discarded pixels set no status bit other than
-``HIGH_BITS``.
+``HIGH_BITS``. The pixel port follows ``ENABLE`` and BIST runs through a synchronizer in ``pix_clk``, so a
+word that arrives within one core cycle and three ``pix_clk`` periods of a change may be handled by either
+setting, and ``ENABLE`` at 0 for less than that, or only while ``pix_clk`` is stopped, may go unseen.
 
 Errors in the stream
 ~~~~~~~~~~~~~~~~~~~~
@@ -729,7 +731,8 @@ the number of core cycles from the cycle in which the request was accepted to th
 ``BIST_DONE`` is set, which is at most 6,000. If any word of a memory read back wrong, ``BIST_FAIL`` is set
 and that memory's bit is set in ``BIST_FAIL_MAP``. Both are final when ``BIST_DONE`` is set.
 ``BIST_FAIL_MAP`` is cleared when a run is accepted. A frame that starts after ``BIST_DONE`` is processed
-normally.
+normally, except that a start within one core cycle and three ``pix_clk`` periods of it may still be
+discarded and counted.
 
 .. list-table:: BIST_FAIL_MAP bits
    :header-rows: 1

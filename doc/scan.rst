@@ -436,7 +436,7 @@ switching inputs against ``clk``, they would need hold delay for the 2 ns of ``c
 windows in operation are short: in run 12 that delay took ``spi_mosi`` 1.2 ns past its functional setup, and
 ``spi_cs_n`` would get a removal check on a reset path with a 4 ns recovery window. The first flop of each
 chain gets a buffer of its own off the scan input before the shift hold repair, so the delay that it needs
-stays off the pixel capture flop that shares the pin.
+stays off the pixel FIFO's storage flops that share the pin.
 
 A shift takes as many cycles as the longest chain (1,160). The first bit driven ends in the flop next to the
 scan-out pad, and a shorter chain simply passes its first extra bits out through ``res_data``. A pattern

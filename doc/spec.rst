@@ -469,26 +469,26 @@ the input FIFO is empty and nothing stalls, which the design conditions below en
        (*x*, *y* + 4)
      - 5
      - 5
-   * - ``pix_in``: capture register, FIFO entry and Gray write pointer written at the next ``pix_clk`` edge
-       (10 ns), two-flop pointer synchronizer in ``clk`` and the edge at which the threshold takes the word
-       (at most 25 ns), 35 ns, which with the 40 ns above is 75 ns
-     - 4
-     - 9
+   * - ``pix_in``: FIFO entry and Gray write pointer written at the capturing ``pix_clk`` edge itself,
+       two-flop pointer synchronizer in ``clk`` and the edge at which the threshold takes the word (at
+       most 25 ns), which with the 40 ns above is 65 ns
+     - 3
+     - 8
    * - ``thresh``: line-store read and its register at the memory pins, column sums, window sum, class
        compare, output queue
      - 6
-     - 15
+     - 14
    * - ``labeler``: input buffer, decision of both masks, command register
      - 3
-     - 18
+     - 17
 
 The threshold and labeler figures are the designed figures of the RTL, measured by their unit benches
-without stalls. The total is 18 core cycles after the 4 lines, against 20. A ball run's ``BALL_RUN``
+without stalls. The total is 17 core cycles after the 4 lines, against 20. A ball run's ``BALL_RUN``
 command rides on the beat of the first pixel after the run or follows it, well within 20 core cycles of
 the run's last pixel. With nothing else queued, the first beat of a ball's record appears at most 4 lines
-plus 200 core cycles after the last pixel of its closing row arrives: 18 to the labeler, at most 24 to
+plus 200 core cycles after the last pixel of its closing row arrives: 17 to the labeler, at most 24 to
 detect the close and emit ``BALL_CLOSE``, 24 through the accumulator to the fitter, 114 in the fitter,
-and 5 to the first beat (``res_clk`` phase and launch cycle), 185 in all.
+and 5 to the first beat (``res_clk`` phase and launch cycle), 184 in all.
 The ``geometry`` bench run checks this bound with a one-pixel probe ball.
 
 Memories and their schedules
@@ -739,7 +739,7 @@ comes from a scan flop and would otherwise reset the chains while they shift.
      - ``rst_n``
      - ``clk``
      - ``result_out`` with the ``res_clk`` divider, ``regs``, ``spi_slave`` (used asynchronously in
-       ``spi_sclk``), ``mbist``
+       ``spi_sclk``), ``mbist``, the enable register of ``pix_in``
    * - ``rst_unit_n``
      - ``rst_n`` or ``SOFT_RESET``
      - ``clk``
@@ -747,7 +747,7 @@ comes from a scan flop and would otherwise reset the chains while they shift.
    * - ``pix_rst_n``
      - ``rst_n`` or ``SOFT_RESET``
      - ``pix_clk``
-     - ``pix_in`` capture and write side, with the frame counter
+     - ``pix_in`` write side, with the frame counter, but not its enable synchronizer, which has no reset
    * - ``spi_cs_n`` high
      - the pin
      - none
@@ -782,9 +782,8 @@ has left it, as described below.
 
 * the flops of the reset units in both domains, cleared at once, which needs the reset net delay of one
   core period;
-* a word that ``pix_in`` is capturing at the assertion and the pointers of the FIFO, which need the pixel
-  side held across at least 3 ``pix_clk`` edges (30 ns at 100 MHz) so that no word written before the
-  assertion can appear after the release;
+* the pointers of the FIFO, which need the pixel side held across at least 3 ``pix_clk`` edges (30 ns at
+  100 MHz) so that no word written before the assertion can appear after the release;
 * the ``clk`` side's synchronizer, 2 edges, plus one for phase, 3 core cycles (25 ns);
 * the record queue flush and the frame counters in ``regs``, each one core cycle at the start.
 
@@ -794,11 +793,13 @@ MHz. If ``pix_clk`` is stopped, the write side stays in reset until 2 edges afte
 discards words until a frame start is kept. The two sides may leave reset in either order. If the core side
 is first it sees an empty FIFO. If the pixel side is first, a kept frame start waits in the FIFO until the
 core side reads it. The pixel side's flops leave reset at the second ``pix_clk`` edge, and the first word is
-captured at the third. The pixel side's copy of ``ENABLE`` passes a two-flop synchronizer that restarts at 0
-with either reset, so a frame start captured at that third edge is dropped and counted in
-``DROPPED_FRAMES``, as with ``ENABLE`` at 0, and frame starts are kept from the fourth edge on. We keep
-this after ``SOFT_RESET`` too, so that both resets follow one rule, and a source that starts a frame at
-that very edge loses only that frame, which is counted.
+captured at the third. The write side takes every word at that edge as with ``ENABLE`` at 0, so a frame
+start captured there is dropped and counted in ``DROPPED_FRAMES``. The pixel side's copy of ``ENABLE`` is a
+register in ``clk`` that only ``rst_n`` clears and a two-flop synchronizer in ``pix_clk`` without a reset,
+which the two edges of the reset release flush. With ``ENABLE`` at 1 a ``SOFT_RESET`` leaves both at 1, so
+frame starts are kept from the fourth edge on. After ``rst_n``, ``ENABLE`` is 0. We drop the start at the
+third edge after both resets, so that they follow one rule, and a source that starts a frame at that very
+edge loses only that frame, which is counted.
 
 Throughput
 ----------

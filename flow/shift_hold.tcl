@@ -23,9 +23,9 @@ report_worst_slack -min
 flow_placement_padding
 global_route -start_incremental
 
-# Each scan input also feeds a pixel capture flop, whose functional setup has 5.5 ns at the pin. The chain's
-# first flop, found through the buffers that repair put on the pad's net, gets a buffer of its own, so that
-# the hold delay it needs in shift stays off the capture path.
+# Each scan input also feeds the pixel FIFO's storage flops, whose functional setup has 5.5 ns at the pin.
+# The chain's first flop, found through the buffers that repair put on the pad's net, gets a buffer of its
+# own, so that the hold delay it needs in shift stays off the functional path.
 detailed_placement
 set split 0
 foreach chain {0 1 2 3 4 5 6 7} {

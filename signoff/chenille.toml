@@ -79,7 +79,7 @@ extra_rules = false
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_pix_in.u_write.write_pointer_gray[*]_reg", "u_core.u_pix_in.u_write.write_pointer[4]_reg", "u_core.u_pix_in.u_read.read_pointer_gray[*]_reg", "u_core.u_pix_in.u_read.read_pointer[4]_reg", "u_core.u_pix_in.u_high_bits.toggle_reg", "u_core.u_pix_in.u_high_bits.toggle_seen_reg", "u_core.u_pix_in.u_overflow.toggle_reg", "u_core.u_pix_in.u_overflow.toggle_seen_reg", "u_core.u_spi_slave.read_toggle_reg", "u_core.u_spi_slave.write_toggle_reg", "u_core.u_pix_in.enable_registered_reg"]
-reason = "Gray-coded pointers of the pixel FIFO (synthesis merges the top bit of each binary pointer with the Gray one), the request and acknowledge toggles of the pixel events and the SPI strobes, and the registered input enable, each through a two-flop sync_bit"
+reason = "Gray-coded pointers of the pixel FIFO (synthesis merges the top bit of each binary pointer with the Gray one), the request and acknowledge toggles of the pixel events and the SPI strobes, and the registered input enable, each through a two-flop sync_bit; the enable register is cleared by the chip reset alone and its sync_bit has no reset, so a soft reset changes neither"
 
 [[crossing]]
 scheme = "reset"
@@ -96,7 +96,7 @@ reason = "in test mode the reset bypasses its synchronizers and reaches every fl
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_pix_in.u_write.entries[*]_reg"]
-reason = "pixel FIFO words, read in clk only behind the synchronized write pointer, at least three pix_clk edges after they were written"
+reason = "pixel FIFO words, read in clk only behind the synchronized write pointer; the entry at the write pointer takes the pins at every pix_clk edge until the pointer moves past it at the edge that keeps its word, and is then stable for the two clk edges of the pointer's synchronizer before it is read"
 
 [[crossing]]
 scheme = "qualified"
