@@ -1,6 +1,7 @@
-// Pixel input: capture at pix_clk, a 16-word asynchronous FIFO with Gray pointers into clk,
-// and the overflow and high-bits events carried across as pulses. The write side also numbers
-// frames and discards words outside an accepted frame.
+// Pixel input: words taken at pix_clk into a 16-word asynchronous FIFO with Gray pointers into
+// clk, and the overflow and high-bits events carried across as pulses. The write side also numbers
+// frames and discards words outside an accepted frame, and the read side drops the words that
+// reach it during a BIST run.
 module pix_in (
   input  logic pix_clk,
   input  logic pix_rst_n,
@@ -10,7 +11,9 @@ module pix_in (
   input  logic pix_frame_start,
   input  logic clk,
   input  logic rst_n,
+  input  logic rst_core_n,
   input  logic enable,
+  input  logic bist_busy,
   output logic out_valid,
   input  logic out_ready,
   output logic [11:0] out_data,
@@ -26,15 +29,15 @@ module pix_in (
   logic [4:0] write_pointer_gray;
   logic [4:0] read_pointer_gray;
   logic [15:0][30:0] entries;
-  logic [30:0] out_word;
   logic overflow_event;
   logic high_bits_event;
   logic enable_registered;
 
   // The enable arrives as a gate of two clk registers (enable and BIST busy). It is registered before it
   // crosses, so the synchronizer's first stage never samples the gate's glitch when both change together.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Only the chip reset clears it, so that it keeps ENABLE through a soft reset.
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
       enable_registered <= 1'b0;
     end else begin
       enable_registered <= enable;
@@ -61,13 +64,17 @@ module pix_in (
     .rst_n(rst_n),
     .write_pointer_gray(write_pointer_gray),
     .entries(entries),
+    .bist_busy(bist_busy),
     .read_pointer_gray(read_pointer_gray),
     .out_valid(out_valid),
     .out_ready(out_ready),
-    .out_word(out_word)
+    .out_data(out_data),
+    .out_line_start(out_line_start),
+    .out_frame_start(out_frame_start),
+    .out_frame_number(out_frame_number),
+    .out_frame_gap(out_frame_gap),
+    .out_damaged(out_damaged)
   );
-
-  assign {out_damaged, out_frame_gap, out_frame_number, out_frame_start, out_line_start, out_data} = out_word;
 
   // Status events
   pix_in_event u_overflow (

@@ -1,5 +1,5 @@
-// Unit testbench for pix_in: ordering, frame numbering, overflow, enable and soft reset across
-// unrelated pixel and core clock periods
+// Unit testbench for pix_in: ordering, frame numbering, overflow, enable, BIST runs, a stopped
+// pixel clock and soft reset across unrelated pixel and core clock periods
 `timescale 1ns / 1ps
 
 module pix_in_tb;
@@ -12,23 +12,41 @@ module pix_in_tb;
   real clk_half_ns = 4.1665;
   logic pix_clk = 1'b0;
   logic clk = 1'b0;
+  logic chip_reset_request_n = 1'b1;
   logic reset_request_n = 1'b1;
   logic pix_rst_n;
   logic rst_n;
+  logic rst_core_n;
+  bit pix_clock_stopped = 1'b0;
 
-  always #(pix_half_ns) pix_clk = ~pix_clk;
+  // The pixel clock stops low
+  always begin
+    #(pix_half_ns);
+    if (!pix_clock_stopped || pix_clk) begin
+      pix_clk = ~pix_clk;
+    end
+  end
+
   always #(clk_half_ns) clk = ~clk;
+
+  // The chip reset clears everything; the soft reset, like reset_request_n alone, all but rst_core_n
+  reset_sync u_chip_reset (
+    .clk(clk),
+    .rst_in_n(chip_reset_request_n),
+    .test_mode(1'b0),
+    .rst_out_n(rst_core_n)
+  );
 
   reset_sync u_pix_reset (
     .clk(pix_clk),
-    .rst_in_n(reset_request_n),
+    .rst_in_n(reset_request_n & chip_reset_request_n),
     .test_mode(1'b0),
     .rst_out_n(pix_rst_n)
   );
 
   reset_sync u_core_reset (
     .clk(clk),
-    .rst_in_n(reset_request_n),
+    .rst_in_n(reset_request_n & chip_reset_request_n),
     .test_mode(1'b0),
     .rst_out_n(rst_n)
   );
@@ -39,6 +57,7 @@ module pix_in_tb;
   logic pix_line_start = 1'b0;
   logic pix_frame_start = 1'b0;
   logic enable = 1'b1;
+  logic bist_busy = 1'b0;
   logic out_valid;
   logic out_ready = 1'b1;
   logic [11:0] out_data;
@@ -59,7 +78,9 @@ module pix_in_tb;
     .pix_frame_start(pix_frame_start),
     .clk(clk),
     .rst_n(rst_n),
-    .enable(enable),
+    .rst_core_n(rst_core_n),
+    .enable(enable & ~bist_busy),
+    .bist_busy(bist_busy),
     .out_valid(out_valid),
     .out_ready(out_ready),
     .out_data(out_data),
@@ -83,6 +104,7 @@ module pix_in_tb;
   int current_index;
   int received_count [MAX_FRAMES];
   bit received_frame [MAX_FRAMES];
+  bit cut_by_enable [MAX_FRAMES];
   bit previous_lost;
   int overflow_pulses;
   int high_bits_pulses;
@@ -110,6 +132,7 @@ module pix_in_tb;
       sent_count[index] = 0;
       received_count[index] = 0;
       received_frame[index] = 1'b0;
+      cut_by_enable[index] = 1'b0;
     end
   endtask
 
@@ -164,8 +187,9 @@ module pix_in_tb;
       if (out_frame_gap != 8'(expected_gap)) begin
         error($sformatf("frame %0d: gap %0d, expected %0d", index, out_frame_gap, expected_gap));
       end
+      // Words discarded with the enable low are not lost to an overflow
       if (current_index >= 0) begin
-        previous_lost = (received_count[current_index] < sent_count[current_index]);
+        previous_lost = (received_count[current_index] < sent_count[current_index]) && !cut_by_enable[current_index];
       end
       if (out_damaged != previous_lost) begin
         error($sformatf("frame %0d: damaged %0d, expected %0d", index, out_damaged, previous_lost));
@@ -399,6 +423,144 @@ module pix_in_tb;
     end_phase(name);
   endtask
 
+  // ENABLE cleared in mid-frame while words arrive: the rest of the frame is discarded, the words
+  // that follow once ENABLE is back too, and the next frame start carries damaged clear. Then
+  // ENABLE low and high again with no word between, first after a complete frame and then in
+  // the middle of one, and the lines that follow without a frame start must be discarded.
+  task automatic phase_enable_cut(input string name);
+    int cut_frame;
+    begin_phase(name);
+    reset_all(16);
+    ready_mode = 0;
+    send_frame(2, 10, 10, 1'b0);
+    cut_frame = sent_frames;
+    fork
+      send_frame(6, 10, 10, 1'b0);
+      begin
+        repeat (15) @(posedge pix_clk);
+        enable = 1'b0;
+        cut_by_enable[cut_frame] = 1'b1;
+        repeat (12) @(posedge pix_clk);
+        source_in_frame = 1'b0;
+        enable = 1'b1;
+      end
+    join
+    idle(10);
+    send_frame(2, 10, 10, 1'b0);
+    idle(10);
+    enable = 1'b0;
+    idle(12);
+    enable = 1'b1;
+    idle(12);
+    source_in_frame = 1'b0;
+    for (int column = 0; column < 8; column++) begin
+      drive(1'b1, {4'h0, 12'($urandom())}, column == 0, 1'b0);
+    end
+    idle(4);
+    cut_frame = sent_frames;
+    send_frame(2, 10, 0, 1'b0);
+    enable = 1'b0;
+    idle(12);
+    enable = 1'b1;
+    idle(12);
+    cut_by_enable[cut_frame] = 1'b1;
+    source_in_frame = 1'b0;
+    for (int word = 0; word < 20; word++) begin
+      drive(1'b1, {4'h0, 12'($urandom())}, (word % 10) == 0, 1'b0);
+    end
+    idle(4);
+    send_frame(2, 10, 10, 1'b0);
+    idle(4);
+    wait_drained();
+    for (int index = 0; index < sent_frames; index++) begin
+      if (!received_frame[index]) begin
+        error($sformatf("frame %0d was not delivered", index));
+      end else if (!cut_by_enable[index] && (received_count[index] != sent_count[index])) begin
+        error($sformatf("frame %0d: %0d of %0d words delivered", index, received_count[index], sent_count[index]));
+      end
+    end
+    if (overflow_pulses != 0) begin
+      error("overflow pulse without an overflow");
+    end
+    end_phase(name);
+  endtask
+
+  // A BIST run accepted, as the core does, only when no word is visible and the frame has not been
+  // opened, at a sweep of instants against a frame start on its way through the FIFO. The frame is either delivered whole (the
+  // run refused) or not at all, and then counted in the next frame start's gap.
+  task automatic phase_bist_race(input string name, input int steps);
+    int accepted_runs;
+    begin_phase(name);
+    reset_all(16);
+    ready_mode = 0;
+    accepted_runs = 0;
+    for (int step = 0; step < steps; step++) begin
+      int race_frame;
+      bit accepted;
+      race_frame = sent_frames;
+      accepted = 1'b0;
+      fork
+        send_frame(3, 12, 0, 1'b0);
+        begin
+          #(0.61 * step);
+          @(negedge clk);
+          accepted = !out_valid && !received_frame[race_frame];
+          if (accepted) begin
+            @(posedge clk);
+            bist_busy <= 1'b1;
+          end
+        end
+      join
+      idle(4);
+      @(posedge clk);
+      bist_busy <= 1'b0;
+      idle(10);
+      send_frame(2, 8, 0, 1'b0);
+      idle(4);
+      wait_drained();
+      if (accepted) begin
+        accepted_runs++;
+        if (received_frame[race_frame]) begin
+          error($sformatf("step %0d: a frame started during an accepted run was delivered", step));
+        end
+      end else if (!received_frame[race_frame] || (received_count[race_frame] != sent_count[race_frame])) begin
+        error($sformatf("step %0d: the frame of a refused run was not delivered whole", step));
+      end
+      if (!received_frame[race_frame + 1] || (received_count[race_frame + 1] != sent_count[race_frame + 1])) begin
+        error($sformatf("step %0d: the frame after the run was not delivered whole", step));
+      end
+    end
+    if ((accepted_runs == 0) || (accepted_runs == steps)) begin
+      error($sformatf("the sweep accepted %0d of %0d runs, so it missed the race", accepted_runs, steps));
+    end
+    end_phase(name);
+  endtask
+
+  // pix_clk stops low after the edge that captures a frame's last word, which must still arrive
+  task automatic phase_clock_stop(input string name);
+    begin_phase(name);
+    reset_all(16);
+    ready_mode = 0;
+    for (int trial = 0; trial < 4; trial++) begin
+      send_frame(2, 9, 0, 1'b0);
+      @(posedge pix_clk);
+      pix_clock_stopped = 1'b1;
+      @(negedge pix_clk);
+      pix_valid = 1'b0;
+      repeat (40) @(posedge clk);
+      if (received_count[sent_frames - 1] != sent_count[sent_frames - 1]) begin
+        error($sformatf("trial %0d: %0d of %0d words arrived with pix_clk stopped", trial,
+                        received_count[sent_frames - 1], sent_count[sent_frames - 1]));
+      end
+      #(1.3 * trial);
+      pix_clock_stopped = 1'b0;
+      idle(4);
+    end
+    wait_drained();
+    expect_all_delivered();
+    end_phase(name);
+  endtask
+
   // Reset asserted at a sweep of instants across one word's crossing, in mid-traffic; the old
   // frame then continues and must be dropped until the next frame start
   task automatic phase_reset_sweep(input string name, input int steps);
@@ -415,6 +577,8 @@ module pix_in_tb;
           repeat (10) @(posedge pix_clk);
           #(0.61 * step);
           reset_request_n = 1'b0;
+          // A word taken at the edge of the assertion is still checked against the old frame
+          #(0.01);
           clear_records();
           repeat (16) @(posedge clk);
           reset_request_n = 1'b1;
@@ -437,25 +601,36 @@ module pix_in_tb;
     end_phase(name);
   endtask
 
-  // The enable synchronizer restarts with the reset, so a frame start driven in the first
-  // pixel cycle after the reset ends is dropped and counted; one in the second cycle is kept
+  // The write side takes every word at its first edge after a reset as with the enable low, so a
+  // frame start driven in the first pixel cycle after the reset ends is dropped and counted. The
+  // enable keeps its value through a soft reset, so one in the second cycle is kept. Odd trials
+  // send their start in the second cycle; the chip reset trials send theirs in the first only,
+  // since the enable comes back with the core side.
   task automatic phase_first_cycle(input string name);
+    bit chip_reset;
     begin_phase(name);
     ready_mode = 0;
-    for (int trial = 0; trial < 8; trial++) begin
-      reset_request_n = 1'b0;
+    for (int trial = 0; trial < 24; trial++) begin
+      chip_reset = (trial >= 20);
+      if (chip_reset) begin
+        chip_reset_request_n = 1'b0;
+      end else begin
+        reset_request_n = 1'b0;
+      end
       clear_records();
-      repeat (16 + trial) @(posedge clk);
+      repeat (16 + trial % 4) @(posedge clk);
+      #(0.59 * trial);
+      chip_reset_request_n = 1'b1;
       reset_request_n = 1'b1;
       @(posedge pix_rst_n);
-      if (trial % 2 == 1) begin
+      if ((trial % 2 == 1) && !chip_reset) begin
         idle(1);
       end
       send_frame(1, 6, 0, 1'b0);
       send_frame(1, 6, 0, 1'b0);
       idle(4);
       wait_drained();
-      if (received_frame[0] != (trial % 2 == 1)) begin
+      if (received_frame[0] != ((trial % 2 == 1) && !chip_reset)) begin
         error($sformatf("trial %0d: frame start after the reset delivered %0d", trial, received_frame[0]));
       end
       if (!received_frame[1] || (received_count[1] != sent_count[1])) begin
@@ -481,6 +656,9 @@ module pix_in_tb;
     clear_records();
     #1;
     reset_request_n = 1'b0;
+    chip_reset_request_n = 1'b0;
+    repeat (8) @(posedge clk);
+    chip_reset_request_n = 1'b1;
     for (int config_index = 0; config_index < 5; config_index++) begin
       case (config_index)
         0: set_clocks(10.0, 8.333);
@@ -493,11 +671,14 @@ module pix_in_tb;
       phase_stream("stream, random sink stalls", 85, 30);
       phase_overflow("overflow, frame start kept");
       phase_enable("enable low drops frames, high bits");
+      phase_enable_cut("enable cleared in mid-frame and with no word");
+      phase_bist_race("BIST run against a frame start", 64);
+      phase_clock_stop("pix_clk stopped after a frame's last word");
+      phase_first_cycle("frame start in the first and second cycles after reset");
     end
     set_clocks(10.0, 8.333);
     phase_numbering("frame numbering across 300 frames with dropped ones");
     phase_reset_sweep("soft reset swept across a transfer", 60);
-    phase_first_cycle("frame start in the first and second cycles after reset");
     set_clocks(10.0, 13.1);
     phase_reset_sweep("soft reset swept, slow core clock", 40);
     $display("%0d passed, %0d failed", passed, failed);
