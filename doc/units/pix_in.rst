@@ -184,3 +184,34 @@ next frame arrives whole. The sweep is repeated at 10/13.1 ns. A frame start in 
 the second ``pix_clk`` cycle after a reset checks the rule above. The run prints
 ``24 passed, 0 failed``. Four hand-made faults in the write side (no reserved slot, damaged never
 set, gap never cleared, only kept starts counted) were each detected by the bench.
+
+The port's rules that involve the rest of the chip are checked at the pins of ``chenille_chip`` by
+``make unit-chip_input`` (``tests/unit/chip_input_tb.sv``, built like the top-level bench). It runs five
+cases, each of which sweeps the timing that its rule depends on:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Case
+     - Input and expected outcome
+   * - ``enable_cut``
+     - ``ENABLE`` cleared 0.6 to 3.95 us into a 32 x 32 frame. The frame stays open with no status bit,
+       and the next frame start ends it early with ``GEOMETRY_ERROR``.
+   * - ``enable_toggle``
+     - ``ENABLE`` at 0 and back to 1 with no word between, then a line start and 7 pixels, or the rest of
+       a frame cut at row 16. The words are discarded with no status bit, and the cut frame ends at the
+       next frame start with exact and invalid records by its error row.
+   * - ``bist_race``
+     - ``BIST_START`` with a frame start captured 20 to 80 ns after SPI edge 32. Either the run is refused
+       and the frame measured, or the frame is discarded and counted in ``DROPPED_FRAMES`` and a second
+       BIST start is accepted.
+   * - ``soft_reset_edge``
+     - ``SOFT_RESET`` with a frame start at every ``pix_clk`` edge around its end, at six phases of ``clk``
+       against ``pix_clk``. ``DROPPED_FRAMES`` reads 1.
+   * - ``pix_clk_stop``
+     - ``pix_clk`` stops after the edge that captures a frame's last pixel. ``FRAME_DONE`` and every record
+       come within 200 core cycles, and a BIST start is then accepted.
+
+In every case the frame that follows is measured exactly. A run of the bench with ``+corrupt`` changes
+the expected records and must fail.
