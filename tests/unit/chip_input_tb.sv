@@ -462,8 +462,8 @@ module chip_input_tb;
     end
   endtask
 
-  // BIST_START written while a frame start arrives, captured 20 to 80 ns after edge 32. Either the run is
-  // refused and the frame is processed, or the run is accepted, the frame is discarded and counted in
+  // BIST_START written while a frame start arrives, captured 30 ns before to 80 ns after edge 32. Either the
+  // run is refused and the frame is processed, or the run is accepted, the frame is discarded and counted in
   // DROPPED_FRAMES, and the chip then holds no frame, so a second BIST start is accepted. The next frame is
   // measured normally either way.
   task automatic run_bist_race();
@@ -475,8 +475,10 @@ module chip_input_tb;
                         "bist_race.status"};
     chip_reset();
     frame_registers(24, 20);
-    for (int step = 0; step < 21; step++) begin
-      real offset = 20.0 + 3.0 * step;
+    // The capture comes at the first pix_clk edge at or after the offset. Offsets before edge 32 give the
+    // refused outcome too.
+    for (int step = 0; step < 37; step++) begin
+      real offset = -28.0 + 3.0 * step;
       realtime transfer_time;
       bit [127:0] expected[$];
       bit [127:0] actual[$];
