@@ -203,9 +203,9 @@ cases, each of which sweeps the timing that its rule depends on:
        a frame cut at row 16. The words are discarded with no status bit, and the cut frame ends at the
        next frame start with exact and invalid records by its error row.
    * - ``bist_race``
-     - ``BIST_START`` with a frame start captured 20 to 80 ns after SPI edge 32. Either the run is refused
-       and the frame measured, or the frame is discarded and counted in ``DROPPED_FRAMES`` and a second
-       BIST start is accepted.
+     - ``BIST_START`` with a frame start captured from 30 ns before to 80 ns after SPI edge 32. Either the
+       run is refused and the frame measured, or the frame is discarded and counted in ``DROPPED_FRAMES``
+       and a second BIST start is accepted.
    * - ``soft_reset_edge``
      - ``SOFT_RESET`` with a frame start at every ``pix_clk`` edge around its end, at six phases of ``clk``
        against ``pix_clk``. ``DROPPED_FRAMES`` reads 1.
