@@ -15,7 +15,7 @@ $(CHIP_CORE_BUILD)/obj/Vchip_core_tb: design.json $(CHIP_CORE_RTL) $(wildcard tb
 	  $(CHIP_CORE_RTL) $(CHIP_CORE_KIT) tests/unit/chip_core_tb.sv --top-module chip_core_tb -Mdir $(@D) \
 	  > $(CHIP_CORE_BUILD)/build.log 2>&1 || (grep -E '%Error' $(CHIP_CORE_BUILD)/build.log | head -20; exit 1)
 
-# A case passes when its last line is BENCH PASS and it printed no FAIL line
+# A case passes when its last line before the simulator's report is BENCH PASS and it printed no FAIL line
 unit-chip_core: $(CHIP_CORE_BUILD)/obj/Vchip_core_tb
 	@passed=0; failed=0; \
 	for name in $(CHIP_CORE_CASES); do \
@@ -23,7 +23,7 @@ unit-chip_core: $(CHIP_CORE_BUILD)/obj/Vchip_core_tb
 	  $< +case=$$name > $$log 2>&1 < /dev/null; \
 	  seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }"); \
 	  grep -E "^CHECK +$$name " $$log; \
-	  if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -qE '^FAIL|%Error' $$log; then \
+	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -qE '^FAIL|%Error' $$log; then \
 	    passed=$$((passed + 1)); echo "pass  $$name  $$seconds s"; \
 	  else \
 	    failed=$$((failed + 1)); echo "FAIL  $$name  $$seconds s  $$log"; grep -E '^FAIL' $$log | head -5; \
@@ -31,7 +31,7 @@ unit-chip_core: $(CHIP_CORE_BUILD)/obj/Vchip_core_tb
 	done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 	@$< +case=bist_soft_reset +corrupt > $(CHIP_CORE_BUILD)/corrupt.log 2>&1 < /dev/null; \
-	if [ "$$(tail -n 1 $(CHIP_CORE_BUILD)/corrupt.log)" = "BENCH FAIL" ] && \
+	if [ "$$(grep -v '^- ' $(CHIP_CORE_BUILD)/corrupt.log | tail -n 1)" = "BENCH FAIL" ] && \
 	  grep -q '^FAIL .* bist_soft_reset: ' $(CHIP_CORE_BUILD)/corrupt.log; then \
 	  echo "chip_core: corrupted expectation detected, as it must be"; \
 	else \
