@@ -104,8 +104,9 @@ selected with ``+test=``, and sign-off items are checks of ``make signoff``.
      - The latency runs from the pins to the beat carrying the pixel entering the accumulator's run-sum
        stage. The stage count is 8 (look-ahead and input FIFO) + 6 (threshold) + 3 (labeler) = 17 core
        cycles after the 4 lines, against 20.
-     - The stage count in the specification, and ``+test=geometry`` with the record delay of a one-pixel probe
-       ball against its bound of 4 lines plus 200 core cycles.
+     - ``make unit-latency``, every pixel of a full-rate 1,024 x 1,024 frame from the pins to the run-sum
+       stage. The RTL misses the bound (specification, Pipeline latency). ``+test=geometry`` checks the
+       record delay of a one-pixel probe ball against its own bound of 4 lines plus 200 core cycles.
    * - 11
      - The 256-bit ball record cannot be laid out without a field straddling two memories, and adding two
        records on a merge reports a largest void of 250 pixels from voids of 150 and 100.

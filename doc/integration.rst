@@ -288,6 +288,9 @@ What remains are limits of the design itself and of the checks that were run:
 * The scan flush with the signed-off delays (``make scan-flush-sdf``) runs by hand at the slow and fast
   corners, outside sign-off, and Icarus simulates no timing checks. Shift margins rest on the sign-off's
   static timing in the ``shift`` mode.
+* The label latency misses its requirement of 4 lines plus 20 core cycles on images within the design
+  conditions (``make unit-latency``, which fails, and the specification under Pipeline latency). The
+  measured worst case is in the README's targets table.
 * A frame that follows within a few lines of a frame that ended with hundreds of balls open may wait for
   labels and overflow the input FIFO, as the interface specification describes under label shortage. When
   every label of one kind is held by open objects, the runs that need one go unmeasured, the rest of that

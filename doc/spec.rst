@@ -468,8 +468,8 @@ Pipeline latency
 A pixel's label must reach the accumulator at most 4 lines plus 20 core cycles after the pixel arrives. We
 measure from the ``pix_clk`` edge that captures pixel (*x*, *y*) at the pins to the beat that carries
 that pixel entering the accumulator's run-sum stage, by which time the labeler has decided the pixel's
-label. "4 lines" is the time between the captures of (*x*, *y*) and (*x*, *y* + 4). The count holds when
-the input FIFO is empty and nothing stalls, which the design conditions below ensure.
+label. "4 lines" is the time between the captures of (*x*, *y*) and (*x*, *y* + 4). The stage count below
+holds when the input FIFO is empty and no command beat goes ahead of the pixel.
 
 .. list-table::
    :header-rows: 1
@@ -503,6 +503,14 @@ plus 200 core cycles after the last pixel of its closing row arrives: 17 to the 
 detect the close and emit ``BALL_CLOSE``, 24 through the accumulator to the fitter, 114 in the fitter,
 and 5 to the first beat (``res_clk`` phase and launch cycle), 184 in all.
 The ``geometry`` bench run checks this bound with a one-pixel probe ball.
+
+``make unit-latency`` measures the label latency of every pixel of the ball and void runs in a 1,024 x
+1,024 frame within the design conditions, sent back to back at 100 MHz, and fails when any pixel is over
+the bound. Most pixels take about the stage count, but command beats that go ahead of a pixel add to its
+latency. A close check whose table read is still pending holds the command stream for two cycles before
+its close beat. The release commands of a row after merges leave before the next row's first pixels, one
+beat each, so after a row of 8 merges those pixels wait 8 beats more, and the RTL misses the requirement
+there (README, targets table).
 
 Memories and their schedules
 ----------------------------

@@ -59,7 +59,7 @@ modes and constraints of release 1.2:
 | scan shift and capture timing | 25 MHz, tester budgets 40% in, 50% out | setup +10.72 ns, hold as above |
 | slice throughput, densest 1,024 x 1,024 slice | at most 1,100,000 core cycles | 1,054,888 (bench `+test=workload`) |
 | BIST run on all 11 macros | at most 6,000 cycles | 5,134 from the SPI start to the interrupt as the bench polls it |
-| label latency | 4 lines plus 20 core cycles | probe-ball record 96 cycles after the 4 lines (bound 200) |
+| label latency | 4 lines plus 20 core cycles | **missed**: 23.27 core cycles (193.9 ns) after the 4 lines at the worst pixel, 214 of 343,837 pixels over 20, on the current RTL (`make unit-latency`, which fails) |
 | insertion delay from the clock pad | at most 3.5 ns | 2.598 ns (slow), 1.679 ns (typical), 1.155 ns (fast) in func and bist; 2.598, 1.697, 1.194 ns in shift; `pix_clk` 1.814 ns and `spi_sclk` 1.072 ns at the slow corner |
 | register skew | at most 0.7 ns (0.63 ns aim) | 0.502 ns (slow), 0.326 ns (typical), 0.216 ns (fast) in func and bist; 0.502, 0.345, 0.255 ns in shift |
 | static IR drop per rail | at most 3% | 0.53% (6.31 mV) |
@@ -101,6 +101,8 @@ Open:
   `make labeler-merges-cases` kills.
 * On the workload the accumulator's terms FIFO tail gate opens on 9% of cycles while its three gated words never
   load.
+* The label latency misses its target of 4 lines plus 20 core cycles (`make unit-latency`). The release
+  commands after a row of merges go out before the next row's first pixels and hold them back.
 * The design review's open rows are listed in [doc/integration.rst](doc/integration.rst) under known limits.
 
 ## Hand-off files
