@@ -28,6 +28,7 @@ global_route -start_incremental
 # own, so that the hold delay it needs in shift stays off the functional path.
 detailed_placement
 set split 0
+set shared_nets {}
 foreach chain {0 1 2 3 4 5 6 7} {
   set pad [[ord::get_db_block] findInst [get_name [get_cells u_pad_*_pix_data_$chain]]]
   set nets [list [[$pad findITerm p2c] getNet]]
@@ -48,6 +49,9 @@ foreach chain {0 1 2 3 4 5 6 7} {
         incr others
       }
     }
+    if {$others} {
+      lappend shared_nets $net
+    }
     if {[llength $heads] && $others} {
       lassign [[sta::sta_to_db_pin [lindex $heads 0]] getAvgXY] found x y
       insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $heads \
@@ -59,9 +63,20 @@ foreach chain {0 1 2 3 4 5 6 7} {
 }
 puts "Scan inputs split from their capture paths: $split"
 
+# The nets between each scan input pad and its split stay as they are during the repair. Left free, the
+# repair put the chain head's delay ahead of the split, where the storage flops' functional paths share it:
+# on run 36, 2.2 ns of slow-corner delay that the chain head needed sat on pix_data[0]'s path to the storage
+# flops, which then missed functional setup by 0.75 ns.
+foreach net $shared_nets {
+  $net setDoNotTouch 1
+}
+
 # The margin covers the largest gap in shift-mode hold between this estimate and extraction on run 8 (0.143 ns,
 # runs/correlation.rst)
 repair_timing -hold -hold_margin 0.15 -max_buffer_percent 5
+foreach net $shared_nets {
+  $net setDoNotTouch 0
+}
 detailed_placement
 
 # The hold buffers make new nets, which the antenna diode query of global routing never saw: the trial build of
