@@ -5,7 +5,7 @@ CHIP_CORE_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CHIP_CORE_KIT := tb/models/kit_cells.sv $(CHIP_CORE_SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
   $(CHIP_CORE_SRAM)/RM_IHPSG13_1P_512x32_c2_bm_bist.v $(CHIP_CORE_SRAM)/RM_IHPSG13_1P_512x16_c2_bm_bist.v \
   $(CHIP_CORE_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-CHIP_CORE_CASES := merge_drop narrow_rate bist_soft_reset
+CHIP_CORE_CASES := merge_drop narrow_rate bist_soft_reset label_recycle
 
 .PHONY: unit-chip_core
 

@@ -1,5 +1,5 @@
-// Chip-level cases at the pins of chenille_chip: dropped merges, narrow frames at the full pixel rate, and
-// SOFT_RESET during a BIST run
+// Chip-level cases at the pins of chenille_chip: dropped merges, narrow frames at the full pixel rate,
+// SOFT_RESET during a BIST run, and ball labels taken from the recycled stack
 `timescale 1ns / 1ps
 
 module chip_core_tb;
@@ -596,6 +596,50 @@ module chip_core_tb;
     end
   endtask
 
+  // Recycled labels
+  //
+  // Frames of one row of 62 single-pixel balls on a 4-pixel pitch, each sent once the frame before is done,
+  // so that every label of a frame is back in the pool before the next frame takes one. The labels come back
+  // one a fitter slot, left to right. The first three wait in the return buffer and the others spill into
+  // the recycled stack, so the stack's top holds the previous frame's labels in the reverse order. The 512
+  // fresh labels run out in the ninth frame, and from then on most runs of a row take a label popped from
+  // the stack while the labels taken earlier in the row are held by open balls. Every record must be exact.
+  // A row of new labels every 4 pixels is outside the design conditions, so the source leaves random gaps.
+
+  localparam int RECYCLE_FRAMES = 12;
+  localparam int RECYCLE_BALLS = 62;
+
+  function automatic void image_ball_row();
+    image_clear(256, 16);
+    for (int ball = 0; ball < RECYCLE_BALLS; ball++) begin
+      image_box(6 + 4 * ball, 8, 1, 1, SOLDER);
+    end
+  endfunction
+
+  task automatic run_label_recycle();
+    require_checks('{"label_recycle"});
+    set_watchdog(6000.0);
+    pixel_pace = PACE_GAPS;
+    pixel_gap_percent = 50;
+    fresh_chip();
+    for (int frame = 0; frame < RECYCLE_FRAMES; frame++) begin
+      bit [127:0] expected[$];
+      bit [7:0] number = 8'(frame_starts_numbered);
+
+      image_ball_row();
+      expected_from_image_body(FRAME_BG_LEVEL, FRAME_OFFSET, number, expected);
+      check("bench.expected", expected.size() == RECYCLE_BALLS,
+            $sformatf("frame %0d: the image gives %0d balls, not %0d", frame, expected.size(), RECYCLE_BALLS));
+      if (corrupt_expectation) begin
+        expected[0][96] = !expected[0][96];
+      end
+      frame_registers(image_width, image_height);
+      queue_image();
+      frame_end("label_recycle", $sformatf("frame %0d after reset, %0d labels taken before it", frame,
+                                           frame * RECYCLE_BALLS), number, expected, 8'h80, 300.0);
+    end
+  endtask
+
   // Case selection
   initial begin
     string case_selected;
@@ -614,6 +658,7 @@ module chip_core_tb;
       "merge_drop": run_merge_drop();
       "narrow_rate": run_narrow_rate();
       "bist_soft_reset": run_bist_soft_reset();
+      "label_recycle": run_label_recycle();
       default: check("bench.case_name", 1'b0, $sformatf("unknown case '%s'", case_selected));
     endcase
     finish_bench();
