@@ -5,9 +5,8 @@ FLOW_BUILD ?= build/flow
 HANDOFF_DB := $(FLOW_BUILD)/final/chenille_chip.odb
 HANDOFF_OUT := $(FLOW_BUILD)/handoff
 # The run whose database the views come from, named in the first line of each view. The committed views in
-# handoff/ come from run 34, the trial build of release 1.3, under the name of run 35, its clean release build,
-# and [[rebuilt]] holds every later build to them.
-HANDOFF_RUN ?= run 35
+# handoff/ come from run 36, the build of the interface mends, and [[rebuilt]] holds every later build to them.
+HANDOFF_RUN ?= run 36
 HANDOFF_MODES := func shift bist
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_ENV = env FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) FLOW_HOME=$(FLOW_HOME) TMPDIR=/tmp \
