@@ -40,8 +40,8 @@ pads sit at the same four positions of all four sides.
      - Ground of ``iovdd``
 
 Every supply pad must be bonded. The core ring joins the four ``vdd`` and four ``vss`` pads, and the static IR
-drop at the workload's activity was 0.53% (6.3 mV) with the core fed from those eight pads alone, for a chip
-power of 79.6 mW at the typical corner (run 35, the release run of release 1.3). The output pads drive the board's
+drop at the workload's activity was 0.50% (6.0 mV) with the core fed from those eight pads alone, for a chip
+power of 79.6 mW at the typical corner (run 36). The output pads drive the board's
 10 pF from ``iovdd``, so the result port's switching current is drawn there and returns on ``iovss``, not on
 the core rail.
 
@@ -207,11 +207,10 @@ Hand-off files
 ``make handoff`` builds every view from the final database into ``build/flow/handoff``, and
 ``make handoff-check`` holds them to the GDS and the database. The small text views (LEF, SDC and Liberty)
 are committed under ``handoff/`` by ``make handoff-commit-views``, which runs the checks first, and each
-carries a first line naming its generator and run. The committed views come from run 34, the trial build of
-release 1.3, under the name of run 35, its release run, and every ``make signoff`` builds them again and
-compares them (``[[rebuilt]]`` in ``signoff/chenille.toml``). The hand-off checks passed on the final database
-of run 34. The README gives the
-sizes and checksums of run 30's GDS, netlists and parasitics, which are built and not committed. In the LEF,
+carries a first line naming its generator and run. The committed views come from run 36, and every ``make
+signoff`` builds them again and compares them (``[[rebuilt]]`` in ``signoff/chenille.toml``). The hand-off
+checks passed on the final database of run 36. The README gives the sizes and checksums of run 36's GDS,
+netlists and parasitics, which are built and not committed. In the LEF,
 each signal port's pin is the whole bond pad cell, the 70 um pad and its 7 um bridge.
 
 .. list-table::
@@ -273,23 +272,26 @@ Known limits
 ------------
 
 Release 1.3 (commit cdfb81d, run 35, ``runs/release-1.3.rst``) is signed off with nothing on its pending list.
-What remains are limits of the design itself and of the checks that were run:
+The layout of the interface mends (run 36, ``runs/interface-mends.rst``) is not: two misses stand in
+``signoff/pending``, the label latency and the mutant figure (25 of 30 against 26). What remains besides are
+limits of the design itself and of the checks that were run:
 
-* The kit's extra DRC rules, which the sign-off leaves out at this size, ran by hand on the layout of run 34,
-  whose GDS equals run 35's apart from dates, and found no marker in 292 rules.
-* The strict antenna probe (``make antenna-strict``), a probe outside sign-off, passed on run 35's layout
-  (``runs/antenna.rst``). With the limit set to 100 (``make antenna-margin``), its highest ratio is 168.8, 16%
-  under the limit of 200.
+* The kit's extra DRC rules, which the sign-off leaves out at this size, ran by hand on release 1.3's layout
+  and found no marker in 292 rules. They were not run on run 36's layout.
+* The strict antenna probe (``make antenna-strict``), a probe outside sign-off, passed on run 36's layout.
+  With the limit set to 100 (``make antenna-margin``), its highest ratio is 168.7, 16% under the limit of 200
+  (release 1.3: 168.8).
 * The chip takes 79.6 mW at the typical corner on the workload, against 82.6 mW in release 1.2 and 125.0 mW
   in release 1.1. The 21 clock gates take their enables from registers or from one gate after them, and
   ``scan_en`` opens all of them in scan test, so shift and capture clock every flop as before.
-* The scan chains are ordered by clock branch and hold 51 lockup latches (``doc/scan.rst``); the tester's
+* The scan chains are ordered by clock branch and hold 45 lockup latches (``doc/scan.rst``); the tester's
   sequence is ``handoff/scan_sequence.txt``.
 * The scan flush with the signed-off delays (``make scan-flush-sdf``) runs by hand at the slow and fast
   corners, outside sign-off, and Icarus simulates no timing checks. Shift margins rest on the sign-off's
   static timing in the ``shift`` mode.
 * The label latency misses its requirement of 4 lines plus 20 core cycles on images within the design
-  conditions (``make unit-latency``, which fails, and the specification under Pipeline latency). The
+  conditions (``make unit-latency``, whose miss stands in ``signoff/pending``, and the specification under
+  Pipeline latency). The
   measured worst case is in the README's targets table.
 * A frame that follows within a few lines of a frame that ended with hundreds of balls open may wait for
   labels and overflow the input FIFO, as the interface specification describes under label shortage. When

@@ -390,6 +390,10 @@ against 691. Hold in the shift mode is +0.044 ns at the fast corner, at the SRAM
 functional worst; the register skew in shift is 0.502 ns at the slow corner against 0.458 ns; and the 51 lockup
 latches take 0.11 mW against 1.41 mW on the workload.
 
+Run 36, the layout of the interface mends, is stitched the same way. Without the pixel capture registers it
+has 9,278 scan flops in chains of 1,159 and 1,160 flops (balance 0.09%) with 45 lockup latches, and chain 0
+now starts at ``u_core.u_thresh.u_window.history_sum[55]_reg`` (``handoff/scan_sequence.txt``).
+
 Shift sequence
 --------------
 

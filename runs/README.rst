@@ -318,6 +318,16 @@ deck's markers without the bond pad markers that sign-off set aside up to run 17
      - 0
      - 0
      - 81,924 cells, 1.273 mm²
+   * - 36, `interface-mends <interface-mends.rst>`_: the RTL with the eight interface mends; the first route
+       stopped in the ECO at -0.75 ns on a pixel input, the build ran again from the shift hold stage with the
+       scan input nets held; hand-off views named for run 36
+     - GDS, sign-off with ``--record`` (OPEN, 29 passed, mutants listed)
+     - +0.150
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 83,774 cells, 1.286 mm²
 
 Runs 16 and 17 rebuilt run 15's layout from the same flow inputs, with the same figures. The release run of
 release 1.0, on run 17's build, is recorded in `release <release.rst>`_, the run of the kit's extra DRC rules on
@@ -331,7 +341,7 @@ run, the diode rule's trial and the release run) is recorded in `release-1.2 <re
 delays and strict antenna probe in the records named above. Release 1.3 (runs 31 to 35: the trials of the
 routed-layout diodes and the branch-ordered chains, the trial of the release commit and the release run) is
 recorded in `release-1.3 <release-1.3.rst>`_, `area <area.rst>`_, `antenna <antenna.rst>`_ and
-``doc/scan.rst``.
+``doc/scan.rst``. Run 36, the layout of the interface mends, is recorded in `interface-mends <interface-mends.rst>`_.
 
 Area is the placed cells' count and area (macros aside) and the utilization of the 2,116.80 um core with the
 macros counted.
