@@ -53,6 +53,16 @@ sdc = ["constraints/shift.sdc"]
 name = "bist"
 sdc = ["constraints/bist.sdc"]
 
+# A chip-level case beside the top-level bench: the chip reset with clk stopped, after ENABLE was 1, and the
+# frames that arrive before clk runs again (doc/interface.rst, resets; tests/unit/chip_input.mk)
+[[extra_bench]]
+top = "chip_input_tb"
+files = ["tests/unit/chip_input_tb.sv"]
+inc = ["tb"]
+defines = ["FUNCTIONAL"]
+timescale = "1ns/1ps"
+plusargs = ["+case=reset_clk_stopped"]
+
 # Scan, stitched at layout
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,5 +1,6 @@
 # Pixel input cases at the pins of chenille_chip, built like the top-level bench: every case must pass, and a
-# corrupted expectation must fail
+# corrupted expectation must fail. Each case ends with its own verdict line and then BENCH PASS or BENCH FAIL,
+# so that sign-off can run a case as an extra bench (signoff/chenille.toml).
 CHIP_INPUT_BUILD := $(BUILD)/unit/chip_input
 CHIP_INPUT_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CHIP_INPUT_KIT := tb/models/kit_cells.sv \
@@ -8,7 +9,7 @@ CHIP_INPUT_KIT := tb/models/kit_cells.sv \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x16_c2_bm_bist.v \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 CHIP_INPUT_BENCH := tests/unit/chip_input_tb.sv
-CHIP_INPUT_CASES := enable_cut enable_toggle bist_race soft_reset_edge pix_clk_stop
+CHIP_INPUT_CASES := enable_cut enable_toggle bist_race soft_reset_edge pix_clk_stop reset_clk_stopped
 
 .PHONY: unit-chip_input
 
@@ -26,7 +27,8 @@ unit-chip_input: $(CHIP_INPUT_BUILD)/obj/Vchip_input_tb
 	  log=$(CHIP_INPUT_BUILD)/$$name.log; \
 	  $< +case=$$name > $$log 2>&1 < /dev/null; \
 	  grep -E "^CHECK ($$name\.|bench\.|.* [1-9][0-9]* failed$$)" $$log; \
-	  if [ "$$(grep -v '^- ' $$log | tail -n 1 | cut -d' ' -f1-4)" = "chip_input: case $$name PASS" ] && ! grep -q '%Error' $$log; then \
+	  if [ "$$(grep -v '^- ' $$log | tail -n 2 | cut -d' ' -f1-4 | tr '\n' ' ')" = "chip_input: case $$name PASS BENCH PASS " ] && \
+	    ! grep -q '%Error' $$log; then \
 	    passed=$$((passed + 1)); echo "pass  $$name"; \
 	  else \
 	    failed=$$((failed + 1)); echo "FAIL  $$name  $$log"; grep -E '^FAIL' $$log | head -5; \
@@ -36,7 +38,8 @@ unit-chip_input: $(CHIP_INPUT_BUILD)/obj/Vchip_input_tb
 	[ $$failed -eq 0 ]
 	@log=$(CHIP_INPUT_BUILD)/corrupt.log; \
 	$< +case=soft_reset_edge +corrupt > $$log 2>&1 < /dev/null; \
-	if grep -v '^- ' $$log | tail -n 1 | grep -q '^chip_input: case soft_reset_edge FAIL' && \
+	if grep -v '^- ' $$log | tail -n 2 | head -n 1 | grep -q '^chip_input: case soft_reset_edge FAIL' && \
+	  [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH FAIL" ] && \
 	  grep -q '^FAIL .* soft_reset_edge.next_records:' $$log; then \
 	  echo "chip_input: corrupted expectation detected, as it must be"; \
 	else \

@@ -92,6 +92,8 @@ module chip_input_tb;
     end
     $display("chip_input: case %s %s at %0.1f us", case_selected, (error_count == 0) ? "PASS" : "FAIL",
              $realtime / 1000.0);
+    // The verdict line of a bench that sign-off runs (signoff/chenille.toml, extra_bench)
+    $display("BENCH %s", (error_count == 0) ? "PASS" : "FAIL");
     $finish;
   endtask
 
@@ -696,6 +698,80 @@ module chip_input_tb;
     end
   endtask
 
+  // rst_n asserted and released while clk is stopped, after ENABLE was 1. Every flop is cleared
+  // asynchronously, so ENABLE is 0 at once, and the pixel side, which leaves reset at the second pix_clk edge
+  // after rst_n rises, discards every word while clk stays stopped. The frames sent then are numbered and set
+  // no status bit and give no record. Once clk runs again and ENABLE is written, the next frame is numbered
+  // after them, counts them in DROPPED_FRAMES and is measured exactly. Each step sends 1 to 3 such frames,
+  // 9 to 15 pix_clk periods after rst_n rises.
+  task automatic run_reset_clk_stopped();
+    int discarded[3] = '{1, 2, 3};
+    int pause_periods[3] = '{9, 12, 15};
+
+    checks_required = '{"reset_clk_stopped.before", "reset_clk_stopped.status", "reset_clk_stopped.records",
+                        "reset_clk_stopped.next_records", "reset_clk_stopped.dropped",
+                        "reset_clk_stopped.next_status"};
+    foreach (discarded[step]) begin
+      bit [127:0] expected[$];
+      bit [127:0] actual[$];
+
+      // A frame measured with ENABLE at 1, so that the pixel side has taken it
+      chip_reset();
+      frame_registers(16, 16);
+      clear_events();
+      image_dots();
+      expect_image(8'd0, expected);
+      queue_rows(0, 15, 1'b1);
+      wait_pixels_sent();
+      wait_frame_complete_body("reset_clk_stopped.before", 8'd0, 100.0);
+      wait_results_drained_body("reset_clk_stopped.before", 100.0);
+      frame_records(8'd0, actual);
+      compare_sorted("reset_clk_stopped.before", "frame 0", expected, actual);
+
+      // clk stops low, and rst_n falls and rises while it is stopped
+      @(posedge clk);
+      clock_running = 1'b0;
+      #(clock_period_ns);
+      chip_was_reset = 1'b0;
+      #(20.0 + $urandom_range(900) / 100.0);
+      rst_n = 1'b0;
+      #(RESET_MINIMUM_CYCLES * clock_period_ns + 10.0);
+      rst_n = 1'b1;
+      reset_release_time = $realtime;
+      frame_starts_numbered = 0;
+      control_enable = 1'b0;
+      pixel_frame_width = 1024;
+      clear_received();
+
+      // Frames while clk is stopped
+      #(pause_periods[step] * pixel_period_ns);
+      for (int frame = 0; frame < discarded[step]; frame++) begin
+        queue_rows(0, 15, 1'b1);
+      end
+      wait_pixels_sent();
+      #(5.0 * pixel_period_ns);
+
+      // clk runs again; the result port is judged from a few core cycles on, and the host waits its 8 cycles
+      clock_running = 1'b1;
+      wait_cycles(4);
+      chip_was_reset = 1'b1;
+      wait_cycles(HOST_WAIT_CYCLES + 4);
+      #(20000.0);
+      expect_status("reset_clk_stopped.status", 16'h0000,
+                    $sformatf("after %0d frames sent with clk stopped", discarded[step]));
+      check("reset_clk_stopped.records", received_records.size() == 0,
+            $sformatf("%0d records after %0d frames sent with clk stopped", received_records.size(),
+                      discarded[step]));
+
+      // The next kept frame
+      frame_registers(16, 16);
+      expect_image(8'(discarded[step]), expected);
+      queue_rows(0, 15, 1'b1);
+      check_next_frame("reset_clk_stopped", 8'(discarded[step]), expected, 16'(discarded[step]));
+      expect_status("reset_clk_stopped.next_status", 16'h0080, "after the next frame");
+    end
+  endtask
+
   initial begin
     corrupt_expectation = $test$plusargs("corrupt");
     void'($value$plusargs("case=%s", case_selected));
@@ -712,6 +788,7 @@ module chip_input_tb;
       "bist_race": run_bist_race();
       "soft_reset_edge": run_soft_reset_edge();
       "pix_clk_stop": run_pix_clk_stop();
+      "reset_clk_stopped": run_reset_clk_stopped();
       default: check("bench.case", 1'b0, $sformatf("unknown case '%s'", case_selected));
     endcase
     finish_bench();

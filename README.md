@@ -29,8 +29,13 @@ changed RTL in run 36. Run 36 is `make flow-gds` and `make signoff SIGNOFF_ARGS=
 3235d46, whose hand-off views it rebuilt and matched. It ends **SIGNOFF OPEN** at the level `chenille`: 29 checks
 passed and the mutant check is open, listed in [signoff/pending](signoff/pending) (25 of 30 caught against 26).
 Every own check of the project passed, and the label latency, which no check of the sign-off command measures,
-misses its target and is listed there too. So main is not signed off. Its record is
-[runs/interface-mends.rst](runs/interface-mends.rst), and the figures below are run 36's.
+misses its target and is listed there too. Its record is [runs/interface-mends.rst](runs/interface-mends.rst),
+and the figures below are run 36's.
+
+Since run 36 sign-off also runs the chip-level case `reset_clk_stopped` (`make unit-chip_input`) as an extra
+bench. It catches the mutant `pix_in.sv:39` (the enable register not cleared by `rst_n` while `clk` is stopped),
+so `make signoff-function` gives 26 of 30 and passes, and the mutant row has left `signoff/pending`. The full
+sign-off of that commit is not recorded yet, so main is not signed off.
 
 Release 1.3 (commit cdfb81d, run 35, [runs/release-1.3.rst](runs/release-1.3.rst)) is the last signed-off
 release, with **SIGNOFF PASS** from `make signoff SIGNOFF_ARGS=--release` in a clean checkout. Releases 1.2
@@ -94,10 +99,10 @@ Open:
 * The label latency misses its target of 4 lines plus 20 core cycles (`make unit-latency`, 23.27 core cycles
   at the worst pixel). The release commands after a row of merges go out before the next row's first pixels
   and hold them back, and a close check with a pending table read holds the command stream for two cycles.
-* Sign-off's mutant figure is 25 of 30 against 26. The draw moved with the mends and took in two mutants that no
-  bench can see (`pix_in.sv:39`, `thresh_control.sv:350`). With the three earlier survivors, which no test at
-  the pins reaches either, sign-off's proofs left all five undecided, also at `patience = 10`
-  ([runs/interface-mends.rst](runs/interface-mends.rst)). The control draw still lists `labeler_merges.sv:128`,
+* Four mutants of sign-off's draw survive (`accum_control.sv:127`, `labeler_run.sv:210`, `thresh_control.sv:350`,
+  `labeler_alloc.sv:90`). No test at the pins was found that reaches them, and sign-off's proofs left them
+  undecided, also at `patience = 10` ([runs/interface-mends.rst](runs/interface-mends.rst)). At a release only
+  the top-level bench counts, and it catches 25 of 30. The control draw still lists `labeler_merges.sv:128`,
   which `make labeler-merges-cases` kills.
 * The worst setup path carries a hold delay cell (`hold35468`, 0.625 ns at the slow corner), as release 1.3's
   did. Which repair put it there, and why, was not read.
