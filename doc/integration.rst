@@ -209,8 +209,8 @@ Hand-off files
 are committed under ``handoff/`` by ``make handoff-commit-views``, which runs the checks first, and each
 carries a first line naming its generator and run. The committed views come from run 36, and every ``make
 signoff`` builds them again and compares them (``[[rebuilt]]`` in ``signoff/chenille.toml``). The hand-off
-checks passed on the final database of run 36. The README gives the sizes and checksums of run 36's GDS,
-netlists and parasitics, which are built and not committed. In the LEF,
+checks passed on the final databases of runs 36 and 37. The README gives the sizes and checksums of run 37's
+GDS, netlists and parasitics, which are built and not committed. In the LEF,
 each signal port's pin is the whole bond pad cell, the 70 um pad and its 7 um bridge.
 
 .. list-table::
@@ -272,12 +272,13 @@ Known limits
 ------------
 
 Release 1.3 (commit cdfb81d, run 35, ``runs/release-1.3.rst``) is signed off with nothing on its pending list.
-The layout of the interface mends (run 36, ``runs/interface-mends.rst``) is not: two misses stand in
-``signoff/pending``, the label latency and the mutant figure (25 of 30 against 26). What remains besides are
+The layout of the interface mends (runs 36 and 37, ``runs/interface-mends.rst``) passes the sign-off command
+(run 37, SIGNOFF PASS), but the label latency misses its target and stands in ``signoff/pending``. At a release
+the top-level bench alone would catch 25 of the 30 drawn mutants against 26. What remains besides are
 limits of the design itself and of the checks that were run:
 
 * The kit's extra DRC rules, which the sign-off leaves out at this size, ran by hand on release 1.3's layout
-  and found no marker in 292 rules. They were not run on run 36's layout.
+  and found no marker in 292 rules. They were not run on the layout of runs 36 and 37.
 * The strict antenna probe (``make antenna-strict``), a probe outside sign-off, passed on run 36's layout.
   With the limit set to 100 (``make antenna-margin``), its highest ratio is 168.7, 16% under the limit of 200
   (release 1.3: 168.8).

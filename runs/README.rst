@@ -328,6 +328,15 @@ deck's markers without the bond pad markers that sign-off set aside up to run 17
      - 0
      - 0
      - 83,774 cells, 1.286 mm²
+   * - 37, `interface-mends <interface-mends.rst>`_: commit cc4e3a4 from an empty build, with the chip-level
+       case ``reset_clk_stopped`` as an extra bench; GDS equal to run 36's
+     - GDS, sign-off with ``--record`` (PASS, 30 passed)
+     - +0.150
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 83,774 cells, 1.286 mm²
 
 Runs 16 and 17 rebuilt run 15's layout from the same flow inputs, with the same figures. The release run of
 release 1.0, on run 17's build, is recorded in `release <release.rst>`_, the run of the kit's extra DRC rules on
@@ -341,7 +350,8 @@ run, the diode rule's trial and the release run) is recorded in `release-1.2 <re
 delays and strict antenna probe in the records named above. Release 1.3 (runs 31 to 35: the trials of the
 routed-layout diodes and the branch-ordered chains, the trial of the release commit and the release run) is
 recorded in `release-1.3 <release-1.3.rst>`_, `area <area.rst>`_, `antenna <antenna.rst>`_ and
-``doc/scan.rst``. Run 36, the layout of the interface mends, is recorded in `interface-mends <interface-mends.rst>`_.
+``doc/scan.rst``. Runs 36 and 37, the layout of the interface mends and its sign-off, are recorded in
+`interface-mends <interface-mends.rst>`_.
 
 Area is the placed cells' count and area (macros aside) and the utilization of the 2,116.80 um core with the
 macros counted.

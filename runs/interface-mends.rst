@@ -1,5 +1,5 @@
-Interface mends (run 36)
-========================
+Interface mends (runs 36 and 37)
+================================
 
 Run 36 lays out the RTL with the eight mends against the interface specification from synthesis to the sealed,
 filled GDS, and signs it off. The outline, macros, pads, clocks, modes and constraints are those of release 1.3
@@ -143,6 +143,30 @@ over 100 (each run 39 minutes with 4 threads). On run 36's build the scan flush 
 (``make scan-flush-sdf``) passed at the slow and fast corners, 8 chains as ``handoff/scan_sequence.txt`` gives
 them. The kit's extra DRC rules (``make drc-extra``) were not run on run 36's layout.
 
+Sign-off of run 37
+------------------
+
+Run 36's mutant figure was one short of the bar. The survivor ``pix_in.sv:39`` drops the chip reset of the
+enable register, and every bench resets the chip with ``clk`` running, so the register loads the cleared
+``ENABLE`` at the first edge and the mutant shows nowhere. The interface allows ``rst_n`` with no clock running,
+so we added the chip-level case ``reset_clk_stopped`` (``make unit-chip_input``). With ``ENABLE`` at 1, ``clk``
+stops low, ``rst_n`` falls and rises, and one to three frames arrive before ``clk`` runs again. The pixel side
+must discard them, number them and count them in ``DROPPED_FRAMES`` when the next frame is kept. On a copy of
+the RTL without that reset every step fails::
+
+    FAIL 44414.491 ns reset_clk_stopped.status: STATUS 0x0001 after 1 frames sent with clk stopped, expected 0x0000
+    FAIL 63747.819 ns reset_clk_stopped.dropped: DROPPED_FRAMES 0, expected 1
+
+Sign-off runs the case as an extra bench (``signoff/chenille.toml``), and the mutant check then catches
+``pix_in.sv:39``, 26 of 30 and 17 of 20, so its row left ``signoff/pending``.
+
+Run 37 is ``make signoff SIGNOFF_ARGS=--record`` in a clean checkout of commit cc4e3a4 with an empty build. It
+ended **SIGNOFF PASS** with 30 checks passed (frozen, levels, faults and record not applicable), and the scan
+flush, the BIST sequence on the final netlist, the four-state check (5,128 samples, none unknown), the hand-off
+views' checks and every own check passed. It took 1 hour 57 minutes, the flow 52 of them, beside a CI dry run
+of the same commit (passed, 1,388 s). Its GDS equals run 36's apart from time stamps (``make gds-same``), its
+netlists equal run 36's byte for byte, and every figure of its sign-off report equals run 36's.
+
 What stayed open
 ----------------
 
@@ -150,17 +174,16 @@ What stayed open
   of 343,837 pixels over (``make unit-latency``). After a row with merges the labeler sends one release beat a
   merge before the next row's first pixels, and a close check with a pending table read holds the command
   stream for two cycles. The miss stands in ``signoff/pending`` as ``label_latency``.
-* Sign-off's mutant figure is 25 of 30 against 26. The draw moved with the mends and took in two mutants that
-  no bench can see (``pix_in.sv:39``, the enable register never reset, which loads its reset value at the
-  first ``clk`` edge of the chip reset, and ``thresh_control.sv:350``, row bit 10 stuck at 0, which only a
-  1,024-row frame reaches after its last row). The three earlier survivors stay. Sign-off's proofs left all
-  five undecided, also at ``patience = 10``, and a chip-level case written for ``labeler_alloc.sv:90``
-  (``label_recycle``) catches a wrong popped label but not the drawn mutant, whose inverted output restores
-  its own bit two edges after the load. The miss stands in ``signoff/pending`` as ``chenille:mutants:all``,
-  so the verdict is SIGNOFF OPEN.
+* Four mutants of the draw survive. ``thresh_control.sv:350`` (row bit 10 stuck at 0) came in with the mends,
+  and only a 1,024-row frame reaches it, after its last row. The three earlier survivors stay. Sign-off's
+  proofs left all four undecided, also at ``patience = 10``, and a chip-level case written for
+  ``labeler_alloc.sv:90`` (``label_recycle``) catches a wrong popped label but not the drawn mutant, whose
+  inverted output restores its own bit two edges after the load. At a release only the top-level bench
+  counts, and it catches 25 of the 30 against 26.
 * The reference model keeps a ball whose merge was dropped as one ball, where the chip gives its parts as
   separate invalid records. No committed case holds a dropped merge, and the chip-level case computes the
   parts from the specification.
-* ``tb/README.rst`` still says that a short line costs ``FRAME_WIDTH`` - *L* + 4 core cycles, and maps design
-  review case 10 to the ``geometry`` run. The top-level bench files were left as they are. Its pause after a
-  short line is still long enough.
+* The top-level bench still pauses for ``FRAME_WIDTH`` - *L* + 4 core cycles after a short line, 4 more than
+  the fill now takes, and ``tb/README.rst`` still maps design review case 10 to the ``geometry`` run. The
+  top-level bench files were left as they are.
+* The kit's extra DRC rules (``make drc-extra``) were not run on the layout of runs 36 and 37.

@@ -9,7 +9,7 @@ on a 16-bit result port. The core runs at 120 MHz inside a 64-pad ring.
 
 ![Chenille-BVM: pad ring, SRAM macros (dark), register regions by unit and the clock trunk with its branches (red)](runs/chip.png)
 
-The picture is `make flow-picture` of run 36: the pad ring with its fillers, the eleven SRAM macros, and the
+The picture is `make flow-picture` of run 36, whose layout run 37 rebuilt: the pad ring with its fillers, the eleven SRAM macros, and the
 placed cells, coloured by the unit of the registers among them (pixel input orange, threshold blue, labeler
 green, accumulator vermilion, fitter pink, result port yellow, host and test grey), with the clock trunk, its
 two gate branches and the two test-clock branches drawn in red from their routed wires.
@@ -25,17 +25,19 @@ and the scan sequence ([handoff/scan_sequence.txt](handoff/scan_sequence.txt)).
 ## Status
 
 Main holds the mends of eight faults against the interface specification (below), laid out again from the
-changed RTL in run 36. Run 36 is `make flow-gds` and `make signoff SIGNOFF_ARGS=--record` on the build of commit
-3235d46, whose hand-off views it rebuilt and matched. It ends **SIGNOFF OPEN** at the level `chenille`: 29 checks
-passed and the mutant check is open, listed in [signoff/pending](signoff/pending) (25 of 30 caught against 26).
-Every own check of the project passed, and the label latency, which no check of the sign-off command measures,
-misses its target and is listed there too. Its record is [runs/interface-mends.rst](runs/interface-mends.rst),
-and the figures below are run 36's.
+changed RTL. Run 37 is `make signoff SIGNOFF_ARGS=--record` in a clean checkout of commit cc4e3a4 with an empty
+build, from synthesis to the sealed, filled GDS, its hand-off views and every check: **SIGNOFF PASS** at the
+level `chenille` with 30 checks passed. The scan flush, the BIST sequence on the final netlist, the four-state
+check, the hand-off views' checks and every own check passed too. Its GDS equals run 36's apart from time stamps
+(`make gds-same`), so the antenna probes and the scan flush with delays, run on run 36's layout, stand for it.
+One target of the specification is still missed: the label latency, which no check of the sign-off command
+measures, is 23.27 core cycles after the 4 lines against 20 (`make unit-latency`) and stands in
+[signoff/pending](signoff/pending). So the sign-off command passes, but main is not signed off at every target.
+The record is [runs/interface-mends.rst](runs/interface-mends.rst), and the figures below are run 37's.
 
-Since run 36 sign-off also runs the chip-level case `reset_clk_stopped` (`make unit-chip_input`) as an extra
-bench. It catches the mutant `pix_in.sv:39` (the enable register not cleared by `rst_n` while `clk` is stopped),
-so `make signoff-function` gives 26 of 30 and passes, and the mutant row has left `signoff/pending`. The full
-sign-off of that commit is not recorded yet, so main is not signed off.
+Sign-off counts one chip-level case beside the top-level bench as an extra bench (`reset_clk_stopped`, `make
+unit-chip_input`), which catches the mutant `pix_in.sv:39`. At a release only the top-level bench counts, and it
+catches 25 of the 30 drawn mutants against 26, so `--release` would fail on the mutant bar.
 
 Release 1.3 (commit cdfb81d, run 35, [runs/release-1.3.rst](runs/release-1.3.rst)) is the last signed-off
 release, with **SIGNOFF PASS** from `make signoff SIGNOFF_ARGS=--release` in a clean checkout. Releases 1.2
@@ -60,12 +62,12 @@ Each mend has a test in `make units` that fails on release 1.3's RTL (`make unit
 unit-chip_input`). The shift hold stage now holds the nets between each scan input pad and its split, so that
 the chain heads' delay stays off the pixel FIFO's storage paths (`flow/shift_hold.tcl`).
 
-| target | specification | measured (run 36) |
+| target | specification | measured (run 37) |
 |---|---|---|
 | cell area (release 1.3) | at most 1.29 mm² | 1.286 mm², 83,774 cells (release 1.3: 1.273 mm², 81,924 cells) |
 | power on the workload, typical corner | at most 82.6 mW (release 1.3), 110 mW (specification) | 79.63 mW (clock 21.49 mW) |
 | lockup latches (release 1.3) | at most 150 | 45, 8 chains of 1,159 to 1,160 flops (balance 0.09%, limit 5%) |
-| antenna ratio, strict reading | Ant.b at most 200; release 1.3: highest at most 180 | strict probe passes; highest 168.7 (`make antenna-margin`), both on run 36's GDS |
+| antenna ratio, strict reading | Ant.b at most 200; release 1.3: highest at most 180 | strict probe passes; highest 168.7 (`make antenna-margin`), both on run 36's GDS, which equals run 37's |
 | core clock, slow corner with OCV | 8.333 ns, setup slack >= 0 in func, bist | +0.150 ns (`record_add_terms[0]_reg` to `forward_data[58]_reg` in the accumulator) |
 | core clock, typical and fast corners | setup slack >= 0 | +1.849 ns (typical), +2.335 ns (fast) |
 | pixel inputs, slow corner | 4.5 ns of the 10 ns `pix_clk` period at the pins | +0.341 ns (`pix_data[1]` to the FIFO storage flop `entries[125]_reg`) |
@@ -80,13 +82,13 @@ the chain heads' delay stays off the pixel FIFO's storage paths (`flow/shift_hol
 | supply current density | within the technology LEF's DC limits | every solver segment matched and within its limit, worst 42.8% (a Metal1 rail) |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no violation |
 | DRC, LVS, antennas, routing | clean | 0 markers (the kit's main rules and density), LVS clean, no antenna or router violation |
-| kit's extra DRC rules | clean | not run on run 36 (about 2.5 hours); release 1.3's layout had no marker in 292 rules |
+| kit's extra DRC rules | clean | not run on run 36 or 37 (about 3 hours); release 1.3's layout had no marker in 292 rules |
 | electrical, crossings | Liberty limits; every crossing listed with its scheme | pass in every mode and corner |
-| scan shift | every chain flushes at 25 MHz | 8 of 8 chains on run 36's final netlist as `handoff/scan_sequence.txt` gives them, without delays and with the signed-off delays at the slow and fast corners |
+| scan shift | every chain flushes at 25 MHz | 8 of 8 chains as `handoff/scan_sequence.txt` gives them, without delays (run 37) and with the signed-off delays at the slow and fast corners (run 36) |
 | four-state reset | no control output unknown after reset | 5,128 samples, none unknown |
 | hand-off views | each checked against what it stands for | pass |
 | die and core | die at most 8,433,216 um², square core at 53% starting utilization | die 2,904 um square, core 2,116.80 um square, 52.70% at the start |
-| mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | **missed**: 25 of 30 (listed in `signoff/pending`) and 17 of 20; 97.99% of lines, 96.80% of branches |
+| mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | 26 of 30 (the top-level bench alone 25) and 17 of 20; 97.99% of lines, 96.80% of branches |
 
 RTL freeze is declared from commit 2e1d191, with the outline in [signoff/outline.txt](signoff/outline.txt)
 (die 0, 0 to 2,904, 2,904 um, core 393.12, 393.12 to 2,509.92, 2,509.92 um), which the floorplan reads. Two
@@ -121,19 +123,20 @@ Open:
 
 `make handoff` builds every view from the final database, and `make handoff-check` checks each one against what it
 stands for. The LEF abstract, the SDC of each mode and the Liberty models of each mode and corner are committed
-in [handoff/](handoff/), from run 36, whose sign-off rebuilt them and matched them. The GDS, the netlists and the
-parasitics are built, not committed; these are run 36's, in `build/flow/handoff/`. The GDS differs from other
-builds of the same commit only in the dates that its writer stamps (`make gds-same` compares two builds without
-them), the netlists in their first line and the parasitics in their date line.
+in [handoff/](handoff/), from run 36, and the sign-offs of runs 36 and 37 rebuilt them and matched them. The
+GDS, the netlists and the parasitics are built, not committed; these are run 37's, in `build/flow/handoff/`. The
+GDS differs from other builds of the same RTL and flow only in the dates that its writer stamps (`make gds-same`
+compares two builds without them) and the parasitics in their date line. Run 37's netlists are byte for byte
+those of run 36.
 
 | file | bytes | SHA-256 |
 |---|---|---|
-| chenille_chip.gds (sealed and filled) | 156,729,330 | 371175b13e75d5df64126c48c695fd02e248acfb1915c99c196f3413940477da |
+| chenille_chip.gds (sealed and filled) | 156,729,330 | 58223d000bf6d006c6f53faeb1901c05a0317fc5ab4f7551f8c444d2795e7df2 |
 | chenille_chip.v | 11,125,965 | 27d8d1dec1383ee4a263131ffd98510dd75d610753234182ba95baa3614425f6 |
 | chenille_chip_pg.v (with supply pins) | 13,644,430 | cc428d2f6bc87b9c082137a4247f0687a89298ae66f96aff32edd289dada70a2 |
-| chenille_chip_slow_1p08V_125C.spef | 84,319,228 | 8b154a16d7e72d2889729f82d33de363ddda142472659e90e416070de243e383 |
-| chenille_chip_typ_1p20V_25C.spef | 84,339,690 | 14e196a0389fe5b295ecf8c9203270651b87276e295f6fa7e999e48912a46725 |
-| chenille_chip_fast_1p32V_m40C.spef | 84,368,555 | 1362ee835147fb2f03a1dc9ba14bc2c3f0d41b0330d6d512d745a9001f351ba2 |
+| chenille_chip_slow_1p08V_125C.spef | 84,319,229 | 676158b702f52b07436bc8dbbcb5bf8112cea6fbfbb368a7d1cb75c440a7d007 |
+| chenille_chip_typ_1p20V_25C.spef | 84,339,691 | ce243b6e605dc781c0be99df19c759d70a753b680d95927228f85fe56637bd81 |
+| chenille_chip_fast_1p32V_m40C.spef | 84,368,556 | 0f11cd5bcbecc6156f1de69afc9d6a02d3d2e7e67871cbdf97ffb0a02b8bcfaf |
 
 ## Tools
 
@@ -171,6 +174,6 @@ place), and the sign-off command `signoff`, which is the project's sign-off. Onl
     make clock-stages     # every clock path stage by stage and the latency behind each clock gate
     make scan-wire        # routed wire of the scan chains on the final database
 
-`make signoff` takes about 1 hour 40 minutes on 15 cores beside other runs (run 35: 1 hour 38 minutes; run 36:
-the flow 55 minutes and the rest 61; earlier runs in [runs/release-1.3.rst](runs/release-1.3.rst) and
+`make signoff` takes about 1 hour 40 minutes on 15 cores beside other runs (run 35: 1 hour 38 minutes; run 37,
+from an empty build: 1 hour 57 minutes, the flow 52 of them, beside a CI dry run and the kit's extra DRC rules; earlier runs in [runs/release-1.3.rst](runs/release-1.3.rst) and
 [runs/release-1.2.rst](runs/release-1.2.rst)).
