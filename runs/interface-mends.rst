@@ -175,7 +175,9 @@ What stayed open
   merge before the next row's first pixels, and a close check with a pending table read holds the command
   stream for two cycles. The miss stands in ``signoff/pending`` as ``label_latency``.
 * Four mutants of the draw survive. ``thresh_control.sv:350`` (row bit 10 stuck at 0) came in with the mends,
-  and only a 1,024-row frame reaches it, after its last row. The three earlier survivors stay. Sign-off's
+  and only a 1,024-row frame reaches it, after its last row. Read from the RTL, it changes only the emit flag of
+  the frame-end position, which the decide stage ignores for a frame-end word (``push`` in
+  ``thresh_decide.sv``), so it changes no output. The three earlier survivors stay. Sign-off's
   proofs left all four undecided, also at ``patience = 10``, and a chip-level case written for
   ``labeler_alloc.sv:90`` (``label_recycle``) catches a wrong popped label but not the drawn mutant, whose
   inverted output restores its own bit two edges after the load. At a release only the top-level bench
