@@ -278,7 +278,7 @@ the top-level bench alone would catch 25 of the 30 drawn mutants against 26. Wha
 limits of the design itself and of the checks that were run:
 
 * The kit's extra DRC rules, which the sign-off leaves out at this size, ran by hand on release 1.3's layout
-  and found no marker in 292 rules. They were not run on the layout of runs 36 and 37.
+  and found no marker in 292 rules, as they did on run 37's layout.
 * The strict antenna probe (``make antenna-strict``), a probe outside sign-off, passed on run 36's layout.
   With the limit set to 100 (``make antenna-margin``), its highest ratio is 168.7, 16% under the limit of 200
   (release 1.3: 168.8).

@@ -141,7 +141,7 @@ On run 36's GDS the strict antenna probe (``make antenna-strict``) passed, with 
 margin target (``make antenna-margin``) passed with a highest ratio of 168.7 against 180 and 478 gate shapes
 over 100 (each run 39 minutes with 4 threads). On run 36's build the scan flush with the signed-off delays
 (``make scan-flush-sdf``) passed at the slow and fast corners, 8 chains as ``handoff/scan_sequence.txt`` gives
-them. The kit's extra DRC rules (``make drc-extra``) were not run on run 36's layout.
+them. The kit's extra DRC rules ran on run 37's GDS, which equals run 36's (below).
 
 Sign-off of run 37
 ------------------
@@ -165,7 +165,8 @@ ended **SIGNOFF PASS** with 30 checks passed (frozen, levels, faults and record 
 flush, the BIST sequence on the final netlist, the four-state check (5,128 samples, none unknown), the hand-off
 views' checks and every own check passed. It took 1 hour 57 minutes, the flow 52 of them, beside a CI dry run
 of the same commit (passed, 1,388 s). Its GDS equals run 36's apart from time stamps (``make gds-same``), its
-netlists equal run 36's byte for byte, and every figure of its sign-off report equals run 36's.
+netlists equal run 36's byte for byte, and every figure of its sign-off report equals run 36's. On its GDS the
+kit's extra DRC rules (``make drc-extra``) found no marker in 292 rules (3 hours 48 minutes, 12.6 GB).
 
 What stayed open
 ----------------
@@ -188,4 +189,3 @@ What stayed open
 * The top-level bench still pauses for ``FRAME_WIDTH`` - *L* + 4 core cycles after a short line, 4 more than
   the fill now takes, and ``tb/README.rst`` still maps design review case 10 to the ``geometry`` run. The
   top-level bench files were left as they are.
-* The kit's extra DRC rules (``make drc-extra``) were not run on the layout of runs 36 and 37.

@@ -82,7 +82,7 @@ the chain heads' delay stays off the pixel FIFO's storage paths (`flow/shift_hol
 | supply current density | within the technology LEF's DC limits | every solver segment matched and within its limit, worst 42.8% (a Metal1 rail) |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no violation |
 | DRC, LVS, antennas, routing | clean | 0 markers (the kit's main rules and density), LVS clean, no antenna or router violation |
-| kit's extra DRC rules | clean | not run on run 36 or 37 (about 3 hours); release 1.3's layout had no marker in 292 rules |
+| kit's extra DRC rules | clean | no marker in 292 rules (`make drc-extra` on run 37's GDS, 3 h 48 min) |
 | electrical, crossings | Liberty limits; every crossing listed with its scheme | pass in every mode and corner |
 | scan shift | every chain flushes at 25 MHz | 8 of 8 chains as `handoff/scan_sequence.txt` gives them, without delays (run 37) and with the signed-off delays at the slow and fast corners (run 36) |
 | four-state reset | no control output unknown after reset | 5,128 samples, none unknown |
